@@ -1,0 +1,395 @@
+betelgeuse-dir specification
+============================
+
+betelgeuse-dir is one slice of the sparse coherence directory in the home agent
+of a chiplet server I/O die. The die carries 32 slices, which together track 48
+caching agents on six compute chiplets. A slice receives requests on two ports,
+looks each line up in one of four bank partitions, and answers with a response,
+snoops to the agents and a miss hint to the memory controller's scheduler.
+Lines with more than two sharers keep their sharers in a 48-bit vector taken
+from a shared pool partition.
+
+The slice runs on one clock of 1.25 ns (800 MHz) in ASAP7 and is built in two
+levels: the top ``betelgeuse_dir`` holds four copies of the bank partition
+``dir_bank`` (``u_bank0`` to ``u_bank3``), one pool partition ``dir_pool``
+(``u_pool``) and its own logic. Ports, message formats and encodings are given
+in the interface document; this document gives the behaviour behind them.
+
+Directory entry
+---------------
+
+Each bank holds 256 sets of eight ways. A way is 64 bits, and each 128-bit
+word of an SRAM holds two ways: SRAM *j* of a bank holds ways 2\ *j* (bits
+[63:0]) and 2\ *j*\ +1 (bits [127:64]) of every set, so a lookup reads the
+whole set from the four SRAMs at the set address. The SRAMs have no write
+mask, so a write stores both ways of its word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63:50]
+     - unused, written as zero
+   * - [49:18]
+     - tag, line address bits [41:10]
+   * - [17:16]
+     - state: 0 invalid, 1 shared, 2 owned
+   * - [15]
+     - mode: 0 pointers, 1 vector
+   * - [14:1]
+     - payload: pointer mode {valid 0, agent 0, valid 1, agent 1}; vector mode
+       the pool index in [10:1]
+   * - [0]
+     - parity, even over bits [63:1]
+
+The owner of an owned line is pointer 0, with pointer 1 invalid. A shared line
+in pointer mode has one or two valid pointers. A way whose state is invalid
+ignores the other fields. An all-zero way is invalid with good parity, which
+is what the clearing after reset writes.
+
+The pool holds 1,024 vectors, index *i* in word *i* div 4 of SRAM *i* mod 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63:62]
+     - unused, written as zero
+   * - [61:60]
+     - back-pointer: bank
+   * - [59:52]
+     - back-pointer: set
+   * - [51:49]
+     - back-pointer: way
+   * - [48:1]
+     - sharer vector, bit *a* for agent *a*
+   * - [0]
+     - parity, even over bits [63:1]
+
+Protocol table
+--------------
+
+The bank decides each lookup from the opcode, the agent *A* of the request and
+the entry that it finds for its line. "Slotted" responses leave in the slot
+that the crossbar reserved at dispatch; "late" ones leave after their snoops or
+pool operation, in a free slot. A hint is sent for every read whose line has no
+entry, together with the decision that allocates its way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - entry found
+     - next entry
+     - snoops and pool operations
+     - response
+   * - read shared
+     - none
+     - shared, pointer 0 = *A*
+     - hint; victim eviction if the set is full
+     - ``ST_SHARED_MEM``, slotted
+   * - read shared
+     - shared, pointers, *A* listed
+     - unchanged
+     - none
+     - ``ST_SHARED_MEM``, slotted
+   * - read shared
+     - shared, pointers, a pointer free
+     - *A* added
+     - none
+     - ``ST_SHARED_MEM``, slotted
+   * - read shared
+     - shared, two pointers, *A* not listed
+     - vector mode once the allocation is granted
+     - allocate with the three sharers
+     - ``ST_SHARED_MEM``, slotted
+   * - read shared
+     - shared, vector
+     - unchanged
+     - add-sharer *A*, answered by the pool
+     - ``ST_SHARED_MEM`` from the pool (vector-mode hit)
+   * - read shared
+     - owned by *A*
+     - unchanged
+     - none
+     - ``ST_DONE``, slotted
+   * - read shared
+     - owned by *B*
+     - shared, pointers *B* and *A*
+     - forward shared to *B*
+     - ``ST_SHARED_FWD``, source *B*, late
+   * - read own
+     - none
+     - owned by *A*
+     - hint; victim eviction if the set is full
+     - ``ST_OWN_MEM``, slotted
+   * - read own
+     - shared, pointers, no sharer but *A*
+     - owned by *A*
+     - none
+     - ``ST_OWN_MEM``, slotted
+   * - read own
+     - shared, pointers, other sharers
+     - owned by *A* once all acknowledge
+     - invalidate each other sharer
+     - ``ST_OWN_MEM``, late
+   * - read own
+     - shared, vector
+     - owned by *A*, pointer mode, once the pool reports done
+     - invalidate-all except *A*; the pool frees the vector
+     - ``ST_OWN_MEM``, late
+   * - read own
+     - owned by *A*
+     - unchanged
+     - none
+     - ``ST_DONE``, slotted
+   * - read own
+     - owned by *B*
+     - owned by *A*
+     - forward own to *B*
+     - ``ST_OWN_FWD``, source *B*, late
+   * - evict clean or write back
+     - none
+     - unchanged
+     - none
+     - ``ST_DONE``, slotted
+   * - evict clean or write back
+     - shared, pointers
+     - *A*'s pointer cleared if listed; invalid when none is left
+     - none
+     - ``ST_DONE``, slotted
+   * - evict clean or write back
+     - shared, vector
+     - unchanged; invalid and the vector freed when the count reaches zero
+     - remove-sharer *A*
+     - ``ST_DONE``, slotted
+   * - evict clean or write back
+     - owned by *A*
+     - invalid
+     - none
+     - ``ST_DONE``, slotted
+   * - evict clean or write back
+     - owned by *B*
+     - unchanged
+     - none
+     - ``ST_DONE``, slotted
+   * - illegal opcode
+     - any
+     - unchanged
+     - none
+     - ``ST_ERR_OPCODE``, slotted
+   * - agent above 47
+     - any
+     - unchanged
+     - none
+     - ``ST_ERR_AGENT``, slotted
+   * - any legal request
+     - a way of the set fails parity
+     - unchanged
+     - none
+     - ``ST_ERR_PARITY``, slotted
+
+A configuration write goes to the pool, which answers it with ``ST_DONE``,
+``ST_ERR_AGENT`` or ``ST_ERR_CONFIG`` in the slot of cycle 7.
+
+A request that must wait (rules 2, 3 and 8 below) takes an in-flight entry,
+and is decided by the table when it is replayed. Its response is then late.
+
+Victim choice
+-------------
+
+A read that finds no entry takes the lowest-numbered invalid way that no
+in-flight entry and no older request in the pipeline has claimed. When there
+is none, it takes as victim the first valid, unclaimed way counting up from
+the bank's victim pointer, which then moves one past the chosen way. When no
+way is unclaimed, the read waits until an in-flight entry of its set retires.
+
+The victim's sharers are invalidated before the new entry is written: each
+pointer sharer of a shared victim receives ``SNP_INVALIDATE``, the owner of
+an owned victim ``SNP_INVALIDATE_OWNER``, and a vector-mode victim is sent to
+the pool as an invalidate-all with no exception. The in-flight entry holds both
+line addresses until the new entry is written, so requests to either line
+wait. The read itself is answered at once, with its hint.
+
+Ordering rules and hazards
+--------------------------
+
+1. A younger lookup sees every older request to its bank. The match in cycle
+   2 covers the in-flight table, the write buffer and the requests in cycles 3
+   and 4, and each decision forwards its new word to the lookup behind it.
+2. A request to a line with an in-flight entry takes an entry of its own and
+   waits, and is replayed when the older entry retires, so requests to one
+   line complete in order of acceptance. Two exceptions hold. An add-sharer
+   or remove-sharer that waits only for the pool does not block a later
+   vector-mode read shared or a later remove of the same line respectively,
+   because the pool orders them. A read shared that finds its line waiting
+   for an allocation that it would join is answered at once as a plain hit,
+   keeps its agent in its own in-flight entry, and sends its add-sharer, with
+   no response from the pool, once the grant is written.
+3. Victim and free-way choice skip every way that an in-flight entry or an
+   older request in the pipeline has claimed. A read that finds no way free
+   waits.
+4. A write that follows acknowledgments or a pool reply reads the current word
+   first. A write copies the other way of the word exactly as read, parity
+   included. Parity is checked on every way of every read.
+5. A write back or an evict clean from the owner invalidates the line; from a
+   listed sharer it clears that sharer's pointer or vector bit. From any
+   other agent it is answered and changes nothing. Neither ever allocates an
+   entry.
+6. A remove-sharer reply carries the remaining sharer count. At zero the pool
+   keeps the vector. The bank then invalidates the entry and sends a free
+   operation for the vector, unless another request to the line is waiting
+   or has a pool operation outstanding, in which case both stay. Read own of a
+   vector-mode line invalidates every sharer but the requester, the pool
+   frees the vector when every acknowledgment is in, and the line becomes
+   owned in pointer mode.
+7. An allocation that finds the pool empty, or an invalidate-all that finds no
+   free recall slot or finds its vector under recall, is answered with retry.
+   It waits in its in-flight entry until the pool broadcasts ``PR_WAKE`` or
+   the recall of its line ends. No operation ever waits at the pool's input.
+8. When the free vectors plus those being recalled fall below the watermark,
+   or an allocation was refused since the last recall began, and a recall
+   slot is free, the pool recalls the vector under its victim hand. The hand
+   skips free vectors, vectors with a pool operation in progress and vectors
+   whose count has reached zero. The pool sends ``PR_RECALL_BLOCK`` to the
+   owning bank, which holds requests to that line and answers with the tag
+   once every operation it sent for that vector has been answered. The answer
+   lands in a register of its recall slot, so it needs no credit. The engine
+   then invalidates every sharer in the vector, counts acknowledgments, frees
+   the vector and sends ``PR_RECALL_DONE``, on which the bank invalidates the
+   entry. A vector is freed exactly once.
+9. An add-sharer or remove-sharer that arrives for a vector under recall is
+   answered with retry. A read is then replayed after the recall, when the
+   line is a miss; a remove retires, since the recall invalidates every
+   sharer. A retried victim invalidation resumes only the eviction. Every
+   request gets exactly one response and at most one miss hint.
+10. Pool messages, recall blocks and acknowledgments are taken in every cycle.
+    A bank operation short of a pool credit waits in its in-flight entry and
+    never stalls the pipeline.
+11. Agents obey the agent rules of the interface document: a sharer
+    acknowledges an invalidate at once, and an agent with a read outstanding
+    holds a forward or an owner invalidate for that line until its data has
+    arrived.
+12. After reset every bank clears its SRAMs in 256 cycles. No port returns a
+    credit until the clearing ends.
+
+A bank answers a recall block at once for a vector that none of its
+operations uses. It holds requests to the blocked way from the cycle in which
+the block reaches its input register; a request already past cycle 2 then
+may still send an operation for the vector, which the pool answers with
+retry.
+
+Pool operations
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - fields used
+     - pool action
+     - reply to the bank
+   * - allocate
+     - entry, way, line address (bank and set), three agents
+     - takes a ready free index, writes the vector and back-pointer
+     - ``PR_GRANT`` with the index, or ``PR_ALLOC_RETRY`` when none is free
+   * - add-sharer
+     - entry, index, agent, and for a response transaction ID, port and
+       ``respond``
+     - sets the agent's bit; with ``respond`` sends ``ST_SHARED_MEM`` on the
+       vector response lane of the port
+     - ``PR_ADD_DONE``, or ``PR_ADD_RETRY`` for a vector under recall (no
+       response then)
+   * - remove-sharer
+     - entry, index, agent
+     - clears the agent's bit, counts the rest
+     - ``PR_REMOVE_DONE`` with the count, or ``PR_REMOVE_RETRY``
+   * - invalidate-all
+     - entry, index, agent (the exception, or ``AGENT_NONE``), line address,
+       transaction ID
+     - takes a recall slot, sends ``SNP_INVALIDATE`` to every set bit but the
+       exception, counts acknowledgments, frees the vector
+     - ``PR_INVALIDATE_DONE``, or ``PR_INVALIDATE_RETRY``
+   * - free
+     - index
+     - frees a vector whose count is zero
+     - none
+
+Operations for one vector take effect in their order of arrival. The add-sharer
+reply and its response leave the pool's output registers in the cycle after the
+operation reaches the pool's input register. The per-SRAM update queue holds
+the sharer-bit changes until the SRAM port is free, merges changes to one
+vector, and forwards its contents to later reads of that vector. When any
+update queue has room only for the operations that dispatches already in
+flight can bring, ``pool_hold`` stops dispatches to the banks, so that every
+accepted vector-mode hit finds room. A pool word that fails its parity check
+is taken as having every agent's bit set: invalidations then reach every
+possible sharer, and a remove-sharer reports a count of 47.
+
+The allocator keeps two ready free indices, so allocations in consecutive
+cycles receive different vectors. The pool's ``PR_WAKE`` follows every cycle in
+which a vector or a recall slot was freed, and reaches each bank after any
+retry that the pool sent to it earlier.
+
+Acceptance, pipeline and latency
+--------------------------------
+
+Requests enter on the ports whenever the sender holds a credit, and wait in
+order in their ingress queue. A request is accepted when the crossbar takes it
+from the queue and dispatches it; its credit pulse leaves in that cycle. Two
+requests are accepted per cycle when the two queue heads go to different
+destinations, and the older goes first when they clash. A hit is a lookup that
+finds the line and needs no snoop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - dispatch (acceptance) to the channel register of the bank
+   * - 1
+     - bank input register
+   * - 2
+     - match against the in-flight table, the write buffer and older requests;
+       SRAM address
+   * - 3
+     - SRAM read, tag compare and hit select
+   * - 4
+     - decision, response formed, bank output register
+   * - 5
+     - channel register
+   * - 6
+     - response merge to the port register
+   * - 7
+     - response valid on ``rsp0`` or ``rsp1``
+
+A plain hit answers in 7 cycles, inside the bound of 8. A response leaves on
+the port of its request. A vector-mode hit sends its add-sharer from the bank
+output register (loaded at the end of cycle 4), which passes the relay
+register and the pool input register (end of cycle 6); the pool answers at the
+end of cycle 7 and the response merge beside it can place the response from
+cycle 9. The crossbar holds back one dispatch of the port in cycle 6, which
+frees the slot of cycle 13, so a vector-mode hit answers within 13 cycles
+while the pool relay has no backlog, inside the bound of 14.
+
+The crossbar dispatches to a bank only while it holds no ``sched_stop``, no
+``sched_free`` of the current cycle and no ``pool_hold``, and on a port only
+while that port's response credits cover every response of the port still in
+flight. A response that has waited 16 cycles for a slot makes the crossbar hold
+back one dispatch of its port.
+
+Reset
+-----
+
+``rst_n`` is synchronized by two flops and then reaches every partition and
+the top's own registers through the same number of register stages. While
+reset is asserted every register of the slice returns to its reset value in
+one edge, and every valid and credit output is low. After the synchronized
+reset ends, each bank writes zeros to all 256 words of its four SRAMs and the
+pool writes zeros to its four, in 256 cycles; then ``init_done`` rises. When
+all five partitions report it, the top sends eight credit pulses on each
+request port and ``ACK_CREDITS`` on ``ack_credit``, one a cycle. The watermark
+returns to 8 and every vector to free.
