@@ -35,7 +35,7 @@ package dir_pkg;
   localparam int BANK_LATE_CREDITS = 2;
   localparam int BANK_SNP_CREDITS = 2;
   localparam int POOL_SNP_CREDITS = 2;
-  localparam int PQ_CREDITS = 2;
+  localparam int PQ_CREDITS = 4;
   localparam int HINT_QUEUE_DEPTH = 8;
 
   // request opcodes
