@@ -1,0 +1,491 @@
+Floorplan
+=========
+
+The slice is laid out in two levels. Each partition stands its SRAMs in one
+row along its south edge and keeps its logic in the channels between them and
+in a strip above them, with every pin on the north edge (the port edge). The
+top level is an L around the memory controller's scheduler: banks 0 and 1 in
+the west arm, the pool and banks 2 and 3 in the south arm, and a spine of top
+logic between the two arms under the notch.
+
+Outlines are not typed in. The layout stages derive them from the macros, the
+synthesized cell area and the targets below, so that a change of the RTL moves
+the strip height of a partition and, through the partitions' abstracts, the
+outline of the top. The figures in this document come from the placement runs
+recorded in ``runs/``.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - item
+     - bank
+     - pool
+     - top
+   * - starting utilization
+     - 54 %, within 2 points
+     - 52 %, within 2 points
+     - 30 %, within 5 points
+   * - macro halo
+     - 2.0 um
+     - 2.0 um
+     - 1.08 um
+   * - signal layers
+     - M2 to M6
+     - M2 to M6
+     - M2 to M7
+   * - supply layers, supply pins
+     - M1 to M6, M6
+     - M1 to M6, M6
+     - M1 to M9, M9
+   * - static IR drop budget
+     - 1 % per rail
+     - 1 % per rail
+     - 2 % per rail
+   * - longest scan chain
+     - 500 flops
+     - 500 flops
+     - 500 flops
+
+Utilization is the area of the standard cells, taps included and fill
+excluded, over the area of the placement rows, measured after placement of
+the scan netlist. The rows cover the core less the macros and their halos.
+
+Partition outline
+-----------------
+
+The macros are taken in name order, so that ``u_sram0`` and ``u_sram1`` (ways
+0 to 3) form the first pair and ``u_sram2`` and ``u_sram3`` (ways 4 to 7) the
+second, and each channel holds the compare logic of four ways. The first SRAM of a
+pair is placed MY and the second R0, so that both pin sides face the logic
+channel between them. The two pairs stand back to back with their halos
+touching. Every position is a whole number of 0.054 um sites, and every macro
+origin lies on the 0.048 um grid of the M4 pins.
+
+The core width is the macro row::
+
+    W = 4 * w + 2 * c + 4 * h
+
+where ``w`` is the SRAM width rounded up to sites (16.74 um), ``h`` the halo
+in sites (2.052 um) and ``c`` the channel in sites (19.98 um in the bank,
+9.99 um in the pool, which leaves 20.00 and 10.01 um between the SRAMs). Each pair has a halo on its outer side, the two halos between the
+pairs touch, and the outer halos end at the core edge.
+
+The row of macros with its halos is ``H_m = 84 + 2 * 2 = 88`` um high in the
+bank and 46 um in the pool. The strip above it holds what the channels cannot::
+
+    strip = (A * g / u - (W * H_m - 4 * (w + 2h) * H_m)) / W
+
+``A`` is the area of the synthesized cells with every flop at the size of its
+scan flop, ``u`` the utilization target and ``g`` the growth from the
+synthesized netlist to the placed one: port buffers, taps, design and timing
+repair. ``g`` was measured on the first placements of both partitions (1.08
+for the bank, 1.06 for the pool). The core height is rounded up to whole rows
+of 0.27 um, and the die adds a margin of 1.08 um on every side.
+
+.. list-table:: Partition outlines
+   :header-rows: 1
+
+   * - figure
+     - bank
+     - pool
+   * - synthesized cells
+     - 31,267
+     - 28,055
+   * - cell area with scan flops (A)
+     - 4,866 um2
+     - 4,416 um2
+   * - channel between facing SRAMs
+     - 20.00 um
+     - 10.01 um
+   * - core width (W)
+     - 115.128 um
+     - 95.148 um
+   * - strip height
+     - 59.89 um
+     - 88.68 um
+   * - core height
+     - 147.96 um
+     - 134.73 um
+   * - die
+     - 117.288 x 150.12 um
+     - 97.308 x 136.89 um
+
+Both partitions are larger than the estimate in the plan (115 by 110 um and
+95 by 95 um), because their complete RTL has 49 % and 40 % more cells than
+the estimates of 21,000 and 20,000.
+
+Partition pins
+--------------
+
+Every port is in exactly one pin group, and the floorplan stops on a port that
+is in none or in two. The groups share the port edge in proportion to their
+pin counts, in the order below from west to east, with 2 um kept free at each
+end. Pins are on M5 at two tracks or more apart. The order puts the request
+and response channels toward the crossbar at the west end of the spine, the
+pool port toward the pool relay, and the snoop and hint channels toward their
+units, which holds in all four bank contexts because mirroring about the x
+axis keeps the order.
+
+.. list-table:: Bank pins, north edge
+   :header-rows: 1
+
+   * - group
+     - ports
+     - span (um from the west die edge)
+   * - scan head
+     - ``scan_en``, ``scan_in``
+     - 3.08 to 6.54
+   * - request
+     - ``req_valid``, ``req_port``, ``req_data``
+     - 6.54 to 23.60
+   * - response and schedule
+     - ``rsp_*``, ``vhit_*``, ``sched_free``, ``sched_stop``, ``init_done``
+     - 23.60 to 33.05
+   * - clock
+     - ``clk``, ``rst_n``, ``bank_id``
+     - 33.05 to 33.98
+   * - pool port
+     - ``pq_*``, ``pr_*``, ``rcl_*``
+     - 33.98 to 75.01
+   * - snoop and acknowledgment
+     - ``snp_*``, ``ack_*``
+     - 75.01 to 97.84
+   * - miss hint
+     - ``mh_valid``, ``mh_data``
+     - 97.84 to 110.98
+   * - scan tail
+     - ``scan_out``
+     - 110.98 to 114.21
+
+.. list-table:: Pool pins, north edge
+   :header-rows: 1
+
+   * - group
+     - ports
+     - span (um from the west die edge)
+   * - request
+     - ``req_valid``, ``req_port``, ``req_data``
+     - 3.08 to 11.35
+   * - response
+     - ``rsp_*``, ``vrsp_*``
+     - 11.35 to 22.74
+   * - operations
+     - ``pq0_*``, ``pq1_*``
+     - 22.74 to 45.53
+   * - clock and status
+     - ``clk``, ``rst_n``, ``pool_hold``, ``init_done``
+     - 45.53 to 45.97
+   * - messages and recall answers
+     - ``pr_*``, ``rcl_*``
+     - 45.97 to 80.38
+   * - snoop and acknowledgment
+     - ``snp_*``, ``ack_*``
+     - 80.38 to 91.44
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 91.44 to 94.23
+
+Top level
+---------
+
+The south arm holds, from the west, the pool at the corner, a channel, bank 2,
+a channel and bank 3, all R0 with the port edge north. The spine lies on the
+south arm. The west arm holds bank 0 on the spine and bank 1 above it, both
+mirrored about the x axis (MX), so that their port edges face south. Bank 1's
+port edge faces bank 0 across a channel, and its signals reach the spine over
+bank 0 on M7. Partition origins lie on a grid of 0.432 um in x, so that the
+partitions' M5 pins fall on the top's M5 tracks, and of 0.27 um in y.
+
+Every channel between partitions is the setting of 11.5 um rounded up to the
+0.432 um grid, and so at most 11.93 um, within the limit of 12 um. They are
+11.56 um between the pool and bank 2, 11.88 um between banks 2 and 3, and
+11.61 um between banks 0 and 1.
+
+.. list-table:: Partition places, lower left corner in die coordinates
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - x (um)
+     - y (um)
+   * - ``u_pool``
+     - R0
+     - 2.160
+     - 2.160
+   * - ``u_bank2``
+     - R0
+     - 111.024
+     - 2.160
+   * - ``u_bank3``
+     - R0
+     - 240.192
+     - 2.160
+   * - ``u_bank0``
+     - MX
+     - 2.160
+     - 182.520
+   * - ``u_bank1``
+     - MX
+     - 2.160
+     - 344.250
+
+The spine height follows from the top's own cell area in the same way as a
+partition's strip, over the spine and the channels, with a lower bound of
+30 um for the wires that run along it to banks 2 and 3. With the present top
+RTL (19,369 cells of its own, 3,955 um2 with scan flops) the bound sets it at
+30.24 um. The die's bounding box is then 359.64 by 496.53 um, against about
+350 by 370 um in the plan, because the banks are 150 um high. With the spine
+set by its wires, the top's own utilization is an outcome of about 30 %, and
+its target is set there.
+
+The channel registers of each partition are fenced in a band 4.32 um deep
+along its port edge: those of bank 1 fill the channel between banks 0 and 1,
+those of bank 0 lie at the top of the spine under bank 0, and those of banks
+2 and 3 and of the pool lie at the bottom of the spine above their partition.
+The hint queue is fenced in a box of 40 by 12 um at the notch corner, and the
+snoop and acknowledgment port registers in the first 20 um of the channel
+next to the south pins, since an output port's budget leaves no room for a
+long wire behind its register. The
+placer closes a region to every other cell, and the synthesized top keeps
+module names on registers only, so the larger units have no fence. The west
+pins draw the ingress queues to the west end.
+
+.. list-table:: Registers of the top's units after placement (die coordinates)
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - x (um)
+     - y (um)
+   * - ``u_ingress0``, ``u_ingress1``
+     - 1,494
+     - 4.5 to 108.5
+     - 37.8 to 175.8
+   * - ``u_crossbar``
+     - 91
+     - 100.7 to 108.5
+     - 68.3 to 114.2
+   * - ``u_merge``
+     - 960
+     - 37.3 to 170.9
+     - 109.9 to 175.5
+   * - ``u_relay``
+     - 1,950
+     - 43.5 to 255.0
+     - 114.5 to 182.0
+   * - ``u_snoop``
+     - 930
+     - 101.0 to 242.9
+     - 13.5 to 182.0
+   * - ``u_ack``
+     - 97
+     - 100.7 to 105.6
+     - 7.6 to 96.4
+   * - ``u_hint``
+     - 519
+     - 99.5 to 138.1
+     - 169.6 to 181.2
+
+The spine above the pool and the channel between the pool and bank 2 hold the
+ingress queues, crossbar and merge, and the relay and snoop arbiter stretch
+along the spine to bank 3. The units keep the plan's order from west to east
+but overlap, and the channel next to the pool is full from the south pins to
+the spine.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - place
+   * - west
+     - ``req0_*``, ``req1_*``, ``rsp0_*``, ``rsp1_*``, ``clk``, ``rst_n``
+     - 140.13 to 182.52 um from the south die edge, beside the spine and
+       above the pool, on M4 and M6
+   * - south
+     - ``snp_*``, ``ack_*``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 100.55 to 109.89 um from the west die edge, in the channel between the
+       pool and bank 2, on M3, M5 and M7
+   * - notch
+     - ``mh_valid``, ``mh_data``
+     - on the notch's horizontal edge from 2 um east of the inner corner,
+       one pin every 0.192 um on M5
+
+Power grid
+----------
+
+Each level has rails on M1 and M2 along the rows. The partitions add straps on
+M5 and M6 and make their M6 straps the supply pins. The SRAMs' supply pins are
+M4 rails across the macro, which meet the M5 straps above them.
+
+.. list-table:: Straps
+   :header-rows: 1
+
+   * - level
+     - layer
+     - width (um)
+     - pitch (um)
+     - note
+   * - partition
+     - M5
+     - 0.12
+     - 2.7
+     - a VDD and a VSS strap per pitch
+   * - partition
+     - M6
+     - 0.288
+     - 5.4
+     - supply pins
+   * - top
+     - M5, M6
+     - 0.12, 0.288
+     - 2.7, 5.4
+     - spine and channels only, cut at the partitions
+   * - top
+     - M7
+     - 0.544
+     - 5.4
+     - over everything, joined to the partitions' M6 pins
+   * - top
+     - M8, M9
+     - 2.0
+     - 25
+     - VDD and VSS 12.5 um apart, M9 straps are the supply pins
+
+The M5 pitch of the partitions was halved from the stock 5.4 um because the
+bank dropped 1.9 % at that pitch, in the compare logic of the channels, whose
+rows are only 16 um long. At 2.7 um both partitions drop under 0.7 %, and the
+top's spine and channels take the same pitch.
+
+The top is fed from bumps on a 50 um grid for each rail. A bump lands on every
+other M9 strap of its net, the VSS grid 25 um higher than the VDD grid, and
+feeds the strap at five points 3 um apart under its 16 um pad. The pdn stage
+writes these points as the source file of the drop analysis and as the list of
+sources for sign-off. The vias from M6 to M7 use a cut pitch of 0.078 um and
+those from M8 to M9 one of 0.114 um, which the kit's spacing rules need.
+
+.. list-table:: Static drop, estimates at placement
+   :header-rows: 1
+
+   * - level
+     - power
+     - VDD drop
+     - VSS drop
+   * - bank
+     - 22.8 mW
+     - 0.49 %
+     - 0.57 %
+   * - pool
+     - 22.0 mW
+     - 0.62 %
+     - 0.69 %
+   * - top
+     - 146 mW
+     - 1.92 %
+     - 1.67 %
+
+These estimates take the SRAMs at 4 mW (256x128) and 2.5 mW (256x64), the
+cells at the slow corner with the analysis's default activity, and the
+partition fed over all its M6 straps. The top's figure takes each bank at
+25 mW and the pool at 22 mW, which the analysis lumps at one node of the
+partition's pins, and feeds the grid from the bumps. Sign-off measures the
+drop at its own corner and activity.
+
+Scan
+----
+
+After the floorplan every plain flop (``DFFHQN``) is replaced by the scan flop
+of the same drive (``SDFH``), which keeps its name, and its scan enable is tied
+to ``scan_en``. ``SDFH`` has only an inverted output, so every stage of a chain
+inverts its data. The two flops of the reset synchronizer at the top have an
+asynchronous reset, for which the kit has no scan flop, and stay plain and off
+the chains. Any other flop without a scan twin stops the stage.
+
+After a first global placement the flops are stitched by location. The chains
+of a level are the scan ports that no partition takes. The flops are sorted by
+height and cut into as many bands as there are chains, the first chain nearest
+the north edge, and each band is chained from west to east, from its
+``scan_in`` to a buffer that drives its ``scan_out``. The stage stops when a chain would exceed 500 flops, and writes the
+order of every chain to ``scan_chains.txt``.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - level
+     - scan flops
+     - chains
+     - longest
+   * - bank
+     - 5,999
+     - 14
+     - 429
+   * - pool
+     - 5,458
+     - 12
+     - 455
+   * - top
+     - 7,348
+     - 16
+     - 460
+
+``scan_en`` reaches its loads over the buffer tree that placement builds.
+
+Placement
+---------
+
+Placement is timing driven at the slow corner with the scan netlist, the clock
+gates and the constraints of mode ``func``, ideal clocks, 5 % on-chip
+variation and 35 ps of setup uncertainty. The ports are buffered first. Global
+placement starts from the places of the scan stitch, and design repair,
+legalization and setup repair follow.
+
+.. list-table:: Placement results, slow corner
+   :header-rows: 1
+
+   * - level
+     - cells
+     - utilization
+     - setup WNS
+     - TNS
+     - hold WNS
+   * - bank
+     - 36,923
+     - 54.2 %
+     - +85.6 ps
+     - 0
+     - +18.3 ps
+   * - pool
+     - 32,344
+     - 52.6 %
+     - +55.9 ps
+     - 0
+     - +46.0 ps
+   * - top
+     - 29,344
+     - 30.4 %
+     - -247.9 ps (+72.8 ps without scan ports)
+     - -2,402 ps
+     - +47.4 ps
+
+The partitions meet the placement target of a WNS no worse than -62 ps. The
+top's functional paths meet it too, with 72.8 ps on ``req1_credit``. Its
+misses are all scan paths, which the constraints of mode ``func`` time at
+1.25 ns since they lost their false paths: ``scan_out`` of bank 1, whose pin
+drives about 350 um to the south pins (the worst, 248 ps over), and
+``scan_in`` into bank 1 (36 ps over). They run at 10 ns in mode ``shift``.
+The top was placed on the partitions' abstracts, written from their placed
+databases with ideal clocks.
+
+Checks
+------
+
+The stages stop with a failure on an illegal macro (unplaced, outside the
+core, inside another macro's halo, in an orientation that its LEF does not
+allow, or off its grid), on a supply pin that is not on its net or a supply
+net whose shapes are not all connected, on a constraint that matches nothing,
+and on an endpoint without a timing check. The layout check then holds the
+placed design to the targets of this document: utilization, halos, macro
+orientation and facing pins, the top's plain channels, pin edges, routing and
+supply layers against the limits of the level, and the scan chains traced through the netlist from each
+``scan_in`` to its ``scan_out``. ``tests/cases/layout_bad_bank.def`` is a
+placed bank that breaks each of these, and the check rejects it.

@@ -1,0 +1,75 @@
+# floorplan
+set outline_script outline_top.tcl
+set block_lefs {}
+set block_libs {}
+foreach partition {dir_bank dir_pool} {
+  lappend block_lefs $::env(BUILD)/$partition/views/$partition.lef
+  lappend block_libs $::env(BUILD)/$partition/views/${partition}_SS.lib
+}
+set core_margin 2.16
+set macro_halo 1.08
+set macro_grid {0.432 0.27}
+set macro_orientations {MX MX R0 R0 R0}
+set facing_pairs 0
+set partition_channel 11.5
+set max_channel 12.0
+set channels {u_pool u_bank2 u_bank2 u_bank3 u_bank0 u_bank1}
+set target_utilization 0.30
+set utilization_tolerance 0.05
+set placement_growth 1.04
+set min_spine_height 30.0
+set channel_register_depth 4.32
+set hint_box_width 40.0
+set hint_box_height 12.0
+set south_register_depth 20.0
+
+# pins by interface: west, south in the channel next to the pool, notch
+set pin_groups {
+  request left {req0_* req1_*}
+  response left {rsp0_* rsp1_*}
+  clock left {clk rst_n}
+  snoop bottom {snp_*}
+  acknowledgment bottom {ack_*}
+  scan bottom {scan_en scan_in* scan_out*}
+  hint notch {mh_*}
+}
+set pin_layer {M3 M5 M7}
+set pin_hor_layer {M4 M6}
+set pin_edge_margin 2.0
+set notch_pin_pitch 0.192
+
+# power grid: the partitions' M6 pins meet the M7 straps, bumps feed M9
+set supply_pin_layer M9
+set core_straps {
+  M5 0.12 0.072 2.7 0.3
+  M6 0.288 0.096 5.4 0.513
+  M7 0.544 0.512 5.4 2.0
+  M8 2.0 10.5 25.0 6.25
+  M9 2.0 10.5 25.0 6.25
+}
+set core_connects {
+  M2 M5 -
+  M5 M6 -
+  M6 M7 0.078
+  M7 M8 -
+  M8 M9 0.114
+}
+set macro_connects {M6 M7 0.078}
+set bump_pitch 50.0
+set supply_volts 0.63
+
+# scan: the reset synchronizer stays plain and off the chains
+set plain_flops {u_reset.u_sync.*}
+set max_chain_length 500
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# placement
+set placement_density 0.55
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set setup_margin 0
+set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# power estimate: the macros' power, and where the grid is fed
+set macro_power {u_bank* 0.025 u_pool 0.022}
+set ir_sources {-vsrc $results/bumps_$net.vsrc}

@@ -1,0 +1,58 @@
+# floorplan
+set outline_script outline_partition.tcl
+set block_lefs {}
+set block_libs {}
+set core_margin 1.08
+set macro_halo 2.0
+set macro_channel 20.0
+set macro_grid {0.054 0.048}
+set macro_orientations {MY R0 MY R0}
+set facing_pairs 1
+set target_utilization 0.54
+set utilization_tolerance 0.02
+set placement_growth 1.08
+set min_strip_height 10.0
+
+# pins by interface, west to east along the port edge
+set pin_groups {
+  scan_head top {scan_en scan_in*}
+  request top {req_valid req_port req_data*}
+  response top {rsp_valid rsp_late rsp_port rsp_data* rsp_credit vhit_valid vhit_port sched_free sched_stop init_done}
+  clock top {clk rst_n bank_id*}
+  pool top {pq_valid pq_data* pq_credit pr_valid pr_data* rcl_valid rcl_data*}
+  snoop top {snp_valid snp_data* snp_credit ack_valid ack_data*}
+  hint top {mh_valid mh_data*}
+  scan_tail top {scan_out*}
+}
+set pin_layer M5
+set pin_hor_layer M4
+set pin_edge_margin 2.0
+
+# power grid
+set supply_pin_layer M6
+set core_straps {
+  M5 0.12 0.072 2.7 0.3
+  M6 0.288 0.096 5.4 0.513
+}
+set core_connects {
+  M2 M5 -
+  M5 M6 -
+}
+set macro_connects {M4 M5 -}
+set bump_pitch {}
+
+# scan
+set plain_flops {}
+set max_chain_length 500
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# placement
+set placement_density 0.62
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+set setup_margin 0
+set upper_layer_rc {}
+
+# power estimate: the macros' power, and where the grid is fed
+set macro_power {u_sram* 0.004}
+set ir_sources {-source_type STRAPS}

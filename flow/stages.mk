@@ -1,0 +1,84 @@
+# layout stages: floorplan, power grid, scan and placement of each level
+OPENROAD ?= openroad
+FLOW_SCRIPTS := flow/load.tcl flow/checks.tcl
+
+level_block_views = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef $(BUILD)/$(p)/views/$(p)_SS.lib))
+
+stage_env = FLOW_DIR=flow BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+  LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/synth.v SDC=$(call level_sdc,$(1),func) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(SC_LEF_FILES)" MACRO_LEFS="$(MACRO_LEF_FILES)" \
+  LIBS="$(LIB_FILES_SS)" MACRO_LIBS="$(MACRO_LIB_FILES)" DONT_USE="$(DONT_USE)"
+
+# constraints enter at placement
+stage_inputs = $(call level_block_views,$(2)) $(if $(filter floorplan,$(1)),$(wildcard flow/outline_*.tcl)) $(if $(filter place,$(1)),$(call level_sdc,$(2),func))
+
+# $(1) stage, $(2) the file it starts from
+define flow_stage
+$(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).sha
+	@echo "layout: $$* $(1)"
+	@$$(call stage_env,$$*) $(PNR) -threads $(THREADS) -exit flow/$(1).tcl > $(BUILD)/$$*/$(1).log 2>&1 || { tail -30 $(BUILD)/$$*/$(1).log; exit 1; }
+
+$(BUILD)/%/$(1).sha: $(2) FORCE
+	$$(call stamp,$$< flow/$(1).tcl flow/$$*.tcl $(FLOW_SCRIPTS) $$(call stage_inputs,$(1),$$*),$$@)
+endef
+
+$(eval $(call flow_stage,floorplan,$(BUILD)/%/synth/synth.v))
+$(eval $(call flow_stage,pdn,$(BUILD)/%/floorplan.odb))
+$(eval $(call flow_stage,scan_swap,$(BUILD)/%/pdn.odb))
+$(eval $(call flow_stage,scan_stitch,$(BUILD)/%/scan_swap.odb))
+$(eval $(call flow_stage,place,$(BUILD)/%/scan_stitch.odb))
+
+$(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
+$(BUILD)/%/place.v: $(BUILD)/%/place.odb ;
+
+# abstract and timing views of a partition, one corner a session
+VIEW_CORNERS := SS TT FF
+$(BUILD)/%/views/views.sha: $(BUILD)/%/place.odb flow/views.tcl FORCE
+	$(call stamp,$< flow/views.tcl $(FLOW_SCRIPTS) $(call level_sdc,$*,func),$@)
+
+define view_corner
+@echo "layout: $(1) views $(2)"
+@$(call stage_env,$(1)) LIBS="$(LIB_FILES_$(2))" CORNER=$(2) $(PNR) -threads $(THREADS) -exit flow/views.tcl > $(BUILD)/$(1)/views_$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/views_$(2).log; exit 1; }
+
+endef
+
+$(BUILD)/%/views/done: $(BUILD)/%/views/views.sha
+	$(foreach corner,$(VIEW_CORNERS),$(call view_corner,$*,$(corner)))
+	@touch $@
+
+# floorplan and scan targets of the placed design
+$(BUILD)/%/layout_check.txt: $(BUILD)/%/place.def scripts/check_layout.tcl flow/%.tcl signoff/%.limits.toml
+	@$(call stage_env,$*) MACRO_LEFS="$(MACRO_LEF_FILES) $(filter %.lef,$(call level_block_views,$*))" \
+	  DEF=$< CHAINS=$(BUILD)/$*/scan_chains.txt REPORT=$@.new \
+	  $(OPENROAD) -no_init -exit scripts/check_layout.tcl > $(BUILD)/$*/layout_check.log 2>&1 || { cat $(BUILD)/$*/layout_check.log; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# the layout check rejects the bad case kept in tests/cases
+layout-check-case:
+	@$(call stage_env,dir_bank) DEF=tests/cases/layout_bad_bank.def CHAINS=tests/cases/layout_bad_bank_chains.txt REPORT=$(BUILD)/layout_check_case.txt \
+	  $(OPENROAD) -no_init -exit scripts/check_layout.tcl > $(BUILD)/layout_check_case.log 2>&1; status=$$?; \
+	  cat $(BUILD)/layout_check_case.txt; test $$status -ne 0 && echo "layout check: the bad case is rejected"
+.PHONY: layout-check-case
+
+# picture of the placed design
+$(BUILD)/%/place.png: $(BUILD)/%/place.def flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(SC_LEF_FILES)" \
+	  MACRO_LEFS="$(MACRO_LEF_FILES) $(filter %.lef,$(call level_block_views,$*))" DEF=$< IMAGE=$@ \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail $(BUILD)/$*/picture.log; exit 1; }
+
+views-%: $(BUILD)/%/views/done ;
+floorplan-%: $(BUILD)/%/pdn.odb ;
+place-%: $(BUILD)/%/place.odb
+	@cat $(BUILD)/$*/place_summary.txt
+layout-check-%: $(BUILD)/%/layout_check.txt ;
+picture-%: $(BUILD)/%/place.png ;
+
+# what other rules take from the layout
+CI_LAYOUT_STEPS := $(BUILD)/dir_bank/place.odb $(BUILD)/dir_bank/layout_check.txt $(BUILD)/dir_pool/layout_check.txt
+BANK_PLACED_NETLIST := $(BUILD)/dir_bank/place.v
+EARLY_INPUT_dir_bank := $(BUILD)/dir_bank/place.def
+EARLY_INPUT_dir_pool := $(BUILD)/dir_pool/place.def
+
+# the top is laid out around the partitions' abstracts
+$(BUILD)/$(TOP)/floorplan.sha: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/done)

@@ -1,0 +1,23 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+bank_m5_5p4_growth_1p04,dir_bank,place,72.7,0.0,16.5,,,5273.9,partition_supply_grid.rst
+bank_m5_2p7_growth_1p04,dir_bank,place,63.9,0.0,16.3,,,5281.1,partition_supply_grid.rst
+bank_m5_2p7_growth_1p08,dir_bank,place,75.3,0.0,17.2,,,5266.7,placement_growth.rst
+bank_chains_10,dir_bank,scan_stitch,,,,,,,scan_chain_count.rst
+pool_m5_5p4_growth_1p04,dir_pool,place,59.2,0.0,46.3,,,4763.4,partition_supply_grid.rst
+pool_m5_2p7_growth_1p06,dir_pool,place,67.1,0.0,42.4,,,,placement_growth.rst
+top_chains_8,betelgeuse_dir,scan_stitch,,,,,,,scan_chain_count.rst
+top_regions_every_unit,betelgeuse_dir,scan_stitch,,,,,,,top_unit_regions.rst
+top_m8_m9_50um,betelgeuse_dir,place,93.4,0.0,46.4,,,4520.5,top_supply_grid.rst
+top_real_abstracts_m5_5p4,betelgeuse_dir,place,112.3,0.0,47.1,,,4064.2,top_supply_grid.rst
+top_regions_group_lost,betelgeuse_dir,place,65.4,0.0,47.4,,,4102.3,top_unit_regions.rst
+top_regions_channel_registers,betelgeuse_dir,place,74.2,0.0,47.3,,,4201.5,top_unit_regions.rst
+top_regions_with_hint,betelgeuse_dir,place,38.4,0.0,47.3,,,4332.5,top_unit_regions.rst
+layout_check_bad_case,dir_bank,layout_check,,,,,,,layout_check_case.rst
+top_next_rtl_m7_10p8,betelgeuse_dir,place,40.1,0.0,44.0,,,4759.3,top_supply_grid.rst
+top_m7_5p4_m8_m9_2p0,betelgeuse_dir,place,25.0,0.0,44.7,,,4904.6,top_supply_grid.rst
+bank_chains_14,dir_bank,place,63.1,0.0,21.1,,,5692.3,scan_chain_count.rst
+pool_chains_12,dir_pool,place,55.9,0.0,46.0,,,4717.0,scan_chain_count.rst
+top_next_rtl_six_fences,betelgeuse_dir,place,-236.7,-3412.4,47.2,,,4669.3,top_unit_regions.rst
+top_south_port_fence,betelgeuse_dir,place,-247.9,-2401.6,47.4,,,4713.8,top_unit_regions.rst
+bank_chains_14_next_rtl,dir_bank,place,85.6,0.0,18.3,,,5252.1,placement_growth.rst
+stage_check_faults,dir_pool,place,,,,,,,stage_checks.rst
