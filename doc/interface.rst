@@ -96,7 +96,7 @@ Top-level ports
      - in, out
      - ``SCAN_CHAINS``
      - south
-     - scan chains; bits [39:0] are the banks' (``BANK_CHAINS`` each, bank 0
+     - scan chains; the lowest 4 x ``BANK_CHAINS`` bits are the banks' (``BANK_CHAINS`` each, bank 0
        lowest), the next ``POOL_CHAINS`` the pool's, the last ``TOP_CHAINS``
        the top's own
 
@@ -164,8 +164,9 @@ data for the two forward statuses and 0 otherwise.
      - meaning
    * - 0x0
      - ``ST_DONE``
-     - completed, no data moves (evict clean, write back, configuration write,
-       a read by the line's owner)
+     - completed (evict clean, configuration write, a read by the line's
+       owner); for a write back from the owner the home agent writes its data
+       to memory
    * - 0x1
      - ``ST_SHARED_MEM``
      - shared copy, the home agent supplies data from memory
@@ -178,6 +179,10 @@ data for the two forward statuses and 0 otherwise.
    * - 0x4
      - ``ST_OWN_FWD``
      - only copy, data and ownership supplied by the owner ``source``
+   * - 0x5
+     - ``ST_DONE_STALE``
+     - a write back from an agent that is not the owner: completed, and the
+       home agent must drop its data, which is older than memory
    * - 0x8
      - ``ST_ERR_OPCODE``
      - illegal opcode, nothing changed
@@ -207,7 +212,8 @@ Snoop (``snoop_t``, 80 bits): kind [79:78], target agent [77:72], line address
    * - 1
      - ``SNP_FORWARD_SHARED``
      - as owner, sends the data to the requester, keeps a shared copy,
-       acknowledges
+       acknowledges with the data for memory (``ACK_FORWARDED``), since later
+       readers of the shared line read memory
    * - 2
      - ``SNP_FORWARD_OWN``
      - as owner, sends data and ownership to the requester, drops its copy,
@@ -238,7 +244,10 @@ models.
 2. An agent with a read of a line outstanding holds a forward or an
    ``SNP_INVALIDATE_OWNER`` for that line until the response to its read has
    arrived, then serves it. An agent without a copy that receives
-   ``SNP_INVALIDATE`` acknowledges it at once.
+   ``SNP_INVALIDATE`` acknowledges it at once. If that agent has a read shared
+   of the line outstanding, it uses the data of that read once when it
+   arrives and does not keep the line, because the invalidate may have
+   overtaken the response.
 3. An owner that has sent a write back keeps the data, and serves forwards and
    ``SNP_INVALIDATE_OWNER`` for the line, until the write back is answered.
 4. Each agent sends at most one request per line at a time, and waits for its

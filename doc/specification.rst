@@ -154,17 +154,17 @@ entry, together with the decision that allocates its way.
      - none
      - unchanged
      - none
-     - ``ST_DONE``, slotted
+     - ``ST_DONE``, slotted (``ST_DONE_STALE`` for a write back)
    * - evict clean or write back
      - shared, pointers
      - *A*'s pointer cleared if listed; invalid when none is left
      - none
-     - ``ST_DONE``, slotted
+     - ``ST_DONE``, slotted (``ST_DONE_STALE`` for a write back)
    * - evict clean or write back
      - shared, vector
      - unchanged; invalid and the vector freed when the count reaches zero
      - remove-sharer *A*
-     - ``ST_DONE``, slotted
+     - ``ST_DONE``, slotted (``ST_DONE_STALE`` for a write back)
    * - evict clean or write back
      - owned by *A*
      - invalid
@@ -174,7 +174,7 @@ entry, together with the decision that allocates its way.
      - owned by *B*
      - unchanged
      - none
-     - ``ST_DONE``, slotted
+     - ``ST_DONE``, slotted (``ST_DONE_STALE`` for a write back)
    * - illegal opcode
      - any
      - unchanged
@@ -263,15 +263,19 @@ Ordering rules and hazards
 9. An add-sharer or remove-sharer that arrives for a vector under recall is
    answered with retry. A read is then replayed after the recall, when the
    line is a miss; a remove retires, since the recall invalidates every
-   sharer. A retried victim invalidation resumes only the eviction. Every
-   request gets exactly one response and at most one miss hint.
+   sharer. An add-sharer that was sent without a response (the deferred one
+   of rule 2) is replayed as a read that sends no response and no hint, so
+   that the entry written after the recall lists the agent that already
+   holds the data. A retried victim invalidation resumes only the eviction.
+   Every request gets exactly one response and at most one miss hint.
 10. Pool messages, recall blocks and acknowledgments are taken in every cycle.
     A bank operation short of a pool credit waits in its in-flight entry and
     never stalls the pipeline.
 11. Agents obey the agent rules of the interface document: a sharer
-    acknowledges an invalidate at once, and an agent with a read outstanding
+    acknowledges an invalidate at once, an agent with a read outstanding
     holds a forward or an owner invalidate for that line until its data has
-    arrived.
+    arrived, and an agent that acknowledged an invalidate while its read
+    shared was outstanding uses that read's data once and keeps no copy.
 12. After reset every bank clears its SRAMs in 256 cycles. No port returns a
     credit until the clearing ends.
 
@@ -328,8 +332,9 @@ accepted vector-mode hit finds room. A pool word that fails its parity check
 is taken as having every agent's bit set: invalidations then reach every
 possible sharer, and a remove-sharer reports a count of 47.
 
-The allocator keeps two ready free indices, so allocations in consecutive
-cycles receive different vectors. The pool's ``PR_WAKE`` follows every cycle in
+The allocator keeps a ready free index for each of the four SRAMs, so
+allocations in consecutive cycles, or two in one cycle, receive different
+vectors in different SRAMs. The pool's ``PR_WAKE`` follows every cycle in
 which a vector or a recall slot was freed, and reaches each bank after any
 retry that the pool sent to it earlier.
 

@@ -17,7 +17,7 @@ package dir_pkg;
   localparam int COUNT_W = 6;
 
   // scan chains per level
-  localparam int BANK_CHAINS = 10;
+  localparam int BANK_CHAINS = 14;
   localparam int POOL_CHAINS = 12;
   localparam int TOP_CHAINS = 16;
   localparam int SCAN_CHAINS = 4 * BANK_CHAINS + POOL_CHAINS + TOP_CHAINS;
@@ -55,6 +55,7 @@ package dir_pkg;
   localparam logic [3:0] ST_OWN_MEM = 4'h2;
   localparam logic [3:0] ST_SHARED_FWD = 4'h3;
   localparam logic [3:0] ST_OWN_FWD = 4'h4;
+  localparam logic [3:0] ST_DONE_STALE = 4'h5;
   localparam logic [3:0] ST_ERR_OPCODE = 4'h8;
   localparam logic [3:0] ST_ERR_AGENT = 4'h9;
   localparam logic [3:0] ST_ERR_CONFIG = 4'hA;

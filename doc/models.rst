@@ -1,0 +1,305 @@
+Protocol models
+===============
+
+The message protocol and the bank pipeline are checked in two Murphi models,
+``model/messages.m`` and ``model/pipeline.m``, with the explicit-state checker
+Rumur. Each model is run at the smallest size at which requests collide.
+``make -C model`` (or ``make model`` from the top) generates, compiles and runs
+every configuration under ``build/model/``, and fails when a check finds an
+error, when a fault run is not caught, or when a run has no result within
+300 s on four threads. The checker's C output is compiled with ``-O2
+-mcx16``. Idle fields are undefined in every state, so that equal states
+compare equal.
+
+Message model
+-------------
+
+The message model holds the caching agents, one bank and the pool, and the
+channels between them. Agents and lines are scalarsets, so symmetric states
+are explored once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - contents
+   * - agents
+     - copy (none, shared, owned), a data value, one request per line at a
+       time, the agent rules of the interface document; an owner may store a
+       new value at any time
+   * - channels
+     - requests, responses, snoops, acknowledgments and owner-to-requester
+       data, each unordered; bank-to-pool operations and pool messages are
+       first in, first out, as the relay is
+   * - bank
+     - directory entry in pointer or vector mode, the in-flight entries of
+       each agent and line, the per-line queue of waiting requests in order of
+       acceptance, the recall table
+   * - pool
+     - vectors with sharer bits and back-pointer, recall slots, watermark,
+       refused-allocation flag, ``PR_WAKE``
+   * - rest of the slice
+     - other lines take vectors from the pool at any time, and their recall
+       is answered at once and sends nothing to the modelled bank
+
+The bank decides each request with the protocol table of the specification
+in one step, so the bank pipeline is not part of this model. The ordering
+rules 2 and 5 to 11 are modelled as stated, including the three exceptions of
+rule 2. A request answered at once whose pool operation is still outstanding
+(a third sharer, a joiner, a removal, a vector-mode hit) moves to a second
+in-flight entry of its agent and line, because the agent can then send its
+next request to the line. An operation short of a pool credit waits in its
+entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - value
+   * - agents
+     - 3
+   * - lines
+     - 1
+   * - pointers
+     - 2
+   * - vectors
+     - 1
+   * - recall slots
+     - 1
+   * - pool operation queue
+     - 2 (``PQ_CREDITS``)
+   * - pool message queue
+     - 3
+   * - watermark
+     - 0 or 1, changed by a configuration write at any time
+   * - data values
+     - 2 per line
+
+The checks are these:
+
+- at most one owner, and no shared copy beside an owner;
+- every copy holds the latest stored value (the data check);
+- the directory covers every copy, by a pointer, a vector bit, an
+  allocation that the agent waits in, or a snoop in flight to it;
+- an owner is the owner in the directory entry;
+- a quiet pool holds exactly the vectors of vector-mode lines, and no vector
+  is freed twice or used after it is freed;
+- every message is expected by its receiver (a second response, a response
+  without a request, an acknowledgment that no entry waits for, and a forward
+  to an agent that owns nothing are errors);
+- from every state, a state is reachable in which every request has completed
+  and every in-flight entry is free (deadlock and livelock).
+
+Order is checked through the data and ownership checks, since the bank
+replays requests to a line in order of acceptance.
+
+Pipeline model
+--------------
+
+The pipeline model runs one bank set cycle by cycle. Each clock edge moves
+the pipeline one stage and applies the decision of cycle 4, with the SRAM,
+the write buffer, the in-flight table and the recall table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - contents
+   * - stages
+     - cycle 2 (SRAM address), cycle 3 (SRAM read, merged with the write
+       buffer), cycle 4 (decision)
+   * - forwarding
+     - the word written by a decision replaces that word in the lookup then in
+       cycle 3
+   * - write buffer
+     - one image per word, written by every decision, drained to the SRAM in
+       a cycle without a lookup
+   * - in-flight table
+     - ``INFLIGHT`` entries: waiting for an older request, waiting for a way,
+       waiting for acknowledgments, or waiting for a free cycle to replay or
+       write
+   * - recall table
+     - one recall of a shared line, which holds requests to the line and
+       invalidates the way through the pipeline when the recall ends
+   * - crossbar
+     - dispatches any request in any cycle while the in-flight table has an
+       entry for every lookup in flight, or leaves the cycle to the bank
+
+The protocol table is applied in pointer mode (read shared, read own, and a
+release that stands for evict clean and write back). A write that follows
+acknowledgments or a recall enters the pipeline again, reads the current word
+and writes it, as ordering rule 4 requires. A miss into a full set takes a
+victim with the victim pointer, claims the way and writes the new line after
+the victim's acknowledgments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - value
+   * - agents
+     - 2
+   * - lines
+     - 3
+   * - ways
+     - 2, in one SRAM word
+   * - in-flight entries
+     - 2
+   * - recall slots
+     - 1
+
+The checks are these:
+
+- every decision, replay and write sees exactly the current contents of
+  the set (DR1 and DR3);
+- the SRAM merged with the write buffer equals the reference contents after
+  every cycle, so no update is lost;
+- a claimed way still holds what its entry expects when the entry writes it
+  (DR2 and DR3);
+- no way is claimed by two entries or by an entry and the recall (DR2);
+- no line is held in two ways;
+- every waiting entry waits for acknowledgments, for a claimed way, for an
+  older request to its line or for a free cycle, and none of these waits for
+  another waiting entry, so the table cannot deadlock;
+- every request is answered exactly once.
+
+Decisions
+---------
+
+The specification leaves the following open, and the models take the reading
+given here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - subject
+     - reading in the models
+   * - an invalidate reaching an agent whose read shared is outstanding
+     - acknowledged at once, and the data of that read is used once and not
+       kept (see the findings)
+   * - data of a forward shared
+     - the owner's acknowledgment carries the data to the home agent, since
+       later readers of the shared line read memory
+   * - data of a write back
+     - written to memory only when the write back changes the entry
+   * - how long a forward is held
+     - until both the response and the forwarded data of the agent's read have
+       arrived
+   * - the match in cycle 2
+     - the decision in cycle 4 sees every in-flight entry and recall as they
+       stand in that cycle, which is what the cycle 2 match with the requests
+       in cycles 3 and 4 must deliver
+   * - cycle 1
+     - folded into cycle 2, as the input register adds no choice
+   * - an eviction's requester
+     - sends its next request to the line only after the eviction has ended
+   * - a remove reaching zero
+     - "another request to the line waiting" means any unanswered request to
+       the line, and any other pool operation of the line outstanding
+
+Left out
+--------
+
+The message model has no victim eviction, no miss hints, no error statuses
+and no parity. Two lines with three agents were run and passed 13 million
+states without an error in 300 s but did not finish, so the second line is
+replaced by vectors that other lines take and give back. Four agents with two
+pointers were not run for the same reason, and the joiner case is reached
+with one pointer instead. The pipeline model has no vector mode and no pool
+operations: a pool reply is a write after an external event, as an
+acknowledgment is, and the recall stands for the recall of a vector-mode
+line. A reachability check of completion (``liveness``) in the pipeline
+model did not finish within 300 s at 3.8 million states, so deadlock freedom
+there rests on the waiting-cause check above.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - case
+     - counterexample
+     - smallest fix
+   * - invalidate before data (DR14)
+     - Agent 2's read shared is answered from memory. Agent 3's read own sends
+       ``SNP_INVALIDATE`` to agent 2, which arrives first and is acknowledged
+       at once, as the agent rules require. Agent 3 becomes owner and stores.
+       Agent 2's response then arrives, and agent 2 keeps a stale copy that
+       the directory does not list.
+     - An agent that acknowledges ``SNP_INVALIDATE`` while its read shared of
+       the line is outstanding uses the data of that read once and does not
+       keep it. Holding the invalidate until the data arrives deadlocks
+       instead: a sharer whose remove was retried by a recall reads again,
+       its read waits for the recall, and the recall waits for the held
+       invalidate.
+   * - joiner under recall (rules 2 and 9)
+     - Agent 1 holds the line. Agent 2's read shared is the sharer that needs
+       a vector and is answered at once. Agent 0's read shared joins the
+       waiting allocation and is answered at once. The grant is written and
+       the joiner's add-sharer is sent, but a recall of the new vector starts
+       first, so the add-sharer is retried. After the recall the bank replays
+       agent 0's request as a read, which misses and answers agent 0 a second
+       time. Without that response agent 0 would keep a copy that no
+       directory state covers.
+     - A retried add-sharer that was sent without a response is replayed
+       after the recall as a read that sends no response and no hint, so the
+       joiner becomes a pointer sharer of the line.
+   * - write back that changes nothing
+     - Owner 5 sends a write back. Agent 7's read own was accepted first and
+       its forward is served from the data that owner 5 keeps. Agent 7 stores
+       and writes back, and its write back is accepted before owner 5's.
+       Owner 5's write back then changes nothing, and if the home agent
+       writes its data, memory holds the old value for the next reader.
+     - The home agent writes the data of a write back only when the
+       directory acted on it. The response status does not say so, so the
+       interface needs a way to tell the two ``ST_DONE`` cases apart.
+
+The first and third findings are found by the model with the reading of the
+interface document (fault runs 1 and 3 below), and the second by the
+one-pointer configuration. No counterexample was found in the pipeline
+model with the stalls and bypasses of the specification.
+
+Runs
+----
+
+Every check is seen to fail on a model with one known fault, set by the
+constant ``FAULT`` or ``POINTERS`` in a copy of the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - expected result
+   * - ``messages``
+     - none
+     - no error
+   * - ``pipeline``
+     - none
+     - no error
+   * - ``messages-stale-copy``
+     - an agent keeps the data of a read shared after an invalidate
+     - the directory covers every copy, violated
+   * - ``messages-held-invalidate``
+     - an agent holds an invalidate while its read shared is outstanding
+     - every request completes, violated
+   * - ``messages-stale-write-back``
+     - a write back that changes nothing writes memory
+     - every copy holds the latest value, violated
+   * - ``messages-joiner-recall``
+     - one pointer, so that three agents reach a joiner
+     - second response in flight, the open finding above
+   * - ``pipeline-no-forward``
+     - no forwarding from cycle 4 to cycle 3
+     - a lookup missed an older update of its set
+   * - ``pipeline-unclaimed-victim``
+     - victim and free-way choice ignore claimed ways
+     - no way is claimed twice, violated
+   * - ``pipeline-stale-write``
+     - a write after acknowledgments uses the word of its first lookup
+     - the SRAM and the write buffer hold every update, violated
+   * - ``pipeline-lost-wake``
+     - a retirement does not replay reads waiting for a way
+     - every waiting request has a cause, violated

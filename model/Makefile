@@ -1,0 +1,100 @@
+RUMUR ?= rumur
+CC ?= cc
+THREADS ?= 4
+TIME_LIMIT ?= 300
+BUILD ?= ../build/model
+
+runs := messages pipeline
+faults := messages-stale-copy messages-held-invalidate messages-stale-write-back \
+          pipeline-no-forward pipeline-unclaimed-victim pipeline-stale-write \
+          pipeline-lost-wake
+findings := messages-joiner-recall
+
+messages.source := messages.m
+messages.set :=
+
+pipeline.source := pipeline.m
+pipeline.set :=
+
+messages-stale-copy.source := messages.m
+messages-stale-copy.set := FAULT=1
+messages-stale-copy.expect := the directory covers every copy
+
+messages-held-invalidate.source := messages.m
+messages-held-invalidate.set := FAULT=2
+messages-held-invalidate.expect := liveness property "every request completes" violated
+
+messages-stale-write-back.source := messages.m
+messages-stale-write-back.set := FAULT=3
+messages-stale-write-back.expect := every copy holds the latest value
+
+pipeline-no-forward.source := pipeline.m
+pipeline-no-forward.set := FAULT=1
+pipeline-no-forward.expect := a lookup missed an older update of its set
+
+pipeline-unclaimed-victim.source := pipeline.m
+pipeline-unclaimed-victim.set := FAULT=2
+pipeline-unclaimed-victim.expect := no way is claimed twice
+
+pipeline-stale-write.source := pipeline.m
+pipeline-stale-write.set := FAULT=3
+pipeline-stale-write.expect := the SRAM and the write buffer hold every update
+
+pipeline-lost-wake.source := pipeline.m
+pipeline-lost-wake.set := FAULT=4
+pipeline-lost-wake.expect := every waiting request has a cause
+
+# one pointer lets a third agent join a pending allocation
+messages-joiner-recall.source := messages.m
+messages-joiner-recall.set := POINTERS=1
+messages-joiner-recall.expect := second response in flight to one agent for one line
+
+.PHONY: all check faults findings clean
+.SECONDEXPANSION:
+.SECONDARY:
+
+all: check faults findings
+
+check: $(runs:%=$(BUILD)/%.pass)
+faults: $(faults:%=$(BUILD)/%.caught)
+findings: $(findings:%=$(BUILD)/%.caught)
+
+$(BUILD):
+	mkdir -p $@
+
+# each NAME=VALUE replaces one constant, and the copy must show every change
+$(BUILD)/%.m: $$($$*.source) Makefile | $(BUILD)
+	cp $< $@.tmp
+	for setting in $($*.set); do \
+	  name=$${setting%%=*}; value=$${setting#*=}; \
+	  sed -i "s/^  $$name: .*;/  $$name: $$value;/" $@.tmp; \
+	  grep -q "^  $$name: $$value;" $@.tmp || { echo "$*: no constant $$name"; exit 1; }; \
+	done
+	mv $@.tmp $@
+
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck --output $@ $<
+
+$(BUILD)/%.run: $(BUILD)/%.c
+	$(CC) -O2 -mcx16 -o $@ $< -lpthread
+
+$(BUILD)/%.pass: $(BUILD)/%.run
+	rm -f $@
+	status=0; timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "$*: no result within $(TIME_LIMIT) s"; exit 1; fi; \
+	grep -q "No error found" $(BUILD)/$*.log && [ $$status -eq 0 ] || \
+	  { grep -A3 "error trace for" $(BUILD)/$*.log; grep "not hit" $(BUILD)/$*.log; echo "$*: failed, see $(BUILD)/$*.log"; exit 1; }
+	grep "states, .* rules fired" $(BUILD)/$*.log | tail -1 | sed 's/^[[:space:]]*/$*: /'
+	touch $@
+
+$(BUILD)/%.caught: $(BUILD)/%.run
+	rm -f $@
+	status=0; timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "$*: no result within $(TIME_LIMIT) s"; exit 1; fi; \
+	[ $$status -ne 0 ] && grep -qF '$($*.expect)' $(BUILD)/$*.log || \
+	  { echo "$*: expected to fail with '$($*.expect)'"; exit 1; }
+	echo "$*: fails as expected: $($*.expect)"
+	touch $@
+
+clean:
+	rm -rf $(BUILD)
