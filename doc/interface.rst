@@ -247,7 +247,8 @@ models.
    ``SNP_INVALIDATE`` acknowledges it at once. If that agent has a read shared
    of the line outstanding, it uses the data of that read once when it
    arrives and does not keep the line, because the invalidate may have
-   overtaken the response.
+   overtaken the response. An owner never reads its own line, and serves a
+   forward for it at once.
 3. An owner that has sent a write back keeps the data, and serves forwards and
    ``SNP_INVALIDATE_OWNER`` for the line, until the write back is answered.
 4. Each agent sends at most one request per line at a time, and waits for its

@@ -1,0 +1,271 @@
+Design review
+=============
+
+The plan was reviewed before design work from three sides: ordinary
+operation, limits and errors, and the budgets. Every finding below comes with
+a case that fails on the plan as it was first written. The fix is the one now
+in the specification, and the last column names the top-level testbench run
+(``+test=NAME``) or the flow check that covers it. Findings DR1 to DR23 come
+from the first review, DR24 to DR29 from a second review of the plan. All six
+of the second review's cases hold for the plan as written and are fixed in the
+specification.
+
+The testbench checks every response, snoop and miss hint against its
+reference model in every run, so the runs named below add the sequence that
+provokes each case. Latency bounds are checked on every hit whose line has no
+older request still waiting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR1
+     - serious
+     - Read shared of two lines held in the two ways of one SRAM word reach a
+       bank one cycle apart, and the second write drops the first sharer. Two
+       misses one cycle apart take the same free way. A read own and a read
+       shared of one line are both granted.
+     - The cycle 2 match covers the requests in cycles 3 and 4, and each
+       decision forwards its new word to the lookup behind it
+       (Specification, Ordering rules and hazards, rule 1).
+     - ``races``: each of the three cases at spacings of 1, 2 and 3 cycles,
+       then a read own of each line whose snoops must name every sharer.
+   * - DR2
+     - serious
+     - A miss picks a way whose line has a read own waiting for
+       acknowledgments. Two misses into one full set pick the same victim.
+     - Victim and free-way choice skip claimed ways, and a miss with no way
+       free waits (rule 3).
+     - ``races``: two misses into a full set at spacings of 1, 2 and 10, each
+       victim evicted once; a miss into a set whose eight ways are all
+       claimed by slow read owns.
+   * - DR3
+     - serious
+     - A victim way is under invalidation while a read shared of the other
+       way of its word writes. The new line is written from the stale word
+       and the new sharer is lost.
+     - A write that follows acknowledgments or a pool reply reads the current
+       word first (rule 4).
+     - ``races``: six ways claimed, the victim's sharer acknowledges late,
+       and a read shared writes the other way of the word meanwhile.
+   * - DR4
+     - serious
+     - With a channel register per partition a vector-mode hit answered in 16
+       or 17 cycles. Two vector hits together collided on the relay.
+     - One relay stage each way, the pool answers in one cycle, its reply goes
+       straight to the response merge, and a held-back dispatch frees the
+       slot.
+     - ``vector``: pairs of vector hits dispatched together to two banks,
+       each within 14; figure ``vector_hit_latency`` in every run.
+   * - DR5
+     - serious
+     - Hits measured from port capture answered in 9 or more cycles after a
+       port clash, a hold-back or a queue backlog.
+     - Acceptance is the dispatch, marked by the credit pulse. The crossbar
+       owns every bank's lookup schedule. A plain hit answers in 7.
+     - Figure ``hit_latency`` (bound 8) from the credit pulse in every run,
+       among acknowledgments, replays and recalls in ``random`` and
+       ``recall``.
+   * - DR6
+     - serious
+     - A per-lookup credit loop gave one lookup per cycle, and random banks
+       with head-of-line blocking gave 1.75.
+     - No per-lookup credit loop. Throughput is stated for plain hits spread
+       evenly over the banks.
+     - ``workload``: figure ``lookups_per_kcycle`` (bound 2,000) and
+       ``random_bank_lookups_per_kcycle`` beside it.
+   * - DR7
+     - serious
+     - A raised watermark fills the eight recall slots, and an invalidate-all
+       waiting for a slot at the pool input blocks the recall answers. An
+       allocation waiting on an empty pool does the same.
+     - Refused operations get retry and wait in their in-flight entry, recall
+       answers land in per-slot registers, and no bank operation stalls the
+       pipeline (rules 7, 8 and 10).
+     - ``recall``: watermark 1,024 with a read own of a vector-mode line and
+       slow acknowledgments; ``exhaust``: invalidate-alls and allocations with
+       the pool empty.
+   * - DR8
+     - serious
+     - A miss whose vector-mode victim is under recall gets retry, and the
+       replay sends a second response and a second hint.
+     - A retried victim invalidation resumes only the eviction (rule 9).
+     - ``recall``: a miss into a set of eight vector-mode lines while all of
+       them are recalled; one response and one hint per request in every
+       run.
+   * - DR9
+     - serious
+     - The owner's write back crosses a forward own and, replayed later,
+       invalidates the new owner. An evict clean crossing an invalidate
+       clears the new owner's pointer.
+     - A write back or evict clean acts only from the owner or a listed
+       sharer, and neither allocates (rule 5).
+     - ``races``: write back against forward own and forward shared, evict
+       clean against invalidate and invalidate-all, each in both port orders
+       at three spacings.
+   * - DR10
+     - serious
+     - Eight readers of one vector-mode line serialize behind each other's
+       pool round trip.
+     - Add-sharer operations waiting only for the pool do not block later
+       vector-mode reads (rule 2).
+     - ``vector``: eight readers within eight cycles, each within 14.
+   * - DR11
+     - serious
+     - All sharers of a vector-mode line evict and the empty vector stays
+       allocated.
+     - The remove reply carries the count, and at zero the vector is freed
+       (rule 6).
+     - ``vector`` and ``recall``: after the evicts, the free count is read
+       through the watermark (no recall at the expected count, exactly one
+       recall one above it).
+   * - DR12
+     - serious
+     - The recall hand reaches a vector whose invalidate-all is running, and
+       the vector is freed twice.
+     - The hand skips vectors with an operation in progress (rule 8).
+     - ``recall``: watermark 1,024 while a read own with slow acknowledgments
+       runs, then the free count read through the watermark. A double free
+       is not visible at the ports by other means.
+   * - DR13
+     - serious
+     - Four 84 um SRAMs cannot face the port edge of a 115 um bank.
+     - Two facing pairs around logic channels, with halos.
+     - Floorplan check of the layout flow (orientation, halos) and the placed
+       layout picture.
+   * - DR14
+     - minor
+     - An invalidate from a later read own reaches a reader before its data.
+     - Agents hold forwards and owner invalidates while a read is
+       outstanding and answer an invalidate at once. An agent whose read
+       shared is overtaken by an invalidate uses that read's data once and
+       keeps no copy (Interface, Agent rules).
+     - The testbench agents obey those rules in every run, and their copies
+       are checked at every grant.
+   * - DR15
+     - minor
+     - Two banks miss in one cycle, and the hint output has no flow control.
+     - An eight-entry hint queue that drops the newest when full.
+     - ``races``: 96 misses at two a cycle, then misses one every other cycle
+       with no drop allowed. A missing hint fails unless the hint output was
+       busy long enough for the queue to fill.
+   * - DR16
+     - minor
+     - Two vector operations a cycle saturate the pool SRAMs.
+     - A per-SRAM update queue, with ``pool_hold`` as back-pressure.
+     - ``vector``: 400 cycles of vector-mode hits on four lines allocated to
+       one pool SRAM.
+   * - DR17
+     - minor
+     - A forwarded read finds no free slot while both ports hit every cycle.
+     - A response that has waited 16 cycles holds back one dispatch.
+     - ``races``: a forwarded read among sustained hits on both ports,
+       answered within 100 cycles.
+   * - DR18
+     - minor
+     - A bad parity bit in one way is hidden when the other way is written.
+     - The other way is copied as read, and parity is checked on every way.
+     - Not covered. A parity error cannot be made through the ports, and the
+       testbench holds ``scan_en`` low, so ``ST_ERR_PARITY`` is never
+       reached.
+   * - DR19
+     - minor
+     - A third sharer found in pointer mode had no bound.
+     - It is answered as a plain hit, and the grant is written later.
+     - ``vector`` and ``exhaust``: third sharer within 8, also with the pool
+       empty.
+   * - DR20
+     - minor
+     - Two allocations in consecutive cycles got the same index.
+     - The allocator keeps a ready free index for each pool SRAM
+       (Specification, Pool operations).
+     - ``races``: four allocations in two cycles, then a read own of each
+       line whose snoops must name exactly its three sharers.
+   * - DR21
+     - minor
+     - Waiters on one hot line fill the in-flight table, leaving no room for
+       recall blocks.
+     - Recall blocks use their own table, and the bank stops dispatches when
+       entries run low.
+     - ``recall``: 24 read owns of one line with slow acknowledgments while
+       the bank's vectors are recalled.
+   * - DR22
+     - minor
+     - The order of requests to one line from different ports was undefined.
+     - Order across ports is free and order within a port is kept
+       (Interface, Ordering and outcomes at the ports).
+     - The reference model orders each line's requests by their credit
+       pulses, so either order is accepted. ``races`` sends such pairs in the
+       same cycle.
+   * - DR23
+     - minor
+     - The outline arithmetic did not add up.
+     - Restated.
+     - Outline measured at RTL freeze.
+   * - DR24
+     - serious
+     - Two sharers both send read own. The second holds the invalidate of the
+       first while its own request waits behind it, so neither completes.
+       The same happens when a recall meets a sharer whose read own waits.
+     - A sharer acknowledges an invalidate at once, also with a read own
+       outstanding (Interface, Agent rules, rule 1).
+     - ``races``: both orders, pointer and vector mode; ``recall``: a recall
+       started beside a sharer's read own at six offsets.
+   * - DR25
+     - serious
+     - The last sharer of a vector evicts while another agent's read shared
+       follows. The vector is freed under the waiting read, and a late evict
+       clean from a non-sharer clears a bit of the reallocated vector.
+     - At zero the pool keeps the vector, and the bank frees it only when no
+       other request to the line waits or has a pool operation outstanding
+       (Specification, Ordering rules and hazards, rule 6).
+     - ``recall``: the following read must leave the line in vector mode; a
+       non-sharer's evict and a new allocation in the same cycles, then the
+       new vector's sharers checked through a read own and the free count.
+   * - DR26
+     - serious
+     - The owner's write back crosses a forward. The owner has dropped its
+       data, or the write back clears the pointer of the agent that was
+       forwarded to.
+     - The owner keeps its data until the write back is answered, and the
+       write back then clears only its own pointer. A write back from an agent
+       that no longer owns the line is answered ``ST_DONE_STALE``, so that its
+       data is dropped (Interface, Agent rules, rule 3, and Messages).
+     - ``races``: write back behind a forward shared, answered
+       ``ST_DONE_STALE``, with the line's next read own checked for the
+       sharers left.
+   * - DR27
+     - serious
+     - After reset the sender could not tell which credit pulses announce the
+       queue and which mark acceptance.
+     - No credit before clearing ends, then eight pulses per request port,
+       and request n is accepted at pulse n+8 (Interface, Credits and reset).
+     - ``reset``: exactly eight pulses per port and four acknowledgment
+       credits, none within 256 cycles, and a request sent in the first
+       cycle a credit allows accepted at the ninth pulse, after a reset in
+       mid-traffic and one during clearing.
+   * - DR28
+     - serious
+     - A fourth sharer right behind the third waited for the allocation and
+       broke the hit bound, and with the pool empty it waited for a recall.
+     - A read shared that would join a waiting allocation is answered at once
+       as a plain hit (rule 2). If a recall retries its add-sharer, it is
+       replayed without a response or hint (rule 9).
+     - ``vector`` and ``exhaust``: third and fourth sharer each within 8;
+       ``recall``: a joiner whose new vector is recalled at once, with one
+       response, no hint, and its copy invalidated by the next read own.
+   * - DR29
+     - serious
+     - Sustained vector-mode hits whose vectors sit in one pool SRAM overflow
+       its update queue, and accepted hits answer late.
+     - ``pool_hold`` stops dispatches while an update queue can take only the
+       operations already in flight, so every accepted vector-mode hit finds
+       room (Specification, Pool operations).
+     - ``vector``: every hit of the 400-cycle run within 14. The vectors are
+       allocated one at a time, and the run assumes that the allocator hands
+       out indices in order.
