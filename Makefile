@@ -1,0 +1,131 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD := build
+TOP := betelgeuse_dir
+PARTITIONS := dir_bank dir_pool
+LEVELS := $(TOP) $(PARTITIONS)
+
+all: synth
+
+FORCE:
+.PHONY: all FORCE
+
+# level description: sources, bench and plusargs
+level_json = $(if $(filter $(TOP),$(1)),design.json,designs/$(1).json)
+json_read = import json, sys, functools; value = functools.reduce(lambda node, key: node[int(key)] if isinstance(node, list) else node[key], sys.argv[2:], json.load(open(sys.argv[1])))
+json_value = $(shell python3 -c '$(json_read); print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2))
+json_files = $(shell python3 -c '$(json_read); import glob; print(" ".join(name for pattern in value for name in sorted(glob.glob(pattern))))' $(1) $(2))
+json_lines = python3 -c '$(json_read); print("\n".join(value))' $(1) $(2)
+
+level_rtl = $(call json_files,$(call level_json,$(1)),files)
+level_sdc = constraints/$(1)_$(2).sdc
+level_boxes = $(if $(filter $(TOP),$(1)),$(PARTITIONS))
+
+# the top is synthesized against the partitions' slow views with SYNTH_WITH_VIEWS=1, which
+# brings their layout up to date first; otherwise the partitions are black boxes without timing
+SYNTH_WITH_VIEWS ?= 0
+level_box_views = $(if $(filter $(TOP),$(1)),$(if $(filter 1,$(SYNTH_WITH_VIEWS)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/done)))
+level_box_libs = $(foreach done,$(call level_box_views,$(1)),$(dir $(done))$(notdir $(patsubst %/views/,%,$(dir $(done))))_SS.lib)
+
+# content stamp: the file changes only when the inputs' content or the settings change,
+# so a stage that depends on it is redone for a real change and never for a date
+# $(1) input files, $(2) stamp file, $(3) settings
+define stamp
+@mkdir -p $(dir $(2))
+@sha256sum $(sort $(1)) > $(2).new
+@echo '$(3)' >> $(2).new
+@if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); fi
+endef
+
+# bench
+SIM_DIR := $(BUILD)/sim
+BENCH_TOP = $(call json_value,design.json,bench top)
+BENCH_FILES = $(call json_files,design.json,bench files)
+BENCH_PERIOD = $(call json_value,design.json,clocks 0 period_ns)
+
+include tools/tools.mk
+include flow/stages.mk
+
+ifneq ($(BANK_PLACED_NETLIST),)
+$(eval $(call equivalence_rule,dir_bank,$(BANK_PLACED_NETLIST),equivalence_placed,scan_out))
+endif
+
+# synthesis
+synth: $(foreach level,$(LEVELS),synth-$(level))
+synth-%: $(BUILD)/%/synth/synth.v
+	@cat $(BUILD)/$*/synth/summary.txt
+synth-bank: synth-dir_bank
+synth-pool: synth-dir_pool
+synth-top: synth-$(TOP)
+.PHONY: synth synth-bank synth-pool synth-top
+
+# simulation file list: RTL, the project's macro and cell models, bench
+SIM_SOURCES = $(call level_rtl,$(TOP)) $(SIM_MODELS) $(BENCH_FILES)
+
+$(SIM_DIR)/files.f: $(SIM_DIR)/files.sha
+	@printf '%s\n' $(SIM_SOURCES) > $@
+
+$(SIM_DIR)/files.sha: FORCE
+	$(call stamp,$(SIM_SOURCES) design.json,$@,$(SIM_SOURCES))
+
+# bench in Verilator, every run of design.json
+$(SIM_DIR)/verilator/Vbench: $(SIM_DIR)/files.f
+	@mkdir -p $(@D)
+	@echo "building the bench in Verilator"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique \
+	  --output-split-cfuncs 1000 --output-groups 4 -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(@D) -o Vbench \
+	  -f $(SIM_DIR)/files.f > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+sim: $(SIM_DIR)/verilator/Vbench
+	@passed=0; failed=0; number=0; \
+	while read -r words; do \
+	  number=$$((number + 1)); log=$(SIM_DIR)/verilator/run$$number.log; \
+	  if timeout 300 $< +verilator+quiet $$words +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
+	     && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE "BENCH FAIL|%Error" $$log; then \
+	    passed=$$((passed + 1)); echo "pass  $$words"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$words ($$log)"; tail -n 3 $$log; \
+	  fi; \
+	done < <($(call json_lines,design.json,bench plusargs)); \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+.PHONY: sim
+
+# equivalence of the synthesized bank, and of the placed one that the layout stages name
+eqcheck-bank: $(BUILD)/dir_bank/equivalence_synth/pass $(if $(BANK_PLACED_NETLIST),$(BUILD)/dir_bank/equivalence_placed/pass)
+.PHONY: eqcheck-bank eqcheck-bank-fault
+
+# sign-off
+signoff-%: FORCE
+	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*
+
+# constraints against the limits, on the placed layout where the flow made one, else on the netlist
+early_input = $(or $(EARLY_INPUT_$(1)),$(BUILD)/$(1)/synth/synth.v)
+early: $(foreach level,$(LEVELS),early-$(level))
+early-%: FORCE
+	@$(MAKE) --no-print-directory $(call early_input,$*)
+	signoff run signoff/$*.toml -j $(THREADS) --early $(call early_input,$*) --out $(BUILD)/signoff/$*.early
+.PHONY: early
+
+# CI: every step runs, and the last line counts them
+CI_STEPS = tools-check $(foreach level,$(LEVELS),ci-design-$(level)) $(CI_LAYOUT_STEPS) eqcheck-bank $(foreach level,$(LEVELS),early-$(level))
+
+ci-design-%: FORCE
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/$*.ci
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+.PHONY: ci
+
+# reference model
+model:
+	$(MAKE) -C model
+.PHONY: model

@@ -1,0 +1,110 @@
+include = "signoff/dir_bank.limits.toml"
+design = "designs/dir_bank.json"
+
+[files]
+synth = "build/dir_bank/synth/synth.v"
+def = "build/dir_bank/final.def"
+gds = "build/dir_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dir_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dir_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+# the bench runs the whole slice, so the other partition's SRAM needs its model too
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# every port: driver and load of the constraints
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# channel interfaces, through the top's channel registers beside the bank
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "bank_id*"
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "req_*"
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "rsp_*"
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "vhit_*"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "sched_*"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "init_done"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "snp_*"
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "ack_*"
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "mh_*"
+output_ns = [0.0, 0.6]
+
+# pool port, to and from the pool relay at the far end of the spine
+[[timing.port]]
+name = "pq_*"
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "pr_*"
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "rcl_*"
+output_ns = [0.0, 0.75]
+
+# scan
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis; the RTL ties scan_out low"

@@ -1,0 +1,105 @@
+include = "signoff/dir_pool.limits.toml"
+design = "designs/dir_pool.json"
+
+[files]
+synth = "build/dir_pool/synth/synth.v"
+def = "build/dir_pool/final.def"
+gds = "build/dir_pool/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dir_pool_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dir_pool_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# the bench runs the whole slice, so the other partition's SRAM needs its model too
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+# every port: driver and load of the constraints
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# channel interfaces, through the top's channel registers beside the pool
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "req_*"
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "rsp_*"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "snp_*"
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "ack_*"
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "pool_hold"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "init_done"
+output_ns = [0.0, 0.6]
+
+# pool relay: recall answers and messages through its registers, operation lanes after its choice
+[[timing.port]]
+name = "rcl_*"
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "pr_*"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "pq0_*"
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "pq1_*"
+input_ns = [0.0, 1.0]
+
+# vector-mode hit responses into the response merge
+[[timing.port]]
+name = "vrsp_*"
+output_ns = [0.0, 0.675]
+
+# scan
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis; the RTL ties scan_out low"
