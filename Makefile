@@ -110,7 +110,7 @@ early-%: FORCE
 .PHONY: early
 
 # CI: every step runs, and the last line counts them
-CI_STEPS = tools-check $(foreach level,$(LEVELS),ci-design-$(level)) $(CI_LAYOUT_STEPS) eqcheck-bank $(foreach level,$(LEVELS),early-$(level))
+CI_STEPS = tools-check $(foreach level,$(LEVELS),ci-design-$(level)) $(CI_LAYOUT_STEPS) layout-check-case eqcheck-bank eqcheck-bank-fault $(foreach level,$(LEVELS),early-$(level))
 
 ci-design-%: FORCE
 	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/$*.ci
