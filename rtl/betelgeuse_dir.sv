@@ -146,6 +146,8 @@ module betelgeuse_dir
   logic [1:0][3:0] vrsp_count;
   logic [1:0] vrsp_waiting;
   logic [1:0] vrsp_expected;
+  logic [1:0][1:0] vrsp_retried;
+  logic [1:0] vector_pending;
   logic [1:0] late_waiting;
   logic [3:0] merge_rsp_credit;
   logic [1:0] rsp_valid;
@@ -233,6 +235,8 @@ module betelgeuse_dir
     .starving         (starving),
     .vrsp_waiting     (vrsp_waiting),
     .vrsp_expected    (vrsp_expected),
+    .vrsp_retried     (vrsp_retried),
+    .vector_pending   (vector_pending),
     .late_waiting     (late_waiting),
     .slot_reserved    (slot_reserved),
     .vrsp_ok          (vrsp_ok),
@@ -500,6 +504,10 @@ module betelgeuse_dir
     .pq1_data       (pool_pq1_data),
     .vrsp_count     (vrsp_count),
     .vrsp_expected  (vrsp_expected),
+    .vrsp_valid     (pool_vrsp_valid),
+    .vrsp_port      (pool_vrsp_port),
+    .vrsp_retried   (vrsp_retried),
+    .vector_pending (vector_pending),
     .pool_pr_valid  (pool_pr_valid),
     .pool_pr_data   (pool_pr_data),
     .bank_pr_valid  (bank_pr_valid),

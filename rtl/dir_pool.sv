@@ -476,7 +476,7 @@ module dir_pool
   assign pool_hold = pool_hold_q;
 
   // the engine sends invalidates only, to agents 0 to 47
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ack_valid_q |-> (ack_q.agent < AGENT_W'(AGENTS)) && (ack_q.kind != ACK_FORWARDED));
 
 endmodule

@@ -138,18 +138,18 @@ module pool_alloc
     assign free_sram = free_index[port][1:0];
     assign free_word = free_index[port][INDEX_W-1:2];
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       free_valid[port] |-> !map_q[free_sram][free_word]
         && !(ready_valid_q[free_sram] && (ready_word_q[free_sram] == free_word)));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     &free_valid |-> free_index[0] != free_index[1]);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     &grant |-> grant_index[0][1:0] != grant_index[1][1:0]);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     free_count_q <= (INDEX_W+1)'(VECTORS));
 
 endmodule

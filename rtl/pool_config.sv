@@ -66,7 +66,7 @@ module pool_config
   assign rsp_port = rsp_port_q;
   assign rsp = rsp_out_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     req_valid |-> req.opcode == OP_CONFIG_WRITE);
 
 endmodule

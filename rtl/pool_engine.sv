@@ -278,7 +278,8 @@ module pool_engine
     logic [WAY_W-1:0]     way;
 
     assign take_first = first_valid && (first_slot == SLOT_W'(s));
-    assign load_first = (invalidate_take[0] || recall_reading) && (first_slot == SLOT_W'(s));
+    assign load_first = (invalidate_take[0] || (recall_reading && (state_q[s] == SLOT_IDLE)))
+                        && (first_slot == SLOT_W'(s));
     assign take_second = invalidate_take[1] && (invalidate_slot[1] == SLOT_W'(s));
 
     always_comb begin
@@ -303,7 +304,8 @@ module pool_engine
     assign drain_pops = queue_pops[sram];
 
     // the hand's candidate slot is loaded in every read cycle of the hand, taken or not,
-    // so that the gate enable does not wait for the SRAM data
+    // so that the gate enable does not wait for the SRAM data. the candidate must be idle,
+    // because with no slot free the slot search points at a busy slot.
     assign wide_write = load_first || take_second || (answered && (state_q[s] == SLOT_ANSWER)) || !rst_n;
 
     clock_gate u_gate (
@@ -415,26 +417,29 @@ module pool_engine
     assign slot_recall[s] = recall_q[s];
     assign slot_index[s] = index_q[s];
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (state_q[s] == SLOT_READ) |-> data_here);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       acked |-> (state_q[s] == SLOT_SNOOP) && (outstanding_q[s] != '0));
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       answered |-> (state_q[s] == SLOT_ANSWER));
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (take_first || take_second) |-> (state_q[s] == SLOT_IDLE));
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      slot_busy[s] |-> !load_first && !take_second);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(invalidate_take[0] && invalidate_take[1] && (invalidate_slot[0] == invalidate_slot[1])));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credit_q <= 2'(POOL_SNP_CREDITS));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(recall_take && (invalidate_take != 2'b00)));
 
 endmodule

@@ -126,7 +126,7 @@ module pool_msg
   assign pr_valid = pr_valid_q;
   assign pr_data = pr_msg_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (source_accept & ~source_valid) == '0);
 
 endmodule

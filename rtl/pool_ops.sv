@@ -150,14 +150,14 @@ module pool_ops
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       op_valid[lane] |-> is_alloc[lane] || is_add[lane] || is_remove[lane] || is_invalidate[lane] || is_free[lane]);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (op_valid[lane] && (op[lane].op != PQ_ALLOC)) |-> !in_invalidate);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     &op_valid |-> op_bank[0] != op_bank[1]);
 
 endmodule

@@ -347,16 +347,16 @@ module pool_queue
   assign result_valid = result_valid_q;
   assign result_bank = result_bank_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (count_q <= 5'(DEPTH)) && (head_q < POINTER_W'(DEPTH)) && (tail_q < POINTER_W'(DEPTH)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     alloc_valid |-> !alloc_full_q[alloc_tail_q]);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(init_active && ((push_valid != 2'b00) || alloc_valid)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     engine_grant |-> !(alloc_full_q[0] && (alloc_q[0].addr == engine_addr))
                      && !(alloc_full_q[1] && (alloc_q[1].addr == engine_addr)));
 

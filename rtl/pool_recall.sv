@@ -164,7 +164,7 @@ module pool_recall
   assign msg_bank = msg_bank_q;
   assign msg = msg_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     reading_q |-> !probe_free);
 
 endmodule

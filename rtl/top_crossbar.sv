@@ -28,6 +28,8 @@ module top_crossbar
   input  logic [1:0]            starving,
   input  logic [1:0]            vrsp_waiting,
   input  logic [1:0]            vrsp_expected,
+  input  logic [1:0][1:0]       vrsp_retried,
+  input  logic [1:0]            vector_pending,
   input  logic [1:0]            late_waiting,
   output logic [1:0]            slot_reserved,
   output logic [1:0]            vrsp_ok,
@@ -146,7 +148,7 @@ module top_crossbar
 
     // the sends of this cycle arrive last, so they only select among finished sums
     assign spare_base[p] = spare[p] + 8'(rsp_credit_q[p]) + 8'(slot_released[p]);
-    assign unclaimed_base[p] = unclaimed[p] + 10'(rsp_credit_q[p]) + 10'(slot_released[p]) - 10'(vhit_claimed[p]);
+    assign unclaimed_base[p] = unclaimed[p] + 10'(rsp_credit_q[p]) + 10'(slot_released[p]) + 10'(vrsp_retried[p]) - 10'(vhit_claimed[p]);
     assign spare_taken[p] = 2'(nonslot_sent[p]) + 2'(dispatch[p]);
     assign unclaimed_taken[p] = 2'(late_sent[p]) + 2'(dispatch[p]);
     assign spare_next[p] = spare_base[p] - 8'(spare_taken[p]);
@@ -232,6 +234,8 @@ module top_crossbar
     hold_never_wraps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hold_count[p] != '1);
     dispatch_has_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dispatch[p] |-> spare[p] > 8'(nonslot_sent[p]));
     free_slot_use_foreseen: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) nonslot_sent[p] |-> nonslot_possible[p]);
+    vector_claims_settled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !vector_pending[p] && !vrsp_waiting[p] && (vhit_count[p] == 3'd0) && (vhit_claimed[p] == 3'd0) |-> spare[p] == 8'(unclaimed[p]));
   end
 
   no_dispatch_to_held_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (target_valid[3:0] & (sched_stop | sched_free)) == 4'd0);
