@@ -95,6 +95,9 @@ module pool_engine
   logic [WAY_W-1:0]                 first_way;
 
   logic [SLOTS-1:0]                 snoop_ready;
+  logic [SLOTS-1:0]                 send_masked;
+  logic [SLOTS-1:0]                 send_pick;
+  logic [SLOTS-1:0]                 send_mask_q;
   logic                             send;
   logic [SLOT_W-1:0]                send_slot;
   logic [63:0]                      send_bits;
@@ -169,11 +172,24 @@ module pool_engine
     assign done_ready[s] = (state_q[s] == SLOT_SNOOP) && (pending_q[s] == '0) && (outstanding_q[s] == '0);
   end
 
+  // slots take turns, starting above the last one that sent, so that a long
+  // recall cannot hold back the snoops of a slot with a higher number
+  assign send_masked = snoop_ready & send_mask_q;
+  assign send_pick = (send_masked != '0) ? send_masked : snoop_ready;
+
   pool_first_one #(.WIDTH(SLOTS), .HIGHEST(1'b0)) u_send_slot (
-    .bits  (snoop_ready),
+    .bits  (send_pick),
     .found (send_found),
     .index (send_slot)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_mask_q <= '1;
+    end else if (send) begin
+      send_mask_q <= ~((SLOTS'(2) << send_slot) - SLOTS'(1));
+    end
+  end
 
   assign send = send_found && agent_found && (credit_q != 2'd0);
   assign send_bits = {{(64-AGENTS){1'b0}}, pending_q[send_slot]};
