@@ -112,8 +112,11 @@ early-%: FORCE
 # CI: every step runs, and the last line counts them
 CI_STEPS = tools-check $(foreach level,$(LEVELS),ci-design-$(level)) $(CI_LAYOUT_STEPS) layout-check-case eqcheck-bank eqcheck-bank-fault $(foreach level,$(LEVELS),early-$(level))
 
+# CI runs alone on the machine, so its sign-off steps take more threads
+CI_THREADS ?= 12
+
 ci-design-%: FORCE
-	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/$*.ci
+	signoff run signoff/$*.toml -j $(CI_THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.ci
 
 ci:
 	@passed=0; failed=0; \

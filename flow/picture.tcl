@@ -5,7 +5,11 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(DEF)
 
 # cells and macros over the upper straps, rails hidden
-save_image -resolution 0.1 \
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M1 false} \
