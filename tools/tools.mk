@@ -6,6 +6,9 @@ EQCHECK := eqcheck
 
 THREADS ?= 4
 
+# the router's tree builder spends skew on timing unless bounded; the bound is its own option
+PNR_CTS_ARGS := -max_skew 40
+
 tools-check:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQCHECK); do \
 	  if ! command -v $$tool > /dev/null; then echo "missing: $$tool"; exit 1; fi; \
@@ -109,7 +112,7 @@ $(BUILD)/dir_bank/synth_swapped.v: $(BUILD)/dir_bank/synth/synth.v tests/cases/s
 	python3 tests/cases/swap_gate.py $< $@
 $(eval $(call equivalence_rule,dir_bank,$(BUILD)/dir_bank/synth_swapped.v,equivalence_fault,))
 
-eqcheck-bank-fault: FORCE
+equivalence-bank-fault: FORCE
 	@if $(MAKE) --no-print-directory $(BUILD)/dir_bank/equivalence_fault/pass; then echo "the swapped gate went unseen"; exit 1; fi
 	@grep -q "NOT-EQUIVALENT" $(BUILD)/dir_bank/equivalence_fault/checker.out
 	@echo "the swapped gate was found"
@@ -117,7 +120,7 @@ eqcheck-bank-fault: FORCE
 # simulation in the team simulator, four-state, one run a plusargs entry
 POPPY_SEEDS ?= 1
 
-sim-poppy: $(SIM_DIR)/files.f
+sim-four-state: $(SIM_DIR)/files.f
 	@mkdir -p $(SIM_DIR)/poppy
 	@passed=0; failed=0; number=0; \
 	while read -r words; do \
@@ -133,4 +136,4 @@ sim-poppy: $(SIM_DIR)/files.f
 	  done; \
 	done < <($(call json_lines,design.json,bench plusargs)); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
-.PHONY: sim-poppy
+.PHONY: sim-four-state
