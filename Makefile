@@ -94,8 +94,8 @@ sim: $(SIM_DIR)/verilator/Vbench
 .PHONY: sim
 
 # equivalence of the synthesized bank, and of the placed one that the layout stages name
-eqcheck-bank: $(BUILD)/dir_bank/equivalence_synth/pass $(if $(BANK_PLACED_NETLIST),$(BUILD)/dir_bank/equivalence_placed/pass)
-.PHONY: eqcheck-bank eqcheck-bank-fault
+equivalence-bank: $(BUILD)/dir_bank/equivalence_synth/pass $(if $(BANK_PLACED_NETLIST),$(BUILD)/dir_bank/equivalence_placed/pass)
+.PHONY: equivalence-bank equivalence-bank-fault
 
 # sign-off
 signoff-%: FORCE
@@ -110,7 +110,7 @@ early-%: FORCE
 .PHONY: early
 
 # CI: every step runs, and the last line counts them
-CI_STEPS = tools-check $(foreach level,$(LEVELS),ci-design-$(level)) $(CI_LAYOUT_STEPS) layout-check-case eqcheck-bank eqcheck-bank-fault $(foreach level,$(LEVELS),early-$(level))
+CI_STEPS = tools-check $(foreach level,$(LEVELS),ci-design-$(level)) $(CI_LAYOUT_STEPS) layout-check-case equivalence-bank equivalence-bank-fault $(foreach level,$(LEVELS),early-$(level))
 
 # CI runs alone on the machine, so its sign-off steps take more threads
 CI_THREADS ?= 12

@@ -476,6 +476,177 @@ drives about 350 um to the south pins (the worst, 248 ps over), and
 The top was placed on the partitions' abstracts, written from their placed
 databases with ideal clocks.
 
+Clock tree
+----------
+
+Each level has one tree on ``clk``, built on the placed database. It uses
+buffers of the first flavor (LVT), a ``BUFx16f`` at the root and ``BUFx4``,
+``BUFx8`` and ``BUFx12`` below it, with at most 24 sinks within 20 um on a
+leaf and a skew limit of 40 ps. Clock wires are estimated with the resistance
+of M5 (19 ohm/um), on which the tree is routed, and not with the platform's
+default of 51 ohm/um, which would overstate the insertion delay.
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+because the tree builder would otherwise give the SRAMs a branch of their
+own, balanced apart from the registers that read them. After the tree each
+SRAM gets a ``BUFx8`` leaf of its own at its clock pin, fed from the net
+above the nearest leaf buffer of its clock net, so that it is clocked like a
+register on that leaf and behind the same gating.
+
+In the same stage ``scan_en`` gets a ``BUFx4`` at its port ahead of the buffer
+tree that placement built, because the placer buffers no input that case
+analysis holds. The tree reaches 4,433 loads in the bank and 5,554 in the
+pool, with at most 46 loads on one net.
+
+After the tree the constraints are read again with the tree built, so that the
+port budgets count from the registers' mean clock arrival. Setup is repaired
+at the slow corner with 20 ps in hand, and hold at the slow and the fast
+corner, loaded side by side, with 25 ps in hand. For this repair ``scan_en``
+switches and is timed from the mean arrival as in mode ``shift``, since the
+constraints of mode ``func`` hold it at 0 and its hold paths to the scan
+enables would get no repair. A hold margin of 15 ps left the bank 3.6 ps at
+the fast corner in sign-off.
+
+.. list-table:: Insertion delay of the routed partitions: mean clock arrival at the registers
+   :header-rows: 1
+
+   * - partition
+     - SS
+     - TT
+     - FF
+   * - bank
+     - 213 ps
+     - 160 ps
+     - 130 ps
+   * - pool
+     - 159 ps
+     - 119 ps
+     - 97 ps
+
+These come from the partitions' timing views, written from the routed
+database with extracted wires, one corner a session. At the top each
+partition's clock pin is a sink whose view gives this delay, and the top's
+registers that face a partition must be clocked with that partition's
+registers. The top's tree therefore has to reach every partition pin earlier
+than the top's own registers by the partition's insertion delay.
+
+.. list-table:: Last top tree at SS on estimated wires: partition registers against the top's mean of 404 ps
+   :header-rows: 1
+
+   * - partition
+     - clock pin
+     - registers (pin and view)
+     - difference
+   * - ``u_bank0``
+     - 155 ps
+     - 368 ps
+     - -36 ps
+   * - ``u_bank1``
+     - 227 ps
+     - 440 ps
+     - +36 ps
+   * - ``u_bank2``
+     - 184 ps
+     - 397 ps
+     - -7 ps
+   * - ``u_bank3``
+     - 202 ps
+     - 415 ps
+     - +11 ps
+   * - ``u_pool``
+     - 215 ps
+     - 374 ps
+     - -30 ps
+
+The top's own registers are not as even. Bank 1's channel registers lie in
+the channel between banks 0 and 1, which the tree reaches only over bank 0 on
+M7, with no rows for buffers on the way. They were clocked at up to 519 ps,
+and the tree left 278 ps of slew at a register. A trunk over bank 0 with a
+receiving buffer in that channel has not been built yet.
+
+Routing
+-------
+
+Partitions route signals on M2 to M6 and clocks on M4 to M6, and the top
+signals on M2 to M7 and clocks on M4 to M7. Global routing holds back a
+quarter of each layer up to M6, as the platform does, and nothing of the top's
+M7, which carries bank 1's channels over bank 0 as straight wires that the
+detailed router packs nearly to every free track. A global route with any
+overflow stops the stage before a detailed route is tried, and its congestion
+report is kept.
+
+Setup and hold are then repaired on the global routes with the same margins as
+after the tree (10 ps of setup), the changed nets are routed again
+incrementally, and the detailed route follows. Any violation that the router
+leaves stops the stage, and the database is kept beside it for a look. The
+technology LEF of ASAP7 has no antenna rules, so the antenna check after the
+detailed route finds nothing and no diode is inserted. A violation would stop
+the stage, since the kit has no diode cell.
+
+The repair stage times the routed database on extracted wires at both
+corners. Where setup or hold misses at either corner it repairs the database
+in place: an incremental global route, repair, legalization, the wires of
+every net whose cells changed or moved are taken up, and the router routes
+them again. Otherwise the database goes on unchanged. The finish stage fills
+every gap of the rows with decap and filler cells of both flavors and writes
+the final database, DEF, netlist and parasitics. The GDS is merged from the
+DEF with the kit's cell layouts and, at the top, the partitions' own GDS. The
+kit has no layout of the SRAMs, so they stay empty cells, taken as black boxes
+by their LEF pins, and the merge stops on any other empty cell.
+
+The partitions' abstracts and timing views are written from the routed
+database. Each Liberty view is written in a session with only its corner
+loaded, and from the constraints without the port drivers, whose delay the
+parent provides.
+
+.. list-table:: Routed partitions, sign-off figures at commit 7bb0273
+   :header-rows: 1
+
+   * - figure
+     - bank
+     - pool
+   * - cells, fill excluded
+     - 27,632
+     - 34,692
+   * - signal wire
+     - 247,519 um
+     - 240,450 um
+   * - global route overflow, router violations
+     - 0, 0
+     - 0, 0
+   * - setup WNS, SS
+     - +70.6 ps
+     - +17.8 ps
+   * - hold WNS, SS and FF
+     - +44.4 ps, +13.5 ps
+     - +57.4 ps, +21.8 ps
+   * - repair rounds after routing
+     - 0
+     - 0
+   * - clock latency and skew, SS
+     - 223 ps, 24 ps
+     - 182 ps, 21 ps
+   * - power and static drop
+     - 30.7 mW, 0.11 %
+     - 23.7 mW, 0.16 %
+
+The top does not route yet. With the spine of 30 um the global route left
+167,783 tracks of overflow, because every wire between the west end and banks
+2 and 3 runs along the spine: the router counted 2,744 nets across it beside
+the west arm, at about 45 tracks per um of spine height on M2, M4 and M6. At
+75 um the global route passed once M7 kept no reserve for bank 1's 1,145 nets
+over bank 0, but the detailed route stalled at 2,979 violations where the
+wires of both western banks drop into the spine. The top's cells sit in the
+west 120 um of the spine, and at 100 um (a die of 359.64 by 506.25 um) the
+detailed route closed but for the 57 miss-hint pins. They end on the notch
+edge, which the router takes as an obstruction, and leave 114 violations.
+Their M5 shapes must end at least 0.072 um inside the die, the spacing of M5
+to a wide shape. Until the scan ports of mode ``func`` were bounded by one
+shift period, the repair on the global routes also buffered bank 1's scan
+paths, which missed by up to 299 ps, and overflowed the spine.
+
+The run record "Top routing and the spine height" gives the figures of each run.
+
 Checks
 ------
 

@@ -1,10 +1,17 @@
 # floorplan
 set outline_script outline_top.tcl
+set partitions {dir_bank dir_pool}
 set block_lefs {}
 set block_libs {}
-foreach partition {dir_bank dir_pool} {
+foreach partition $partitions {
   lappend block_lefs $::env(BUILD)/$partition/views/$partition.lef
-  lappend block_libs $::env(BUILD)/$partition/views/${partition}_SS.lib
+}
+
+# the slow views, unless the stage loads every corner itself
+if {![info exists ::env(CORNERS)]} {
+  foreach partition $partitions {
+    lappend block_libs $::env(BUILD)/$partition/views/${partition}_SS.lib
+  }
 }
 set core_margin 2.16
 set macro_halo 1.08
@@ -17,7 +24,10 @@ set channels {u_pool u_bank2 u_bank2 u_bank3 u_bank0 u_bank1}
 set target_utilization 0.30
 set utilization_tolerance 0.05
 set placement_growth 1.04
-set min_spine_height 30.0
+# the spine carries every wire between the west end and banks 2 and 3 (2,744 nets beside the west
+# arm at about 45 tracks per um on M2, M4 and M6), and the wires of banks 0 and 1 drop into it under
+# bank 0: at 75 um the detailed route stalled there, at 100 um only the notch pins were left
+set min_spine_height 100.0
 set channel_register_depth 4.32
 set hint_box_width 40.0
 set hint_box_height 12.0
@@ -73,3 +83,28 @@ set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # power estimate: the macros' power, and where the grid is fed
 set macro_power {u_bank* 0.025 u_pool 0.022}
 set ir_sources {-vsrc $results/bumps_$net.vsrc}
+
+# clock tree: the partitions' clock pins are sinks with the insertion delay of their views
+set sram_masters {}
+set sram_clock_pin clk
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set port_buffer BUFx4_ASAP7_75t_R
+set sram_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set cts_setup_margin 20
+set hold_margin 25
+
+# routing: M7 carries bank 1's channels over bank 0 as straight wires, which the detailed router
+# packs nearly to every free track, so it keeps no reserve; the lower layers keep the platform's
+set routing_adjustment {M2-M6 0.25 M7 0.0}
+set route_setup_margin 10
+
+# fill after routing in both flavors, whose implants must match their neighbours'
+set fill_cells {}
+foreach flavor {L R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}

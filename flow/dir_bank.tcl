@@ -56,3 +56,28 @@ set upper_layer_rc {}
 # power estimate: the macros' power, and where the grid is fed
 set macro_power {u_sram* 0.004}
 set ir_sources {-source_type STRAPS}
+
+# clock tree: the SRAMs hang on the register tree, built on the first flavor's buffers
+set partitions {}
+set sram_masters {fakeram_256x128}
+set sram_clock_pin clk
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set port_buffer BUFx4_ASAP7_75t_R
+set sram_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set cts_setup_margin 20
+set hold_margin 25
+
+# routing: signals on M2 to M6 at the platform's adjustment
+set routing_adjustment {M2-M6 0.25}
+set route_setup_margin 10
+
+# fill after routing in both flavors, whose implants must match their neighbours'
+set fill_cells {}
+foreach flavor {L R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}

@@ -2,24 +2,31 @@
 OPENROAD ?= openroad
 FLOW_SCRIPTS := flow/load.tcl flow/checks.tcl
 
-level_block_views = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef $(BUILD)/$(p)/views/$(p)_SS.lib))
+level_block_views = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(p)/views/$(p)_$(corner).lib)))
 
 stage_env = FLOW_DIR=flow BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
   LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/synth.v SDC=$(call level_sdc,$(1),func) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(SC_LEF_FILES)" MACRO_LEFS="$(MACRO_LEF_FILES)" \
   LIBS="$(LIB_FILES_SS)" MACRO_LIBS="$(MACRO_LIB_FILES)" DONT_USE="$(DONT_USE)"
 
-# constraints enter at placement
-stage_inputs = $(call level_block_views,$(2)) $(if $(filter floorplan,$(1)),$(wildcard flow/outline_*.tcl)) $(if $(filter place,$(1)),$(call level_sdc,$(2),func))
+# stages that repair hold load the slow and the fast corner side by side; options of the
+# tree builder beyond OpenROAD's come from the tool's make include (PNR_CTS_ARGS)
+CORNER_STAGES := cts route repair finish
+corner_env = $(if $(filter $(CORNER_STAGES),$(1)),CORNERS="SS FF" LIBS= MACRO_LIBS= \
+  LIBS_SS="$(LIB_FILES_SS)" LIBS_FF="$(LIB_FILES_FF)" CORNER_MACRO_LIBS="$(MACRO_LIB_FILES)" CTS_TOOL_ARGS="$(PNR_CTS_ARGS)")
 
-# $(1) stage, $(2) the file it starts from
+# constraints enter at placement
+stage_inputs = $(call level_block_views,$(2)) $(if $(filter floorplan,$(1)),$(wildcard flow/outline_*.tcl)) \
+  $(if $(filter place $(CORNER_STAGES),$(1)),$(call level_sdc,$(2),func)) $(if $(filter $(CORNER_STAGES),$(1)),flow/corners.tcl)
+
+# $(1) stage, $(2) the file it starts from, $(3) the database it writes if not named after the stage
 define flow_stage
-$(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).sha
+$(BUILD)/%/$(or $(3),$(1)).odb: $(BUILD)/%/$(1).sha
 	@echo "layout: $$* $(1)"
-	@$$(call stage_env,$$*) $(PNR) -threads $(THREADS) -exit flow/$(1).tcl > $(BUILD)/$$*/$(1).log 2>&1 || { tail -30 $(BUILD)/$$*/$(1).log; exit 1; }
+	@$$(call stage_env,$$*) $(call corner_env,$(1)) $(PNR) -threads $(THREADS) -exit flow/$(1).tcl > $(BUILD)/$$*/$(1).log 2>&1 || { tail -30 $(BUILD)/$$*/$(1).log; exit 1; }
 
 $(BUILD)/%/$(1).sha: $(2) FORCE
-	$$(call stamp,$$< flow/$(1).tcl flow/$$*.tcl $(FLOW_SCRIPTS) $$(call stage_inputs,$(1),$$*),$$@)
+	$$(call stamp,$$< flow/$(1).tcl flow/$$*.tcl $(FLOW_SCRIPTS) $$(call stage_inputs,$(1),$$*),$$@,$(if $(filter cts,$(1)),$$(PNR_CTS_ARGS)))
 endef
 
 $(eval $(call flow_stage,floorplan,$(BUILD)/%/synth/synth.v))
@@ -28,23 +35,43 @@ $(eval $(call flow_stage,scan_swap,$(BUILD)/%/pdn.odb))
 $(eval $(call flow_stage,scan_stitch,$(BUILD)/%/scan_swap.odb))
 $(eval $(call flow_stage,place,$(BUILD)/%/scan_stitch.odb))
 
+$(eval $(call flow_stage,cts,$(BUILD)/%/place.odb))
+$(eval $(call flow_stage,route,$(BUILD)/%/cts.odb))
+$(eval $(call flow_stage,repair,$(BUILD)/%/route.odb))
+$(eval $(call flow_stage,finish,$(BUILD)/%/repair.odb,final))
+
 $(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
 $(BUILD)/%/place.v: $(BUILD)/%/place.odb ;
 
-# abstract and timing views of a partition, one corner a session
+# abstract and timing views of a routed partition, one corner a session
 VIEW_CORNERS := SS TT FF
-$(BUILD)/%/views/views.sha: $(BUILD)/%/place.odb flow/views.tcl FORCE
-	$(call stamp,$< flow/views.tcl $(FLOW_SCRIPTS) $(call level_sdc,$*,func),$@)
+$(BUILD)/%/views/views.sha: $(BUILD)/%/final.odb flow/block_views.tcl FORCE
+	$(call stamp,$< flow/block_views.tcl $(FLOW_SCRIPTS) $(call level_sdc,$*,func),$@)
 
 define view_corner
 @echo "layout: $(1) views $(2)"
-@$(call stage_env,$(1)) LIBS="$(LIB_FILES_$(2))" CORNER=$(2) $(PNR) -threads $(THREADS) -exit flow/views.tcl > $(BUILD)/$(1)/views_$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/views_$(2).log; exit 1; }
+@$(call stage_env,$(1)) LIBS="$(LIB_FILES_$(2))" CORNER=$(2) $(PNR) -threads $(THREADS) -exit flow/block_views.tcl > $(BUILD)/$(1)/views_$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/views_$(2).log; exit 1; }
 
 endef
 
 $(BUILD)/%/views/done: $(BUILD)/%/views/views.sha
 	$(foreach corner,$(VIEW_CORNERS),$(call view_corner,$*,$(corner)))
 	@touch $@
+
+$(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
+$(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
+
+# layout of a level: the kit's cells, at the top the partitions' own layouts; the SRAMs have none
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds_merge.py
+	@echo "layout: $* gds"
+	@$(GDS_PYTHON) flow/gds_merge.py --def $< --top $* --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) $(filter %.lef,$(call level_block_views,$*)) \
+	  --gds $(GDS_FILES) $(if $(filter $(TOP),$*),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)) \
+	  --blackbox $(MACRO_NAMES) --out $@.new > $(BUILD)/$*/gds.log 2>&1 || { cat $(BUILD)/$*/gds.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(BUILD)/$*/gds.log
+$(BUILD)/$(TOP)/final.gds: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds)
 
 # floorplan and scan targets of the placed design
 $(BUILD)/%/layout_check.txt: $(BUILD)/%/place.def scripts/check_layout.tcl flow/%.tcl signoff/%.limits.toml
@@ -61,11 +88,15 @@ layout-check-case:
 	  cat $(BUILD)/layout_check_case.txt; test $$status -ne 0 && echo "layout check: the bad case is rejected"
 .PHONY: layout-check-case
 
-# picture of the placed design
-$(BUILD)/%/place.png: $(BUILD)/%/place.def flow/picture.tcl
+# pictures of the placed and the routed design
+define picture_rule
+$(BUILD)/%/$(1).png: $(BUILD)/%/$(1).def flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(SC_LEF_FILES)" \
-	  MACRO_LEFS="$(MACRO_LEF_FILES) $(filter %.lef,$(call level_block_views,$*))" DEF=$< IMAGE=$@ \
-	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail $(BUILD)/$*/picture.log; exit 1; }
+	  MACRO_LEFS="$(MACRO_LEF_FILES) $$(filter %.lef,$$(call level_block_views,$$*))" DEF=$$< IMAGE=$$@ \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/$$*/picture_$(1).log 2>&1 || { tail $(BUILD)/$$*/picture_$(1).log; exit 1; }
+endef
+$(eval $(call picture_rule,place))
+$(eval $(call picture_rule,final))
 
 views-%: $(BUILD)/%/views/done ;
 floorplan-%: $(BUILD)/%/pdn.odb ;
@@ -73,6 +104,10 @@ place-%: $(BUILD)/%/place.odb
 	@cat $(BUILD)/$*/place_summary.txt
 layout-check-%: $(BUILD)/%/layout_check.txt ;
 picture-%: $(BUILD)/%/place.png ;
+route-%: $(BUILD)/%/final.odb
+	@cat $(BUILD)/$*/final_summary.txt
+gds-%: $(BUILD)/%/final.gds ;
+final-picture-%: $(BUILD)/%/final.png ;
 
 # what other rules take from the layout
 CI_LAYOUT_STEPS := $(BUILD)/dir_bank/place.odb $(BUILD)/dir_bank/layout_check.txt $(BUILD)/dir_pool/layout_check.txt

@@ -21,3 +21,17 @@ top_next_rtl_six_fences,betelgeuse_dir,place,-236.7,-3412.4,47.2,,,4669.3,top_un
 top_south_port_fence,betelgeuse_dir,place,-247.9,-2401.6,47.4,,,4713.8,top_unit_regions.rst
 bank_chains_14_next_rtl,dir_bank,place,85.6,0.0,18.3,,,5252.1,placement_growth.rst
 stage_check_faults,dir_pool,place,,,,,,,stage_checks.rst
+pool_sram_shared_leaf,dir_pool,cts,26.8,0.0,15.0,,,,sram_clock_leaf.rst
+pool_sram_own_leaf,dir_pool,cts,35.5,0.0,15.0,,,,sram_clock_leaf.rst
+bank_signoff_first,dir_bank,signoff,75.4,,-29.6,0,0,5448.4,scan_enable_shift.rst
+bank_signoff_shift_hold,dir_bank,signoff,70.6,,13.5,0,0,4038.5,partition_signoff.rst
+top_spine_30,betelgeuse_dir,global_route,-416.3,-5762.7,15.0,167783,,,top_spine_routing.rst
+top_spine_75,betelgeuse_dir,global_route,-351.4,-5778.2,14.9,13703,,,top_spine_routing.rst
+top_spine_75_m7_open,betelgeuse_dir,detailed_route,-414.6,-6239.8,15.0,0,2979,,top_spine_routing.rst
+top_spine_75_spread,betelgeuse_dir,detailed_route,,,,0,50180,,top_spine_routing.rst
+top_spine_100,betelgeuse_dir,detailed_route,-299.0,-5579.8,22.6,0,114,,top_spine_routing.rst
+top_notch_pins_0p05_inside,betelgeuse_dir,detailed_route,,,,0,57,,top_spine_routing.rst
+top_notch_pins_0p1_inside,betelgeuse_dir,global_route,,,,39,,,top_spine_routing.rst
+top_spine_100_repair,betelgeuse_dir,global_route,-288.0,-5098.6,23.1,5460,,,top_spine_routing.rst
+pool_signoff,dir_pool,signoff,17.8,,21.8,0,0,5038.3,partition_signoff.rst
+top_scan_ports_bounded,betelgeuse_dir,detailed_route,94.4,0.0,25.0,0,114,4859.6,top_spine_routing.rst

@@ -1,0 +1,33 @@
+name,figure,value
+dir_bank,bench_hit_latency,7
+dir_bank,bench_lookups_per_kcycle,2000
+dir_bank,bench_random_bank_lookups_per_kcycle,1748
+dir_bank,bench_vector_hit_latency,13
+dir_bank,cell_area_um2,4038.49
+dir_bank,core_area_um2,14330
+dir_bank,die_area_um2,14852.2
+dir_bank,excepted_endpoints,0
+dir_bank,exceptions,1
+dir_bank,hold_slack_ns,0.013547
+dir_bank,period_ns,1.25
+dir_bank,power_mw,30.666
+dir_bank,setup_slack_ns,0.070555
+dir_bank,synth_cells,22082
+dir_bank,timed_endpoints,23893
+dir_bank,wire_length_um,247519
+dir_pool,bench_hit_latency,7
+dir_pool,bench_lookups_per_kcycle,2000
+dir_pool,bench_random_bank_lookups_per_kcycle,1748
+dir_pool,bench_vector_hit_latency,13
+dir_pool,cell_area_um2,5038.29
+dir_pool,core_area_um2,12819.3
+dir_pool,die_area_um2,13320.5
+dir_pool,excepted_endpoints,0
+dir_pool,exceptions,1
+dir_pool,hold_slack_ns,0.021786
+dir_pool,period_ns,1.25
+dir_pool,power_mw,23.6628
+dir_pool,setup_slack_ns,0.017762
+dir_pool,synth_cells,27902
+dir_pool,timed_endpoints,28866
+dir_pool,wire_length_um,240450

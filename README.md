@@ -33,8 +33,8 @@ changes, not their dates.
 | `make synth-dir_bank` (also `dir_pool`, `betelgeuse_dir`) | synthesized netlist and reports in `build/LEVEL/synth/` |
 | `make place-dir_bank` | floorplan, power grid, scan and global placement |
 | `make sim` | every run of the bench in Verilator |
-| `make sim-poppy` | every run of the bench in the four-state simulator |
-| `make eqcheck-bank` | equivalence of the bank's netlists with its RTL |
+| `make sim-four-state` | every run of the bench in the four-state simulator |
+| `make equivalence-bank` | equivalence of the bank's netlists with its RTL |
 | `make early` | the sign-off command's early checks on every level |
 | `make signoff-dir_bank` | a whole sign-off run of one level |
 | `make model` | the protocol models |
