@@ -398,3 +398,57 @@ pool writes zeros to its four, in 256 cycles; then ``init_done`` rises. When
 all five partitions report it, the top sends eight credit pulses on each
 request port and ``ACK_CREDITS`` on ``ack_credit``, one a cycle. The watermark
 returns to 8 and every vector to free.
+
+Sizes and margins
+-----------------
+
+The plan sizes the slice at 116,000 cells and 20 SRAMs. The first synthesis of
+the complete RTL gave the counts below (run record ``inflight_sizing``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - placed (scan flops, buffers, taps)
+   * - ``dir_bank`` (``INFLIGHT`` 8), each of four
+     - 21,000
+     - 22,086
+     - 26,336
+   * - ``dir_pool``
+     - 20,000
+     - 28,055
+     - 32,354
+   * - ``betelgeuse_dir`` own logic
+     - 12,000
+     - 19,369
+     - 31,693
+
+The slice therefore holds about 166,000 placed cells. ``INFLIGHT`` is 8, the
+value of its range nearest the bank's estimate; each entry costs about 1,200
+cells, because every entry's line address is matched against each lookup in
+cycle 2 and against the other entries at retirement. The pool's 1,024-bit free
+map, eight recall slots and 80 update-queue entries, and the top's two
+eight-entry ingress queues, channel registers, relay buffers and merge queues,
+account for their excess over the plan; no logic serves a size.
+
+Each update queue holds 20 entries. The crossbar sees ``pool_hold`` two cycles
+after the pool loads it and a dispatch reaches the pool input six cycles
+after the crossbar's decision, so up to 2 x 8 = 16 operations can still
+arrive when it rises, and four more keep the SRAM busy while a read and a
+write of one word take two cycles. ``pool_hold`` therefore rises at four
+occupied entries.
+
+Each relay buffer holds ``PQ_CREDITS`` (4) operations of its bank: a credit
+returns about four cycles after the operation left the bank, so four keep one
+vector-mode hit per cycle flowing from one bank.
+
+A bank is 117.29 by 126.63 um: four SRAMs of 16.72 by 84 um in two facing
+pairs around 20 um channels with 2 um halos make the 117.29 um width, and the
+strip above them takes the remaining cells at 54% utilization. The pool is
+97.31 by 136.89 um with 10 um channels at 52%. The top is an L of 359.64 by
+506.25 um, whose 100 um spine carries the routes to banks 2 and 3 and the
+crossing over bank 0 to bank 1. The derivation of the outlines is given in the
+floorplan document and that of the partitions' port budgets in the
+constraints document.

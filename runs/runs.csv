@@ -35,3 +35,6 @@ top_notch_pins_0p1_inside,betelgeuse_dir,global_route,,,,39,,,top_spine_routing.
 top_spine_100_repair,betelgeuse_dir,global_route,-288.0,-5098.6,23.1,5460,,,top_spine_routing.rst
 pool_signoff,dir_pool,signoff,17.8,,21.8,0,0,5038.3,partition_signoff.rst
 top_scan_ports_bounded,betelgeuse_dir,detailed_route,94.4,0.0,25.0,0,114,4859.6,top_spine_routing.rst
+placement_c9bc198_bank,dir_bank,place,67.6,0.0,20.6,,,3790.4,placement_all_levels.rst
+placement_c9bc198_pool,dir_pool,place,71.5,0.0,45.6,,,4702.7,placement_all_levels.rst
+placement_c9bc198_top,betelgeuse_dir,place,68.4,0.0,41.6,,,4788.4,placement_all_levels.rst

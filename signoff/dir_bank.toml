@@ -108,3 +108,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["ack_data"]
+reason = "an acknowledgment reaches the partition by its tracker and counts alike whatever its kind, so the agent and kind fields and the tracker's unit bits are not read; the agent and kind are for the home agent"
