@@ -110,7 +110,7 @@ early-%: FORCE
 .PHONY: early
 
 # CI: every step runs, and the last line counts them
-CI_STEPS = tools-check $(foreach level,$(LEVELS),ci-design-$(level)) $(CI_LAYOUT_STEPS) layout-check-case equivalence-bank equivalence-bank-fault $(foreach level,$(LEVELS),early-$(level))
+CI_STEPS = tools-check sim-four-state $(foreach level,$(LEVELS),ci-design-$(level)) $(CI_LAYOUT_STEPS) layout-check-case equivalence-bank equivalence-bank-fault $(foreach level,$(LEVELS),early-$(level))
 
 # CI runs alone on the machine, so its sign-off steps take more threads
 CI_THREADS ?= 12

@@ -104,8 +104,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs, at every level, the sign-off command's lock, design, bench and
-mutant checks, then the bank's layout flow through placement with its checks,
+It runs the bench in the four-state simulator, then, at every level, the
+sign-off command's lock, design, bench and mutant checks, then the bank's
+layout flow through placement with its checks,
 the layout check of both partitions and of a bad case that it must reject, the
 equivalence of the placed bank with its RTL and of a netlist with a swapped
 gate that it must reject, and the early sign-off checks of every level. The
