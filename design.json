@@ -33,7 +33,9 @@
       "+test=exhaust",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

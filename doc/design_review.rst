@@ -12,8 +12,12 @@ specification.
 
 The testbench checks every response, snoop and miss hint against its
 reference model in every run, so the runs named below add the sequence that
-provokes each case. Latency bounds are checked on every hit whose line has no
-older request still waiting.
+provokes each case and the check that the sequence reached it. Latency bounds
+are checked on every hit whose line has no older request still waiting, and no
+bound is applied to a request that meets a line a recall may have touched.
+Where the message model or the pipeline model of the protocol models covers a
+finding, the last column names the model and the fault run that shows the
+case (Protocol models, Runs).
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +39,7 @@ older request still waiting.
        (Specification, Ordering rules and hazards, rule 1).
      - ``races``: each of the three cases at spacings of 1, 2 and 3 cycles,
        then a read own of each line whose snoops must name every sharer.
+       Pipeline model, fault run ``pipeline-no-forward``.
    * - DR2
      - serious
      - A miss picks a way whose line has a read own waiting for
@@ -42,8 +47,12 @@ older request still waiting.
      - Victim and free-way choice skip claimed ways, and a miss with no way
        free waits (rule 3).
      - ``races``: two misses into a full set at spacings of 1, 2 and 10, each
-       victim evicted once; a miss into a set whose eight ways are all
-       claimed by slow read owns.
+       victim evicted once. Slow read owns cannot claim all eight ways, since
+       the bank stops dispatches before its in-flight table is full, so
+       ``recall`` claims them with eight recalls whose acknowledgments are
+       held, sends a miss and a read own into the set, and releases the
+       acknowledgments 60 cycles later. Pipeline model, fault run
+       ``pipeline-unclaimed-victim``.
    * - DR3
      - serious
      - A victim way is under invalidation while a read shared of the other
@@ -52,7 +61,9 @@ older request still waiting.
      - A write that follows acknowledgments or a pool reply reads the current
        word first (rule 4).
      - ``races``: six ways claimed, the victim's sharer acknowledges late,
-       and a read shared writes the other way of the word meanwhile.
+       and a read shared writes the other way of the word meanwhile; read
+       owns of both lines then check their sharers. Pipeline model, fault run
+       ``pipeline-stale-write``.
    * - DR4
      - serious
      - With a channel register per partition a vector-mode hit answered in 16
@@ -89,15 +100,22 @@ older request still waiting.
        pipeline (rules 7, 8 and 10).
      - ``recall``: watermark 1,024 with a read own of a vector-mode line and
        slow acknowledgments; ``exhaust``: invalidate-alls and allocations with
-       the pool empty.
+       the pool empty, then 1,024 as watermark over about 800 vector-mode lines
+       while vector-mode hits arrive. Every request must be answered within
+       6,000 cycles. Message model, whose completion check covers rules 7 and
+       10.
    * - DR8
      - serious
      - A miss whose vector-mode victim is under recall gets retry, and the
        replay sends a second response and a second hint.
      - A retried victim invalidation resumes only the eviction (rule 9).
-     - ``recall``: a miss into a set of eight vector-mode lines while all of
-       them are recalled; one response and one hint per request in every
-       run.
+     - ``recall``: a miss into a set of eight vector-mode lines sent 0, 3, 6
+       and 12 cycles after the watermark is written as 1,024, and once after
+       all eight recalls have sent their first invalidate. One response and
+       at most one hint per request in every run. None of these sequences
+       makes a recall retry the victim's invalidate-all, so the resumed
+       eviction itself is not reached. Not in the models, which have no
+       victim eviction of a vector-mode line.
    * - DR9
      - serious
      - The owner's write back crosses a forward own and, replayed later,
@@ -107,7 +125,8 @@ older request still waiting.
        sharer, and neither allocates (rule 5).
      - ``races``: write back against forward own and forward shared, evict
        clean against invalidate and invalidate-all, each in both port orders
-       at three spacings.
+       at three spacings, then a read own whose snoops must name exactly the
+       sharers left. Message model (rule 5).
    * - DR10
      - serious
      - Eight readers of one vector-mode line serialize behind each other's
@@ -115,6 +134,7 @@ older request still waiting.
      - Add-sharer operations waiting only for the pool do not block later
        vector-mode reads (rule 2).
      - ``vector``: eight readers within eight cycles, each within 14.
+       Message model (rule 2).
    * - DR11
      - serious
      - All sharers of a vector-mode line evict and the empty vector stays
@@ -123,7 +143,8 @@ older request still waiting.
        (rule 6).
      - ``vector`` and ``recall``: after the evicts, the free count is read
        through the watermark (no recall at the expected count, exactly one
-       recall one above it).
+       recall one above it). Message model, whose quiet pool must hold exactly
+       the vectors of vector-mode lines.
    * - DR12
      - serious
      - The recall hand reaches a vector whose invalidate-all is running, and
@@ -131,7 +152,8 @@ older request still waiting.
      - The hand skips vectors with an operation in progress (rule 8).
      - ``recall``: watermark 1,024 while a read own with slow acknowledgments
        runs, then the free count read through the watermark. A double free
-       is not visible at the ports by other means.
+       is not visible at the ports by other means. Message model, which
+       checks that no vector is freed twice.
    * - DR13
      - serious
      - Four 84 um SRAMs cannot face the port edge of a 115 um bank.
@@ -145,8 +167,16 @@ older request still waiting.
        outstanding and answer an invalidate at once. An agent whose read
        shared is overtaken by an invalidate uses that read's data once and
        keeps no copy (Interface, Agent rules).
-     - The testbench agents obey those rules in every run, and their copies
-       are checked at every grant.
+     - ``races``: agent 2's read shared and agent 3's read own of one line at
+       spacings of 0 to 3, with and without a sharer already listed, and
+       agent 2's response held 40 cycles on its way to the agent. The run
+       fails unless the invalidate reaches agent 2 before its data, agent 2
+       keeps no copy, and the line's next read own sends no second
+       invalidate to agent 2. ``random`` delays the responses of four agents
+       by 4 to 40 cycles. The agent models obey the agent rules in every run,
+       and their copies are checked at every grant. Message model, finding
+       invalidate before data, fault runs ``messages-stale-copy`` and
+       ``messages-held-invalidate``.
    * - DR15
      - minor
      - Two banks miss in one cycle, and the hint output has no flow control.
@@ -172,7 +202,8 @@ older request still waiting.
      - The other way is copied as read, and parity is checked on every way.
      - Not covered. A parity error cannot be made through the ports, and the
        testbench holds ``scan_en`` low, so ``ST_ERR_PARITY`` is never
-       reached.
+       reached. The decision's parity branch is excluded from the coverage
+       figures for that reason. The models have no parity.
    * - DR19
      - minor
      - A third sharer found in pointer mode had no bound.
@@ -193,7 +224,8 @@ older request still waiting.
      - Recall blocks use their own table, and the bank stops dispatches when
        entries run low.
      - ``recall``: 24 read owns of one line with slow acknowledgments while
-       the bank's vectors are recalled.
+       the bank's vectors are recalled. Message model, which holds the recall
+       table beside the in-flight entries.
    * - DR22
      - minor
      - The order of requests to one line from different ports was undefined.
@@ -214,8 +246,10 @@ older request still waiting.
        The same happens when a recall meets a sharer whose read own waits.
      - A sharer acknowledges an invalidate at once, also with a read own
        outstanding (Interface, Agent rules, rule 1).
-     - ``races``: both orders, pointer and vector mode; ``recall``: a recall
-       started beside a sharer's read own at six offsets.
+     - ``races``: both orders and three spacings, pointer and vector mode;
+       ``recall``: a recall started beside a sharer's read own at six
+       offsets. Each must complete within 6,000 cycles. Message model, fault
+       run ``messages-held-invalidate``.
    * - DR25
      - serious
      - The last sharer of a vector evicts while another agent's read shared
@@ -224,9 +258,11 @@ older request still waiting.
      - At zero the pool keeps the vector, and the bank frees it only when no
        other request to the line waits or has a pool operation outstanding
        (Specification, Ordering rules and hazards, rule 6).
-     - ``recall``: the following read must leave the line in vector mode; a
-       non-sharer's evict and a new allocation in the same cycles, then the
-       new vector's sharers checked through a read own and the free count.
+     - ``recall``: the following read must leave the line in vector mode,
+       which the next read own shows by an invalidate to the reader from the
+       pool; a non-sharer's evict and a new allocation in the same cycles,
+       then the new vector's sharers checked through a read own and the free
+       count. Message model (rule 6).
    * - DR26
      - serious
      - The owner's write back crosses a forward. The owner has dropped its
@@ -238,7 +274,13 @@ older request still waiting.
        data is dropped (Interface, Agent rules, rule 3, and Messages).
      - ``races``: write back behind a forward shared, answered
        ``ST_DONE_STALE``, with the line's next read own checked for the
-       sharers left.
+       sharers left. A write back held 150 cycles while the next owner's read
+       own is served from the kept data, in both port orders, once with the
+       new owner's own write back accepted first: the stale write back is
+       answered ``ST_DONE_STALE``, the new owner's ``ST_DONE``, and the line's
+       next read own sends the old owner no further snoop. Message model,
+       finding write back that changes nothing, fault run
+       ``messages-stale-write-back``.
    * - DR27
      - serious
      - After reset the sender could not tell which credit pulses announce the
@@ -256,9 +298,17 @@ older request still waiting.
      - A read shared that would join a waiting allocation is answered at once
        as a plain hit (rule 2). If a recall retries its add-sharer, it is
        replayed without a response or hint (rule 9).
-     - ``vector`` and ``exhaust``: third and fourth sharer each within 8;
-       ``recall``: a joiner whose new vector is recalled at once, with one
-       response, no hint, and its copy invalidated by the next read own.
+     - ``vector`` and ``exhaust``: third and fourth sharer each within 8.
+       ``recall``: eight rounds after a reset, in which eight held recalls
+       fill the recall slots and leave the pool's hand on the next vector
+       granted, a third sharer and a joiner follow, and the first slot is
+       released 0 to 14 cycles after the third sharer's acceptance. When the
+       recall's invalidates skip the joiner, its add-sharer was retried, and
+       the joiner must have had one response and no hint and must be
+       invalidated by the bank at the line's next read own. The run fails
+       unless some round retries the add-sharer (six of eight do). Message
+       model, finding joiner under recall, fault run
+       ``messages-joiner-recall``.
    * - DR29
      - serious
      - Sustained vector-mode hits whose vectors sit in one pool SRAM overflow
