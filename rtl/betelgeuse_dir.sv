@@ -137,18 +137,8 @@ module betelgeuse_dir
   logic [4:0] target_port;
   logic [4:0][REQ_W-1:0] target_data;
   logic [1:0] slot_reserved;
-  logic [1:0] vrsp_ok;
-  logic [1:0] late_ok;
-  logic [1:0] slot_used;
-  logic [1:0] vrsp_sent;
-  logic [1:0] late_sent;
   logic [1:0] starving;
   logic [1:0][3:0] vrsp_count;
-  logic [1:0] vrsp_waiting;
-  logic [1:0] vrsp_expected;
-  logic [1:0][1:0] vrsp_retried;
-  logic [1:0] vector_pending;
-  logic [1:0] late_waiting;
   logic [3:0] merge_rsp_credit;
   logic [1:0] rsp_valid;
   logic [1:0][RSP_W-1:0] rsp_data;
@@ -167,9 +157,6 @@ module betelgeuse_dir
     .rst_n_sync  (rst_n_sync),
     .rst_n       (reset_copy)
   );
-
-  assign vrsp_waiting[0] = vrsp_count[0] != 4'd0;
-  assign vrsp_waiting[1] = vrsp_count[1] != 4'd0;
 
   // ingress
   top_ingress u_ingress0 (
@@ -229,18 +216,8 @@ module betelgeuse_dir
     .target_port      (target_port),
     .target_data      (target_data),
     .rsp_credit       ({rsp1_credit, rsp0_credit}),
-    .slot_used        (slot_used),
-    .vrsp_sent        (vrsp_sent),
-    .late_sent        (late_sent),
     .starving         (starving),
-    .vrsp_waiting     (vrsp_waiting),
-    .vrsp_expected    (vrsp_expected),
-    .vrsp_retried     (vrsp_retried),
-    .vector_pending   (vector_pending),
-    .late_waiting     (late_waiting),
-    .slot_reserved    (slot_reserved),
-    .vrsp_ok          (vrsp_ok),
-    .late_ok          (late_ok)
+    .slot_reserved    (slot_reserved)
   );
 
   // channel registers beside each partition
@@ -475,13 +452,7 @@ module betelgeuse_dir
     .vrsp_data       (pool_vrsp_data),
     .vrsp_count      (vrsp_count),
     .slot_reserved   (slot_reserved),
-    .vrsp_ok         (vrsp_ok),
-    .late_ok         (late_ok),
-    .slot_used       (slot_used),
-    .vrsp_sent       (vrsp_sent),
-    .late_sent       (late_sent),
     .starving        (starving),
-    .late_waiting    (late_waiting),
     .rsp_valid       (rsp_valid),
     .rsp_data        (rsp_data)
   );
@@ -503,11 +474,8 @@ module betelgeuse_dir
     .pq1_bank       (pool_pq1_bank),
     .pq1_data       (pool_pq1_data),
     .vrsp_count     (vrsp_count),
-    .vrsp_expected  (vrsp_expected),
     .vrsp_valid     (pool_vrsp_valid),
     .vrsp_port      (pool_vrsp_port),
-    .vrsp_retried   (vrsp_retried),
-    .vector_pending (vector_pending),
     .pool_pr_valid  (pool_pr_valid),
     .pool_pr_data   (pool_pr_data),
     .bank_pr_valid  (bank_pr_valid),

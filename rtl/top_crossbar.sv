@@ -22,40 +22,18 @@ module top_crossbar
   output logic [4:0]            target_port,
   output logic [4:0][REQ_W-1:0] target_data,
   input  logic [1:0]            rsp_credit,
-  input  logic [1:0]            slot_used,
-  input  logic [1:0]            vrsp_sent,
-  input  logic [1:0]            late_sent,
   input  logic [1:0]            starving,
-  input  logic [1:0]            vrsp_waiting,
-  input  logic [1:0]            vrsp_expected,
-  input  logic [1:0][1:0]       vrsp_retried,
-  input  logic [1:0]            vector_pending,
-  input  logic [1:0]            late_waiting,
-  output logic [1:0]            slot_reserved,
-  output logic [1:0]            vrsp_ok,
-  output logic [1:0]            late_ok
+  output logic [1:0]            slot_reserved
 );
 
   logic [1:0][3:0] granted;
   logic [1:0] init_pulse;
   logic [1:0] rsp_credit_q;
-  logic [1:0] slot_released;
-  logic [1:0][2:0] vhit_claimed;
   logic [1:0][5:0] history;
   logic [1:0][7:0] spare;
-  logic [1:0][9:0] unclaimed;
   logic [1:0][7:0] spare_base;
-  logic [1:0][9:0] unclaimed_base;
-  logic [1:0][1:0] spare_taken;
-  logic [1:0][1:0] unclaimed_taken;
-  logic [1:0][3:0] spare_any_after;
-  logic [1:0][3:0] unclaimed_one_after;
-  logic [1:0][3:0] unclaimed_two_after;
   logic [1:0][7:0] spare_next;
-  logic [1:0][9:0] unclaimed_next;
   logic [1:0] spare_any;
-  logic [1:0] unclaimed_one;
-  logic [1:0] unclaimed_two;
   logic [1:0][2:0] vhit_count;
   logic [1:0][3:0] hold_count;
   logic [1:0][3:0] hold_count_next;
@@ -64,9 +42,6 @@ module top_crossbar
   logic [1:0] hold_vector;
   logic [1:0][2:0] starve_gap;
   logic [1:0] hold_starve;
-  logic [1:0] nonslot_sent;
-  logic [1:0] nonslot_possible;
-  logic [1:0] credit_ok;
   logic [1:0] port_ready;
   logic [4:0] target_ready;
   logic [1:0] want;
@@ -113,54 +88,22 @@ module top_crossbar
   end
 
   // response slots and credits of each port
-  // history bit k is a dispatch k+1 cycles ago, and bit 5 owns the slot that the merge fills now
-  // spare counts receiver credits beyond the reserved slots, and unclaimed also leaves out the
-  // vector-hit responses still to come, so that a late response never takes their credit
+  // history bit k is a dispatch k+1 cycles ago, and bit 5 owns the slot that the merge fills now.
+  // spare counts receiver credits beyond every response still open on the port. a dispatch keeps
+  // its credit until its own response leaves, whether in its slot, as a vector hit or late, so a
+  // response never waits for a credit and the merge's sends stay out of these sums.
   for (genvar p = 0; p < 2; p++) begin : g_port
     assign slot_reserved[p] = history[p][5];
-    assign vrsp_ok[p] = spare_any[p];
-    assign late_ok[p] = unclaimed_one[p];
-    assign nonslot_sent[p] = vrsp_sent[p] | late_sent[p];
-
-    // a response that may take a free slot now is charged to the dispatch in advance, to keep the
-    // merge's choice off the request credit pins
-    assign nonslot_possible[p] = ~history[p][5] & ((spare_any[p] & (vrsp_waiting[p] | vrsp_expected[p])) | (unclaimed_one[p] & late_waiting[p]));
-    assign credit_ok[p] = unclaimed_two[p] | (unclaimed_one[p] & ~nonslot_possible[p]);
 
     // one dispatch held back per vector hit, and one for a response starved of slots
     assign hold_vector[p] = holding[p] || vhit_count[p] != 3'd0;
     assign hold_starve[p] = starving[p] & (starve_gap[p] == 3'd0) & ~hold_vector[p];
 
-    assign port_ready[p] = head_valid[p] & granted_all[p] & credit_ok[p] & ~hold_vector[p] & ~hold_starve[p];
+    assign port_ready[p] = head_valid[p] & granted_all[p] & spare_any[p] & ~hold_vector[p] & ~hold_starve[p];
     assign hold_count_next[p] = hold_count[p] + 4'(vhit_count[p]) - 4'(hold_vector[p]);
 
-    // a reserved slot that no slotted response took returns its credit one cycle later, and a vector
-    // hit claims its credit one cycle late, which can delay its response but never a slotted one
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        slot_released[p] <= 1'b0;
-        vhit_claimed[p] <= '0;
-      end else begin
-        slot_released[p] <= history[p][5] & ~slot_used[p];
-        vhit_claimed[p] <= vhit_count[p];
-      end
-    end
-
-    // the sends of this cycle arrive last, so they only select among finished sums
-    assign spare_base[p] = spare[p] + 8'(rsp_credit_q[p]) + 8'(slot_released[p]);
-    assign unclaimed_base[p] = unclaimed[p] + 10'(rsp_credit_q[p]) + 10'(slot_released[p]) + 10'(vrsp_retried[p]) - 10'(vhit_claimed[p]);
-    assign spare_taken[p] = 2'(nonslot_sent[p]) + 2'(dispatch[p]);
-    assign unclaimed_taken[p] = 2'(late_sent[p]) + 2'(dispatch[p]);
-    assign spare_next[p] = spare_base[p] - 8'(spare_taken[p]);
-    assign unclaimed_next[p] = unclaimed_base[p] - 10'(unclaimed_taken[p]);
-
-    always_comb begin
-      for (int k = 0; k < 4; k++) begin
-        spare_any_after[p][k] = spare_base[p] > 8'(k);
-        unclaimed_one_after[p][k] = $signed(unclaimed_base[p]) > $signed(10'(k));
-        unclaimed_two_after[p][k] = $signed(unclaimed_base[p]) > $signed(10'(k + 1));
-      end
-    end
+    assign spare_base[p] = spare[p] + 8'(rsp_credit_q[p]);
+    assign spare_next[p] = spare_base[p] - 8'(dispatch[p]);
 
     // a receiver may return credits from the first cycle after rst_n rises, while the spine is
     // still in reset, so these counters leave reset with the synchronizer and take that first
@@ -169,17 +112,11 @@ module top_crossbar
       if (!rst_n_sync) begin
         rsp_credit_q[p] <= 1'b0;
         spare[p] <= 8'(rsp_credit[p]);
-        unclaimed[p] <= 10'(rsp_credit[p]);
         spare_any[p] <= rsp_credit[p];
-        unclaimed_one[p] <= rsp_credit[p];
-        unclaimed_two[p] <= 1'b0;
       end else begin
         rsp_credit_q[p] <= rsp_credit[p];
         spare[p] <= spare_next[p];
-        unclaimed[p] <= unclaimed_next[p];
-        spare_any[p] <= spare_any_after[p][spare_taken[p]];
-        unclaimed_one[p] <= unclaimed_one_after[p][unclaimed_taken[p]];
-        unclaimed_two[p] <= unclaimed_two_after[p][unclaimed_taken[p]];
+        spare_any[p] <= dispatch[p] ? spare_base[p] > 8'd1 : spare_base[p] != 8'd0;
       end
     end
 
@@ -229,13 +166,10 @@ module top_crossbar
   // checks
   for (genvar p = 0; p < 2; p++) begin : g_check
     head_has_one_target: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid[p] |-> $onehot(head_destination[p]));
-    vector_credits_within_spare: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $signed(unclaimed[p]) <= $signed({2'b00, spare[p]}));
     spare_never_wraps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) spare[p] != '1);
+    spare_any_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) spare_any[p] == (spare[p] != 8'd0));
     hold_never_wraps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hold_count[p] != '1);
-    dispatch_has_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dispatch[p] |-> spare[p] > 8'(nonslot_sent[p]));
-    free_slot_use_foreseen: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) nonslot_sent[p] |-> nonslot_possible[p]);
-    vector_claims_settled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !vector_pending[p] && !vrsp_waiting[p] && (vhit_count[p] == 3'd0) && (vhit_claimed[p] == 3'd0) |-> spare[p] == 8'(unclaimed[p]));
+    dispatch_has_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dispatch[p] |-> spare[p] != 8'd0);
   end
 
   no_dispatch_to_held_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (target_valid[3:0] & (sched_stop | sched_free)) == 4'd0);

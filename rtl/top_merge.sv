@@ -19,13 +19,7 @@ module top_merge
   input  logic [2*RSP_W-1:0]    vrsp_data,
   output logic [1:0][3:0]       vrsp_count,
   input  logic [1:0]            slot_reserved,
-  input  logic [1:0]            vrsp_ok,
-  input  logic [1:0]            late_ok,
-  output logic [1:0]            slot_used,
-  output logic [1:0]            vrsp_sent,
-  output logic [1:0]            late_sent,
   output logic [1:0]            starving,
-  output logic [1:0]            late_waiting,
   output logic [1:0]            rsp_valid,
   output logic [1:0][RSP_W-1:0] rsp_data
 );
@@ -34,6 +28,8 @@ module top_merge
   localparam int LATE_SLOTS = 4 * SLOTS_PER_BANK;
 
   logic [1:0] slotted_match;
+  logic [1:0] vrsp_sent;
+  logic [1:0] late_sent;
   logic [1:0][RSP_W-1:0] slotted_data;
   logic [1:0][2:0] slotted_count;
   logic [1:0][RSP_W-1:0] vrsp_head;
@@ -56,8 +52,6 @@ module top_merge
   logic [3:0] masked_port;
   logic [LATE_SLOTS-1:0] late_write;
   logic [LATE_SLOTS-1:0] late_valid_next;
-  logic [LATE_SLOTS-1:0] late_held_next;
-  logic [LATE_SLOTS-1:0] late_port_next;
   logic [LATE_SLOTS-1:0] late_free;
   logic [LATE_SLOTS-1:0] late_clk;
   logic [3:0] late_lost;
@@ -84,13 +78,12 @@ module top_merge
     end
   end
 
-  assign slot_used = slotted_match & slot_reserved;
-
-  // vector-hit responses in order per port, straight to the port when none waits
+  // vector-hit responses in order per port, straight to the port when none waits. like late ones,
+  // they hold the credit of their own dispatch and wait only for a free slot
   for (genvar p = 0; p < 2; p++) begin : g_vector
     assign vrsp_arrival[p][0] = vrsp_valid[0] & (vrsp_port[0] == p[0]);
     assign vrsp_arrival[p][1] = vrsp_valid[1] & (vrsp_port[1] == p[0]);
-    assign vrsp_free_slot[p] = ~slot_reserved[p] & vrsp_ok[p];
+    assign vrsp_free_slot[p] = ~slot_reserved[p];
     assign vrsp_pop[p] = vrsp_free_slot[p] & (vrsp_count[p] != 4'd0);
     assign vrsp_bypass[p] = vrsp_free_slot[p] & (vrsp_count[p] == 4'd0) & (vrsp_arrival[p] != 2'd0);
     assign vrsp_push[p][0] = vrsp_arrival[p][0] & ~vrsp_bypass[p];
@@ -206,7 +199,7 @@ module top_merge
 
   // free slots go to vector-hit responses first, then to late ones
   for (genvar p = 0; p < 2; p++) begin : g_choice
-    assign late_sent[p] = ~slot_reserved[p] & ~vrsp_sent[p] & late_pending[p] & late_ok[p];
+    assign late_sent[p] = ~slot_reserved[p] & ~vrsp_sent[p] & late_pending[p];
   end
 
   assign late_free = (late_sent[0] ? late_grant[0] : '0) | (late_sent[1] ? late_grant[1] : '0);
@@ -271,24 +264,14 @@ module top_merge
     end
   end
 
-  // a registered cover of late_pending for the dispatch decision, built from the slots' next state
-  // without this cycle's departures, since those come late
-  always_comb begin
-    late_valid_next = late_write | (late_valid & ~late_free);
-    late_held_next = late_write | late_valid;
-    for (int s = 0; s < LATE_SLOTS; s++) begin
-      late_port_next[s] = late_write[s] ? bank_rsp_port[s / SLOTS_PER_BANK] : late_port[s];
-    end
-  end
+  // late slots held next
+  assign late_valid_next = late_write | (late_valid & ~late_free);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      late_waiting <= '0;
       late_starving <= '0;
     end else begin
       late_starving <= starving_next;
-      late_waiting[0] <= |(late_held_next & ~late_port_next);
-      late_waiting[1] <= |(late_held_next & late_port_next);
     end
   end
 
@@ -296,7 +279,8 @@ module top_merge
   for (genvar p = 0; p < 2; p++) begin : g_check
     one_slotted_response: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slotted_count[p] <= 3'd1);
     slotted_in_reserved_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slotted_match[p] |-> slot_reserved[p]);
-    late_waiting_covers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) late_pending[p] |-> late_waiting[p]);
+    free_slot_filled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !slot_reserved[p] && (vrsp_count[p] != 4'd0 || vrsp_arrival[p] != 2'd0 || late_pending[p]) |=> rsp_valid[p]);
     vector_queue_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) vrsp_taken[p] == vrsp_push[p]);
   end
 

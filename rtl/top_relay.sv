@@ -16,11 +16,8 @@ module top_relay
   output logic [1:0]            pq1_bank,
   output logic [PQ_W-1:0]       pq1_data,
   input  logic [1:0][3:0]       vrsp_count,
-  output logic [1:0]            vrsp_expected,
   input  logic [1:0]            vrsp_valid,
   input  logic [1:0]            vrsp_port,
-  output logic [1:0][1:0]       vrsp_retried,
-  output logic [1:0]            vector_pending,
   input  logic [3:0]            pool_pr_valid,
   input  logic [4*PR_W-1:0]     pool_pr_data,
   output logic [3:0]            bank_pr_valid,
@@ -53,11 +50,7 @@ module top_relay
   logic [1:0] vector_room;
   logic [1:0] lane_valid;
   logic [1:0][1:0] lane_bank;
-  pool_op_t [3:0] push_op;
-  logic [1:0][2:0] pushed;
-  logic [1:0][4:0] vector_buffered;
   logic [1:0][1:0] arrived;
-  logic [1:0][1:0] retried_q;
 
   // one buffer of PQ_CREDITS operations per bank
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -94,52 +87,11 @@ module top_relay
     end
   end
 
-  // the pool answers two cycles after the lanes, so these responses reach the merge now
-  assign vrsp_expected[0] = sent_two_ago[0] != 2'd0;
-  assign vrsp_expected[1] = sent_two_ago[1] != 2'd0;
-
-  // an add-sharer that the pool answers with retry sends no response, so the crossbar gets back the
-  // credit that its vector hit claimed. the count is registered to keep the pool's outputs off the
-  // credit sums, which only delays the return.
-  for (genvar p = 0; p < 2; p++) begin : g_retry
+  // the pool answers two cycles after the lanes, and an add-sharer that it retries sends no response
+  for (genvar p = 0; p < 2; p++) begin : g_answer
     assign arrived[p] = 2'(vrsp_valid[0] && (vrsp_port[0] == p[0])) + 2'(vrsp_valid[1] && (vrsp_port[1] == p[0]));
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        retried_q[p] <= '0;
-      end else begin
-        retried_q[p] <= sent_two_ago[p] - arrived[p];
-      end
-    end
-
     vector_response_foreseen: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) arrived[p] <= sent_two_ago[p]);
-  end
-
-  assign vrsp_retried = retried_q;
-
-  // vector-hit operations of each port in the buffers, on the way to the pool or just retried,
-  // which the crossbar checks its credits against
-  always_comb begin
-    pushed = '0;
-    for (int b = 0; b < 4; b++) begin
-      push_op[b] = pool_op_t'(bank_pq_data[b]);
-      if (bank_pq_valid[b] && (push_op[b].op == PQ_ADD) && push_op[b].respond) begin
-        pushed[push_op[b].port] = pushed[push_op[b].port] + 3'd1;
-      end
-    end
-  end
-
-  for (genvar p = 0; p < 2; p++) begin : g_pending
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        vector_buffered[p] <= '0;
-      end else begin
-        vector_buffered[p] <= vector_buffered[p] + 5'(pushed[p]) - 5'(sent_now[p]);
-      end
-    end
-
-    assign vector_pending[p] = (vector_buffered[p] != 5'd0) || (sent_one_ago[p] != 2'd0)
-                               || (sent_two_ago[p] != 2'd0) || (retried_q[p] != 2'd0);
   end
 
   // two lanes from different banks, vector hits first and each kind round robin
