@@ -239,8 +239,9 @@ set by its wires, the top's own utilization is an outcome of about 30 %, and
 its target is set there.
 
 The channel registers of each partition are fenced in a band 4.32 um deep
-along its port edge: those of bank 1 fill the channel between banks 0 and 1,
-those of bank 0 lie at the top of the spine under bank 0, and those of banks
+along its port edge: those of bank 1 lie along bank 1's side of the channel
+between banks 0 and 1, whose other 5.1 um stay open for the clock tree's
+buffers, those of bank 0 lie at the top of the spine under bank 0, and those of banks
 2 and 3 and of the pool lie at the bottom of the spine above their partition.
 The hint queue is fenced in a box of 40 by 12 um at the notch corner, and the
 snoop and acknowledgment port registers in the first 20 um of the channel
@@ -308,8 +309,9 @@ the spine.
        pool and bank 2, on M3, M5 and M7
    * - notch
      - ``mh_valid``, ``mh_data``
-     - on the notch's horizontal edge from 2 um east of the inner corner,
-       one pin every 0.192 um on M5
+     - along the notch's horizontal edge from 2 um east of the inner
+       corner, one pin every 0.192 um on M5, each ending 0.1 um inside the
+       die, since the router keeps M5 0.072 um away from the die's edge
 
 Power grid
 ----------
@@ -350,7 +352,8 @@ M4 rails across the macro, which meet the M5 straps above them.
      - M8, M9
      - 2.0
      - 25
-     - VDD and VSS 12.5 um apart, M9 straps are the supply pins
+     - VDD and VSS 12.5 um apart, M9 from 3.75 um into the core, M9
+       straps are the supply pins
 
 The M5 pitch of the partitions was halved from the stock 5.4 um because the
 bank dropped 1.9 % at that pitch, in the compare logic of the channels, whose
@@ -359,9 +362,12 @@ top's spine and channels take the same pitch.
 
 The top is fed from bumps on a 50 um grid for each rail. A bump lands on every
 other M9 strap of its net, the VSS grid 25 um higher than the VDD grid, and
-feeds the strap at five points 3 um apart under its 16 um pad. The pdn stage
-writes these points as the source file of the drop analysis and as the list of
-sources for sign-off. The vias from M6 to M7 use a cut pitch of 0.078 um and
+feeds the strap at five points 3 um apart under its 16 um pad. The M9 straps
+start 3.75 um into the core, so that each rail has three bump columns over
+the west arm (x 18.41, 68.41 and 118.41 um for VDD, 5.91, 55.91 and
+105.91 um for VSS). The pdn stage writes these points as the source file of
+the drop analysis and as the list of sources for sign-off, where they are the
+supply sources of the top's configuration. The vias from M6 to M7 use a cut pitch of 0.078 um and
 those from M8 to M9 one of 0.114 um, which the kit's spacing rules need.
 
 .. list-table:: Static drop, estimates at placement
@@ -380,15 +386,16 @@ those from M8 to M9 one of 0.114 um, which the kit's spacing rules need.
      - 0.62 %
      - 0.69 %
    * - top
-     - 146 mW
-     - 1.92 %
-     - 1.67 %
+     - 136 mW
+     - 1.44 %
+     - 0.90 %
 
 These estimates take the SRAMs at 4 mW (256x128) and 2.5 mW (256x64), the
 cells at the slow corner with the analysis's default activity, and the
 partition fed over all its M6 straps. The top's figure takes each bank at
 25 mW and the pool at 22 mW, which the analysis lumps at one node of the
-partition's pins, and feeds the grid from the bumps. Sign-off measures the
+partition's pins, and feeds the grid from the bumps. Its worst VDD drop is at
+bank 3's node, about 20 um from the nearest VDD column. Sign-off measures the
 drop at its own corner and activity.
 
 Scan
@@ -530,7 +537,7 @@ registers that face a partition must be clocked with that partition's
 registers. The top's tree therefore has to reach every partition pin earlier
 than the top's own registers by the partition's insertion delay.
 
-.. list-table:: Last top tree at SS on estimated wires: partition registers against the top's mean of 404 ps
+.. list-table:: Top tree at SS on estimated wires after the clock-tree stage: partition registers against the top's mean of 451 ps
    :header-rows: 1
 
    * - partition
@@ -538,31 +545,41 @@ than the top's own registers by the partition's insertion delay.
      - registers (pin and view)
      - difference
    * - ``u_bank0``
-     - 155 ps
-     - 368 ps
-     - -36 ps
+     - 168 ps
+     - 381 ps
+     - -70 ps
    * - ``u_bank1``
-     - 227 ps
-     - 440 ps
-     - +36 ps
+     - 190 ps
+     - 403 ps
+     - -48 ps
    * - ``u_bank2``
-     - 184 ps
-     - 397 ps
-     - -7 ps
+     - 166 ps
+     - 379 ps
+     - -72 ps
    * - ``u_bank3``
-     - 202 ps
-     - 415 ps
-     - +11 ps
+     - 189 ps
+     - 402 ps
+     - -49 ps
    * - ``u_pool``
-     - 215 ps
-     - 374 ps
-     - -30 ps
+     - 230 ps
+     - 389 ps
+     - -62 ps
 
-The top's own registers are not as even. Bank 1's channel registers lie in
-the channel between banks 0 and 1, which the tree reaches only over bank 0 on
-M7, with no rows for buffers on the way. They were clocked at up to 519 ps,
-and the tree left 278 ps of slew at a register. A trunk over bank 0 with a
-receiving buffer in that channel has not been built yet.
+The partitions' registers are clocked 48 to 72 ps before the top's mean,
+against -36 to +36 ps in the tree of commit c9bc198, whose mean was 404 ps.
+The cause was not looked into. Every partition context meets its setup and
+hold checks in flat timing, with the margins in the run record "Flat timing
+across the partitions".
+
+Bank 1's channel registers lie in the channel between banks 0 and 1, which
+the tree reaches only over bank 0. Their fence is the band along bank 1's
+side, so the tree builder places their leaf buffers and the two levels above
+in the open part of the channel, fed by one net across bank 0 from a
+``BUFx12`` in the spine. They are clocked within 14 ps of the top's mean,
+with at most 38 ps of slew at their clock pins. While their fence covered the
+whole channel, their leaf buffers stood in the spine, 519 ps and 278 ps of
+slew were reached, and the run record "Clock path to bank 1's channel
+registers" compares the two.
 
 Routing
 -------
@@ -592,7 +609,11 @@ every gap of the rows with decap and filler cells of both flavors and writes
 the final database, DEF, netlist and parasitics. The GDS is merged from the
 DEF with the kit's cell layouts and, at the top, the partitions' own GDS. The
 kit has no layout of the SRAMs, so they stay empty cells, taken as black boxes
-by their LEF pins, and the merge stops on any other empty cell.
+by their LEF pins, and the merge stops on any other empty cell. The DEF
+reader mirrors a partition about its own origin, which put banks 0 and 1
+(MX) one bank height, 126.63 um, below their places. The merge moves every
+partition with a layout onto the place that the DEF gives and stops if one
+is still elsewhere.
 
 The partitions' abstracts and timing views are written from the routed
 database. Each Liberty view is written in a session with only its corner
@@ -630,7 +651,7 @@ parent provides.
      - 30.7 mW, 0.11 %
      - 23.7 mW, 0.16 %
 
-The top does not route yet. With the spine of 30 um the global route left
+The top routes with the spine of 100 um. With 30 um the global route left
 167,783 tracks of overflow, because every wire between the west end and banks
 2 and 3 runs along the spine: the router counted 2,744 nets across it beside
 the west arm, at about 45 tracks per um of spine height on M2, M4 and M6. At
@@ -638,14 +659,16 @@ the west arm, at about 45 tracks per um of spine height on M2, M4 and M6. At
 over bank 0, but the detailed route stalled at 2,979 violations where the
 wires of both western banks drop into the spine. The top's cells sit in the
 west 120 um of the spine, and at 100 um (a die of 359.64 by 506.25 um) the
-detailed route closed but for the 57 miss-hint pins. They end on the notch
-edge, which the router takes as an obstruction, and leave 114 violations.
-Their M5 shapes must end at least 0.072 um inside the die, the spacing of M5
-to a wide shape. Until the scan ports of mode ``func`` were bounded by one
+detailed route closed but for the 57 miss-hint pins, which ended on the notch
+edge, where the router takes the edge as an obstruction (114 violations).
+Their M5 shapes now end 0.1 um inside the die, more than the 0.072 um that M5
+keeps from a wide shape, and the detailed route closes with no violation.
+Until the scan ports of mode ``func`` were bounded by one
 shift period, the repair on the global routes also buffered bank 1's scan
 paths, which missed by up to 299 ps, and overflowed the spine.
 
-The run record "Top routing and the spine height" gives the figures of each run.
+The run record "Top routing and the spine height" gives the figures of each
+run, and "Top sign-off" those of the routed top.
 
 Checks
 ------
@@ -660,3 +683,12 @@ orientation and facing pins, the top's plain channels, pin edges, routing and
 supply layers against the limits of the level, and the scan chains traced through the netlist from each
 ``scan_in`` to its ``scan_out``. ``tests/cases/layout_bad_bank.def`` is a
 placed bank that breaks each of these, and the check rejects it.
+
+Flat timing (``make flat-timing``) links the routed netlists of all levels
+and reads each level's extracted wires at its own instance path, then times
+both modes, setup at SS and hold at SS and FF. For each partition instance it
+reports the worst path into it, out of it and inside it, and it fails on a
+negative slack, on a context without a path, on a cell without a timing model
+other than fill, decap and tap cells, and on a missing input.
+``tests/cases/flat_timing_no_period.sdc`` leaves setup no period, and the
+check rejects it (``make flat-timing-case``).

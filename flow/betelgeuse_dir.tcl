@@ -48,14 +48,16 @@ set pin_hor_layer {M4 M6}
 set pin_edge_margin 2.0
 set notch_pin_pitch 0.192
 
-# power grid: the partitions' M6 pins meet the M7 straps, bumps feed M9
+# power grid: the partitions' M6 pins meet the M7 straps, bumps feed M9. The M9 straps start
+# 3.75 um into the core, so that the bumps of each rail land on three columns over the west arm
+# (at 6.25 um the third VDD column fell outside the arm, and banks 0 and 1 dropped most)
 set supply_pin_layer M9
 set core_straps {
   M5 0.12 0.072 2.7 0.3
   M6 0.288 0.096 5.4 0.513
   M7 0.544 0.512 5.4 2.0
   M8 2.0 10.5 25.0 6.25
-  M9 2.0 10.5 25.0 6.25
+  M9 2.0 10.5 25.0 3.75
 }
 set core_connects {
   M2 M5 -
@@ -68,8 +70,9 @@ set macro_connects {M6 M7 0.078}
 set bump_pitch 50.0
 set supply_volts 0.63
 
-# scan: the reset synchronizer stays plain and off the chains
-set plain_flops {u_reset.u_sync.*}
+# scan: the reset synchronizer and the distribution stages behind it are cleared asynchronously,
+# which no scan flop of the kit can do, so they stay plain and off the chains
+set plain_flops {u_reset.*}
 set max_chain_length 500
 set scan_out_buffer BUFx2_ASAP7_75t_L
 

@@ -36,6 +36,51 @@ merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.Ove
 for path in arguments.gds:
     layout.read(path, merge)
 
+# the DEF reader turns a block about its origin, which puts a mirrored partition (MX at the top)
+# one block height away from its place; each one with a drawing is moved back onto its DEF place
+sizes = {}
+for path in arguments.lef:
+    macro = None
+    block = False
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["MACRO"]:
+            macro, block = words[1], False
+        elif words[:2] == ["CLASS", "BLOCK"]:
+            block = True
+        elif words[:1] == ["SIZE"] and block:
+            sizes[macro] = (float(words[1]), float(words[3]))
+
+places = {}
+scale = 1000.0
+in_components = False
+for line in open(arguments.def_file):
+    words = line.split()
+    if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+        scale = float(words[3])
+    elif words[:1] == ["COMPONENTS"]:
+        in_components = True
+    elif words[:2] == ["END", "COMPONENTS"]:
+        break
+    elif in_components and words[:1] == ["-"] and words[2] in sizes and "(" in words:
+        at = words.index("(")
+        places[words[1]] = (words[2], float(words[at + 1]) / scale, float(words[at + 2]) / scale)
+
+name_key = options.lefdef_config.instance_property_name
+for instance in top.each_inst():
+    name = instance.property(name_key)
+    if name not in places or instance.cell.is_empty():
+        continue
+    master, x, y = places[name]
+    width, height = sizes[master]
+    box = instance.dcplx_trans * db.DBox(0, 0, width, height)
+    shift = db.DVector(x - box.left, y - box.bottom)
+    if shift.length() > 0.0005:
+        instance.dcplx_trans = db.DCplxTrans(shift) * instance.dcplx_trans
+        print(f"gds: {name} ({master}) moved by {shift.x:.3f} {shift.y:.3f} um onto its DEF place")
+    if abs(instance.dbbox().left - x) + abs(instance.dbbox().bottom - y) > 0.0005:
+        raise SystemExit(f"{name} ({master}) is not at its DEF place {x} {y}: {instance.dbbox()}")
+
 boxes = sorted(name for name in placed if any(fnmatch.fnmatch(name, pattern) for pattern in arguments.blackbox))
 empty = sorted(name for name in placed - set(boxes) if layout.cell(name).is_empty())
 if empty:

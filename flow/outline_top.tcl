@@ -82,8 +82,10 @@ foreach edge {left bottom} {
   }
 }
 
-# miss hint on the notch edge east of the inner corner, one pin every few M5 tracks
+# miss hint along the notch edge east of the inner corner, one pin every few M5 tracks; the router
+# keeps M5 0.072 um off the notch edge as off a wide shape, so each pin ends 0.1 um inside the die
 set notch_y [expr {$spine_top + $m}]
+set notch_pin_end [expr {$notch_y - 0.1}]
 set track [expr {0.012 + ceil(($m * 2 + $arm_width + $pin_edge_margin - 0.012) / 0.048) * 0.048}]
 set pin_places {}
 foreach {group group_edge patterns} $pin_groups {
@@ -91,7 +93,7 @@ foreach {group group_edge patterns} $pin_groups {
     continue
   }
   foreach name [lsort -dictionary [dict keys [dict filter $group_of value $group]]] {
-    lappend pin_places $name M5 $track [expr {$notch_y - 0.1}]
+    lappend pin_places $name M5 $track [expr {$notch_pin_end - 0.1}]
     set track [expr {$track + $notch_pin_pitch}]
   }
 }
@@ -99,7 +101,8 @@ foreach {group group_edge patterns} $pin_groups {
 # channel registers fenced along the port edge of their partition, the hint queue at the notch
 # corner and the snoop and acknowledgment port registers beside the south pins; the placer closes
 # a region to all other cells, so the remaining spine units are pulled into place by their pins
-# and nets alone
+# and nets alone. Bank 1's band leaves the south part of its channel open, so that the clock tree
+# can place its buffers there and need not drive those registers from the spine over bank 0.
 set pool_right [expr {$m + $pool_width}]
 set spine_bottom [expr {$m + $south_height}]
 set pool_top [expr {$m + $pool_height}]
@@ -109,7 +112,7 @@ set depth $channel_register_depth
 set unit_regions [list \
   pool_channel [list $m [expr {$pool_top + $macro_halo}] $pool_right [expr {$pool_top + $macro_halo + $depth}]] {u_pool_channel*} \
   bank0_channel [list $m [expr {$spine_top - $macro_halo - $depth}] $arm_right [expr {$spine_top - $macro_halo}]] {u_bank0_channel*} \
-  bank1_channel [list $m [expr {$bank0_top + $macro_halo}] $arm_right [expr {$bank1_y - $macro_halo}]] {u_bank1_channel*} \
+  bank1_channel [list $m [expr {$bank1_y - $macro_halo - $depth}] $arm_right [expr {$bank1_y - $macro_halo}]] {u_bank1_channel*} \
   bank2_channel [list $bank2_x [expr {$spine_bottom + $macro_halo}] [expr {$bank2_x + $bank_width}] [expr {$spine_bottom + $macro_halo + $depth}]] {u_bank2_channel*} \
   bank3_channel [list $bank3_x [expr {$spine_bottom + $macro_halo}] [expr {$bank3_x + $bank_width}] [expr {$spine_bottom + $macro_halo + $depth}]] {u_bank3_channel*} \
   hint [list [expr {$arm_right - $hint_box_width / 2}] [expr {$spine_top - $macro_halo - $hint_box_height}] [expr {$arm_right + $hint_box_width / 2}] [expr {$spine_top - $macro_halo}]] {u_hint*} \

@@ -16,7 +16,7 @@ corner_env = $(if $(filter $(CORNER_STAGES),$(1)),CORNERS="SS FF" LIBS= MACRO_LI
   LIBS_SS="$(LIB_FILES_SS)" LIBS_FF="$(LIB_FILES_FF)" CORNER_MACRO_LIBS="$(MACRO_LIB_FILES)" CTS_TOOL_ARGS="$(PNR_CTS_ARGS)")
 
 # constraints enter at placement
-stage_inputs = $(call level_block_views,$(2)) $(if $(filter floorplan,$(1)),$(wildcard flow/outline_*.tcl)) \
+stage_inputs = $(call level_block_views,$(2)) $(if $(filter floorplan,$(1)),flow/outline_$(if $(filter $(TOP),$(2)),top,partition).tcl) \
   $(if $(filter place $(CORNER_STAGES),$(1)),$(call level_sdc,$(2),func)) $(if $(filter $(CORNER_STAGES),$(1)),flow/corners.tcl)
 
 # $(1) stage, $(2) the file it starts from, $(3) the database it writes if not named after the stage
@@ -117,3 +117,25 @@ EARLY_INPUT_dir_pool := $(BUILD)/dir_pool/place.def
 
 # the top is laid out around the partitions' abstracts
 $(BUILD)/$(TOP)/floorplan.sha: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/done)
+
+# flat timing across the partitions: every level's routed netlist and extracted wires, both modes
+FLAT_CORNERS := SS FF
+flat_timing_env = TOP=$(TOP) CORNERS="$(FLAT_CORNERS)" \
+  $(foreach corner,$(FLAT_CORNERS),LIBS_$(corner)="$(LIB_FILES_$(corner)) $(MACRO_LIB_FILES)") \
+  NETLISTS="$(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)" \
+  PARASITICS="$(foreach level,$(LEVELS),$(level) $(BUILD)/$(level)/final.spef)"
+FLAT_MODES = func $(call level_sdc,$(TOP),func) shift $(call level_sdc,$(TOP),shift)
+
+flat-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	@$(flat_timing_env) MODES="$(FLAT_MODES)" REPORT=$(BUILD)/$(TOP)/flat_timing.rpt \
+	  $(PNR) -threads $(THREADS) -exit scripts/flat_timing.tcl > $(BUILD)/$(TOP)/flat_timing.log 2>&1 \
+	  || { grep -E "^FAIL|^Error" $(BUILD)/$(TOP)/flat_timing.log; exit 1; }
+	@cat $(BUILD)/$(TOP)/flat_timing.rpt
+
+# the flat timing rejects the case in tests/cases, whose setup uncertainty leaves no period
+flat-timing-case: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	@$(flat_timing_env) MODES="func tests/cases/flat_timing_no_period.sdc" REPORT=$(BUILD)/flat_timing_case.rpt \
+	  $(PNR) -threads $(THREADS) -exit scripts/flat_timing.tcl > $(BUILD)/flat_timing_case.log 2>&1; status=$$?; \
+	  grep -E "^FAIL" $(BUILD)/flat_timing_case.log | head -5; \
+	  test $$status -ne 0 && grep -q "^FAIL: .*setup.* ps from" $(BUILD)/flat_timing_case.log && echo "flat timing: the bad case is rejected"
+.PHONY: flat-timing flat-timing-case

@@ -38,3 +38,11 @@ top_scan_ports_bounded,betelgeuse_dir,detailed_route,94.4,0.0,25.0,0,114,4859.6,
 placement_c9bc198_bank,dir_bank,place,67.6,0.0,20.6,,,3790.4,placement_all_levels.rst
 placement_c9bc198_pool,dir_pool,place,71.5,0.0,45.6,,,4702.7,placement_all_levels.rst
 placement_c9bc198_top,betelgeuse_dir,place,68.4,0.0,41.6,,,4788.4,placement_all_levels.rst
+top_notch_pins_inside,betelgeuse_dir,detailed_route,115.3,0.0,20.2,0,0,4725.9,top_spine_routing.rst
+top_arm_row_strip,betelgeuse_dir,global_route,,,,,,,top_spine_routing.rst
+top_arm_row_strip_closed,betelgeuse_dir,detailed_route,,,,0,1718,,top_spine_routing.rst
+top_bank1_band,betelgeuse_dir,cts,111.1,0.0,21.9,,,,top_bank1_clock.rst
+top_m9_from_3p75,betelgeuse_dir,place,132.7,0.0,46.3,,,4701.9,top_bump_columns.rst
+top_routed_51d0e5b,betelgeuse_dir,detailed_route,104.3,0.0,17.3,0,0,4701.9,top_signoff.rst
+top_flat_timing,betelgeuse_dir,flat_timing,48.6,,15.2,,,,flat_timing.rst
+flat_timing_bad_case,betelgeuse_dir,flat_timing,-916.4,,15.2,,,,flat_timing.rst

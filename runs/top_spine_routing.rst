@@ -45,9 +45,7 @@ since the router holds them 0.072 um from the notch as from a wide shape.
 With 0.1 um the markers at the pins were gone, but the global route of that
 run ended with 39 tracks of overflow over the east part of bank 0 (206 % of
 capacity at x 106, y 350), where bank 1's wires cross on M7. The crossing
-is close to capacity, and a small change of the placement tips it. The
-committed floorplan still ends the pins on the notch edge, so the top stops
-in the route stage.
+is close to capacity, and a small change of the placement tips it.
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +82,18 @@ in the route stage.
      - M7 0, notch pins 0.1 um inside
      - 39
      - not tried
+   * - 100.17 um
+     - the same, bank 1's band 4.32 um deep
+     - 0
+     - 0
+   * - 100.17 um
+     - the same, 2.16 um of rows east of banks 0 and 1
+     - 708 nets across 482 tracks
+     - not tried
+   * - 100.17 um
+     - the same, those rows closed to cells
+     - 0
+     - 1,718 after 8 rounds
 
 The runs used the partitions' routed views of the RTL at the time of each run.
 With the spine of 100 um and the bank of the latest RTL, which is shorter, the
@@ -109,3 +119,25 @@ slow corner. Before that commit every setup miss of the top was a scan path: wit
 100 um, bank 1's ``scan_out`` misses its 650 ps budget by 299 ps over about
 350 um to the south pins, and ``scan_in[2]`` into bank 1 by 38.5 ps. The
 functional paths meet.
+
+Notch pins inside the die
+-------------------------
+
+The floorplan now ends each miss-hint pin 0.1 um inside the die, and bank 1's
+channel registers are fenced in a band of 4.32 um along bank 1's port edge
+instead of the whole channel (see the run record "Clock path to bank 1's
+channel registers"). With both, the first global route of the committed flow
+has no overflow. The incremental route after the repair starts with 8,402
+tracks of overflow and the router clears it in its own passes. The detailed
+route closed with no violation in 30 s, and the top reached its GDS.
+
+A later try added 2.16 um of rows east of banks 0 and 1, so that every height
+of the core has a row (the sign-off record "Top sign-off" gives the reason).
+The placer then put cells there, whose wires all cross bank 0, and the global
+route stopped with 708 nets across 482 tracks east of bank 0. With those rows
+closed to cells the global route passed, but the detailed route stopped at
+1,718 violations, 1,634 of them in one 20 um square at x 100, y 20 um, where
+the south pins meet the channel between the pool and bank 2. The rows were
+taken out again. The same flow without them, on the RTL of commit 51d0e5b,
+routed with no violation and is the layout that was signed off.
+
