@@ -113,3 +113,8 @@ reason = "scan flops are swapped in and stitched by location after synthesis; th
 what = "unread_input"
 names = ["ack_data"]
 reason = "an acknowledgment reaches the partition by its tracker and counts alike whatever its kind, so the agent and kind fields and the tracker's unit bits are not read; the agent and kind are for the home agent"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[22]", "req_data[23]", "pr_data[0]"]
+reason = "line-address bits [1:0] select the bank, so the crossbar has decoded them before the request arrives; pr_data[0] is the spare bit of the pool message"

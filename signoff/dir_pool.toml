@@ -108,3 +108,8 @@ reason = "scan flops are swapped in and stitched by location after synthesis; th
 what = "unread_input"
 names = ["ack_data"]
 reason = "an acknowledgment reaches the partition by its tracker and counts alike whatever its kind, so the agent and kind fields and the tracker's unit bits are not read; the agent and kind are for the home agent"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[30]", "req_data[31]", "req_data[64]", "req_data[65]", "req_data[66]", "req_data[67]", "req_data[68]", "req_data[69]", "req_data[70]", "req_data[71]"]
+reason = "the crossbar sends the pool configuration writes only, so their opcode is known; a configuration write carries its register in line-address bits [7:0] and its value in bits [41:10], and bits [9:8] carry nothing"

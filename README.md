@@ -9,37 +9,38 @@ controller's scheduler. It is built in ASAP7 for 800 MHz (1.25 ns at the slow
 corner) in two levels: the top `betelgeuse_dir` holds the four banks, the pool
 and its own ingress, crossbar, merge and relay logic.
 
-![placed top level: banks 0 and 1 in the west arm, the pool and banks 2 and 3 in the south arm, the spine between](doc/images/betelgeuse_dir_placed.png)
+![routed top level: banks 0 and 1 in the west arm, the pool and banks 2 and 3 in the south arm, the spine between, bank 1's wires over bank 0 on M7](doc/images/betelgeuse_dir_routed.png)
 
-**The design is not signed off.** Both partitions reach GDS and have had a
-whole sign-off run; the top places and builds its clock tree but does not yet
-route. Every open item stands in `signoff/pending` with its figure and cause.
+**The design is not signed off.** Every level reaches GDS and has had a
+whole sign-off run. The partitions fail only their mutant bars; the top fails
+its static IR drop, and its placement legality check and DRC verdict are
+open. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Figures come from the sources of commit c9bc198 unless a row says otherwise.
-Placement figures are at the slow corner with ideal clocks
-(`runs/placement_all_levels.rst`); sign-off figures are the sign-off command's
-own (`runs/partition_signoff.rst`, partitions at commit 7bb0273, whose RTL
-equals c9bc198's for the partitions).
+The placement and bench figures come from the sources of commit c9bc198 and
+c2d915d, the partitions' sign-off from commit 7bb0273 (whose partition RTL is
+unchanged since), the top's sign-off and the flat timing from the layout of
+commit 51d0e5b. Each row names its record in `runs/`.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clock, setup at SS 0.63 V 100 C with 5% OCV | 1.25 ns | placed WNS: bank +67.6 ps, pool +71.5 ps, top +68.4 ps; signed off routed: bank +70.6 ps, pool +17.8 ps; top not routed | placement_all_levels, partition_signoff |
-| hold at SS and FF | 0 ps slack | routed partitions +13.5 ps (bank, FF), +21.8 ps (pool, FF); top after tree +25.0 ps (estimated wires) | partition_signoff, top_spine_routing |
-| scan shift | 100 MHz | shift constraints hold at both partitions' sign-off; no shift simulation yet | partition_signoff |
+| clock, setup at SS 0.63 V 100 C with 5% OCV | 1.25 ns | signed off: bank +70.6 ps, pool +17.8 ps, top +122.9 ps; flat across the levels +48.6 ps; placed (c9bc198): bank +67.6, pool +71.5, top +68.4 ps, TNS 0 | partition_signoff, top_signoff, flat_timing, placement_all_levels |
+| hold at SS and FF | 0 ps slack | signed off: bank +13.5 ps, pool +21.8 ps, top +12.8 ps (FF); flat +15.2 ps | partition_signoff, top_signoff, flat_timing |
+| scan shift | 100 MHz | shift mode meets at every level's sign-off; no shift simulation through the chains yet | partition_signoff, top_signoff |
 | uncertainty | 35 ps setup, 8 ps hold | in every constraint set | `constraints/` |
-| port budgets (request in 500, response out 550, snoop out 650, acknowledgment in 600, hint out 450 ps) | as stated | the early sign-off checks pass at every level | CI |
+| port budgets (request in 500, response out 550, snoop out 650, acknowledgment in 600, hint out 450 ps) | as stated | the sdc check passes at every level | top_signoff, CI |
 | hit latency from acceptance | 8 cycles | 7 | bench `workload` |
 | vector-mode hit latency | 14 cycles | 13 | bench `workload`, `vector` |
 | lookups accepted per 1,000 cycles, plain hits over the banks | 2,000 | 2,000 (1,748 with random banks) | bench `workload` |
 | tag compare and hit select in the SRAM read cycle | cycle 3 | by construction; +434 ps estimated at synthesis | bank RTL |
 | SLVT share | at most 28% | 0% at every level | placement_all_levels |
-| static IR drop, 1% per partition, 2% top | 3% per rail | signed off: bank 0.11%, pool 0.16%; top estimate 2.14% (over its share, open) | partition_signoff, placement_all_levels |
+| static IR drop, 1% per partition, 2% top | 3% per rail | signed off: bank 0.11%, pool 0.16%, top 2.61% VDD and 2.20% VSS (over its share, open) | partition_signoff, top_signoff |
 | cells (estimate) | bank 21,000, pool 20,000, top 12,000 | first synthesis: 22,086 (`INFLIGHT` 8), 28,055, 19,369 | inflight_sizing |
 | starting utilization | bank 54%, pool 52% | 54.3%, 52.4% | placement_all_levels |
 | channels between partitions | at most 12 um | held by the layout check | layout check |
-| routing layers | partitions M6, top M7 | held by the layout check and the route stage | layout check |
+| routing layers | partitions M6, top M7 | held by the layout check and the routing check | layout check, top_signoff |
+| coverage | 90% of lines and branches | 99.95% of lines, 98.86% of branches (coverage run at b2ad161) | bench |
 
 `INFLIGHT` is 8: each in-flight entry costs about 1,200 cells, and 8 comes
 nearest the 21,000-cell estimate of a bank (31,441 cells at 16, 41,854 at
@@ -48,19 +49,19 @@ are in `runs/inflight_sizing.rst`.
 
 ## Open items
 
-- The top does not route: 114 router violations remain at the miss-hint pins
-  on the notch edge, so the top has no GDS and no whole sign-off run.
-- Gate-level runs of the partitions stop in their first cycles on assertions
-  of the top's RTL, which see the reset copies before reset has reached them.
-- Mutants: the partitions' draws catch 80% to 83% over all modules (bar 85%)
-  and 65% in control logic (bar 70%); the survivors get better tests.
-- The top's clock tree reaches bank 1's channel registers only over bank 0,
-  up to 519 ps against a mean of 404 ps.
-- Not yet written: flat timing across the hierarchy, the scan shift
-  simulation through every chain, the four-state check of control outputs
-  after reset, and the rebudget after the first flat run.
-- Coverage is measured but not yet judged in CI (from RTL freeze on); the RTL
-  is not frozen.
+- Static IR drop of the top: 2.61% on VDD and 2.20% on VSS against its 2%
+  share; wider straps alone do not reach it, and more bumps near the
+  partitions' centres are not laid out yet.
+- The top's placement legality check stops in OpenROAD on the rows that the
+  west arm's banks leave out (a fault of the check, listed as `tool:`); the
+  router's own placement check stands in. The top's DRC verdict was not in
+  when these figures were written.
+- Mutants: the draws over the partitions' own modules catch 24 (bank) and 25
+  (pool) of 30 against a bar of 26; the top's draw passes.
+- The top has not been laid out again since the crossbar fix of c2d915d.
+- Not yet written: the scan shift simulation through every chain, the
+  four-state check of control outputs after reset, the rebudget after the
+  first flat run, and the RTL freeze.
 
 ## Documents
 
@@ -95,8 +96,10 @@ when the content of its inputs changes, not their dates.
 | `make signoff-dir_bank` | a whole sign-off run of one level |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 
-The pictures in `doc/images/` were written by `make picture-LEVEL` with
-`RESOLUTION=0.25` (partitions) and `0.4` (top).
+The pictures in `doc/images/` were written by `make picture-LEVEL` and
+`make final-picture-LEVEL` with `RESOLUTION=0.25` (partitions) and `0.4`
+(top). `make flat-timing` times all levels flat from their routed netlists and
+extracted wires.
 
 ## Testing
 
