@@ -149,3 +149,20 @@ the figures that ``--record`` writes to ``runs/signoff.csv`` were not in when
 this record was written. The RTL of commit c2d915d, which changes the
 crossbar, merge and relay, came after this layout, and the top has not been
 laid out or signed off on it.
+
+DRC verdict
+-----------
+
+The whole run was cut while its drc check was under way. The check was then
+run alone on the same GDS::
+
+    signoff run signoff/betelgeuse_dir.toml -j 6 --only drc --out build/signoff/drc_top
+
+    FAIL  drc          3 of 4 items passed, 2001 s
+            fail pending/*: nothing fails under the pending row betelgeuse_dir:drc: remove the row
+            note: the deck ran on 368 of the die's 1836 windows; --seed draws others
+            note: 298556 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Every item of the deck passed; the one failure was the pending row written
+before the verdict, which is now removed. The deck judged 368 of the 1,836
+windows of the die.

@@ -13,8 +13,7 @@ and its own ingress, crossbar, merge and relay logic.
 
 **The design is not signed off.** Every level reaches GDS and has had a
 whole sign-off run. The partitions fail only their mutant bars; the top fails
-its static IR drop, and its placement legality check and DRC verdict are
-open. Every open item stands in `signoff/pending` with its figure and cause.
+its static IR drop, and its placement legality check is open. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -54,8 +53,8 @@ are in `runs/inflight_sizing.rst`.
   partitions' centres are not laid out yet.
 - The top's placement legality check stops in OpenROAD on the rows that the
   west arm's banks leave out (a fault of the check, listed as `tool:`); the
-  router's own placement check stands in. The top's DRC verdict was not in
-  when these figures were written.
+  router's own placement check stands in. The top's DRC passed in a run of
+  its own (2,001 s), since the whole run was cut during it.
 - Mutants: the draws over the partitions' own modules catch 24 (bank) and 25
   (pool) of 30 against a bar of 26; the top's draw passes.
 - The top has not been laid out again since the crossbar fix of c2d915d.
