@@ -71,7 +71,7 @@ $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha
 	@grep -h "FLOW-04[0-2]" $(@D)/synth.log | tail -3
 
 $(BUILD)/%/synth/inputs.sha: FORCE
-	$(call stamp,$(call level_rtl,$*) $(call level_sdc,$*,func) $(SYNTH_SCRIPT) tools/tools.mk $(call level_box_libs,$*),$@,$(shell $(SYNTH) --version) $(VT_LIST))
+	$(call stamp,$(call level_rtl,$*) $(call level_sdc,$*,func) $(SYNTH_SCRIPT) $(call level_box_libs,$*),$@,$(shell $(SYNTH) --version) $(VT_LIST) $(DONT_USE) $(DONT_USE_PARTITION) $(notdir $(LIB_FILES_SS) $(MACRO_LIB_FILES)))
 
 # equivalence of a netlist with the RTL; the checker refuses paths through links
 # and inputs in its working folder, so it runs in the real folder with its inputs one below
