@@ -139,3 +139,69 @@ flat-timing-case: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	  grep -E "^FAIL" $(BUILD)/flat_timing_case.log | head -5; \
 	  test $$status -ne 0 && grep -q "^FAIL: .*setup.* ps from" $(BUILD)/flat_timing_case.log && echo "flat timing: the bad case is rejected"
 .PHONY: flat-timing flat-timing-case
+
+# clock arrival across the levels: the flat hierarchy at each corner, and each partition alone
+# against the mean arrival that its views claim, one corner a session. A partition's register mean
+# may lie as far from the top's as the tree's skew limit, and a view's claim is held within an
+# eighth of that, since its error moves the partition's registers against the top's.
+CLOCK_CORNERS := SS FF
+CLOCK_MEAN_LIMIT := 40
+CLOCK_VIEW_TOLERANCE := 5
+CLOCK_DIR := $(BUILD)/$(TOP)/clock_report
+clock_env = CORNER=$(1) LIBS="$(LIB_FILES_$(1)) $(MACRO_LIB_FILES)" SRAMS="$(MACRO_NAMES)" \
+  MEAN_LIMIT=$(CLOCK_MEAN_LIMIT) VIEW_TOLERANCE=$(CLOCK_VIEW_TOLERANCE)
+flat_clock_env = $(call clock_env,$(1)) LEVEL=$(TOP) SDC=$(call level_sdc,$(TOP),func) \
+  NETLISTS="$(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)" \
+  PARASITICS="$(foreach level,$(LEVELS),$(level) $(BUILD)/$(level)/final.spef)"
+alone_clock_env = $(call clock_env,$(2)) LEVEL=$(1) SDC=$(call level_sdc,$(1),func) \
+  DATABASE=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/final.spef VIEW_LOG=$(BUILD)/$(1)/views_$(2).log
+
+# $(1) environment, $(2) report section; a session that stops early leaves a FAIL line
+clock_session = $(1) REPORT=$(2).rpt $(PNR) -threads $(THREADS) -exit scripts/clock_report.tcl > $(2).log 2>&1 \
+  || { status=1; test -s $(2).rpt || echo "FAIL session $(notdir $(2)) stopped: $$(grep -m1 -E '^(Error|FAIL)' $(2).log)" > $(2).rpt; };
+
+clock_sections := $(foreach corner,$(CLOCK_CORNERS),$(TOP)_$(corner) $(foreach partition,$(PARTITIONS),$(partition)_$(corner)))
+
+clock-report: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	@rm -rf $(CLOCK_DIR)
+	@mkdir -p $(CLOCK_DIR)
+	@status=0; \
+	$(foreach corner,$(CLOCK_CORNERS),$(call clock_session,$(call flat_clock_env,$(corner)),$(CLOCK_DIR)/$(TOP)_$(corner)) \
+	  $(foreach partition,$(PARTITIONS),$(call clock_session,$(call alone_clock_env,$(partition),$(corner)),$(CLOCK_DIR)/$(partition)_$(corner)))) \
+	for section in $(clock_sections); do cat $(CLOCK_DIR)/$$section.rpt; echo; done > $(BUILD)/$(TOP)/clock_report.rpt; \
+	failures=$$(grep -c "^FAIL" $(BUILD)/$(TOP)/clock_report.rpt); \
+	if [ $$status -eq 0 ] && [ $$failures -eq 0 ]; then echo "clock report: PASS" >> $(BUILD)/$(TOP)/clock_report.rpt; \
+	else echo "clock report: FAIL ($$failures failed items)" >> $(BUILD)/$(TOP)/clock_report.rpt; status=1; fi; \
+	cat $(BUILD)/$(TOP)/clock_report.rpt; exit $$status
+
+# the clock report rejects bank 2 clocked some 125 ps late at the top, and a bank timed at FF against its SS view
+clock-report-case: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	@rm -rf $(BUILD)/clock_report_case
+	@mkdir -p $(BUILD)/clock_report_case
+	@status=0; $(call clock_session,$(call flat_clock_env,SS) SDC=tests/cases/clock_late_bank2.sdc,$(BUILD)/clock_report_case/late_bank2) \
+	  late=$$status; status=0; \
+	  $(call clock_session,$(call alone_clock_env,dir_bank,SS) LIBS="$(LIB_FILES_FF) $(MACRO_LIB_FILES)",$(BUILD)/clock_report_case/bank_at_FF) \
+	  corner=$$status; \
+	  grep -h "^FAIL" $(BUILD)/clock_report_case/*.rpt; \
+	  test $$late -ne 0 && grep -q "^FAIL SS u_bank2 register mean" $(BUILD)/clock_report_case/late_bank2.rpt \
+	  && test $$corner -ne 0 && grep -q "^FAIL SS dir_bank alone .* against its view" $(BUILD)/clock_report_case/bank_at_FF.rpt \
+	  && echo "clock report: both bad cases are rejected"
+.PHONY: clock-report clock-report-case
+
+# threshold flavours of every level's standard cells against the SLVT share of the specification
+VT_SLVT_LIMIT := 28
+vt_report = python3 scripts/vt_report.py --macros $(MACRO_NAMES) --limit $(VT_SLVT_LIMIT)
+
+vt-report: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	@$(vt_report) --top $(TOP) $(foreach level,$(LEVELS),--netlist $(level) $(BUILD)/$(level)/final.v) --report $(BUILD)/vt_report.rpt
+
+# the share check rejects a small netlist with three of its five cells in SLVT
+vt-report-case:
+	@$(vt_report) --top vt_slvt_heavy --netlist vt_slvt_heavy tests/cases/vt_slvt_heavy.v --report $(BUILD)/vt_report_case.rpt; \
+	  status=$$?; test $$status -eq 1 && grep -q "^FAIL vt_slvt_heavy SLVT 60.0%" $(BUILD)/vt_report_case.rpt && echo "vt report: the bad case is rejected"
+.PHONY: vt-report vt-report-case
+
+# the top's bump feed points, from its power grid into its sign-off configuration
+bump-sources: $(BUILD)/$(TOP)/pdn.odb
+	python3 scripts/bump_sources.py $(BUILD)/$(TOP)/bumps.toml signoff/$(TOP).toml
+.PHONY: bump-sources
