@@ -48,16 +48,18 @@ set pin_hor_layer {M4 M6}
 set pin_edge_margin 2.0
 set notch_pin_pitch 0.192
 
-# power grid: the partitions' M6 pins meet the M7 straps, bumps feed M9. The M9 straps start
-# 3.75 um into the core, so that the bumps of each rail land on three columns over the west arm
-# (at 6.25 um the third VDD column fell outside the arm, and banks 0 and 1 dropped most)
+# power grid: the partitions' M6 pins meet the M7 straps, bumps feed M9. M8 and M9 carry nothing
+# else, so their straps stand at the widest that the kit allows, a pair every 6.25 um, and each
+# 16 um bump pad then covers three straps of its net (at 25 um it covered one, and the drop at
+# sign-off was 2.61 %). The M9 straps start 3.75 um into the core, so that bump columns of both
+# rails fall over the west arm.
 set supply_pin_layer M9
 set core_straps {
   M5 0.12 0.072 2.7 0.3
   M6 0.288 0.096 5.4 0.513
   M7 0.544 0.512 5.4 2.0
-  M8 2.0 10.5 25.0 6.25
-  M9 2.0 10.5 25.0 3.75
+  M8 2.0 1.125 6.25 6.25
+  M9 2.0 1.125 6.25 3.75
 }
 set core_connects {
   M2 M5 -
@@ -68,6 +70,7 @@ set core_connects {
 }
 set macro_connects {M6 M7 0.078}
 set bump_pitch 50.0
+set bump_pad 16.0
 set supply_volts 0.63
 
 # scan: the reset synchronizer and the distribution stages behind it are cleared asynchronously,
@@ -81,10 +84,12 @@ set placement_density 0.55
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set setup_margin 0
-set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
+# M8 and M9 at 0.02 ohm/um, over twice the extraction rules' value, bring the drop estimate
+# within 0.2 points of sign-off's (runs/top_signoff.rst); no signal runs on them
+set upper_layer_rc {M8 0.02 M9 0.02}
 
-# power estimate: the macros' power, and where the grid is fed
-set macro_power {u_bank* 0.025 u_pool 0.022}
+# power estimate: each partition at the power of its own sign-off run, and the grid fed at the bumps
+set macro_power {u_bank* 0.0307 u_pool 0.0237}
 set ir_sources {-vsrc $results/bumps_$net.vsrc}
 
 # clock tree: the partitions' clock pins are sinks with the insertion delay of their views

@@ -45,29 +45,41 @@ foreach {lower upper cut_pitch} $macro_connects {
 pdngen
 check_supply -floorplanning
 
-# bumps: a grid per rail on every other strap of its net, the second rail offset by half a pitch
-# in y; each feeds the strap under its 16 um pad at five points
+# bumps: a grid per rail, the VDD grid's first column on the first VDD strap, the VSS grid half a
+# pitch higher and on the VSS strap nearest half a pitch east. Each bump feeds every strap of its net under its pad
+# at five points 3 um apart.
 if {$bump_pitch ne ""} {
   set toml [open $results/bumps.toml w]
-  foreach net {VDD VSS} offset [list [expr {$bump_pitch / 4}] [expr {$bump_pitch * 3 / 4}]] {
+  set first_column {}
+  foreach net {VDD VSS} {
     set straps {}
     foreach swire [[$block findNet $net] getSWires] {
       foreach wire [$swire getWires] {
         if {![$wire isVia] && [[$wire getTechLayer] getName] eq $supply_pin_layer} {
           lappend straps [list [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]] \
-            [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]]
+            [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]] \
+            [ord::dbu_to_microns [expr {[$wire xMax] - [$wire xMin]}]]]
         }
       }
     }
+    if {$first_column eq ""} {
+      set first_column [lindex [lsort -real -index 0 $straps] 0 0]
+      set x0 $first_column
+      set y0 [expr {$bump_pitch / 4}]
+    } else {
+      set target [expr {$first_column + $bump_pitch / 2}]
+      set x0 [lindex [lsort -real -index 1 [lmap strap $straps {list [lindex $strap 0] [expr {abs([lindex $strap 0] - $target)}]}]] 0 0]
+      set y0 [expr {$bump_pitch * 3 / 4}]
+    }
     set points {}
-    set first [lindex [lsort -real -index 0 $straps] 0 0]
     foreach strap $straps {
-      lassign $strap x low high
-      set columns [expr {($x - $first) / $bump_pitch}]
-      if {abs($columns - round($columns)) > 0.01} {
+      lassign $strap x low high width
+      set column [expr {round(($x - $x0) / $bump_pitch)}]
+      set offset [expr {abs($x - $x0 - $column * $bump_pitch)}]
+      if {$offset + $width / 2 > $bump_pad / 2} {
         continue
       }
-      for {set y $offset} {$y < $high} {set y [expr {$y + $bump_pitch}]} {
+      for {set y $y0} {$y < $high} {set y [expr {$y + $bump_pitch}]} {
         foreach step {-6 -3 0 3 6} {
           if {$y + $step > $low && $y + $step < $high} {
             lappend points [list $x [expr {$y + $step}]]
