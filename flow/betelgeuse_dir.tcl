@@ -33,14 +33,16 @@ set hint_box_width 40.0
 set hint_box_height 12.0
 set south_register_depth 20.0
 
-# pins by interface: west, south in the channel next to the pool, notch
+# pins by interface: west, south in the channel next to the pool, notch. The scan pins stand on the
+# west edge below the request pins: with them, the 270 pins in the 9.3 um between the pool and
+# bank 2 overflowed the vertical layers above the port registers.
 set pin_groups {
+  scan left {scan_en scan_in* scan_out*}
   request left {req0_* req1_*}
   response left {rsp0_* rsp1_*}
   clock left {clk rst_n}
   snoop bottom {snp_*}
   acknowledgment bottom {ack_*}
-  scan bottom {scan_en scan_in* scan_out*}
   hint notch {mh_*}
 }
 set pin_layer {M3 M5 M7}

@@ -74,8 +74,14 @@ foreach row [$block getRows] {
   set free [expr {$free + [microns [$box dx]] * [microns [$box dy]]}]
 }
 set utilization [expr {$cell_area / $free}]
-result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.1f%% of %.0f um2, target %.0f%% within %.0f points" [expr {100 * $utilization}] $free [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+if {[info exists min_spine_height]} {
+  # the top's spine height is set by its wires, so its cells need only stay within the target
+  result utilization [expr {$utilization <= $target_utilization + $utilization_tolerance}] \
+    [format "%.1f%% of %.0f um2, at most %.0f%% and %.0f points, spine set by its wires" [expr {100 * $utilization}] $free [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+} else {
+  result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    [format "%.1f%% of %.0f um2, target %.0f%% within %.0f points" [expr {100 * $utilization}] $free [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+}
 
 # halos: no cell and no row within a macro's halo
 set intruders 0
