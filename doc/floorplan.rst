@@ -293,6 +293,14 @@ along the spine to bank 3. The units keep the plan's order from west to east
 but overlap, and the channel next to the pool is full from the south pins to
 the spine.
 
+The plan puts the scan ports on the south edge as well. With them, 270 pins
+shared the 9.3 um of the channel, the global route overflowed the vertical
+layers just above the port registers and the detailed route ended with 38
+violations there. The scan pins therefore stand on the west edge, whose
+99 um held only the request, response, clock and reset pins, and the channel
+keeps the snoop and acknowledgment pins (run record "Top layout on the crossbar
+fix").
+
 .. list-table:: Top pins
    :header-rows: 1
 
@@ -300,11 +308,12 @@ the spine.
      - ports
      - place
    * - west
-     - ``req0_*``, ``req1_*``, ``rsp0_*``, ``rsp1_*``, ``clk``, ``rst_n``
-     - 140.13 to 182.52 um from the south die edge, beside the spine and
-       above the pool, on M4 and M6
+     - ``scan_en``, ``scan_in``, ``scan_out``, then ``req0_*``, ``req1_*``,
+       ``rsp0_*``, ``rsp1_*``, ``clk``, ``rst_n``
+     - 140.13 to 239.22 um from the south die edge (scan up to 183.40 um),
+       beside the spine and above the pool, on M4 and M6
    * - south
-     - ``snp_*``, ``ack_*``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``snp_*``, ``ack_*``
      - 100.55 to 109.89 um from the west die edge, in the channel between the
        pool and bank 2, on M3, M5 and M7
    * - notch
@@ -351,8 +360,8 @@ M4 rails across the macro, which meet the M5 straps above them.
    * - top
      - M8, M9
      - 2.0
-     - 25
-     - VDD and VSS 12.5 um apart, M9 from 3.75 um into the core, M9
+     - 6.25
+     - VDD and VSS 3.125 um apart, M9 from 3.75 um into the core, M9
        straps are the supply pins
 
 The M5 pitch of the partitions was halved from the stock 5.4 um because the
@@ -360,15 +369,20 @@ bank dropped 1.9 % at that pitch, in the compare logic of the channels, whose
 rows are only 16 um long. At 2.7 um both partitions drop under 0.7 %, and the
 top's spine and channels take the same pitch.
 
-The top is fed from bumps on a 50 um grid for each rail. A bump lands on every
-other M9 strap of its net, the VSS grid 25 um higher than the VDD grid, and
-feeds the strap at five points 3 um apart under its 16 um pad. The M9 straps
-start 3.75 um into the core, so that each rail has three bump columns over
-the west arm (x 18.41, 68.41 and 118.41 um for VDD, 5.91, 55.91 and
-105.91 um for VSS). The pdn stage writes these points as the source file of
-the drop analysis and as the list of sources for sign-off, where they are the
-supply sources of the top's configuration. The vias from M6 to M7 use a cut pitch of 0.078 um and
-those from M8 to M9 one of 0.114 um, which the kit's spacing rules need.
+The top is fed from bumps on a 50 um grid for each rail. The VDD grid's first
+column lies on the first VDD strap, and the VSS grid is offset by half a pitch
+in x and y, on the VSS strap nearest that point. Each bump feeds every M9
+strap of its net that lies wholly under its 16 um pad, at five points 3 um
+apart. The pdn stage writes these points as the source file of the drop
+analysis and as the supply sources of the top's sign-off configuration
+(``make bump-sources``). The vias from M6 to M7 use a cut pitch of 0.078 um
+and those from M8 to M9 one of 0.114 um, which the kit's spacing rules need.
+
+M8 and M9 carry nothing but supply at the top, so their straps are as wide as
+the kit allows (2 um) and as close as its wide-metal spacing allows for a
+pair every 6.25 um. A pad then covers three straps of its net. With a pair
+every 25 um it covered one, and sign-off read 2.61 % on VDD and 2.20 % on
+VSS, over the top's share of 2 % (run record "Top sign-off").
 
 .. list-table:: Static drop, estimates at placement
    :header-rows: 1
@@ -385,18 +399,26 @@ those from M8 to M9 one of 0.114 um, which the kit's spacing rules need.
      - 22.0 mW
      - 0.62 %
      - 0.69 %
-   * - top
-     - 136 mW
-     - 1.44 %
-     - 0.90 %
+   * - top, M8 and M9 pairs every 25 um
+     - 160 mW
+     - 2.77 %
+     - 1.76 %
+   * - top, M8 and M9 pairs every 12.5 um
+     - 160 mW
+     - 2.14 %
+     - 1.28 %
+   * - top, M8 and M9 pairs every 6.25 um
+     - 160 mW
+     - 0.67 %
+     - 0.63 %
 
 These estimates take the SRAMs at 4 mW (256x128) and 2.5 mW (256x64), the
-cells at the slow corner with the analysis's default activity, and the
-partition fed over all its M6 straps. The top's figure takes each bank at
-25 mW and the pool at 22 mW, which the analysis lumps at one node of the
-partition's pins, and feeds the grid from the bumps. Its worst VDD drop is at
-bank 3's node, about 20 um from the nearest VDD column. Sign-off measures the
-drop at its own corner and activity.
+cells at the slow corner with the analysis's default activity, and each
+partition fed over all its M6 straps. The top's figures take each bank at
+30.7 mW and the pool at 23.7 mW, the power of their own sign-off runs, which
+the analysis lumps at one node of the partition's pins, and M8 and M9 at
+0.02 ohm/um, at which the estimate of the old grid came within 0.2 points of
+sign-off on VDD. Sign-off measures the drop at its own corner and activity.
 
 Scan
 ----

@@ -46,3 +46,10 @@ top_m9_from_3p75,betelgeuse_dir,place,132.7,0.0,46.3,,,4701.9,top_bump_columns.r
 top_routed_51d0e5b,betelgeuse_dir,detailed_route,104.3,0.0,17.3,0,0,4701.9,top_signoff.rst
 top_flat_timing,betelgeuse_dir,flat_timing,48.6,,15.2,,,,flat_timing.rst
 flat_timing_bad_case,betelgeuse_dir,flat_timing,-916.4,,15.2,,,,flat_timing.rst
+top_grid_25_estimate,betelgeuse_dir,place,114.3,0.0,38.4,,,4669.2,top_upper_grid.rst
+top_grid_12p5_estimate,betelgeuse_dir,place,132.6,0.0,39.2,,,4665.7,top_upper_grid.rst
+top_grid_6p25_estimate,betelgeuse_dir,place,121.4,0.0,43.3,,,4682.0,top_upper_grid.rst
+top_c2d915d_scan_south,betelgeuse_dir,detailed_route,,,,76,38,,top_crossbar_layout.rst
+top_c2d915d_scan_under_pool,betelgeuse_dir,global_route,,,,2514,,,top_crossbar_layout.rst
+top_c2d915d_scan_west,betelgeuse_dir,detailed_route,30.5,0.0,23.1,3,0,4682.0,top_crossbar_layout.rst
+top_flat_timing_8904bdb,betelgeuse_dir,flat_timing,48.6,,20.6,,,,top_crossbar_layout.rst
