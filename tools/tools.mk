@@ -137,3 +137,6 @@ sim-four-state: $(SIM_DIR)/files.f
 	done < <($(call json_lines,design.json,bench plusargs)); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 .PHONY: sim-four-state
+
+# four-state run of one bench with its own file list: $(1) list, $(2) top module, $(3) log
+four_state_run = $(SIM) sim -f $(1) --top $(2) --seed 1 --cache $(dir $(3))cache +period_ns=$(BENCH_PERIOD) > $(3) 2>&1
