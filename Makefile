@@ -93,6 +93,84 @@ sim: $(SIM_DIR)/verilator/Vbench
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 .PHONY: sim
 
+# scan shift through every chain of the routed netlists, in Verilator
+SCAN_DIR := $(BUILD)/scan_shift
+
+# cell models from the typical libraries; read_liberty skips the clock gates, whose
+# state is a statetable, and the cells without pins, so the script writes those
+$(SCAN_DIR)/cells.v: $(SCAN_DIR)/cells.sha
+	@mkdir -p $(@D)
+	@yosys -q -l $(@D)/cells.log -p '$(foreach lib,$(LIB_FILES_TT),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.logic'
+	@python3 scripts/cell_models.py --liberty $(LIB_FILES_TT) --lef $(SC_LEF_FILES) > $@.extra
+	@cat $@.logic $@.extra > $@
+
+$(SCAN_DIR)/cells.sha: FORCE
+	$(call stamp,$(LIB_FILES_TT) $(SC_LEF_FILES) scripts/cell_models.py,$@)
+
+# the partitions' chains take the top's lowest scan ports, banks 0 to 3, then the pool
+SCAN_PARTITIONS_$(TOP) := dir_bank dir_bank dir_bank dir_bank dir_pool
+scan_netlists = $(BUILD)/$(1)/final.v $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.v))
+scan_lists = --chains $(BUILD)/$(1)/scan_chains.txt $(foreach p,$(SCAN_PARTITIONS_$(1)),--partition $(BUILD)/$(p)/scan_chains.txt)
+
+# $(1) folder, $(2) module, $(3) netlists, $(4) chain lists; the run is a few hundred
+# cycles, so the C++ is compiled without optimization, which shortens the build
+define scan_bench
+$(SCAN_DIR)/$(1)/Vscan: $(SCAN_DIR)/cells.v tb/scan_shift_tb.sv scripts/scan_shift.py $(3) $(filter-out --%,$(4))
+	@mkdir -p $$(@D)
+	@python3 scripts/scan_shift.py harness $(4) --netlist $(firstword $(3)) --top $(2) --out $$(@D)
+	@echo "building the scan shift bench of $(1) in Verilator"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique \
+	  -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" --top-module scan_shift_tb -Mdir $$(@D)/obj -o ../Vscan -I$$(@D) \
+	  $(SCAN_DIR)/cells.v $(filter sim/fakeram%,$(SIM_MODELS)) $(3) tb/scan_shift_tb.sv > $$(@D)/build.log 2>&1 \
+	  || { tail -20 $$(@D)/build.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_bench,$(level),$(level),$(call scan_netlists,$(level)),$(call scan_lists,$(level)))))
+
+# $(1) folder, $(2) chain lists
+scan_shift_run = rm -f $(SCAN_DIR)/$(1)/dump.txt; \
+  (cd $(SCAN_DIR)/$(1) && timeout 300 ./Vscan +verilator+rand+reset+2 +verilator+seed+1 +pattern=pattern.mem +dump=dump.txt > run.log 2>&1) \
+  || { tail -5 $(SCAN_DIR)/$(1)/run.log; echo "scan shift: the simulation of $(1) failed"; exit 1; }; \
+  python3 scripts/scan_shift.py check $(2) --dump $(SCAN_DIR)/$(1)/dump.txt --pattern $(SCAN_DIR)/$(1)/pattern.mem | tee $(SCAN_DIR)/$(1)/report.txt
+
+scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
+scan-shift-%: $(SCAN_DIR)/%/Vscan
+	@$(call scan_shift_run,$*,$(call scan_lists,$*))
+
+# the check must fail on a bank netlist whose chains 5 and 6 cross
+$(SCAN_DIR)/case/final.v: $(BUILD)/dir_bank/final.v $(BUILD)/dir_bank/scan_chains.txt tests/cases/scan_swap_inputs.py
+	@mkdir -p $(@D)
+	@python3 tests/cases/scan_swap_inputs.py $< $(BUILD)/dir_bank/scan_chains.txt $@
+$(eval $(call scan_bench,case,dir_bank,$(SCAN_DIR)/case/final.v,--chains $(BUILD)/dir_bank/scan_chains.txt))
+
+scan-shift-case: $(SCAN_DIR)/case/Vscan
+	@if ($(call scan_shift_run,case,--chains $(BUILD)/dir_bank/scan_chains.txt)); then echo "scan shift: the crossed chains went unseen"; exit 1; fi
+	@grep -Eq "^chain +5 .*FAIL" $(SCAN_DIR)/case/report.txt && grep -Eq "^chain +6 .*FAIL" $(SCAN_DIR)/case/report.txt \
+	  && grep -q "12 of 14 chains pass, 2 fail" $(SCAN_DIR)/case/report.txt
+	@echo "scan shift: the crossed chains are found"
+.PHONY: scan-shift scan-shift-case
+
+# four-state start of the top: control outputs known from power-up on
+XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_TOP := betelgeuse_dir_xcheck_tb
+XCHECK_SOURCES = $(call level_rtl,$(TOP)) $(SIM_MODELS) tb/betelgeuse_dir_xcheck_tb.sv
+
+# $(1) folder, $(2) sources; only the bench's closing line passes
+xcheck_run = mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f \
+  && { $(call four_state_run,$(1)/files.f,$(XCHECK_TOP),$(1)/run.log); status=$$?; grep -E "^(XCHECK|xcheck)" $(1)/run.log; \
+       [ $$status -eq 0 ] && [ "$$(tail -n 1 $(1)/run.log)" = "XCHECK PASS" ] && ! grep -q "XCHECK FAIL" $(1)/run.log; }
+
+xcheck:
+	@$(call xcheck_run,$(XCHECK_DIR)/design,$(XCHECK_SOURCES))
+
+# the check must fail on the top with the acknowledgment credit count left out of the reset
+xcheck-case:
+	@if $(call xcheck_run,$(XCHECK_DIR)/case,$(patsubst rtl/top_ack.sv,tests/cases/top_ack_no_reset.sv,$(XCHECK_SOURCES))); then \
+	  echo "xcheck: the register without reset went unseen"; exit 1; fi
+	@grep -q "^XCHECK FAIL: ack_credit is x at .* after reset" $(XCHECK_DIR)/case/run.log
+	@echo "xcheck: the register without reset is found"
+.PHONY: xcheck xcheck-case
+
 # equivalence of the synthesized bank, and of the placed one that the layout stages name
 equivalence-bank: $(BUILD)/dir_bank/equivalence_synth/pass $(if $(BANK_PLACED_NETLIST),$(BUILD)/dir_bank/equivalence_placed/pass)
 .PHONY: equivalence-bank equivalence-bank-fault
@@ -116,7 +194,7 @@ CI_STEPS = tools-check sim-four-state $(foreach level,$(LEVELS),ci-design-$(leve
 CI_THREADS ?= 12
 
 ci-design-%: FORCE
-	signoff run signoff/$*.toml -j $(CI_THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.ci
+	signoff run signoff/$*.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.ci
 
 ci:
 	@passed=0; failed=0; \
