@@ -188,7 +188,7 @@ early-%: FORCE
 .PHONY: early
 
 # CI: every step runs, and the last line counts them
-CI_STEPS = tools-check sim-four-state $(foreach level,$(LEVELS),ci-design-$(level)) $(CI_LAYOUT_STEPS) layout-check-case equivalence-bank equivalence-bank-fault $(foreach level,$(LEVELS),early-$(level))
+CI_STEPS = tools-check sim-four-state xcheck xcheck-case $(foreach level,$(LEVELS),ci-design-$(level)) $(CI_LAYOUT_STEPS) layout-check-case vt-report-case equivalence-bank equivalence-bank-fault $(foreach level,$(LEVELS),early-$(level))
 
 # CI runs alone on the machine, so its sign-off steps take more threads
 CI_THREADS ?= 12
@@ -196,15 +196,45 @@ CI_THREADS ?= 12
 ci-design-%: FORCE
 	signoff run signoff/$*.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.ci
 
+# $(1) steps; every step runs, and the last line counts them
+define run_steps
+@passed=0; failed=0; \
+for step in $(1); do \
+  echo "=== $$step"; \
+  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+done; \
+echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+endef
+
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	$(call run_steps,$(CI_STEPS))
 .PHONY: ci
+
+# every level from its sources to GDS and views, the whole sign-off of each (partitions first,
+# since the top's run asks for their passed runs), then the project's own checks of the layout
+SIGNOFF_STEPS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/done) \
+  $(foreach level,$(LEVELS),$(BUILD)/$(level)/layout_check.txt) \
+  $(foreach level,$(PARTITIONS) $(TOP),signoff-$(level)) \
+  flat-timing flat-timing-case clock-report clock-report-case vt-report vt-report-case scan-shift scan-shift-case xcheck xcheck-case
+
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS))
+.PHONY: signoff
+
+# hand-off views of every level: GDS, netlist, extracted wires and constraints by mode, and for
+# the partitions their abstract and the timing view at each corner
+HANDOFF_DIR := $(BUILD)/handoff
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/done)
+	@rm -rf $(HANDOFF_DIR)
+	@$(foreach level,$(LEVELS),mkdir -p $(HANDOFF_DIR)/$(level) && \
+	  cp $(BUILD)/$(level)/final.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
+	  cp $(BUILD)/$(level)/final.v $(HANDOFF_DIR)/$(level)/$(level).v && \
+	  cp $(BUILD)/$(level)/final.spef $(HANDOFF_DIR)/$(level)/$(level).spef && \
+	  cp $(call level_sdc,$(level),func) $(call level_sdc,$(level),shift) $(HANDOFF_DIR)/$(level)/ && \
+	  $(if $(filter $(PARTITIONS),$(level)),cp $(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level)_*.lib $(HANDOFF_DIR)/$(level)/ &&) true;)
+	@find $(HANDOFF_DIR) -type f | sort
+.PHONY: handoff
 
 # reference model
 model:
