@@ -53,3 +53,5 @@ top_c2d915d_scan_south,betelgeuse_dir,detailed_route,,,,76,38,,top_crossbar_layo
 top_c2d915d_scan_under_pool,betelgeuse_dir,global_route,,,,2514,,,top_crossbar_layout.rst
 top_c2d915d_scan_west,betelgeuse_dir,detailed_route,30.5,0.0,23.1,3,0,4682.0,top_crossbar_layout.rst
 top_flat_timing_8904bdb,betelgeuse_dir,flat_timing,48.6,,20.6,,,,top_crossbar_layout.rst
+scan_shift_8904bdb,betelgeuse_dir,scan_shift,,,,,,,layout_checks.rst
+clock_report_8904bdb,betelgeuse_dir,clock_report,,,,,,,layout_checks.rst
