@@ -445,19 +445,22 @@ order of every chain to ``scan_chains.txt``.
      - chains
      - longest
    * - bank
-     - 5,999
+     - 4,417
      - 14
-     - 429
+     - 316
    * - pool
-     - 5,458
+     - 5,466
      - 12
-     - 455
+     - 456
    * - top
-     - 7,348
+     - 7,300
      - 16
-     - 460
+     - 457
 
 ``scan_en`` reaches its loads over the buffer tree that placement builds.
+``make scan-shift`` shifts a pattern through every chain of the routed
+netlists, the top's 84 through its own ports (run record "Checks of the routed
+levels").
 
 Placement
 ---------
