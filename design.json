@@ -32,6 +32,7 @@
       "+test=recall",
       "+test=exhaust",
       "+test=reset",
+      "+test=corners",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

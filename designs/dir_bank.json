@@ -30,6 +30,7 @@
       "+test=recall",
       "+test=exhaust",
       "+test=reset",
+      "+test=corners",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -113,9 +113,11 @@ case (Protocol models, Runs).
        and 12 cycles after the watermark is written as 1,024, and once after
        all eight recalls have sent their first invalidate. One response and
        at most one hint per request in every run. None of these sequences
-       makes a recall retry the victim's invalidate-all, so the resumed
-       eviction itself is not reached. Not in the models, which have no
-       victim eviction of a vector-mode line.
+       makes a recall retry the victim's invalidate-all. ``corners``: a miss
+       whose vector-mode victim is recalled between the victim choice and its
+       invalidate-all, with the recall in slot 3, so that the retried
+       eviction resumes; one hint and one response per request. Not in the
+       models, which have no victim eviction of a vector-mode line.
    * - DR9
      - serious
      - The owner's write back crosses a forward own and, replayed later,

@@ -55,3 +55,5 @@ top_c2d915d_scan_west,betelgeuse_dir,detailed_route,30.5,0.0,23.1,3,0,4682.0,top
 top_flat_timing_8904bdb,betelgeuse_dir,flat_timing,48.6,,20.6,,,,top_crossbar_layout.rst
 scan_shift_8904bdb,betelgeuse_dir,scan_shift,,,,,,,layout_checks.rst
 clock_report_8904bdb,betelgeuse_dir,clock_report,,,,,,,layout_checks.rst
+mutants_after_corners_bank,dir_bank,mutants,,,,,,,mutant_survivors.rst
+mutants_after_corners_pool,dir_pool,mutants,,,,,,,mutant_survivors.rst
