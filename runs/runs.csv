@@ -57,3 +57,6 @@ scan_shift_8904bdb,betelgeuse_dir,scan_shift,,,,,,,layout_checks.rst
 clock_report_8904bdb,betelgeuse_dir,clock_report,,,,,,,layout_checks.rst
 mutants_after_corners_bank,dir_bank,mutants,,,,,,,mutant_survivors.rst
 mutants_after_corners_pool,dir_pool,mutants,,,,,,,mutant_survivors.rst
+signoff_327f935_bank,dir_bank,signoff,70.6,0.0,13.5,,0,4038.5,whole_signoff.rst
+signoff_327f935_pool,dir_pool,signoff,17.8,0.0,21.8,,0,5038.3,whole_signoff.rst
+signoff_4cf84b3_top,betelgeuse_dir,signoff,135.6,0.0,21.5,,0,5780.6,whole_signoff.rst

@@ -1,4 +1,21 @@
 name,figure,value
+betelgeuse_dir,bench_hit_latency,7
+betelgeuse_dir,bench_lookups_per_kcycle,2000
+betelgeuse_dir,bench_random_bank_lookups_per_kcycle,1748
+betelgeuse_dir,bench_vector_hit_latency,13
+betelgeuse_dir,cell_area_um2,5780.62
+betelgeuse_dir,core_area_um2,132968
+betelgeuse_dir,die_area_um2,182068
+betelgeuse_dir,excepted_endpoints,232
+betelgeuse_dir,exceptions,7
+betelgeuse_dir,hold_slack_ns,0.02147
+betelgeuse_dir,max_delays_ns,10.5
+betelgeuse_dir,period_ns,1.25
+betelgeuse_dir,power_mw,152.014
+betelgeuse_dir,setup_slack_ns,0.135577
+betelgeuse_dir,synth_cells,19272
+betelgeuse_dir,timed_endpoints,39336
+betelgeuse_dir,wire_length_um,570078
 dir_bank,bench_hit_latency,7
 dir_bank,bench_lookups_per_kcycle,2000
 dir_bank,bench_random_bank_lookups_per_kcycle,1748

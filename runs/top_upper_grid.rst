@@ -46,18 +46,21 @@ rewritten at the same time: the VDD grid starts on the first VDD strap, the
 VSS grid half a pitch away in x and y on the nearest VSS strap, and a bump
 feeds every strap of its net that lies wholly under its pad.
 
-The routed top of this grid (commit 8904bdb) was checked alone::
+The routed top of this grid (commit 8904bdb) was first checked alone::
 
     signoff run signoff/betelgeuse_dir.toml -j 4 --only ir,placement --out build/signoff/ir_top
 
     FAIL  ir           2 of 3 items passed, 808 s
             fail pending/*: nothing fails under the pending row betelgeuse_dir:ir: remove the row
-            note: static, with ideal supplies: VDD at the 725 points of power.sources; VSS at the 645 points of power.sources
 
-Worst drop 0.14 % on VDD (0.99 mV) and 0.16 % on VSS (1.11 mV), against
-2.61 % and 2.20 % before. The only failure was the pending row, which is
-removed. The estimate stays above sign-off by a factor of four, since it
-lumps each partition's power at one node.
+It read 0.14 % on VDD and 0.16 % on VSS, but at a total power of 5.69 mW:
+both partitions' own whole runs were under way at the time, their reports
+were missing, and the top took the partitions at no power without a word.
+The figure is therefore void. The top's next whole run, made while the pool's
+run was under way, read 0.80 % and 1.00 % at 128 mW, the pool again missing.
+The top's final whole run, with both partitions' reports in place, gives the
+drop in the run record "Whole sign-off of every level". A top run must not
+overlap a partition's run.
 
 Placement check
 ---------------
