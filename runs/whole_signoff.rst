@@ -107,6 +107,125 @@ supply grid"). A whole run of the same layout with the earlier bench, made
 while the pool's run was under way, read the same drop at 128 mW because it
 took the pool at no power; it was otherwise open only on levels and record.
 
+Report excerpts
+---------------
+
+The check lines of the three runs, with their durations left out.
+
+``dir_bank``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        13 of 13 items passed
+    PASS  power        3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dir_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+``dir_pool``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  crossings    4 of 4 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  bench        13 of 13 items passed
+    PASS  power        3 of 3 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dir_pool: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+``betelgeuse_dir``::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  coverage     6 of 6 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS betelgeuse_dir: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 Not checked
 -----------
 
