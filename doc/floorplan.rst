@@ -717,3 +717,18 @@ negative slack, on a context without a path, on a cell without a timing model
 other than fill, decap and tap cells, and on a missing input.
 ``tests/cases/flat_timing_no_period.sdc`` leaves setup no period, and the
 check rejects it (``make flat-timing-case``).
+
+The clock report (``make clock-report``) loads the same flat hierarchy, one
+corner a session, and gives the clock arrival of every register and SRAM
+clock pin by group. A partition's register mean may differ from that of the
+top's own registers by at most 40 ps, the tree's skew limit, and each
+partition timed alone must match the mean arrival that its views claim within
+5 ps. ``tests/cases/clock_late_bank2.sdc`` holds bank 2's clock 150 ps late,
+and the report rejects it, as it rejects a bank timed at FF against its SS
+view (``make clock-report-case``).
+
+The scan shift simulation (``make scan-shift``) runs each level's routed
+netlist with ``scan_en`` high and checks that every chain repeats its input
+after exactly its listed length. ``make scan-shift-case`` crosses two of the
+bank's chains, which the check finds. ``make vt-report`` counts each level's
+cells by threshold flavour against the SLVT share of 28 %.
