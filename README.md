@@ -137,7 +137,7 @@ SLVT share's bad case, the
 equivalence of the placed bank with its RTL and of a netlist with a swapped
 gate that it must reject, and the early sign-off checks of every level. The
 last line counts the steps that passed and failed, and the command fails if
-any step failed. It takes about 35 minutes on 15 cores.
+any step failed. It takes about 21 minutes on 15 cores.
 
 ## Tools
 
