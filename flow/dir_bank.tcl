@@ -12,6 +12,7 @@ set target_utilization 0.54
 set utilization_tolerance 0.02
 set placement_growth 1.08
 set min_strip_height 10.0
+set frozen_core_height 124.47
 
 # pins by interface, west to east along the port edge
 set pin_groups {

@@ -12,6 +12,7 @@ set target_utilization 0.52
 set utilization_tolerance 0.02
 set placement_growth 1.06
 set min_strip_height 10.0
+set frozen_core_height 134.73
 
 # pins by interface, west to east along the port edge
 set pin_groups {

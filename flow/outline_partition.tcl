@@ -41,6 +41,13 @@ set core_height [expr {ceil(($macro_row_height + $strip_height) / $row_height) *
 puts [format "outline: cells %.1f um2, core %.3f x %.3f um, strip %.2f um" \
   $cell_area $core_width $core_height $strip_height]
 
+# the outline is frozen with the RTL, since the top's floorplan and the hand-off depend on it
+if {[info exists frozen_core_height]} {
+  puts [format "outline: core height frozen at %.2f um, %+.2f um from the cell area's" \
+    $frozen_core_height [expr {$frozen_core_height - $core_height}]]
+  set core_height $frozen_core_height
+}
+
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set die_area [list 0 0 $die_width $die_height]
