@@ -47,7 +47,7 @@ set_output_delay {*}$outside -min 0 [get_ports {mh_valid mh_data*}]
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# scan, south edge
+# scan, west edge, with the south edge's budgets
 set_input_delay {*}$outside -max 600 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 650 [get_ports scan_out*]

@@ -44,7 +44,7 @@ set_output_delay {*}$outside -min 0 [get_ports {mh_valid mh_data*}]
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# scan, south edge
+# scan, west edge
 set_input_delay {*}$outside -max 2000 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 2000 [get_ports scan_out*]

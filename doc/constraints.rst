@@ -61,138 +61,173 @@ The driving cells can be left out by setting the Tcl variable
 partitions are written that way, because a driving cell on the clock port would
 otherwise be counted into every arc of the view.
 
-Timing figures used below
--------------------------
+Partition budgets
+-----------------
 
-The figures come from the slow corner of the LVT cell library (SS, 0.63 V,
-100 C) and from the kit's layer resistance and capacitance. They were measured
-with the static timer on a two-register path.
+A partition's port delays count from the mean clock arrival at its own
+registers, like the top's. The first budgets were estimated from the
+distances of the first floorplan, before any layout. They were replaced once,
+after the first flat timing run with extracted parasitics across both levels,
+by the budgets below. The bank's budgets hold for all four bank instances.
 
-.. list-table::
+Each budget is derived from the outside time that the flat layout gives at the
+partition's pin. For an input, this is the arrival at the pin less the mean
+clock arrival at the partition's registers. For an output, it is the period
+plus that mean, less the setup uncertainty and the required time at the pin.
+Both are the delay that the partition's constraint would have to state to
+match the flat layout. For the bank, every group takes the worst of the four
+instances. ``make port-budgets`` measures them at SS in mode ``func``, pin by
+pin, and ``make port-slack`` gives each group's worst slack in the partition's
+own layout.
+
+The new budget is the outside time plus a margin, rounded up to 25 ps. The
+margin covers what still moves before the final layout. The top is laid out
+again around the partitions' new views, and the balanced clock tree moves each
+partition against the top's registers (banks 0 and 2 by up to 35 ps, the pool
+by 14 ps), which adds to the outside time of an output. A first trial with a
+margin of 40 ps on every group put the pool's channel outputs 35 ps over their
+new budget in the next top layout, whose wires to the pool's channel
+registers had moved by 92 ps. The margin is therefore 100 ps. It is 50 ps
+only on the three groups where the budget binds the partition's own timing
+(the pool's operation lanes and both resets), because there a larger margin
+would cost the partition more than the outside can move.
+
+Rebudget record
+---------------
+
+The flat run is ``make port-budgets`` on the layout of commit 8904bdb, whose
+levels had passed their sign-off runs. Times are in picoseconds. The flat slack
+is the worst slack of a path through a pin of the group, at SS in mode
+``func``. ``runs/rebudget.rst`` keeps the flat figures before and after the
+change.
+
+.. list-table:: Bank partition ``dir_bank``, worst of ``u_bank0`` to ``u_bank3``
    :header-rows: 1
 
-   * - quantity
-     - value
-   * - clock to output, ``DFFHQNx1``
-     - 49 ps
-   * - setup, ``DFFHQNx1``
-     - 16 ps
-   * - ``BUFx4`` delay
-     - 27 ps plus 1.28 ps/fF of load
-   * - mean signal wire (M2 to M7)
-     - 32 ohm/um, 0.173 fF/um
-   * - M7 wire
-     - 12.5 ohm/um, 0.147 fF/um
-
-A wire that is buffered at the best spacing costs the buffer's delay and the
-distributed wire delay of each segment. With the mean signal layers the best
-spacing is about 100 um and the delay is 0.80 ps/um. On M7 the spacing is
-about 175 um and the delay is 0.52 ps/um. With the 5% late derate these become
-0.84 ps/um and 0.55 ps/um. The budgets below use 0.84 ps/um for every wire,
-because the router may put any segment on the lower layers.
-
-Distances
----------
-
-The outline figures are those of the floorplan: banks of 115 by 110 um, a pool
-of 95 by 95 um, a spine about 30 um high and channels of at most 12 um between
-partitions. The top places one channel register stage next to each partition
-for every signal except the pool port of the banks and the vector-mode
-responses of the pool.
-
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - length
+   * - ports
+     - old
+     - flat outside time
+     - set by
+     - flat slack
+     - new
      - reason
-   * - channel register to a partition pin
-     - 52 um
-     - 12 um across the channel and 40 um along the port edge
-   * - partition pin to its port register, inside
-     - 30 um
-     - the registers stand in the strip along the port edge
-   * - bank pool port to the pool relay
-     - 300 um
-     - bank 3 sits at the east end of the south arm, the relay above the pool
-       at the west end; bank 1 reaches the relay over bank 0 in about 200 um
-   * - pool output to the response merge
-     - 52 um
-     - the merge sits in the spine above the pool
+   * - ``rst_n``, ``bank_id`` in
+     - 625
+     - 515.9
+     - ``u_bank3``
+     - 192.4
+     - 575
+     - reset fanout binds the bank (64.7 ps of slack alone), margin 50 ps
+   * - ``req_*``, ``rsp_credit``, ``snp_credit``, ``ack_*`` in
+     - 625
+     - 328.4
+     - ``u_bank2``
+     - 698.8
+     - 450
+     - margin 100 ps
+   * - ``rsp_*``, ``vhit_*``, ``sched_*``, ``init_done``, ``snp_*``, ``mh_*`` out
+     - 600
+     - 269.8
+     - ``u_bank2``
+     - 751.9
+     - 425
+     - margin 100 ps and 35 ps for bank 2's clock
+   * - ``pq_credit``, ``pr_*`` in
+     - 750
+     - 504.6
+     - ``u_bank3``
+     - 516.2
+     - 625
+     - margin 100 ps
+   * - ``pq_*``, ``rcl_*`` out
+     - 750
+     - 686.0
+     - ``u_bank3``
+     - 294.9
+     - 800
+     - margin 100 ps; bank 2 (654.0 and 35 ps for its clock) gives the same
+   * - ``scan_in``, ``scan_out`` in mode ``func``
+     - 625, 600
+     - none
+     - 
+     - 
+     - unchanged
+     - scan data is captured only in mode ``shift``, so no functional path
+       uses these pins
 
-Every context of the bank sees the same distances except the pool port, whose
-length differs by instance. The longest context, bank 3, sets its budget for
-all four.
-
-Derivation of the partition budgets
------------------------------------
-
-A boundary path runs from a register on one side to a register on the other,
-and has 1,250 - 35 = 1,215 ps. Each side needs its own delay. What is left is
-shared equally, and the port delay is the outside's need plus half of the
-spare, rounded to 25 ps. The outside need of an input is the launching
-register's clock to output and the wire. The inside need of an input is the
-wire to the port register and its setup. For an output the two are reversed.
-Cell delays carry the 5% derate.
-
-.. list-table::
+.. list-table:: Pool partition ``dir_pool``
    :header-rows: 1
 
-   * - interface
-     - outside need
-     - inside need
-     - spare
-     - budget
-   * - bank and pool inputs from channel registers
-     - 51 + 44 = 95
-     - 25 + 17 = 42
-     - 1,078
-     - input 625
-   * - bank and pool outputs to channel registers
-     - 44 + 17 = 61
-     - 51 + 25 = 76
-     - 1,078
-     - output 600
-   * - bank pool port in (``pq_credit``, ``pr_*``)
-     - 51 + 252 = 303
-     - 42
-     - 870
-     - input 750
-   * - bank pool port out (``pq_*``, ``rcl_*``)
-     - 252 + 105 + 17 = 374
-     - 76
-     - 765
-     - output 750
-   * - pool relay register inputs (``rcl_*``)
-     - 95
-     - 42
-     - 1,078
-     - input 625
-   * - pool operation lanes (``pq0_*``, ``pq1_*``)
-     - 780 + 44 = 824
-     - 42
-     - 349
-     - input 1,000
-   * - pool vector responses (``vrsp_*``)
-     - 44 + 158 + 17 = 219
-     - 76
-     - 920
-     - output 675
+   * - ports
+     - old
+     - flat outside time
+     - set by
+     - flat slack
+     - new
+     - reason
+   * - ``rst_n`` in
+     - 625
+     - 505.8
+     - ``u_pool``
+     - 233.3
+     - 575
+     - reset fanout binds the pool (95.8 ps of slack alone), margin 50 ps
+   * - ``req_*``, ``snp_credit``, ``ack_*`` in
+     - 625
+     - 227.7
+     - ``u_pool``
+     - 793.5
+     - 350
+     - margin 100 ps
+   * - ``rsp_*``, ``snp_*``, ``pool_hold``, ``init_done`` out
+     - 600
+     - 143.1
+     - ``u_pool``
+     - 834.2
+     - 275
+     - margin 100 ps and 14 ps for the pool's clock
+   * - ``rcl_*`` in
+     - 625
+     - 485.2
+     - ``u_pool``
+     - 576.1
+     - 600
+     - margin 100 ps
+   * - ``pr_*`` out
+     - 600
+     - 310.6
+     - ``u_pool``
+     - 662.5
+     - 425
+     - margin 100 ps and 14 ps for the pool's clock
+   * - ``pq0_*``, ``pq1_*`` in
+     - 1,000
+     - 912.9
+     - ``u_pool``
+     - 129.9
+     - 975
+     - the budget, not the wire, binds the pool here (19.6 ps of slack
+       alone), margin 50 ps
+   * - ``vrsp_*`` out
+     - 675
+     - 748.6
+     - ``u_pool``
+     - 261.9
+     - 875
+     - the outside needed 74 ps more than its budget, margin 100 ps and
+       14 ps for the pool's clock
+   * - ``scan_in``, ``scan_out`` in mode ``func``
+     - 625, 600
+     - none
+     - 
+     - 
+     - unchanged
+     - scan data is captured only in mode ``shift``
 
-A bank operation is written into the relay's buffer for its bank, which
-takes about four gate levels (105 ps) behind the wire. The relay chooses the
-two operation lanes to the pool from the heads of these buffers and the room
-in the merge's vector queues, after its registers. The first synthesis of the
-top puts the latest lane bit at 743 ps after the clock edge, 780 ps with the
-derate, so the lanes are the pool's only inputs that arrive late. The response merge
-chooses among the bank channels and the two vector lanes before the port
-register, which takes about six gate levels (158 ps). The bank pool-port input
-comes to 738 ps and is rounded up to 750 ps to match the output. The inside of
-every partition keeps several hundred picoseconds, because its ports are
-registered at the pin and are not expected to bind.
-
-The strap ``bank_id``, the synchronized ``rst_n`` and the scan chains take the
-channel budgets in mode ``func``.
+Every input and output keeps a minimum delay of 0, which is unchanged. It
+keeps the hold check at each port and asks more of the partition than the
+flat layout, whose earliest boundary arrival at FF leaves at least 38 ps of
+hold slack.
 
 Budgets by level
 ----------------
@@ -204,20 +239,20 @@ Budgets by level
      - func input
      - func output
    * - ``rst_n``, ``bank_id``
-     - 625
+     - 575
      -
    * - ``req_*``, ``rsp_credit``, ``snp_credit``, ``ack_*``
-     - 625
+     - 450
      -
    * - ``rsp_*``, ``vhit_*``, ``sched_*``, ``init_done``, ``snp_*``, ``mh_*``
      -
-     - 600
+     - 425
    * - ``pq_credit``, ``pr_*``
-     - 750
+     - 625
      -
    * - ``pq_*``, ``rcl_*``
      -
-     - 750
+     - 800
    * - ``scan_in``, ``scan_out``
      - 625
      - 600
@@ -228,45 +263,48 @@ Budgets by level
    * - ports
      - func input
      - func output
-   * - ``rst_n``, ``req_*``, ``snp_credit``, ``ack_*``
-     - 625
+   * - ``rst_n``
+     - 575
+     -
+   * - ``req_*``, ``snp_credit``, ``ack_*``
+     - 350
      -
    * - ``rsp_*``, ``snp_*``, ``pool_hold``, ``init_done``
      -
-     - 600
+     - 275
    * - ``rcl_*``
-     - 625
+     - 600
      -
    * - ``pq0_*``, ``pq1_*``
-     - 1,000
+     - 975
      -
    * - ``pr_*``
      -
-     - 600
+     - 425
    * - ``vrsp_*``
      -
-     - 675
+     - 875
    * - ``scan_in``, ``scan_out``
      - 625
      - 600
 
+The strap ``bank_id`` and the scan ports take the budgets of their group in
+mode ``func`` as well.
+
 The top takes the specification's budgets for its ports by edge: request
 inputs and response credits 500 ps, response outputs and request credits
 550 ps, acknowledgment inputs and snoop credits 600 ps, snoop outputs and the
-acknowledgment credit 650 ps, and miss hints 450 ps. Its scan ports take the
-south-edge budgets in mode ``func``. A partition's chain runs from its own scan
-ports straight to the top's, over at most 262 um from bank 1 to the south edge
-(220 ps), which leaves both the partition's clock to output and its input setup
-inside the period. The top's constraints say
-nothing of the partitions' pins, which are timed by the partitions' own
-Liberty views.
+acknowledgment credit 650 ps, and miss hints 450 ps. Its scan ports stand on
+the west edge and keep the south edge's budgets in mode ``func`` (600 ps in,
+650 ps out), where they carry no data. The top's constraints say nothing of
+the partitions' pins, which are timed by the partitions' own Liberty views.
 
 Mode shift
 ----------
 
 All functional ports keep their ``func`` delays, which the 10,000 ps period
-covers many times over. The scan ports get the budgets below. A top scan input
-reaches the farthest partition pin, bank 1, over about 400 um, which is 336 ps.
+covers many times over. The scan ports get the budgets below, which leave
+each chain several nanoseconds between the ports and the first and last flop.
 
 .. list-table::
    :header-rows: 1
@@ -280,16 +318,3 @@ reaches the farthest partition pin, bank 1, over about 400 um, which is 336 ps.
    * - partitions
      - 4,000
      - 4,000
-
-Rebudget record
----------------
-
-The budgets above are changed once, after the first flat timing run with
-extracted parasitics across both levels. Each changed budget is recorded with
-the flat slack behind it, and the design is then closed with the new budgets.
-
-+-------+-------+------------+------------+------------+
-| level | ports | old budget | flat slack | new budget |
-+=======+=======+============+============+============+
-|       |       |            |            |            |
-+-------+-------+------------+------------+------------+

@@ -140,6 +140,34 @@ flat-timing-case: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	  test $$status -ne 0 && grep -q "^FAIL: .*setup.* ps from" $(BUILD)/flat_timing_case.log && echo "flat timing: the bad case is rejected"
 .PHONY: flat-timing flat-timing-case
 
+# equivalent port delays of every partition pin in the flat layout, the measure behind the partitions' budgets
+port_budget_env = TOP=$(TOP) LIBS="$(LIB_FILES_SS) $(MACRO_LIB_FILES)" SDC=$(call level_sdc,$(TOP),func) \
+  NETLISTS="$(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)" \
+  PARASITICS="$(foreach level,$(LEVELS),$(level) $(BUILD)/$(level)/final.spef)"
+
+port-budgets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	@$(port_budget_env) PORT_GROUPS=scripts/port_groups.tcl REPORT=$(BUILD)/$(TOP)/port_budgets.rpt \
+	  $(PNR) -threads $(THREADS) -exit scripts/port_budget_report.tcl > $(BUILD)/$(TOP)/port_budgets.log 2>&1 \
+	  || { grep -E "^FAIL|^Error" $(BUILD)/$(TOP)/port_budgets.log; exit 1; }
+	@sed -n '1,/^per pin/p' $(BUILD)/$(TOP)/port_budgets.rpt
+
+# the report rejects a group list that leaves the pool's lanes out
+port-budgets-case: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	@$(port_budget_env) PORT_GROUPS=tests/cases/port_groups_without_lanes.tcl REPORT=$(BUILD)/port_budgets_case.rpt \
+	  $(PNR) -threads $(THREADS) -exit scripts/port_budget_report.tcl > $(BUILD)/port_budgets_case.log 2>&1; status=$$?; \
+	  grep -m3 "^FAIL" $(BUILD)/port_budgets_case.log; \
+	  test $$status -ne 0 && grep -q "^FAIL: .*pq0_valid (input) is in no port group" $(BUILD)/port_budgets_case.log && echo "port budgets: the bad case is rejected"
+.PHONY: port-budgets port-budgets-case
+
+# each port group's worst slack in the partition's own layout and constraints
+port-slack: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.odb)
+	@$(foreach partition,$(PARTITIONS),LEVEL=$(partition) NETLIST=$(BUILD)/$(partition)/final.v SPEF=$(BUILD)/$(partition)/final.spef \
+	  SDC=$(call level_sdc,$(partition),func) LIBS="$(LIB_FILES_SS) $(MACRO_LIB_FILES)" PORT_GROUPS=scripts/port_groups.tcl \
+	  REPORT=$(BUILD)/$(partition)/port_slack.rpt $(PNR) -threads $(THREADS) -exit scripts/partition_port_slack.tcl \
+	  > $(BUILD)/$(partition)/port_slack.log 2>&1 || { grep -E "^FAIL|^Error" $(BUILD)/$(partition)/port_slack.log; exit 1; }; \
+	  cat $(BUILD)/$(partition)/port_slack.rpt;)
+.PHONY: port-slack
+
 # clock arrival across the levels: the flat hierarchy at each corner, and each partition alone
 # against the mean arrival that its views claim, one corner a session. A partition's register mean
 # may lie as far from the top's as the tree's skew limit, and a view's claim is held within an

@@ -32,59 +32,59 @@ load_ff = 5
 # channel interfaces, through the top's channel registers beside the bank
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.575]
 
 [[timing.port]]
 name = "bank_id*"
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.575]
 
 [[timing.port]]
 name = "req_*"
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "rsp_*"
-input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.425]
 
 [[timing.port]]
 name = "vhit_*"
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.425]
 
 [[timing.port]]
 name = "sched_*"
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.425]
 
 [[timing.port]]
 name = "init_done"
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.425]
 
 [[timing.port]]
 name = "snp_*"
-input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.425]
 
 [[timing.port]]
 name = "ack_*"
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "mh_*"
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.425]
 
 # pool port, to and from the pool relay at the far end of the spine
 [[timing.port]]
 name = "pq_*"
-input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = "pr_*"
-input_ns = [0.0, 0.75]
+input_ns = [0.0, 0.625]
 
 [[timing.port]]
 name = "rcl_*"
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.8]
 
 # scan
 [[timing.port]]

@@ -32,54 +32,54 @@ load_ff = 5
 # channel interfaces, through the top's channel registers beside the pool
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.575]
 
 [[timing.port]]
 name = "req_*"
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = "rsp_*"
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.275]
 
 [[timing.port]]
 name = "snp_*"
-input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.275]
 
 [[timing.port]]
 name = "ack_*"
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = "pool_hold"
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.275]
 
 [[timing.port]]
 name = "init_done"
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.275]
 
 # pool relay: recall answers and messages through its registers, operation lanes after its choice
 [[timing.port]]
 name = "rcl_*"
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "pr_*"
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.425]
 
 [[timing.port]]
 name = "pq0_*"
-input_ns = [0.0, 1.0]
+input_ns = [0.0, 0.975]
 
 [[timing.port]]
 name = "pq1_*"
-input_ns = [0.0, 1.0]
+input_ns = [0.0, 0.975]
 
 # vector-mode hit responses into the response merge
 [[timing.port]]
 name = "vrsp_*"
-output_ns = [0.0, 0.675]
+output_ns = [0.0, 0.875]
 
 # scan
 [[timing.port]]
