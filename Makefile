@@ -175,9 +175,26 @@ xcheck-case:
 equivalence-bank: $(BUILD)/dir_bank/equivalence_synth/pass $(if $(BANK_PLACED_NETLIST),$(BUILD)/dir_bank/equivalence_placed/pass)
 .PHONY: equivalence-bank equivalence-bank-fault
 
-# sign-off
+# sign-off: a whole run of one level, the partitions side by side, and a release run on the
+# same layouts, which compares its figures with the record that make signoff writes
+SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS_$(TOP) ?= 12
+SIGNOFF_FLAGS ?=
+signoff_threads = $(or $(SIGNOFF_THREADS_$(1)),$(SIGNOFF_THREADS))
+
 signoff-%: FORCE
-	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(call signoff_threads,$*) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+
+signoff-partitions: FORCE
+	@$(MAKE) --no-print-directory -j2 $(foreach partition,$(PARTITIONS),signoff-$(partition))
+
+release-%: FORCE
+	signoff run signoff/$*.toml -j $(call signoff_threads,$*) --release --out $(BUILD)/release/$*
+
+release: FORCE
+	@$(MAKE) --no-print-directory -j2 $(foreach partition,$(PARTITIONS),release-$(partition))
+	@$(MAKE) --no-print-directory release-$(TOP)
+.PHONY: signoff-partitions release
 
 # constraints against the limits, on the placed layout where the flow made one, else on the netlist
 early_input = $(or $(EARLY_INPUT_$(1)),$(BUILD)/$(1)/synth/synth.v)
@@ -215,26 +232,17 @@ ci:
 # since the top's run asks for their passed runs), then the project's own checks of the layout
 SIGNOFF_STEPS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/done) \
   $(foreach level,$(LEVELS),$(BUILD)/$(level)/layout_check.txt) \
-  $(foreach level,$(PARTITIONS) $(TOP),signoff-$(level)) \
-  flat-timing flat-timing-case clock-report clock-report-case vt-report vt-report-case scan-shift scan-shift-case xcheck xcheck-case
+  signoff-partitions signoff-$(TOP) \
+  flat-timing flat-timing-case port-budgets port-budgets-case port-slack clock-report clock-report-case \
+  vt-report vt-report-case scan-shift scan-shift-case xcheck xcheck-case handoff handoff-case
 
+# the whole runs write their figures into runs/signoff.csv
+signoff: export SIGNOFF_FLAGS := --record
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 .PHONY: signoff
 
-# hand-off views of every level: GDS, netlist, extracted wires and constraints by mode, and for
-# the partitions their abstract and the timing view at each corner
-HANDOFF_DIR := $(BUILD)/handoff
-handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/done)
-	@rm -rf $(HANDOFF_DIR)
-	@$(foreach level,$(LEVELS),mkdir -p $(HANDOFF_DIR)/$(level) && \
-	  cp $(BUILD)/$(level)/final.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
-	  cp $(BUILD)/$(level)/final.v $(HANDOFF_DIR)/$(level)/$(level).v && \
-	  cp $(BUILD)/$(level)/final.spef $(HANDOFF_DIR)/$(level)/$(level).spef && \
-	  cp $(call level_sdc,$(level),func) $(call level_sdc,$(level),shift) $(HANDOFF_DIR)/$(level)/ && \
-	  $(if $(filter $(PARTITIONS),$(level)),cp $(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level)_*.lib $(HANDOFF_DIR)/$(level)/ &&) true;)
-	@find $(HANDOFF_DIR) -type f | sort
-.PHONY: handoff
+include flow/handoff.mk
 
 # reference model
 model:

@@ -1,0 +1,134 @@
+# hand-off of every level: GDS, abstract, timing views at each corner, netlist, extracted wires and
+# the constraints of both modes, each read back before the folder is complete
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+# the partitions' views are those that the top was laid out with; the top's are written here,
+# one corner a session, with each partition entering through its own view of that corner
+handoff_view_env = FLOW_DIR=flow LEVEL=$(TOP) DATABASE=$(BUILD)/$(TOP)/final.odb FACTS=$(HANDOFF_DIR)/logs/$(TOP).facts \
+  CORNER=$(1) SDC=$(call level_sdc,$(TOP),func) SPEF=$(HANDOFF_DIR)/$(TOP)/$(TOP).spef OUT=$(HANDOFF_DIR)/$(TOP) \
+  LIBS="$(LIB_FILES_$(1)) $(MACRO_LIB_FILES) $(foreach p,$(PARTITIONS),$(HANDOFF_DIR)/$(p)/$(p)_$(1).lib)"
+
+define handoff_view
+@echo "handoff: $(TOP) views $(1)"
+@$(call handoff_view_env,$(1)) $(PNR) -threads $(THREADS) -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/logs/$(TOP)_$(1).log 2>&1 \
+  || { tail -20 $(HANDOFF_DIR)/logs/$(TOP)_$(1).log; exit 1; }
+
+endef
+
+# the partitions' outlines and pins, from the databases that their views came from
+define handoff_facts
+@FLOW_DIR=flow LEVEL=$(1) DATABASE=$(BUILD)/$(1)/final.odb LIBS= FACTS=$(HANDOFF_DIR)/logs/$(1).facts \
+  $(PNR) -threads $(THREADS) -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/logs/$(1)_facts.log 2>&1 \
+  || { tail -20 $(HANDOFF_DIR)/logs/$(1)_facts.log; exit 1; }
+
+endef
+
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/done)
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/logs $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level))
+	@$(foreach level,$(LEVELS),\
+	  cp $(BUILD)/$(level)/final.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
+	  cp $(BUILD)/$(level)/final.v $(HANDOFF_DIR)/$(level)/$(level).v && \
+	  cp $(BUILD)/$(level)/final.spef $(HANDOFF_DIR)/$(level)/$(level).spef && \
+	  cp $(foreach mode,$(HANDOFF_MODES),$(call level_sdc,$(level),$(mode))) $(HANDOFF_DIR)/$(level)/ &&) true
+	@$(foreach level,$(LEVELS),test $(BUILD)/$(level)/final.gds -nt $(BUILD)/$(level)/final.def \
+	  || { echo "handoff: the GDS of $(level) is older than its routed layout"; exit 1; };)
+	@$(foreach partition,$(PARTITIONS),grep -E '^[0-9a-f]{64}  ' $(BUILD)/$(partition)/views/views.sha | sha256sum -c --quiet > /dev/null 2>&1 \
+	  || { echo "handoff: the views of $(partition) were not written from its database and constraints as they are now"; exit 1; };)
+	@$(foreach partition,$(PARTITIONS),cp $(BUILD)/$(partition)/views/$(partition).lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(partition)/views/$(partition)_$(corner).lib) $(HANDOFF_DIR)/$(partition)/ &&) true
+	$(foreach partition,$(PARTITIONS),$(call handoff_facts,$(partition)))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(corner)))
+	@$(call handoff_check,$(HANDOFF_DIR))
+	@$(handoff_readme) > $(HANDOFF_DIR)/README.txt
+	@cat $(HANDOFF_DIR)/README.txt
+.PHONY: handoff
+
+# read-back of a hand-off folder: every part of every level in a session of its own, a few at a
+# time. A part's report ends on an END line; one that stops before it is a failure.
+# $(1) folder, $(2) level, $(3) part, $(4) corner or mode
+handoff_report = $(1)/check/$(2)_$(3)$(if $(4),_$(4))
+handoff_check_env = FLOW_DIR=flow LEVEL=$(2) PART=$(3) CORNER=$(4) MODE=$(4) FOLDER=$(1)/$(2) \
+  FACTS=$(1)/logs/$(2).facts REPORT=$(call handoff_report,$(1),$(2),$(3),$(4)).rpt \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(SC_LEF_FILES)" MACRO_LEFS="$(MACRO_LEF_FILES)" \
+  BLOCK_LEFS="$(foreach p,$(call level_boxes,$(2)),$(1)/$(p)/$(p).lef)" \
+  LIBS="$(LIB_FILES_SS) $(MACRO_LIB_FILES) $(foreach p,$(call level_boxes,$(2)),$(1)/$(p)/$(p)_SS.lib)" \
+  REPORTS="$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_report,$(1),$(2),liberty,$(corner)).rpt)"
+
+handoff_ended = report=$(call handoff_report,$(1),$(2),$(3),$(4)).rpt; \
+  if [ "$$(tail -n 1 $$report 2> /dev/null)" != "END $(2) $(3)$(if $(4), $(4))" ]; then \
+    echo "FAIL $(2) $(3)$(if $(4), $(4)): stopped before its end: $$(grep -m1 -E '^(Error|\[ERROR|Traceback)' $(call handoff_report,$(1),$(2),$(3),$(4)).log)" >> $$report; fi
+
+handoff_session = { $(call handoff_check_env,$(1),$(2),$(3),$(4)) $(OPENROAD) -no_init -exit flow/handoff_check.tcl \
+  > $(call handoff_report,$(1),$(2),$(3),$(4)).log 2>&1; $(call handoff_ended,$(1),$(2),$(3),$(4)); } &
+
+handoff_gds = { $(GDS_PYTHON) flow/handoff_gds.py --gds $(1)/$(2)/$(2).gds --top $(2) --facts $(1)/logs/$(2).facts \
+  --blocks $(call level_boxes,$(2)) --report $(call handoff_report,$(1),$(2),gds).rpt \
+  > $(call handoff_report,$(1),$(2),gds).log 2>&1; $(call handoff_ended,$(1),$(2),gds); } &
+
+handoff_wait = while [ $$(jobs -rp | wc -l) -ge $(THREADS) ]; do wait -n; done;
+
+define handoff_check
+rm -rf $(1)/check; mkdir -p $(1)/check; \
+$(foreach level,$(LEVELS),$(call handoff_gds,$(1),$(level)) $(handoff_wait) \
+  $(call handoff_session,$(1),$(level),abstract) $(handoff_wait) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(1),$(level),liberty,$(corner)) $(handoff_wait)) \
+  $(foreach mode,$(HANDOFF_MODES),$(call handoff_session,$(1),$(level),netlist,$(mode)) $(handoff_wait))) \
+wait; \
+$(foreach level,$(LEVELS),$(call handoff_session,$(1),$(level),compare)) wait; \
+for level in $(LEVELS); do cat $(1)/check/$${level}_*.rpt; done | grep -v "^END " > $(1)/check.rpt; \
+passed=$$(grep -c "^PASS" $(1)/check.rpt); failed=$$(grep -c "^FAIL" $(1)/check.rpt); \
+grep -E "^(FAIL|VALUE .* (clock_to_output_late|setup_ps|hold_ps))" $(1)/check.rpt; \
+echo "handoff check: $$passed passed, $$failed failed" | tee -a $(1)/check.rpt; \
+[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
+
+# the short description of the folder, with every file and its size
+HANDOFF_SOURCES := rtl designs design.json constraints flow tools
+handoff_readme = { \
+  echo "Hand-off views of $(TOP) and its partitions $(PARTITIONS), written by make handoff"; \
+  changed=$$(git diff --name-only HEAD -- $(HANDOFF_SOURCES) | paste -s -d ' ' -); \
+  echo "at commit $$(git rev-parse --short HEAD)$${changed:+ (not committed: $$changed)}, from the routed databases:"; \
+  $(foreach level,$(LEVELS),echo "  $(BUILD)/$(level)/final.odb, sha256 $$(sha256sum $(BUILD)/$(level)/final.odb | cut -c1-16)";) \
+  echo; \
+  echo "Each level has its GDS, LEF abstract, Liberty views at SS, TT and FF, routed netlist, extracted"; \
+  echo "wires (SPEF) and the constraints of modes func and shift. ASAP7 has one set of extraction rules,"; \
+  echo "so the RC is one set for all corners and one SPEF serves SS, TT and FF alike."; \
+  echo; \
+  echo "The Liberty views were written one corner a session from the func constraints read without port"; \
+  echo "drivers. The top's views time the partitions through the partitions' own views of the same corner."; \
+  echo "The SRAMs have a typical view only, so every view that holds them is an estimate at SS and FF."; \
+  echo; \
+  echo "The top's die is an L. Its LEF gives the bounding box as SIZE and draws the obstructions on every"; \
+  echo "layer as the two rectangles of the L, so the notch is free, and the miss-hint pins on the notch"; \
+  echo "edge each keep an open lane to it on M5. The kit's technology LEF has no OVERLAP layer, so the"; \
+  echo "outline is not given as an OVERLAP obstruction."; \
+  echo; \
+  echo "The constraints source the sign-off command's sdc.tcl (/opt/signoff/sdc.tcl), which sets the port"; \
+  echo "budgets against the mean clock arrival of the registers."; \
+  echo; \
+  echo "Files (bytes):"; \
+  (cd $(HANDOFF_DIR) && find $(LEVELS) -type f | sort | xargs stat -c "%12s  %n"); \
+  echo; \
+  echo "Read-back: check.rpt, $$(tail -n 1 $(HANDOFF_DIR)/check.rpt)"; \
+  }
+
+# the check rejects a hand-off whose fast bank view is cut short and whose top lacks its shift constraints
+HANDOFF_CASE_DIR := $(BUILD)/handoff_case
+handoff-case:
+	@test -f $(HANDOFF_DIR)/check.rpt || { echo "handoff case: run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_CASE_DIR)
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	@cp -rs $(abspath $(HANDOFF_DIR))/. $(HANDOFF_CASE_DIR)/
+	@rm -rf $(HANDOFF_CASE_DIR)/check $(HANDOFF_CASE_DIR)/check.rpt $(HANDOFF_CASE_DIR)/README.txt
+	@rm $(HANDOFF_CASE_DIR)/dir_bank/dir_bank_FF.lib $(HANDOFF_CASE_DIR)/$(TOP)/$(TOP)_shift.sdc
+	@head -c 200000 $(HANDOFF_DIR)/dir_bank/dir_bank_FF.lib > $(HANDOFF_CASE_DIR)/dir_bank/dir_bank_FF.lib
+	@if ($(call handoff_check,$(HANDOFF_CASE_DIR))); then echo "handoff case: the bad views went unseen"; exit 1; fi
+	@grep -q "^FAIL dir_bank liberty FF: dir_bank_FF.lib is unreadable" $(HANDOFF_CASE_DIR)/check.rpt \
+	  && grep -q "^FAIL dir_bank compare: clock to output missing" $(HANDOFF_CASE_DIR)/check.rpt \
+	  && grep -q "^FAIL $(TOP) netlist shift: $(TOP)_shift.sdc is missing" $(HANDOFF_CASE_DIR)/check.rpt \
+	  && [ "$$(grep -c '^FAIL' $(HANDOFF_CASE_DIR)/check.rpt)" -eq 3 ]
+	@echo "handoff case: the truncated view and the missing constraints are found"
+.PHONY: handoff-case

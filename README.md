@@ -112,7 +112,7 @@ when the content of its inputs changes, not their dates.
 | `make scan-shift` | a pattern shifted through every chain of the routed netlists |
 | `make xcheck` | the top from power-up in the four-state simulator: no control output unknown after reset |
 | `make vt-report` | the SLVT share of every level |
-| `make handoff` | GDS, netlist, extracted wires and constraints of every level, the partitions' LEF and Liberty, in `build/handoff/` |
+| `make handoff` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, extracted wires and constraints of every level in `build/handoff/`, each read back (`make handoff-case` shows the read-back rejecting a cut Liberty view and a missing constraint file) |
 | `make bump-sources` | copies the top's bump feed points from its power grid into its sign-off configuration |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 
