@@ -11,8 +11,13 @@ logic between the two arms under the notch.
 Outlines are not typed in. The layout stages derive them from the macros, the
 synthesized cell area and the targets below, so that a change of the RTL moves
 the strip height of a partition and, through the partitions' abstracts, the
-outline of the top. The figures in this document come from the placement runs
-recorded in ``runs/``.
+outline of the top.
+
+The figures in this document are those of the layouts that were signed off
+(run record "Whole sign-off of every level"): the partitions laid out from the
+RTL of commit 7bb0273 and signed off at commit 327f935, and the top laid out at
+commit 8904bdb and signed off at commit 4cf84b3. A figure from any other run
+names that run.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -24,7 +29,7 @@ recorded in ``runs/``.
    * - starting utilization
      - 54 %, within 2 points
      - 52 %, within 2 points
-     - 30 %, within 5 points
+     - at most 35 %
    * - macro halo
      - 2.0 um
      - 2.0 um
@@ -65,35 +70,40 @@ The core width is the macro row::
 
     W = 4 * w + 2 * c + 4 * h
 
-where ``w`` is the SRAM width rounded up to sites (16.74 um), ``h`` the halo
-in sites (2.052 um) and ``c`` the channel in sites (19.98 um in the bank,
-9.99 um in the pool, which leaves 20.00 and 10.01 um between the SRAMs). Each pair has a halo on its outer side, the two halos between the
-pairs touch, and the outer halos end at the core edge.
+where ``w`` is the SRAM width rounded up to sites (16.74 um for the 16.72 um
+of both SRAMs), ``h`` the halo in sites (2.052 um) and ``c`` the channel in
+sites (19.98 um in the bank, 9.99 um in the pool, which leaves 20.00 and
+10.01 um between the SRAMs). Each pair has a halo on its outer side, the two
+halos between the pairs touch, and the outer halos end at the core edge.
 
 The row of macros with its halos is ``H_m = 84 + 2 * 2 = 88`` um high in the
-bank and 46 um in the pool. The strip above it holds what the channels cannot::
+bank and ``42 + 2 * 2 = 46`` um in the pool. The strip above it holds what the
+channels cannot::
 
-    strip = (A * g / u - (W * H_m - 4 * (w + 2h) * H_m)) / W
+    strip = (A * g / u - (W * H_m - 4 * (16.72 + 2 * 2) * H_m)) / W
 
-``A`` is the area of the synthesized cells with every flop at the size of its
-scan flop, ``u`` the utilization target and ``g`` the growth from the
-synthesized netlist to the placed one: port buffers, taps, design and timing
-repair. ``g`` was measured on the first placements of both partitions (1.08
-for the bank, 1.06 for the pool). The core height is rounded up to whole rows
-of 0.27 um, and the die adds a margin of 1.08 um on every side.
+The last term is the area of the four SRAMs with their halos, taken at their
+own sizes. ``A`` is the area of the synthesized cells with every flop at the
+size of its scan flop, ``u`` the utilization target and ``g`` the growth from
+the synthesized netlist to the placed one: port buffers, taps, design and
+timing repair. ``g`` was measured on the first placements of both partitions
+(1.08 for the bank, 1.06 for the pool), and the signed-off placements grew by
+1.08 and 1.07 (3,790 and 4,703 um2 of placed cells). The core height is
+rounded up to whole rows of 0.27 um, and the die adds a margin of 1.08 um on
+every side.
 
-.. list-table:: Partition outlines
+.. list-table:: Partition outlines of the signed-off layouts (floorplan stage, RTL of commit 7bb0273)
    :header-rows: 1
 
    * - figure
      - bank
      - pool
-   * - synthesized cells
-     - 31,267
-     - 28,055
+   * - synthesized cells, SRAMs included
+     - 22,086
+     - 27,906
    * - cell area with scan flops (A)
-     - 4,866 um2
-     - 4,416 um2
+     - 3,517 um2
+     - 4,406 um2
    * - channel between facing SRAMs
      - 20.00 um
      - 10.01 um
@@ -101,18 +111,18 @@ of 0.27 um, and the die adds a margin of 1.08 um on every side.
      - 115.128 um
      - 95.148 um
    * - strip height
-     - 59.89 um
-     - 88.68 um
+     - 36.44 um
+     - 88.47 um
    * - core height
-     - 147.96 um
+     - 124.47 um
      - 134.73 um
    * - die
-     - 117.288 x 150.12 um
+     - 117.288 x 126.63 um
      - 97.308 x 136.89 um
 
-Both partitions are larger than the estimate in the plan (115 by 110 um and
-95 by 95 um), because their complete RTL has 49 % and 40 % more cells than
-the estimates of 21,000 and 20,000.
+The bank has ``INFLIGHT`` = 8. Both partitions are larger than the plan's
+estimates of 115 by 110 um and 95 by 95 um. The synthesized bank has 5 % more
+cells than its estimate of 21,000, and the pool 40 % more than its 20,000.
 
 Partition pins
 --------------
@@ -223,75 +233,111 @@ Every channel between partitions is the setting of 11.5 um rounded up to the
    * - ``u_bank0``
      - MX
      - 2.160
-     - 182.520
+     - 239.220
    * - ``u_bank1``
      - MX
      - 2.160
-     - 344.250
+     - 377.460
 
 The spine height follows from the top's own cell area in the same way as a
 partition's strip, over the spine and the channels, with a lower bound of
-30 um for the wires that run along it to banks 2 and 3. With the present top
-RTL (19,369 cells of its own, 3,955 um2 with scan flops) the bound sets it at
-30.24 um. The die's bounding box is then 359.64 by 496.53 um, against about
-350 by 370 um in the plan, because the banks are 150 um high. With the spine
-set by its wires, the top's own utilization is an outcome of about 30 %, and
-its target is set there.
+100 um for the wires that run along it (see Routing). The top's own cells
+(19,272 synthesized besides the partitions, 3,918 um2 with scan flops) would
+need 25.6 um at the utilization target of 30 % with a growth of 1.04, so the
+bound sets the spine.
+It starts on the pool, the tallest block of the south arm (136.89 um), and is
+100.17 um high once its top edge is on the 0.27 um grid.
+
+The die is an L: its bounding box runs from (0, 0) to (359.64, 506.25) um, and
+the notch east of x 121.608 um and north of y 241.38 um is cut out of it,
+which leaves 119,020 um2 of the box's 182,068 um2.
+The plan drew about 350 by 370 um, with banks 110 um high and a spine of
+about 30 um. The top's own utilization is an outcome of the spine height:
+11.3 % of the 41,267 um2 of rows that the placed top leaves to standard cells
+(layout check), which the check bounds from above only.
 
 The channel registers of each partition are fenced in a band 4.32 um deep
 along its port edge: those of bank 1 lie along bank 1's side of the channel
 between banks 0 and 1, whose other 5.1 um stay open for the clock tree's
-buffers, those of bank 0 lie at the top of the spine under bank 0, and those of banks
-2 and 3 and of the pool lie at the bottom of the spine above their partition.
-The hint queue is fenced in a box of 40 by 12 um at the notch corner, and the
-snoop and acknowledgment port registers in the first 20 um of the channel
-next to the south pins, since an output port's budget leaves no room for a
-long wire behind its register. The
-placer closes a region to every other cell, and the synthesized top keeps
-module names on registers only, so the larger units have no fence. The west
-pins draw the ingress queues to the west end.
+buffers, those of bank 0 lie at the top of the spine under bank 0, and those
+of banks 2 and 3 and of the pool lie at the bottom of the spine above their
+partition. The hint queue is fenced in a box of 40 by 12 um at the notch corner,
+and the snoop and acknowledgment port registers in the first 20 um of the
+channel next to the south pins, since an output port's budget leaves no room
+for a long wire behind its register. The placer closes a region to every
+other cell, and the synthesized top keeps module names on registers only, so
+the larger units have no fence. The west pins draw the ingress queues to the
+west end. The fences guide placement only, and the finish stage drops them.
 
-.. list-table:: Registers of the top's units after placement (die coordinates)
+.. list-table:: Registers of the top's units in the signed-off placement (die coordinates)
    :header-rows: 1
 
    * - unit
      - flops
      - x (um)
      - y (um)
-   * - ``u_ingress0``, ``u_ingress1``
-     - 1,494
-     - 4.5 to 108.5
-     - 37.8 to 175.8
+   * - ``u_ingress0``
+     - 747
+     - 2.5 to 44.7
+     - 178.7 to 217.1
+   * - ``u_ingress1``
+     - 747
+     - 2.8 to 43.7
+     - 185.5 to 232.5
    * - ``u_crossbar``
-     - 91
-     - 100.7 to 108.5
-     - 68.3 to 114.2
+     - 59
+     - 30.1 to 42.4
+     - 156.9 to 219.2
    * - ``u_merge``
-     - 960
-     - 37.3 to 170.9
-     - 109.9 to 175.5
+     - 958
+     - 5.2 to 80.9
+     - 145.3 to 225.4
    * - ``u_relay``
      - 1,950
-     - 43.5 to 255.0
-     - 114.5 to 182.0
+     - 38.8 to 149.3
+     - 31.3 to 229.5
    * - ``u_snoop``
      - 930
-     - 101.0 to 242.9
-     - 13.5 to 182.0
+     - 73.7 to 121.6
+     - 11.3 to 180.6
    * - ``u_ack``
      - 97
-     - 100.7 to 105.6
-     - 7.6 to 96.4
+     - 100.7 to 108.3
+     - 15.9 to 127.7
    * - ``u_hint``
      - 519
      - 99.5 to 138.1
-     - 169.6 to 181.2
+     - 226.3 to 237.9
+   * - ``u_pool_channel``
+     - 209
+     - 4.4 to 98.1
+     - 140.1 to 144.2
+   * - ``u_bank0_channel``
+     - 271
+     - 4.6 to 97.4
+     - 233.8 to 237.9
+   * - ``u_bank1_channel``
+     - 271
+     - 2.3 to 118.0
+     - 372.1 to 376.1
+   * - ``u_bank2_channel``
+     - 271
+     - 111.0 to 208.3
+     - 140.1 to 144.2
+   * - ``u_bank3_channel``
+     - 271
+     - 240.2 to 285.9
+     - 140.1 to 144.2
 
-The spine above the pool and the channel between the pool and bank 2 hold the
-ingress queues, crossbar and merge, and the relay and snoop arbiter stretch
-along the spine to bank 3. The units keep the plan's order from west to east
-but overlap, and the channel next to the pool is full from the south pins to
-the spine.
+These 7,300 flops are the top's scan flops. The other 16 registers, those of
+the reset synchronizer and its distribution, have no fence and no scan.
+
+The ingress queues, the crossbar and the merge fill the west 80 um of the
+spine, and the relay spreads from there to x 149 um and down the channel
+between the pool and bank 2, where the snoop arbiter and the acknowledgment
+registers reach the south pins. The spine east of x 150 um holds little more
+than the channel registers of banks 2 and 3, the taps and a thin scatter of
+other cells.
 
 The plan puts the scan ports on the south edge as well. With them, 270 pins
 shared the 9.3 um of the channel, the global route overflowed the vertical
@@ -299,28 +345,64 @@ layers just above the port registers and the detailed route ended with 38
 violations there. The scan pins therefore stand on the west edge, whose
 99 um held only the request, response, clock and reset pins, and the channel
 keeps the snoop and acknowledgment pins (run record "Top layout on the crossbar
-fix").
+fix"). The pins of each group stand inside the span below, which the floorplan
+gives the group in proportion to its pin count.
 
 .. list-table:: Top pins
    :header-rows: 1
 
    * - edge
      - ports
-     - place
-   * - west
-     - ``scan_en``, ``scan_in``, ``scan_out``, then ``req0_*``, ``req1_*``,
-       ``rsp0_*``, ``rsp1_*``, ``clk``, ``rst_n``
-     - 140.13 to 239.22 um from the south die edge (scan up to 183.40 um),
-       beside the spine and above the pool, on M4 and M6
-   * - south
-     - ``snp_*``, ``ack_*``
-     - 100.55 to 109.89 um from the west die edge, in the channel between the
-       pool and bank 2, on M3, M5 and M7
-   * - notch
-     - ``mh_valid``, ``mh_data``
-     - along the notch's horizontal edge from 2 um east of the inner
-       corner, one pin every 0.192 um on M5, each ending 0.1 um inside the
-       die, since the router keeps M5 0.072 um away from the die's edge
+     - span
+     - layers
+   * - west, x 0
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - y 140.13 to 183.40 um
+     - M4, M6
+   * - west, x 0
+     - ``req0_*``, ``req1_*``
+     - y 183.40 to 221.30 um
+     - M4, M6
+   * - west, x 0
+     - ``rsp0_*``, ``rsp1_*``
+     - y 221.30 to 238.71 um
+     - M4, M6
+   * - west, x 0
+     - ``clk``, ``rst_n``
+     - y 238.71 to 239.22 um
+     - M4, M6
+   * - south, y 0
+     - ``snp_*``
+     - x 100.55 to 108.21 um
+     - M3, M5, M7
+   * - south, y 0
+     - ``ack_*``
+     - x 108.21 to 109.89 um
+     - M3, M5, M7
+   * - notch, y 241.38
+     - ``mh_data``, ``mh_valid``
+     - x 123.60 to 134.38 um
+     - M5
+
+The west pins stand beside the spine and above the pool, the south pins in
+the channel between the pool and bank 2. The miss-hint pins stand along the
+notch's horizontal edge from 2 um east of its inner corner, one every
+0.192 um, and each ends 0.1 um inside the die, since the router keeps M5
+0.072 um away from the die's edge.
+
+.. list-table:: The signed-off top, placed and routed, 0.4 um a pixel
+   :header-rows: 1
+
+   * - placed (``make picture-betelgeuse_dir``)
+     - routed (``make final-picture-betelgeuse_dir``)
+   * - .. image:: images/betelgeuse_dir_placed.png
+          :width: 100%
+     - .. image:: images/betelgeuse_dir_routed.png
+          :width: 100%
+
+In the placed picture every standard cell is filled red, the fences are grey
+and the pins stand outside the die. In the routed one, bank 1's wires cross
+bank 0 on M7.
 
 Power grid
 ----------
@@ -365,18 +447,22 @@ M4 rails across the macro, which meet the M5 straps above them.
        straps are the supply pins
 
 The M5 pitch of the partitions was halved from the stock 5.4 um because the
-bank dropped 1.9 % at that pitch, in the compare logic of the channels, whose
-rows are only 16 um long. At 2.7 um both partitions drop under 0.7 %, and the
-top's spine and channels take the same pitch.
+bank's first placement dropped 1.88 % at that pitch, in the compare logic of
+the channels, whose rows are only 16 um long. At 2.7 um the estimates fell to
+0.84 % for the bank and 0.59 % for the pool (run record "Partition supply
+grid"), and the top's spine and channels take the same pitch.
 
 The top is fed from bumps on a 50 um grid for each rail. The VDD grid's first
 column lies on the first VDD strap, and the VSS grid is offset by half a pitch
-in x and y, on the VSS strap nearest that point. Each bump feeds every M9
-strap of its net that lies wholly under its 16 um pad, at five points 3 um
-apart. The pdn stage writes these points as the source file of the drop
-analysis and as the supply sources of the top's sign-off configuration
-(``make bump-sources``). The vias from M6 to M7 use a cut pitch of 0.078 um
-and those from M8 to M9 one of 0.114 um, which the kit's spacing rules need.
+in x and y, on the VSS strap nearest that point. In the signed-off layout the
+VDD bumps stand at (9.035 + 50 i, 12.5 + 50 j) um and the VSS bumps at
+(30.91 + 50 i, 37.5 + 50 j) um, over the L. Each bump feeds every M9 strap of
+its net that lies wholly under its 16 um pad, at five points 3 um apart, which gives
+725 feed points on VDD and 645 on VSS. The pdn stage writes these points as
+the source file of the drop analysis and as the supply sources of the top's
+sign-off configuration (``make bump-sources``). The vias from M6 to M7 use a
+cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, which the kit's
+spacing rules need.
 
 M8 and M9 carry nothing but supply at the top, so their straps are as wide as
 the kit allows (2 um) and as close as its wide-metal spacing allows for a
@@ -387,38 +473,50 @@ VSS, over the top's share of 2 % (run record "Top sign-off").
 .. list-table:: Static drop, estimates at placement
    :header-rows: 1
 
-   * - level
+   * - layout
      - power
      - VDD drop
      - VSS drop
-   * - bank
-     - 22.8 mW
-     - 0.49 %
-     - 0.57 %
-   * - pool
-     - 22.0 mW
-     - 0.62 %
-     - 0.69 %
-   * - top, M8 and M9 pairs every 25 um
+   * - bank, signed off
+     - 19.0 mW
+     - 0.34 %
+     - 0.31 %
+   * - pool, signed off
+     - 22.6 mW
+     - 0.98 %
+     - 0.97 %
+   * - top, M8 and M9 pairs every 25 um (scratch build)
      - 160 mW
      - 2.77 %
      - 1.76 %
-   * - top, M8 and M9 pairs every 12.5 um
+   * - top, M8 and M9 pairs every 12.5 um (scratch build)
      - 160 mW
      - 2.14 %
      - 1.28 %
-   * - top, M8 and M9 pairs every 6.25 um
+   * - top, M8 and M9 pairs every 6.25 um (scratch build)
      - 160 mW
      - 0.67 %
      - 0.63 %
+   * - top, signed off
+     - 160 mW
+     - 0.67 %
+     - 0.62 %
 
-These estimates take the SRAMs at 4 mW (256x128) and 2.5 mW (256x64), the
-cells at the slow corner with the analysis's default activity, and each
-partition fed over all its M6 straps. The top's figures take each bank at
-30.7 mW and the pool at 23.7 mW, the power of their own sign-off runs, which
-the analysis lumps at one node of the partition's pins, and M8 and M9 at
-0.02 ohm/um, at which the estimate of the old grid came within 0.2 points of
-sign-off on VDD. Sign-off measures the drop at its own corner and activity.
+The scratch builds are those of the run record "Top upper supply grid". These
+estimates take the cells at the slow corner with the analysis's default
+activity and each partition fed over all its M6 straps. The partitions' power
+is the placement stage's own total, and the drop analysis then sets each SRAM
+to 4 mW (256x128) or 2.5 mW (256x64). The top's figures take its own cells,
+each bank at 30.7 mW and the pool at 23.7 mW, the power of their own sign-off
+runs, which the analysis lumps at one node of the partition's pins, and M8
+and M9 at 0.02 ohm/um, at which the estimate of the old grid came within
+0.2 points of sign-off on VDD.
+
+Sign-off measures the drop at the typical corner (0.7 V) with the activity of
+the bench's workload run. The whole sign-off runs read 0.11 % in the bank,
+0.16 % in the pool and, at the top's bumps, 0.80 % on VDD and 1.00 % on VSS at
+152 mW (run record "Whole sign-off of every level"). These rest on the SRAMs'
+typical-only power models and are estimates.
 
 Scan
 ----
@@ -426,9 +524,10 @@ Scan
 After the floorplan every plain flop (``DFFHQN``) is replaced by the scan flop
 of the same drive (``SDFH``), which keeps its name, and its scan enable is tied
 to ``scan_en``. ``SDFH`` has only an inverted output, so every stage of a chain
-inverts its data. The two flops of the reset synchronizer at the top have an
-asynchronous reset, for which the kit has no scan flop, and stay plain and off
-the chains. Any other flop without a scan twin stops the stage.
+inverts its data. The 16 flops of the top's reset synchronizer and of the two
+stages that distribute its output are cleared asynchronously, for which the
+kit has no scan flop, and stay plain and off the chains. Any other flop
+without a scan twin stops the stage.
 
 After a first global placement the flops are stitched by location. The chains
 of a level are the scan ports that no partition takes. The flops are sorted by
@@ -471,7 +570,7 @@ variation and 35 ps of setup uncertainty. The ports are buffered first. Global
 placement starts from the places of the scan stitch, and design repair,
 legalization and setup repair follow.
 
-.. list-table:: Placement results, slow corner
+.. list-table:: Placement of the signed-off layouts, slow corner
    :header-rows: 1
 
    * - level
@@ -481,32 +580,32 @@ legalization and setup repair follow.
      - TNS
      - hold WNS
    * - bank
-     - 36,923
-     - 54.2 %
-     - +85.6 ps
+     - 26,336
+     - 54.3 %
+     - +67.6 ps
      - 0
-     - +18.3 ps
+     - +20.6 ps
    * - pool
-     - 32,344
-     - 52.6 %
-     - +55.9 ps
+     - 32,354
+     - 52.4 %
+     - +71.5 ps
      - 0
-     - +46.0 ps
+     - +45.6 ps
    * - top
-     - 29,344
-     - 30.4 %
-     - -247.9 ps (+72.8 ps without scan ports)
-     - -2,402 ps
-     - +47.4 ps
+     - 30,427
+     - 11.3 %
+     - +108.4 ps
+     - 0
+     - +18.1 ps
 
-The partitions meet the placement target of a WNS no worse than -62 ps. The
-top's functional paths meet it too, with 72.8 ps on ``req1_credit``. Its
-misses are all scan paths, which the constraints of mode ``func`` time at
-1.25 ns since they lost their false paths: ``scan_out`` of bank 1, whose pin
-drives about 350 um to the south pins (the worst, 248 ps over), and
-``scan_in`` into bank 1 (36 ps over). They run at 10 ns in mode ``shift``.
-The top was placed on the partitions' abstracts, written from their placed
-databases with ideal clocks.
+Every level meets the placement target of a WNS no worse than -62 ps, 5 % of
+the period. The partitions' figures are those of the run record "Placement of
+every level" (commit c9bc198), whose partitions had the same RTL. The top was
+placed on the partitions' abstracts and slow timing views, written from their
+routed databases. Its scan ports are bounded by one shift period in mode
+``func``: before that bound (commit 57be326) bank 1's ``scan_out`` missed its
+650 ps budget at placement by 182 ps over about 350 um to the south pins,
+where the scan ports stood then.
 
 Clock tree
 ----------
@@ -612,10 +711,13 @@ Routing
 Partitions route signals on M2 to M6 and clocks on M4 to M6, and the top
 signals on M2 to M7 and clocks on M4 to M7. Global routing holds back a
 quarter of each layer up to M6, as the platform does, and nothing of the top's
-M7, which carries bank 1's channels over bank 0 as straight wires that the
-detailed router packs nearly to every free track. A global route with any
-overflow stops the stage before a detailed route is tried, and its congestion
-report is kept.
+M7, which carries bank 1's channels over bank 0 as straight wires. In the
+signed-off top 509 nets cross bank 0 on M7, two of them clock nets, with
+66,966 um of wire (``scripts/integration_figures.tcl`` on its DEF). A global
+route that the router gives up on stops the stage before a detailed route is
+tried, and its congestion report is kept. A route left with a few tracks of
+overflow goes on with the router's warning: the signed-off top kept 3 tracks
+on 3 gcell edges, which the detailed route resolved.
 
 Setup and hold are then repaired on the global routes with the same margins as
 after the tree (10 ps of setup), the changed nets are routed again
@@ -645,55 +747,69 @@ database. Each Liberty view is written in a session with only its corner
 loaded, and from the constraints without the port drivers, whose delay the
 parent provides.
 
-.. list-table:: Routed partitions, sign-off figures at commit 7bb0273
+.. list-table:: Routed levels, figures of the whole sign-off runs
    :header-rows: 1
 
    * - figure
      - bank
      - pool
+     - top
    * - cells, fill excluded
      - 27,632
      - 34,692
+     - 39,966 of its own
    * - signal wire
      - 247,519 um
      - 240,450 um
+     - 570,078 um
    * - global route overflow, router violations
      - 0, 0
      - 0, 0
+     - 3 tracks, 0
    * - setup WNS, SS
      - +70.6 ps
      - +17.8 ps
+     - +135.6 ps
    * - hold WNS, SS and FF
      - +44.4 ps, +13.5 ps
      - +57.4 ps, +21.8 ps
+     - +62.3 ps, +21.5 ps
    * - repair rounds after routing
+     - 0
      - 0
      - 0
    * - clock latency and skew, SS
      - 223 ps, 24 ps
      - 182 ps, 21 ps
+     - 428 ps, 79 ps
    * - power and static drop
      - 30.7 mW, 0.11 %
      - 23.7 mW, 0.16 %
+     - 152.0 mW, 0.80 % and 1.00 %
+
+The top's timing takes the partitions from their Liberty views, its latency
+and skew count its own registers, and its power takes each partition at the
+power of its own run.
 
 The top routes with the spine of 100 um. With 30 um the global route left
 167,783 tracks of overflow, because every wire between the west end and banks
 2 and 3 runs along the spine: the router counted 2,744 nets across it beside
 the west arm, at about 45 tracks per um of spine height on M2, M4 and M6. At
-75 um the global route passed once M7 kept no reserve for bank 1's 1,145 nets
-over bank 0, but the detailed route stalled at 2,979 violations where the
-wires of both western banks drop into the spine. The top's cells sit in the
-west 120 um of the spine, and at 100 um (a die of 359.64 by 506.25 um) the
+75 um the global route passed once M7 kept no reserve for the 1,145 nets that
+then crossed bank 0, but the detailed route stalled at 2,979 violations where
+the wires of both western banks drop into the spine. The top's cells then sat
+in the west 120 um of the spine, and at 100 um (a die of 359.64 by 506.25 um) the
 detailed route closed but for the 57 miss-hint pins, which ended on the notch
 edge, where the router takes the edge as an obstruction (114 violations).
 Their M5 shapes now end 0.1 um inside the die, more than the 0.072 um that M5
 keeps from a wide shape, and the detailed route closes with no violation.
-Until the scan ports of mode ``func`` were bounded by one
-shift period, the repair on the global routes also buffered bank 1's scan
-paths, which missed by up to 299 ps, and overflowed the spine.
+Until the scan ports of mode ``func`` were bounded by one shift period, the
+repair on the global routes also buffered bank 1's scan paths, which missed by
+up to 299 ps, and overflowed the spine.
 
 The run record "Top routing and the spine height" gives the figures of each
-run, and "Top sign-off" those of the routed top.
+run, "Top layout on the crossbar fix" those of the signed-off layout, and
+"Whole sign-off of every level" its sign-off.
 
 Checks
 ------
@@ -703,7 +819,8 @@ core, inside another macro's halo, in an orientation that its LEF does not
 allow, or off its grid), on a supply pin that is not on its net or a supply
 net whose shapes are not all connected, on a constraint that matches nothing,
 and on an endpoint without a timing check. The layout check then holds the
-placed design to the targets of this document: utilization, halos, macro
+placed design to the targets of this document: utilization (at the top
+only its upper bound, since the spine height is set by wires), halos, macro
 orientation and facing pins, the top's plain channels, pin edges, routing and
 supply layers against the limits of the level, and the scan chains traced through the netlist from each
 ``scan_in`` to its ``scan_out``. ``tests/cases/layout_bad_bank.def`` is a
@@ -723,8 +840,9 @@ corner a session, and gives the clock arrival of every register and SRAM
 clock pin by group. A partition's register mean may differ from that of the
 top's own registers by at most 40 ps, the tree's skew limit, and each
 partition timed alone must match the mean arrival that its views claim within
-5 ps. ``tests/cases/clock_late_bank2.sdc`` holds bank 2's clock 150 ps late,
-and the report rejects it, as it rejects a bank timed at FF against its SS
+5 ps. ``tests/cases/clock_late_bank2.sdc`` holds the delay of bank 2's clock
+root buffer at 150 ps, some 125 ps more than its own, and the report rejects
+it, as it rejects a bank timed at FF against its SS
 view (``make clock-report-case``).
 
 The scan shift simulation (``make scan-shift``) runs each level's routed

@@ -1,0 +1,628 @@
+Integration
+===========
+
+The slice is delivered as one hard block, ``betelgeuse_dir``, for the I/O
+die. It is an L whose notch takes the memory controller's scheduler: the
+request and response channels leave on the west edge, the snoop and
+acknowledgment channels on the south edge, and the miss hints into the notch.
+The partitions inside it (four ``dir_bank`` and one ``dir_pool``) are signed
+off and delivered with it, and need no work at the die level. The supply
+enters from the die's bumps on the slice's M9 straps.
+
+The figures below are those of the signed-off layouts, the top of commit
+8904bdb and the partitions of the RTL of commit 7bb0273. Each table or
+sentence names the run that gave its figures, and the section Runs gives the
+command and commit of each run. Figures that rest on the SRAMs' typical-only
+models or on a partition's abstract or timing view are marked as estimates.
+
+Outline
+-------
+
+Coordinates are in um from the lower left corner of the die, which is the
+block's origin, with the block placed R0.
+
+.. list-table:: Outline of ``betelgeuse_dir`` (run: top layout)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - corners, counterclockwise
+     - (0, 0), (359.64, 0), (359.64, 241.38), (121.608, 241.38),
+       (121.608, 506.25), (0, 506.25)
+   * - bounding box
+     - 359.64 by 506.25 um, 182,068 um2
+   * - notch, cut out of the box
+     - x 121.608 to 359.64 um, y 241.38 to 506.25 um, 63,048 um2
+   * - area of the L
+     - 119,020 um2
+   * - core, inside the die edge
+     - 2.16 um on every side
+
+The notch edge of the slice is its horizontal edge at y 241.38 um and its
+vertical edge at x 121.608 um. Only the horizontal one carries pins.
+
+Pins
+----
+
+Every signal pin ends on the die edge, except the miss-hint pins, which end
+0.1 um inside the notch edge because the router keeps M5 0.072 um from it. The
+budget is the external delay that the constraints allow the I/O die, counted
+from the mean clock arrival at the slice's registers (see Port timing).
+
+.. list-table:: West edge, x = 0 (run: top layout)
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - layers
+     - y (um)
+     - budget (ps)
+   * - ``scan_en``
+     - in
+     - M6
+     - 149.12 to 149.15
+     - held at 0, 2,000 in mode shift
+   * - ``scan_in[83:0]``
+     - in
+     - M4, M6
+     - 140.16 to 183.38
+     - 600, 2,000 in mode shift
+   * - ``scan_out[83:0]``
+     - out
+     - M4, M6
+     - 142.34 to 181.85
+     - 650, 2,000 in mode shift
+   * - ``req0_valid``, ``req0_data[71:0]``, ``req1_valid``, ``req1_data[71:0]``
+     - in
+     - M4, M6
+     - 183.42 to 207.29
+     - 500
+   * - ``req0_credit``, ``req1_credit``
+     - out
+     - M6, M4
+     - 196.22 to 197.88
+     - 550
+   * - ``rsp0_credit``, ``rsp1_credit``
+     - in
+     - M6, M4
+     - 221.31 to 223.22
+     - 500
+   * - ``rsp0_valid``, ``rsp0_data[31:0]``, ``rsp1_valid``, ``rsp1_data[31:0]``
+     - out
+     - M4, M6
+     - 221.38 to 225.05
+     - 550
+   * - ``rst_n``
+     - in
+     - M6
+     - 238.72 to 238.75
+     - asynchronous, 500 to the synchronizer
+   * - ``clk``
+     - in
+     - M4
+     - 238.75 to 238.78
+     - 1,250 ps period, 10,000 in mode shift
+
+.. list-table:: South edge, y = 0 (run: top layout)
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - layers
+     - x (um)
+     - budget (ps)
+   * - ``snp_credit``
+     - in
+     - M3
+     - 100.58 to 100.60
+     - 600
+   * - ``snp_valid``, ``snp_data[79:0]``
+     - out
+     - M3, M5, M7
+     - 101.23 to 108.22
+     - 650
+   * - ``ack_credit``
+     - out
+     - M3
+     - 108.22 to 108.23
+     - 650
+   * - ``ack_valid``, ``ack_data[15:0]``
+     - in
+     - M3, M5, M7
+     - 108.29 to 108.79
+     - 600
+
+.. list-table:: Notch edge, y = 241.38 (run: top layout)
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - layers
+     - x (um)
+     - budget (ps)
+   * - ``mh_data[55:0]``, ``mh_valid``
+     - out
+     - M5
+     - 123.60 to 134.38, one pin every 0.192 um
+     - 450
+
+The pins of a bus interleave with those of the bus beside it on the same
+edge, so the spans of neighbouring groups overlap. The south pins stand in
+the 9.3 um between the pool and bank 2, and the west pins beside the spine,
+above the pool.
+
+Supply
+------
+
+The slice's supply pins are its M9 straps, VDD and VSS in pairs every
+6.25 um over the whole L. M8 carries straps of the same size across them, and
+nothing but supply runs on M8 or M9.
+
+.. list-table:: M9 supply pins (run: top layout)
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width
+     - left edge of the first, pitch
+     - y over the west arm
+     - y over the south arm
+   * - VSS
+     - 57
+     - 2.0 um
+     - x 4.910 um, 6.25 um
+     - 2.151 to 504.099 um, 19 straps to x 119.41 um
+     - 2.151 to 240.380 um, 38 straps
+   * - VDD
+     - 56
+     - 2.0 um
+     - x 8.035 um, 6.25 um
+     - 2.151 to 504.099 um, 18 straps to x 116.285 um
+     - 2.151 to 240.380 um, 38 straps
+
+The static drop figures assume bumps on a 50 um grid for each rail with
+16 um pads. A bump feeds every M9 strap of its net that lies wholly under its
+pad, at five points 3 um apart along the strap.
+
+.. list-table:: Bumps assumed by the drop analysis (run: top layout, pdn stage)
+   :header-rows: 1
+
+   * - net
+     - bump centres (um)
+     - bumps
+     - feed points
+   * - VDD
+     - columns x 9.035 to 109.035 with rows y 12.5 to 462.5, and columns
+       x 159.035 to 359.035 with rows y 12.5 to 212.5, 50 um apart
+     - 55
+     - 725
+   * - VSS
+     - columns x 30.91 and 80.91 with rows y 37.5 to 487.5, and columns
+       x 130.91 to 330.91 with rows y 37.5 to 237.5, 50 um apart
+     - 45
+     - 645
+
+The VSS pads at y 237.5 reach 4.1 um into the notch, and the VDD pads at
+x 359.035 reach 7.4 um past the east edge, so the grid is meant as the die's.
+A die whose bump grid differs moves the feed points, and the drop must then
+be analysed again: the pdn stage writes the points, and ``make bump-sources``
+copies them into the sign-off configuration.
+
+.. list-table:: Static drop at the bumps above, estimates (run: top sign-off)
+   :header-rows: 1
+
+   * - net
+     - drop
+     - worst place
+     - limit
+   * - VDD
+     - 0.80 %, 5.57 mV of 0.7 V
+     - ``u_bank2`` at (169.67, 63.54) um
+     - 2 % for the top, 3 % for the slice
+   * - VSS
+     - 1.00 %, 6.99 mV
+     - ``u_bank3`` at (298.84, 63.15) um
+     - 2 % for the top, 3 % for the slice
+
+The partitions' own drop, also an estimate, is 0.11 % in a bank and 0.16 % in
+the pool (run: partition sign-off), each fed over its M6 pins. The drop is
+taken at the power below, and current density has not been checked.
+
+Power
+-----
+
+Power is that of the bench's workload run on the routed netlists with
+extracted wires, at the typical corner (0.7 V, 25 C), clocked at 1.25 ns in
+mode ``func`` over 6,193.75 ns. The SRAM models are typical only. To their
+Liberty power the sign-off configuration adds 4.0 mW to each 256x128 SRAM of
+a bank and 2.5 mW to each 256x64 SRAM of the pool, the stated power of the
+macros. Every figure that holds SRAM power is an estimate.
+
+.. list-table:: Power at the workload's activity, mW (runs: top and partition sign-off)
+   :header-rows: 1
+
+   * - part
+     - standard cells
+     - SRAMs, Liberty
+     - SRAMs, added
+     - total
+   * - ``dir_bank``, each of four
+     - 5.23
+     - 9.44
+     - 16.0
+     - 30.67
+   * - ``dir_pool``
+     - 4.53
+     - 9.13
+     - 10.0
+     - 23.66
+   * - the top's standard cells
+     - 5.69
+     -
+     -
+     - 5.69
+   * - ``betelgeuse_dir``
+     - 31.13
+     - 46.88
+     - 74.0
+     - 152.01
+
+The top takes each partition at the power of its own sign-off run. The
+workload's energy is 941.5 nJ.
+
+Clock
+-----
+
+``clk`` enters on the west edge and drives one tree that reaches the top's
+registers and the partitions' clock pins. It reaches each partition's pin
+earlier than the top's registers by the insertion delay that the partition's
+timing view gives. The constraints
+apply 35 ps of setup and 8 ps of hold uncertainty and 5 % on-chip variation.
+
+.. list-table:: Clock at the top's registers, propagated through the routed tree (run: top sign-off)
+   :header-rows: 1
+
+   * - corner
+     - insertion delay, mean at the top's registers
+     - skew at the 437 port registers, worst from the mean
+     - skew over the top's 7,316 registers
+   * - SS (0.63 V, 100 C)
+     - 428 ps
+     - 41 ps
+     - 79 ps
+   * - TT (0.7 V, 25 C)
+     - 318 ps
+     - 34 ps
+     -
+   * - FF (0.77 V, 0 C)
+     - 256 ps
+     - 28 ps
+     -
+
+The port registers are those that face a port of the slice. Sign-off allows
+their skew up to 62.5 ps, and their worst is a snoop data register at
+469 ps at SS. The worst clock slew is 32 ps at TT. Over all 30,450 registers
+of the slice, partitions included, the mean insertion delay is 414.1 ps at
+SS and 254.4 ps at FF, with a skew of 98.0 ps and 61.0 ps (run: clock
+report), and each partition's registers lie within 40 ps of the top's.
+
+Port timing
+-----------
+
+The specification gives the top's port budgets by channel and direction:
+request inputs 500 ps, response outputs 550 ps, acknowledgment inputs 600 ps,
+snoop outputs 650 ps and miss-hint outputs 450 ps. A credit takes the budget
+of its edge and direction, so the request credits have 550 ps, the response
+credits 500 ps, the snoop credit 600 ps and the acknowledgment credit 650 ps.
+The pin tables above give every port its budget.
+
+Each budget is the maximum external delay of the port, set against the mean
+clock arrival at the slice's registers: an input may arrive that late after
+the clock edge at those registers, and an output needs that much time outside
+before the next edge there. The I/O die's registers on these channels must
+therefore be clocked with the slice's registers, which means reaching the
+slice's ``clk`` pin earlier than them by the insertion delay above. Every
+port also has a minimum delay of 0, which keeps a hold check at each port.
+Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF in the
+constraints.
+
+``rst_n`` is asynchronous. Its path from the pin to the reset synchronizer is
+bounded at 500 ps without clock latency and has no hold check. At sign-off the
+bound leaves 338 ps at SS.
+
+Sign-off met every port in both modes (run: top sign-off). The worst output
+path has +148.7 ps of setup at SS (``req1_credit``) and +59.7 ps of hold at FF
+(``rsp0_data[15]``).
+
+Reset and start-up
+------------------
+
+``rst_n`` low resets the slice at once. Its release passes a two-flop
+synchronizer and two more register stages, which bring every partition and
+unit of the spine out of reset at the same edge. The banks then clear their
+SRAMs in 256 cycles, as does the pool, and when every partition has finished
+the top sends its credits. Below, edge *n* is the *n*-th rising edge of
+``clk`` after ``rst_n`` rises and cycle *n* the clock period that starts at
+it. If ``rst_n`` rises too close to edge 1, the synchronizer may take one more
+edge, and every figure of this section moves one cycle later.
+
+.. list-table:: Ports in and after reset (run: start-up, and the interface document)
+   :header-rows: 1
+
+   * - ports
+     - while ``rst_n`` is low
+     - after ``rst_n`` rises
+   * - ``clk``
+     - must run, since the partitions take the reset synchronously
+     - runs
+   * - ``reqN_credit``
+     - low
+     - 8 pulses on each port in cycles 263 to 270, then one for each
+       request that the slice accepts
+   * - ``reqN_valid``, ``reqN_data``
+     - ignored
+     - ignored until the port's first credit pulse, then one request per
+       credit held
+   * - ``ack_credit``
+     - low
+     - 4 pulses in cycles 264 to 267, then one for each acknowledgment taken
+   * - ``ack_valid``, ``ack_data``
+     - ignored
+     - ignored until the first ``ack_credit`` pulse
+   * - ``rspN_credit``, ``snp_credit``
+     - ignored
+     - counted from edge 2, and a pulse sampled at edge 1 is lost. The
+       receiver returns its buffer size from edge 3 on.
+   * - ``rspN_valid``, ``snp_valid``, ``mh_valid``
+     - low
+     - low until the first response, snoop or hint
+   * - ``rspN_data``, ``snp_data``, ``mh_data``
+     - no meaning
+     - valid only with their valid
+   * - ``scan_en``
+     - low
+     - low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - ``scan_in`` ignored, ``scan_out`` follows the last flop of each chain
+     - the same while ``scan_en`` is low
+
+The valid and credit outputs are gated by the synchronizer's output, so they
+fall with ``rst_n`` before any clock edge. Reset aborts every transaction in
+flight, and the slice sends no response, snoop or hint for a request accepted
+before it. The bench applies resets of 3 to 20 cycles, and nothing shorter
+has been run.
+
+The request credits announce the eight entries of each ingress queue and mark
+no acceptance, so the first request on a port is accepted at the port's
+ninth pulse. The slice counts the ``rsp`` and ``snp`` credits from zero after
+every reset, so a receiver that keeps its state across the slice's reset must
+return its buffer size again.
+
+Scan
+----
+
+The slice has 84 scan chains between ``scan_in`` and ``scan_out`` of the same
+index, all on the west edge. The chains of the partitions run from the top's
+pins straight to the partitions' scan pins, without a flop of the top. Every
+chain flop inverts its data, so a chain of odd length inverts. The 16 flops of
+the reset synchronizer and its distribution are not on any chain.
+
+.. list-table:: Chains (run: top layout, checked by the scan shift)
+   :header-rows: 1
+
+   * - index
+     - part
+     - chains
+     - length, even index
+     - length, odd index
+   * - 0 to 55
+     - banks 0 to 3, 14 chains each, bank 0 lowest
+     - 56
+     - 315, inverting
+     - 316
+   * - 56 to 67
+     - pool
+     - 12
+     - 455, inverting
+     - 456
+   * - 68 to 83
+     - top
+     - 16
+     - 456
+     - 456, and 457 at 71, 75, 79 and 83, inverting
+
+A load of the longest chain takes 457 shift cycles, 4.57 us at 10 ns. The
+scan shift simulation shifted a pattern through all 84 chains of the routed
+netlists and each repeated it after its listed length, without delays (run:
+scan shift).
+
+.. list-table:: Scan constraints
+   :header-rows: 1
+
+   * - setting
+     - mode ``shift``
+     - mode ``func``
+   * - ``clk`` period
+     - 10,000 ps
+     - 1,250 ps
+   * - ``scan_en``
+     - input delay 2,000 ps, high while shifting
+     - held at 0
+   * - ``scan_in``
+     - input delay 2,000 ps
+     - input delay 600 ps, bounded at 10,000 ps
+   * - ``scan_out``
+     - output delay 2,000 ps
+     - output delay 650 ps, bounded at 10,000 ps
+   * - functional ports
+     - their ``func`` budgets
+     - their budgets
+
+In mode ``func`` the scan ports carry no data, since no flop takes
+``scan_in`` with ``scan_en`` low, so their paths are bounded by one shift
+period and keep their hold checks. In mode ``shift`` sign-off left
++6.78 ns of setup at SS from ``scan_en`` to a clock gate's test pin,
++6.85 ns at ``scan_out[55]`` (an estimate, since the path starts in bank 3's
+timing view) and +21.5 ps of hold at FF (run: top sign-off). Capture at speed
+has not been constrained or run.
+
+Routing over the slice
+----------------------
+
+The I/O die routes nothing over the slice. M1 to M7 carry its signals and its
+lower grid, and M8 and M9 its upper grid, whose pairs leave gaps of 1.125 um.
+The abstract blocks the whole L on every routing layer, with a lane from each
+miss-hint pin to the notch edge. The notch itself holds nothing of the slice,
+and the DEF marks it as a placement blockage.
+
+The top routes signals on M2 to M7 and the partitions on M2 to M6, so M7 is
+the top's only layer over the partitions. It carries the channels of bank 1
+and its clock to the spine as straight wires across bank 0, whose 117.3 um
+hold about 1,830 M7 tracks, some of them under the M7 supply straps. The
+other partitions have no signal wire over them.
+
+.. list-table:: Signal wires over the partitions (run: top layout)
+   :header-rows: 1
+
+   * - partition
+     - layer
+     - nets
+     - wire
+   * - ``u_bank0``
+     - M7
+     - 509, two of them clock nets
+     - 66,966 um
+   * - ``u_bank1``, ``u_bank2``, ``u_bank3``, ``u_pool``
+     -
+     - none
+     -
+
+Hand-off files
+--------------
+
+``make handoff`` writes the files of each level into
+``build/handoff/LEVEL/``, for ``betelgeuse_dir``, ``dir_bank`` and
+``dir_pool``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - layout, merged from the DEF with the kit's cell layouts and, at the
+       top, the partitions' GDS, with the SRAMs as empty cells
+   * - ``LEVEL.lef``
+     - abstract: outline, pins and obstructions
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing views at the three corners, written from the routed database
+       with extracted wires, one corner a session, without the port drivers
+   * - ``LEVEL.v``
+     - routed netlist, fill and taps included
+   * - ``LEVEL.spef``
+     - extracted wires of the level's nets
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of both modes
+
+A flat view of the slice takes the top's netlist and wires with those of
+each partition at its instance, ``u_bank0`` to ``u_bank3`` and ``u_pool``.
+
+Limits of the views
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - limit
+     - what follows
+   * - SRAMs
+     - the kit's ``fakeram_256x128`` and ``fakeram_256x64`` have a Liberty
+       model at the typical corner only, which the partitions' constraints
+       derate by 0.90 early and 1.10 late, and no layout
+     - timing through an SRAM, every power figure and the drop are
+       estimates, and the real macros must replace the empty SRAM cells of
+       the GDS
+   * - DRC
+     - the sign-off command's deck ran on a sample of windows: 368 of the
+       top's 1,836, 36 of a bank's 156 and 36 of the pool's 140, and it does
+       not judge 526,200 markers at the top in 16 rules that stock blocks
+       break too
+     - the rest of the GDS has not been checked
+   * - antenna
+     - the kit's technology LEF has no antenna rules
+     - antennas have not been checked
+   * - extraction
+     - one set of wire parasitics serves every corner (96.17 pF of wire at
+       SS and at FF)
+     - the corners differ only in their cells
+   * - top timing
+     - sign-off times the top with the partitions' Liberty views
+     - the flat timing with every level's netlist and wires met too:
+       +48.6 ps of setup at SS and +20.6 ps of hold at FF (run: flat timing)
+   * - partition budgets
+     - the partitions' port budgets have not been rebudgeted after the flat
+       timing
+     - no effect at the slice's pins
+   * - constraints
+     - the SDC files source the sign-off command's ``sdc.tcl`` for the
+       mean clock arrival
+     - a timer without it must set the port delays against the insertion
+       delay above
+   * - supply
+     - static drop at the assumed bumps only
+     - current density and dynamic drop have not been checked
+   * - start-up
+     - the cycle counts come from a two-state RTL simulation
+     - they were not measured on the netlist, whose reset the bench runs in
+       sign-off, and the synchronizer's metastability is not modelled
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - commit and layout
+     - record
+   * - top layout
+     - ``make gds-betelgeuse_dir``, with the figures read from its DEF by
+       ``scripts/integration_figures.tcl`` and from the pdn stage's
+       ``bumps.toml``
+     - layout of commit 8904bdb
+     - Top layout on the crossbar fix
+   * - top sign-off
+     - ``signoff run signoff/betelgeuse_dir.toml -j 10 --record --out build/signoff_full/betelgeuse_dir``
+     - commit 4cf84b3, layout of commit 8904bdb
+     - Whole sign-off of every level
+   * - partition sign-off
+     - ``signoff run signoff/dir_bank.toml`` and ``signoff/dir_pool.toml``,
+       whole runs with ``--record``
+     - commit 327f935, layouts of the RTL of commit 7bb0273
+     - Whole sign-off of every level
+   * - clock report
+     - ``make clock-report``
+     - layouts above
+     - Checks of the routed levels
+   * - scan shift
+     - ``make scan-shift``
+     - layouts above
+     - Checks of the routed levels
+   * - flat timing
+     - ``make flat-timing``
+     - layouts above
+     - Top layout on the crossbar fix
+   * - start-up
+     - ``scripts/reset_startup.sh build/reset_startup``
+     - RTL of commit c2d915d
+     - this document
+
+``scripts/integration_figures.tcl`` reads the LEF and DEF files named by
+``TECH_LEF``, ``CELL_LEFS``, ``MACRO_LEFS`` (the partitions' abstracts
+included) and ``DEF`` and prints the outline, the pins by edge, the supply
+pins and the signal wires over the partitions. ``scripts/reset_startup.sh``
+runs the top's RTL from power-up in Verilator and fails if a credit count or
+the reset state of an output differs from the interface document. A crossbar
+that announced seven request credits was rejected.
