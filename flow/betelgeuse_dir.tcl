@@ -106,6 +106,11 @@ set clock_cluster_diameter 20
 set cts_setup_margin 20
 set hold_margin 25
 
+# partition clock pins after the tree: the delay buffers tried, and at most so many in a row
+set partition_delay_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set partition_clock_rounds 6
+source $::env(FLOW_DIR)/partition_clocks.tcl
+
 # routing: M7 carries bank 1's channels over bank 0 as straight wires, which the detailed router
 # packs nearly to every free track, so it keeps no reserve; the lower layers keep the platform's
 set routing_adjustment {M2-M6 0.25 M7 0.0}

@@ -40,6 +40,11 @@ puts "clock tree: [expr {[llength $detached] / 2}] SRAM clock pins detached"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$::env(CTS_TOOL_ARGS)
 
+# a level's own step on the built tree, where its settings define one
+if {[info procs after_clock_tree] ne ""} {
+  after_clock_tree
+}
+
 # each SRAM gets a leaf buffer of its own at its pin, fed like the nearest leaf of its clock net behind
 # the same gating, since its pin load on a shared leaf buffer made it about 100 ps late at the slow corner
 proc clock_leaves {net} {

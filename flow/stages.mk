@@ -15,8 +15,8 @@ CORNER_STAGES := cts route repair finish
 corner_env = $(if $(filter $(CORNER_STAGES),$(1)),CORNERS="SS FF" LIBS= MACRO_LIBS= \
   LIBS_SS="$(LIB_FILES_SS)" LIBS_FF="$(LIB_FILES_FF)" CORNER_MACRO_LIBS="$(MACRO_LIB_FILES)" CTS_TOOL_ARGS="$(PNR_CTS_ARGS)")
 
-# constraints enter at placement
-stage_inputs = $(call level_block_views,$(2)) $(if $(filter floorplan,$(1)),flow/outline_$(if $(filter $(TOP),$(2)),top,partition).tcl) \
+# constraints enter at placement; the top's settings source its partition clock step
+stage_inputs = $(call level_block_views,$(2)) $(if $(filter $(TOP),$(2)),flow/partition_clocks.tcl) $(if $(filter floorplan,$(1)),flow/outline_$(if $(filter $(TOP),$(2)),top,partition).tcl) \
   $(if $(filter place $(CORNER_STAGES),$(1)),$(call level_sdc,$(2),func)) $(if $(filter $(CORNER_STAGES),$(1)),flow/corners.tcl)
 
 # $(1) stage, $(2) the file it starts from, $(3) the database it writes if not named after the stage
@@ -81,6 +81,8 @@ $(BUILD)/%/layout_check.txt: $(BUILD)/%/place.def scripts/check_layout.tcl flow/
 	@mv $@.new $@
 	@cat $@
 
+$(BUILD)/$(TOP)/layout_check.txt: flow/partition_clocks.tcl
+
 # the layout check rejects the bad case kept in tests/cases
 layout-check-case:
 	@$(call stage_env,dir_bank) DEF=tests/cases/layout_bad_bank.def CHAINS=tests/cases/layout_bad_bank_chains.txt REPORT=$(BUILD)/layout_check_case.txt \
@@ -118,9 +120,15 @@ EARLY_INPUT_dir_pool := $(BUILD)/dir_pool/place.def
 # the top is laid out around the partitions' abstracts
 $(BUILD)/$(TOP)/floorplan.sha: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/done)
 
-# flat timing across the partitions: every level's routed netlist and extracted wires, both modes
+# flat timing across the partitions: every level's routed netlist and extracted wires, both modes.
+# The banks' tag SRAM has a typical view only, so its read paths through tag compare and hit select
+# take the 10 % of the bank's constraints.
 FLAT_CORNERS := SS FF
-flat_timing_env = TOP=$(TOP) CORNERS="$(FLAT_CORNERS)" \
+FLAT_TAG_SRAM := fakeram_256x128
+FLAT_TAG_REGISTERS := u_lookup.set_hit* u_lookup.op_vector_read*
+FLAT_SRAM_DERATE := 0.10
+flat_timing_env = TOP=$(TOP) CORNERS="$(FLAT_CORNERS)" TAG_SRAM=$(FLAT_TAG_SRAM) TAG_REGISTERS="$(FLAT_TAG_REGISTERS)" \
+  SRAM_DERATE=$(FLAT_SRAM_DERATE) \
   $(foreach corner,$(FLAT_CORNERS),LIBS_$(corner)="$(LIB_FILES_$(corner)) $(MACRO_LIB_FILES)") \
   NETLISTS="$(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)" \
   PARASITICS="$(foreach level,$(LEVELS),$(level) $(BUILD)/$(level)/final.spef)"
@@ -170,10 +178,10 @@ port-slack: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.odb)
 
 # clock arrival across the levels: the flat hierarchy at each corner, and each partition alone
 # against the mean arrival that its views claim, one corner a session. A partition's register mean
-# may lie as far from the top's as the tree's skew limit, and a view's claim is held within an
-# eighth of that, since its error moves the partition's registers against the top's.
+# may lie half the tree's skew limit from the top's, and a view's claim is held within a quarter
+# of that, since its error moves the partition's registers against the top's.
 CLOCK_CORNERS := SS FF
-CLOCK_MEAN_LIMIT := 40
+CLOCK_MEAN_LIMIT := 20
 CLOCK_VIEW_TOLERANCE := 5
 CLOCK_DIR := $(BUILD)/$(TOP)/clock_report
 clock_env = CORNER=$(1) LIBS="$(LIB_FILES_$(1)) $(MACRO_LIB_FILES)" SRAMS="$(MACRO_NAMES)" \

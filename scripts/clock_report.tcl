@@ -274,7 +274,7 @@ if {$alone} {
   lappend lines "the view's mean arrival must agree with the database within $tolerance ps, a small part of the $limit ps"
   lappend lines "that the top's tree allows between the levels, since an error in it moves the partition against the top"
 } else {
-  lappend lines "a partition's register mean may lie at most $limit ps from the $level registers' mean, the skew limit of the clock tree"
+  lappend lines "a partition's register mean may lie at most $limit ps from the $level registers' mean, half the skew limit of the clock tree"
 }
 lappend lines "" {*}$verdicts
 

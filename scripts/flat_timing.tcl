@@ -5,7 +5,7 @@ proc fail {message} {
   puts "FAIL: $message"
 }
 
-foreach name {TOP NETLISTS PARASITICS MODES CORNERS REPORT} {
+foreach name {TOP NETLISTS PARASITICS MODES CORNERS REPORT TAG_SRAM TAG_REGISTERS SRAM_DERATE} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts "FAIL: $name is not set"
     exit 2
@@ -125,6 +125,54 @@ foreach corner $::env(CORNERS) {
   lappend checks $corner min
 }
 
+# the boundary of every context in mode func, each into and out of it
+set boundary_checks {SS setup SS hold FF hold}
+foreach {corner name} $boundary_checks {
+  if {$corner ni $::env(CORNERS)} {
+    puts "FAIL: no corner $corner, which the boundary $name needs"
+    exit 2
+  }
+}
+set boundary {}
+
+# the SRAMs' timing view is typical only, so their paths take the derate of the bank's constraints
+proc tag_compare_lines {mode corner contexts} {
+  global boundary
+  set sram_cells [get_lib_cells -quiet */$::env(TAG_SRAM)]
+  if {[llength $sram_cells] == 0} {
+    fail "$mode $corner: no timing model of $::env(TAG_SRAM)"
+    return {}
+  }
+  set_timing_derate -early -cell_delay [expr {1.0 - $::env(SRAM_DERATE)}] $sram_cells
+  set_timing_derate -late -cell_delay [expr {1.0 + $::env(SRAM_DERATE)}] $sram_cells
+  set lines {}
+  set banks 0
+  foreach context $contexts {
+    set srams [get_cells -quiet -filter "ref_name==$::env(TAG_SRAM)" $context/*]
+    if {[llength $srams] == 0} {
+      continue
+    }
+    incr banks
+    set read_data [get_pins -filter "direction==output" -of_objects $srams]
+    set capture {}
+    foreach pattern $::env(TAG_REGISTERS) {
+      set capture [concat $capture [get_cells -quiet $context/$pattern]]
+    }
+    if {[llength $capture] == 0} {
+      fail "$mode $corner $context: no register matches $::env(TAG_REGISTERS)"
+      continue
+    }
+    set path [worst_path max $corner -through $read_data -to $capture]
+    lappend lines "[path_line $mode $corner setup $context tag $path]  (estimate)"
+    dict set boundary $context tag [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+  }
+  if {$banks == 0} {
+    fail "$mode $corner: no context holds $::env(TAG_SRAM)"
+  }
+  unset_timing_derate
+  return $lines
+}
+
 set lines {}
 foreach {mode sdc} $::env(MODES) {
   link_design -hier $top
@@ -156,11 +204,46 @@ foreach {mode sdc} $::env(MODES) {
       set inputs [get_pins -filter "direction==input" $context/*]
       set outputs [get_pins -filter "direction==output" $context/*]
       set cells [get_cells $context/*]
-      lappend lines [path_line $mode $corner $name $context into [worst_path $check $corner -through $inputs]]
-      lappend lines [path_line $mode $corner $name $context out [worst_path $check $corner -through $outputs]]
+      foreach {kind path} [list into [worst_path $check $corner -through $inputs] out [worst_path $check $corner -through $outputs]] {
+        lappend lines [path_line $mode $corner $name $context $kind $path]
+        if {$mode eq "func" && $path ne ""} {
+          dict set boundary $context "$corner $name $kind" [get_property $path slack]
+        }
+      }
       lappend lines [path_line $mode $corner $name $context inside [worst_path $check $corner -from $cells -to $cells]]
     }
   }
+
+  # read data of each bank's SRAMs through tag compare and hit select, last, since it changes the derates
+  if {$mode eq "func"} {
+    set lines [concat $lines [tag_compare_lines $mode [lindex $::env(CORNERS) 0] [lsort $contexts]]]
+  }
+}
+
+# boundary table of mode func: a missing path fails
+set table {}
+set columns {}
+foreach {corner name} $boundary_checks {
+  lappend columns "$name $corner into" "$name $corner out"
+}
+lappend table [format "%-8s %12s %12s %12s %12s %12s %12s %10s" context {*}$columns tag]
+foreach context [lsort [dict keys $boundary]] {
+  set values {}
+  foreach {corner name} $boundary_checks {
+    foreach kind {into out} {
+      if {[dict exists $boundary $context "$corner $name $kind"]} {
+        lappend values [format %.1f [dict get $boundary $context "$corner $name $kind"]]
+      } else {
+        fail "func $corner $name $context $kind: missing from the boundary table"
+        lappend values none
+      }
+    }
+  }
+  set tag [expr {[dict exists $boundary $context tag] ? [dict get $boundary $context tag] : "-"}]
+  lappend table [format "%-8s %12s %12s %12s %12s %12s %12s %10s" $context {*}$values $tag]
+}
+if {[dict size $boundary] == 0} {
+  fail "no boundary path in mode func"
 }
 
 # report: one line a context, the failures last
@@ -169,6 +252,13 @@ puts $file [format "%-6s %-3s %-5s %-8s %-7s %10s  %s" mode cor check context pa
 foreach line $lines {
   puts $file $line
 }
+puts $file ""
+puts $file "boundary slack in ps, mode func; tag: SRAM read data through tag compare and hit select, an estimate on the"
+puts $file "typical SRAM view with the SRAM derate of $::env(SRAM_DERATE)"
+foreach line $table {
+  puts $file $line
+}
+puts $file ""
 foreach message $failures {
   puts $file "FAIL: $message"
 }
