@@ -91,6 +91,9 @@ if drawn:
 
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+
+# no write time in the header, so that the same layout gives the same file
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(arguments.out, save)
 print(f"gds: {arguments.top}, {len(placed)} cells under {arguments.top}, black boxes {' '.join(boxes) or 'none'}")
