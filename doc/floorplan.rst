@@ -661,39 +661,48 @@ registers that face a partition must be clocked with that partition's
 registers. The top's tree therefore has to reach every partition pin earlier
 than the top's own registers by the partition's insertion delay.
 
-.. list-table:: Top tree at SS on estimated wires after the clock-tree stage: partition registers against the top's mean of 451 ps
+The tree builder takes a partition's clock pin to be as late as the late
+clock tree path of its view, which is that of the partition's latest
+register. A pin that it considers balanced therefore leaves a bank about
+19 ps and the pool about 21 ps early against the top's registers. With the
+builder's own spread over the five pins and a routed detour of the clock net
+along the spine, this left banks 0 and 2 about 35 ps and bank 1 24 ps early,
+and bank 3 4 ps late. Once the tree is built, the top's clock stage
+(``flow/partition_clocks.tcl``) measures each partition pin's arrival plus
+the register mean that the partition's view claims, corrected for the slew at
+the pin, against the top's register mean at SS and FF. It inserts ``BUFx2``
+or ``BUFx4`` delay buffers ahead of the pin while one more brings the worse
+corner nearer. Banks 0 and 2 get a ``BUFx4`` each and the pool a ``BUFx2``.
+
+.. list-table:: Partition register means against the top's, routed, in ps at SS / FF
    :header-rows: 1
 
    * - partition
-     - clock pin
-     - registers (pin and view)
-     - difference
+     - before the step
+     - with the step
    * - ``u_bank0``
-     - 168 ps
-     - 381 ps
-     - -70 ps
+     - -35.3 / -15.2
+     - +6.1 / +8.5
    * - ``u_bank1``
-     - 190 ps
-     - 403 ps
-     - -48 ps
+     - -23.5 / -0.7
+     - -6.8 / +9.8
    * - ``u_bank2``
-     - 166 ps
-     - 379 ps
-     - -72 ps
+     - -35.5 / -17.8
+     - +4.5 / +6.2
    * - ``u_bank3``
-     - 189 ps
-     - 402 ps
-     - -49 ps
+     - +4.2 / +21.2
+     - -8.8 / +9.1
    * - ``u_pool``
-     - 230 ps
-     - 389 ps
-     - -62 ps
+     - -14.2 / +1.4
+     - +19.8 / +16.2
 
-The partitions' registers are clocked 48 to 72 ps before the top's mean,
-against -36 to +36 ps in the tree of commit c9bc198, whose mean was 404 ps.
-The cause was not looked into. Every partition context meets its setup and
-hold checks in flat timing, with the margins in the run record "Flat timing
-across the partitions".
+``make clock-report`` holds every partition within 20 ps of the top's
+registers, half the tree's skew limit. The pool passes at SS with 0.2 ps to
+spare, because its routed branch is longer than the clock stage estimates.
+The offset that remains costs no timing: flat timing keeps at least 87.8 ps
+of setup at SS and 40.5 ps of hold at FF on every path across a partition's
+edge, in all four bank contexts and the pool. The run records "Top clock tree
+against the partitions" and "Rebudget of the partitions" give the figures.
 
 Bank 1's channel registers lie in the channel between banks 0 and 1, which
 the tree reaches only over bank 0. Their fence is the band along bank 1's
@@ -829,7 +838,9 @@ placed bank that breaks each of these, and the check rejects it.
 Flat timing (``make flat-timing``) links the routed netlists of all levels
 and reads each level's extracted wires at its own instance path, then times
 both modes, setup at SS and hold at SS and FF. For each partition instance it
-reports the worst path into it, out of it and inside it, and it fails on a
+reports the worst path into it, out of it and inside it, and for each bank
+the worst read of its tag SRAM through tag compare and hit select (an
+estimate, since the SRAM view is typical only). It fails on a
 negative slack, on a context without a path, on a cell without a timing model
 other than fill, decap and tap cells, and on a missing input.
 ``tests/cases/flat_timing_no_period.sdc`` leaves setup no period, and the
@@ -838,7 +849,7 @@ check rejects it (``make flat-timing-case``).
 The clock report (``make clock-report``) loads the same flat hierarchy, one
 corner a session, and gives the clock arrival of every register and SRAM
 clock pin by group. A partition's register mean may differ from that of the
-top's own registers by at most 40 ps, the tree's skew limit, and each
+top's own registers by at most 20 ps, half the tree's skew limit, and each
 partition timed alone must match the mean arrival that its views claim within
 5 ps. ``tests/cases/clock_late_bank2.sdc`` holds the delay of bank 2's clock
 root buffer at 150 ps, some 125 ps more than its own, and the report rejects

@@ -90,12 +90,12 @@ Top-level ports
    * - ``scan_en``
      - in
      - 1
-     - south
+     - west
      - scan shift enable, low in mode ``func``
    * - ``scan_in``, ``scan_out``
      - in, out
      - ``SCAN_CHAINS``
-     - south
+     - west
      - scan chains; the lowest 4 x ``BANK_CHAINS`` bits are the banks' (``BANK_CHAINS`` each, bank 0
        lowest), the next ``POOL_CHAINS`` the pool's, the last ``TOP_CHAINS``
        the top's own
