@@ -9,15 +9,16 @@ the west arm, the pool and banks 2 and 3 in the south arm, and a spine of top
 logic between the two arms under the notch.
 
 Outlines are not typed in. The layout stages derive them from the macros, the
-synthesized cell area and the targets below, so that a change of the RTL moves
-the strip height of a partition and, through the partitions' abstracts, the
-outline of the top.
+synthesized cell area and the targets below. The partitions' core heights are
+frozen at the heights derived from the RTL of commit 7bb0273, so that a
+new synthesis no longer moves a partition's outline and, through the
+partitions' abstracts, the top's floorplan and the hand-off (see Partition
+outline).
 
-The figures in this document are those of the layouts that were signed off
-(run record "Whole sign-off of every level"): the partitions laid out from the
-RTL of commit 7bb0273 and signed off at commit 327f935, and the top laid out at
-commit 8904bdb and signed off at commit 4cf84b3. A figure from any other run
-names that run.
+The figures in this document are those of the closing layout (commit
+9ac64fa), built from an empty build folder with ``make -j2 THREADS=4``, on
+which the whole sign-off runs of both partitions and of the top passed. A
+figure from any other run names that run.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -87,42 +88,56 @@ own sizes. ``A`` is the area of the synthesized cells with every flop at the
 size of its scan flop, ``u`` the utilization target and ``g`` the growth from
 the synthesized netlist to the placed one: port buffers, taps, design and
 timing repair. ``g`` was measured on the first placements of both partitions
-(1.08 for the bank, 1.06 for the pool), and the signed-off placements grew by
-1.08 and 1.07 (3,790 and 4,703 um2 of placed cells). The core height is
-rounded up to whole rows of 0.27 um, and the die adds a margin of 1.08 um on
-every side.
+(1.08 for the bank, 1.06 for the pool), and the placements of the closing
+layout grew by 1.08 and 1.07 (3,791 and 4,707 um2 of placed cells). The core
+height is rounded up to whole rows of 0.27 um, and the die adds a margin of
+1.08 um on every side.
 
-.. list-table:: Partition outlines of the signed-off layouts (floorplan stage, RTL of commit 7bb0273)
+The outlines are frozen. ``flow/dir_bank.tcl`` and ``flow/dir_pool.tcl`` set
+``frozen_core_height`` to 124.47 um and 134.73 um, the core heights that the
+formula gave for the RTL of commit 7bb0273, and
+``flow/outline_partition.tcl`` takes that height instead of the one derived
+from the cell area. The floorplan stage still derives the strip and logs how
+far the frozen height lies from it, so a synthesis that would need a taller
+partition shows there.
+
+.. list-table:: Partition outlines of the closing layout (floorplan stage)
    :header-rows: 1
 
    * - figure
      - bank
      - pool
    * - synthesized cells, SRAMs included
-     - 22,086
-     - 27,906
+     - 22,179
+     - 27,780
    * - cell area with scan flops (A)
-     - 3,517 um2
-     - 4,406 um2
+     - 3,519 um2
+     - 4,405 um2
    * - channel between facing SRAMs
      - 20.00 um
      - 10.01 um
    * - core width (W)
      - 115.128 um
      - 95.148 um
-   * - strip height
-     - 36.44 um
-     - 88.47 um
-   * - core height
+   * - strip height from the cell area
+     - 36.49 um
+     - 88.43 um
+   * - core height from the cell area
+     - 124.74 um
+     - 134.46 um
+   * - core height, frozen
      - 124.47 um
      - 134.73 um
    * - die
      - 117.288 x 126.63 um
      - 97.308 x 136.89 um
 
-The bank has ``INFLIGHT`` = 8. Both partitions are larger than the plan's
-estimates of 115 by 110 um and 95 by 95 um. The synthesized bank has 5 % more
-cells than its estimate of 21,000, and the pool 40 % more than its 20,000.
+The bank's cells of the closing layout would ask for one row more than the
+frozen outline and the pool's for one row less, and both placements stay
+within 2 points of their targets (see Placement). The bank has
+``INFLIGHT`` = 8. Both partitions are larger than the plan's estimates of 115
+by 110 um and 95 by 95 um. The synthesized bank has 6 % more cells than its
+estimate of 21,000, and the pool 39 % more than its 20,000.
 
 Partition pins
 --------------
@@ -269,7 +284,7 @@ other cell, and the synthesized top keeps module names on registers only, so
 the larger units have no fence. The west pins draw the ingress queues to the
 west end. The fences guide placement only, and the finish stage drops them.
 
-.. list-table:: Registers of the top's units in the signed-off placement (die coordinates)
+.. list-table:: Registers of the top's units in the placement of the closing layout (die coordinates)
    :header-rows: 1
 
    * - unit
@@ -278,43 +293,43 @@ west end. The fences guide placement only, and the finish stage drops them.
      - y (um)
    * - ``u_ingress0``
      - 747
-     - 2.5 to 44.7
-     - 178.7 to 217.1
+     - 2.5 to 47.7
+     - 184.7 to 214.7
    * - ``u_ingress1``
      - 747
-     - 2.8 to 43.7
-     - 185.5 to 232.5
+     - 2.8 to 48.0
+     - 188.5 to 232.2
    * - ``u_crossbar``
      - 59
-     - 30.1 to 42.4
-     - 156.9 to 219.2
+     - 28.4 to 46.9
+     - 158.8 to 218.4
    * - ``u_merge``
      - 958
-     - 5.2 to 80.9
-     - 145.3 to 225.4
+     - 6.5 to 88.3
+     - 145.3 to 227.6
    * - ``u_relay``
      - 1,950
-     - 38.8 to 149.3
-     - 31.3 to 229.5
+     - 20.7 to 142.8
+     - 26.2 to 231.4
    * - ``u_snoop``
      - 930
-     - 73.7 to 121.6
-     - 11.3 to 180.6
+     - 84.1 to 116.3
+     - 9.4 to 182.5
    * - ``u_ack``
      - 97
-     - 100.7 to 108.3
-     - 15.9 to 127.7
+     - 100.8 to 108.1
+     - 15.9 to 79.7
    * - ``u_hint``
      - 519
      - 99.5 to 138.1
      - 226.3 to 237.9
    * - ``u_pool_channel``
      - 209
-     - 4.4 to 98.1
+     - 4.3 to 98.1
      - 140.1 to 144.2
    * - ``u_bank0_channel``
      - 271
-     - 4.6 to 97.4
+     - 4.1 to 98.1
      - 233.8 to 237.9
    * - ``u_bank1_channel``
      - 271
@@ -322,19 +337,19 @@ west end. The fences guide placement only, and the finish stage drops them.
      - 372.1 to 376.1
    * - ``u_bank2_channel``
      - 271
-     - 111.0 to 208.3
+     - 111.0 to 208.0
      - 140.1 to 144.2
    * - ``u_bank3_channel``
      - 271
-     - 240.2 to 285.9
+     - 240.2 to 285.0
      - 140.1 to 144.2
 
 These 7,300 flops are the top's scan flops. The other 16 registers, those of
 the reset synchronizer and its distribution, have no fence and no scan.
 
-The ingress queues, the crossbar and the merge fill the west 80 um of the
-spine, and the relay spreads from there to x 149 um and down the channel
-between the pool and bank 2, where the snoop arbiter and the acknowledgment
+The ingress queues, the crossbar and the merge fill the west 90 um of the
+spine. The relay spreads over the same part and on to x 143 um, and down the
+channel between the pool and bank 2, where the snoop arbiter and the acknowledgment
 registers reach the south pins. The spine east of x 150 um holds little more
 than the channel registers of banks 2 and 3, the taps and a thin scatter of
 other cells.
@@ -390,7 +405,7 @@ notch's horizontal edge from 2 um east of its inner corner, one every
 0.192 um, and each ends 0.1 um inside the die, since the router keeps M5
 0.072 um away from the die's edge.
 
-.. list-table:: The signed-off top, placed and routed, 0.4 um a pixel
+.. list-table:: The top of the closing layout, placed and routed, 0.4 um a pixel
    :header-rows: 1
 
    * - placed (``make picture-betelgeuse_dir``)
@@ -454,7 +469,7 @@ grid"), and the top's spine and channels take the same pitch.
 
 The top is fed from bumps on a 50 um grid for each rail. The VDD grid's first
 column lies on the first VDD strap, and the VSS grid is offset by half a pitch
-in x and y, on the VSS strap nearest that point. In the signed-off layout the
+in x and y, on the VSS strap nearest that point. In the closing layout the
 VDD bumps stand at (9.035 + 50 i, 12.5 + 50 j) um and the VSS bumps at
 (30.91 + 50 i, 37.5 + 50 j) um, over the L. Each bump feeds every M9 strap of
 its net that lies wholly under its 16 um pad, at five points 3 um apart, which gives
@@ -477,14 +492,14 @@ VSS, over the top's share of 2 % (run record "Top sign-off").
      - power
      - VDD drop
      - VSS drop
-   * - bank, signed off
-     - 19.0 mW
-     - 0.34 %
-     - 0.31 %
-   * - pool, signed off
-     - 22.6 mW
-     - 0.98 %
-     - 0.97 %
+   * - bank, closing layout
+     - 18.7 mW
+     - 0.48 %
+     - 0.49 %
+   * - pool, closing layout
+     - 22.4 mW
+     - 0.69 %
+     - 0.66 %
    * - top, M8 and M9 pairs every 25 um (scratch build)
      - 160 mW
      - 2.77 %
@@ -497,25 +512,25 @@ VSS, over the top's share of 2 % (run record "Top sign-off").
      - 160 mW
      - 0.67 %
      - 0.63 %
-   * - top, signed off
+   * - top, closing layout
      - 160 mW
      - 0.67 %
-     - 0.62 %
+     - 0.65 %
 
 The scratch builds are those of the run record "Top upper supply grid". These
 estimates take the cells at the slow corner with the analysis's default
 activity and each partition fed over all its M6 straps. The partitions' power
 is the placement stage's own total, and the drop analysis then sets each SRAM
 to 4 mW (256x128) or 2.5 mW (256x64). The top's figures take its own cells,
-each bank at 30.7 mW and the pool at 23.7 mW, the power of their own sign-off
-runs, which the analysis lumps at one node of the partition's pins, and M8
-and M9 at 0.02 ohm/um, at which the estimate of the old grid came within
+each bank at 30.7 mW and the pool at 23.7 mW, the power of their whole
+sign-off runs, which the analysis lumps at one node of the partition's pins,
+and M8 and M9 at 0.02 ohm/um, at which the estimate of the old grid came within
 0.2 points of sign-off on VDD.
 
 Sign-off measures the drop at the typical corner (0.7 V) with the activity of
-the bench's workload run. The whole sign-off runs read 0.11 % in the bank,
-0.16 % in the pool and, at the top's bumps, 0.80 % on VDD and 1.00 % on VSS at
-152 mW (run record "Whole sign-off of every level"). These rest on the SRAMs'
+the bench's workload run. The whole sign-off runs of the closing layout read
+0.12 % in the bank (30.7 mW), 0.16 % in the pool (23.7 mW) and, at the top's
+bumps, 0.80 % on VDD and 1.00 % on VSS at 152.1 mW. These rest on the SRAMs'
 typical-only power models and are estimates.
 
 Scan
@@ -570,7 +585,7 @@ variation and 35 ps of setup uncertainty. The ports are buffered first. Global
 placement starts from the places of the scan stitch, and design repair,
 legalization and setup repair follow.
 
-.. list-table:: Placement of the signed-off layouts, slow corner
+.. list-table:: Placement of the closing layout, slow corner (``place_summary.txt``)
    :header-rows: 1
 
    * - level
@@ -580,29 +595,27 @@ legalization and setup repair follow.
      - TNS
      - hold WNS
    * - bank
-     - 26,336
+     - 26,232
      - 54.3 %
-     - +67.6 ps
+     - +68.2 ps
      - 0
-     - +20.6 ps
+     - +17.9 ps
    * - pool
-     - 32,354
+     - 32,375
      - 52.4 %
-     - +71.5 ps
+     - +65.5 ps
      - 0
-     - +45.6 ps
+     - +41.0 ps
    * - top
-     - 30,427
+     - 30,428
      - 11.3 %
-     - +108.4 ps
+     - +95.0 ps
      - 0
-     - +18.1 ps
+     - +18.0 ps
 
 Every level meets the placement target of a WNS no worse than -62 ps, 5 % of
-the period. The partitions' figures are those of the run record "Placement of
-every level" (commit c9bc198), whose partitions had the same RTL. The top was
-placed on the partitions' abstracts and slow timing views, written from their
-routed databases. Its scan ports are bounded by one shift period in mode
+the period. The top was placed on the partitions' abstracts and slow timing
+views, written from their routed databases. Its scan ports are bounded by one shift period in mode
 ``func``: before that bound (commit 57be326) bank 1's ``scan_out`` missed its
 650 ps budget at placement by 182 ps over about 350 um to the south pins,
 where the scan ports stood then.
@@ -626,8 +639,9 @@ register on that leaf and behind the same gating.
 
 In the same stage ``scan_en`` gets a ``BUFx4`` at its port ahead of the buffer
 tree that placement built, because the placer buffers no input that case
-analysis holds. The tree reaches 4,433 loads in the bank and 5,554 in the
-pool, with at most 46 loads on one net.
+analysis holds. In the closing layout the tree reaches 4,433 loads in the
+bank and 5,562 in the pool (every scan flop and clock gate), with at most 50
+loads on one net, counted on the routed DEF.
 
 After the tree the constraints are read again with the tree built, so that the
 port budgets count from the registers' mean clock arrival. Setup is repaired
@@ -638,7 +652,7 @@ constraints of mode ``func`` hold it at 0 and its hold paths to the scan
 enables would get no repair. A hold margin of 15 ps left the bank 3.6 ps at
 the fast corner in sign-off.
 
-.. list-table:: Insertion delay of the routed partitions: mean clock arrival at the registers
+.. list-table:: Insertion delay of the routed partitions of the closing layout: mean clock arrival at the registers (views logs)
    :header-rows: 1
 
    * - partition
@@ -646,13 +660,13 @@ the fast corner in sign-off.
      - TT
      - FF
    * - bank
-     - 213 ps
-     - 160 ps
-     - 130 ps
+     - 207 ps
+     - 154 ps
+     - 124 ps
    * - pool
-     - 159 ps
-     - 119 ps
-     - 97 ps
+     - 154 ps
+     - 115 ps
+     - 93 ps
 
 These come from the partitions' timing views, written from the routed
 database with extracted wires, one corner a session. At the top each
@@ -708,11 +722,11 @@ Bank 1's channel registers lie in the channel between banks 0 and 1, which
 the tree reaches only over bank 0. Their fence is the band along bank 1's
 side, so the tree builder places their leaf buffers and the two levels above
 in the open part of the channel, fed by one net across bank 0 from a
-``BUFx12`` in the spine. They are clocked within 14 ps of the top's mean,
-with at most 38 ps of slew at their clock pins. While their fence covered the
-whole channel, their leaf buffers stood in the spine, 519 ps and 278 ps of
-slew were reached, and the run record "Clock path to bank 1's channel
-registers" compares the two.
+``BUFx12`` in the spine. While their fence covered the whole channel, their
+leaf buffers stood in the spine and 519 ps and 278 ps of slew were reached.
+The run record "Clock path to bank 1's channel registers" compares the two:
+with the fence along bank 1's side they were clocked within 14 ps of the
+top's mean, with at most 38 ps of slew at their clock pins.
 
 Routing
 -------
@@ -721,12 +735,13 @@ Partitions route signals on M2 to M6 and clocks on M4 to M6, and the top
 signals on M2 to M7 and clocks on M4 to M7. Global routing holds back a
 quarter of each layer up to M6, as the platform does, and nothing of the top's
 M7, which carries bank 1's channels over bank 0 as straight wires. In the
-signed-off top 509 nets cross bank 0 on M7, two of them clock nets, with
-66,966 um of wire (``scripts/integration_figures.tcl`` on its DEF). A global
-route that the router gives up on stops the stage before a detailed route is
+closing layout 518 nets cross bank 0 on M7, two of them clock nets, with
+68,107 um of wire (``scripts/integration_figures.tcl`` on the top's DEF). A
+global route that the router gives up on stops the stage before a detailed route is
 tried, and its congestion report is kept. A route left with a few tracks of
-overflow goes on with the router's warning: the signed-off top kept 3 tracks
-on 3 gcell edges, which the detailed route resolved.
+overflow goes on with the router's warning: the top of the closing layout
+kept 6 tracks on 6 gcell edges, two of them short of free tracks, which the
+detailed route resolved.
 
 Setup and hold are then repaired on the global routes with the same margins as
 after the tree (10 ps of setup), the changed nets are routed again
@@ -756,7 +771,7 @@ database. Each Liberty view is written in a session with only its corner
 loaded, and from the constraints without the port drivers, whose delay the
 parent provides.
 
-.. list-table:: Routed levels, figures of the whole sign-off runs
+.. list-table:: Routed levels of the closing layout, figures of the whole sign-off runs
    :header-rows: 1
 
    * - figure
@@ -764,37 +779,37 @@ parent provides.
      - pool
      - top
    * - cells, fill excluded
-     - 27,632
-     - 34,692
-     - 39,966 of its own
+     - 27,768
+     - 34,085
+     - 38,007 of its own
    * - signal wire
-     - 247,519 um
-     - 240,450 um
-     - 570,078 um
+     - 248,414 um
+     - 237,541 um
+     - 576,809 um
    * - global route overflow, router violations
      - 0, 0
      - 0, 0
-     - 3 tracks, 0
+     - 6 tracks, 0
    * - setup WNS, SS
-     - +70.6 ps
-     - +17.8 ps
-     - +135.6 ps
+     - +74.6 ps
+     - +27.9 ps
+     - +105.2 ps
    * - hold WNS, SS and FF
-     - +44.4 ps, +13.5 ps
-     - +57.4 ps, +21.8 ps
-     - +62.3 ps, +21.5 ps
+     - +47.7 ps, +19.3 ps
+     - +56.8 ps, +19.9 ps
+     - +53.9 ps, +20.0 ps
    * - repair rounds after routing
      - 0
      - 0
      - 0
    * - clock latency and skew, SS
-     - 223 ps, 24 ps
-     - 182 ps, 21 ps
-     - 428 ps, 79 ps
+     - 227 ps, 22 ps
+     - 174 ps, 20 ps
+     - 409 ps, 73 ps
    * - power and static drop
-     - 30.7 mW, 0.11 %
+     - 30.7 mW, 0.12 %
      - 23.7 mW, 0.16 %
-     - 152.0 mW, 0.80 % and 1.00 %
+     - 152.1 mW, 0.80 % and 1.00 %
 
 The top's timing takes the partitions from their Liberty views, its latency
 and skew count its own registers, and its power takes each partition at the
@@ -817,8 +832,8 @@ repair on the global routes also buffered bank 1's scan paths, which missed by
 up to 299 ps, and overflowed the spine.
 
 The run record "Top routing and the spine height" gives the figures of each
-run, "Top layout on the crossbar fix" those of the signed-off layout, and
-"Whole sign-off of every level" its sign-off.
+run, "Rebudget of the partitions" the build of the closing layout, and
+"Whole sign-off of every level" the sign-off of every level.
 
 Checks
 ------
@@ -845,6 +860,34 @@ negative slack, on a context without a path, on a cell without a timing model
 other than fill, decap and tap cells, and on a missing input.
 ``tests/cases/flat_timing_no_period.sdc`` leaves setup no period, and the
 check rejects it (``make flat-timing-case``).
+
+.. list-table:: Flat timing of the closing layout, mode ``func``, worst slack
+   :header-rows: 1
+
+   * - path
+     - slack
+     - where
+   * - setup at SS, any path
+     - +55.9 ps
+     - inside the pool
+   * - setup at SS, across a partition's edge
+     - +87.8 ps
+     - into the pool, on its operation lanes
+   * - hold at SS, any path
+     - +55.5 ps
+     - inside the top's snoop unit
+   * - hold at FF, any path
+     - +20.4 ps
+     - inside the pool
+   * - hold at FF, across a partition's edge
+     - +40.5 ps
+     - into bank 0, from ``scan_in[12]``
+   * - tag SRAM read through tag compare and hit select, setup at SS
+     - +291.8 ps, an estimate
+     - every bank
+
+Mode ``shift`` meets with at least +106.1 ps of setup at SS, on the top's
+reset synchronizer.
 
 The clock report (``make clock-report``) loads the same flat hierarchy, one
 corner a session, and gives the clock arrival of every register and SRAM

@@ -9,11 +9,12 @@ The partitions inside it (four ``dir_bank`` and one ``dir_pool``) are signed
 off and delivered with it, and need no work at the die level. The supply
 enters from the die's bumps on the slice's M9 straps.
 
-The figures below are those of the signed-off layouts, the top of commit
-8904bdb and the partitions of the RTL of commit 7bb0273. Each table or
-sentence names the run that gave its figures, and the section Runs gives the
-command and commit of each run. Figures that rest on the SRAMs' typical-only
-models or on a partition's abstract or timing view are marked as estimates.
+The figures below are those of the closing layout (commit 9ac64fa) of all
+three levels, on which the whole sign-off runs of both partitions and of the
+top passed. Each table or sentence names the run that gave its figures, and
+the section Runs gives the command and layout of each run. Figures that rest
+on the SRAMs' typical-only models or on a partition's abstract or timing view
+are marked as estimates.
 
 Outline
 -------
@@ -75,12 +76,12 @@ from the mean clock arrival at the slice's registers (see Port timing).
    * - ``req0_valid``, ``req0_data[71:0]``, ``req1_valid``, ``req1_data[71:0]``
      - in
      - M4, M6
-     - 183.42 to 207.29
+     - 183.46 to 208.92
      - 500
    * - ``req0_credit``, ``req1_credit``
      - out
-     - M6, M4
-     - 196.22 to 197.88
+     - M6
+     - 183.42 to 185.50
      - 550
    * - ``rsp0_credit``, ``rsp1_credit``
      - in
@@ -119,7 +120,7 @@ from the mean clock arrival at the slice's registers (see Port timing).
    * - ``snp_valid``, ``snp_data[79:0]``
      - out
      - M3, M5, M7
-     - 101.23 to 108.22
+     - 101.25 to 108.22
      - 650
    * - ``ack_credit``
      - out
@@ -146,10 +147,13 @@ from the mean clock arrival at the slice's registers (see Port timing).
      - 123.60 to 134.38, one pin every 0.192 um
      - 450
 
-The pins of a bus interleave with those of the bus beside it on the same
+The pins of a bus can interleave with those of the bus beside it on the same
 edge, so the spans of neighbouring groups overlap. The south pins stand in
 the 9.3 um between the pool and bank 2, and the west pins beside the spine,
-above the pool.
+above the pool. The floorplan fixes the span of each pin group, and the pin
+placer chooses each pin's place inside it, so a pin can move within its
+group's span from one layout to the next. Against the layout of commit
+8904bdb, the request pins and the snoop pins moved in this way.
 
 Supply
 ------
@@ -216,15 +220,15 @@ copies them into the sign-off configuration.
      - worst place
      - limit
    * - VDD
-     - 0.80 %, 5.57 mV of 0.7 V
+     - 0.80 %, 5.58 mV of 0.7 V
      - ``u_bank2`` at (169.67, 63.54) um
      - 2 % for the top, 3 % for the slice
    * - VSS
-     - 1.00 %, 6.99 mV
+     - 1.00 %, 7.00 mV
      - ``u_bank3`` at (298.84, 63.15) um
      - 2 % for the top, 3 % for the slice
 
-The partitions' own drop, also an estimate, is 0.11 % in a bank and 0.16 % in
+The partitions' own drop, also an estimate, is 0.12 % in a bank and 0.16 % in
 the pool (run: partition sign-off), each fed over its M6 pins. The drop is
 taken at the power below, and current density has not been checked.
 
@@ -247,28 +251,28 @@ macros. Every figure that holds SRAM power is an estimate.
      - SRAMs, added
      - total
    * - ``dir_bank``, each of four
-     - 5.23
-     - 9.44
+     - 5.29
+     - 9.41
      - 16.0
-     - 30.67
+     - 30.70
    * - ``dir_pool``
-     - 4.53
+     - 4.52
      - 9.13
      - 10.0
-     - 23.66
+     - 23.65
    * - the top's standard cells
-     - 5.69
+     - 5.63
      -
      -
-     - 5.69
+     - 5.63
    * - ``betelgeuse_dir``
-     - 31.13
-     - 46.88
+     - 31.31
+     - 46.79
      - 74.0
-     - 152.01
+     - 152.10
 
 The top takes each partition at the power of its own sign-off run. The
-workload's energy is 941.5 nJ.
+workload's energy is 942.1 nJ.
 
 Clock
 -----
@@ -276,8 +280,11 @@ Clock
 ``clk`` enters on the west edge and drives one tree that reaches the top's
 registers and the partitions' clock pins. It reaches each partition's pin
 earlier than the top's registers by the insertion delay that the partition's
-timing view gives. The constraints
-apply 35 ps of setup and 8 ps of hold uncertainty and 5 % on-chip variation.
+timing view gives. Once the tree is built, the top's clock stage puts delay
+buffers ahead of the partition pins that the tree reaches too early, a
+``BUFx4`` each ahead of banks 0 and 2 and a ``BUFx2`` ahead of the pool in the
+closing layout. The constraints apply 35 ps of setup and 8 ps of hold
+uncertainty and 5 % on-chip variation.
 
 .. list-table:: Clock at the top's registers, propagated through the routed tree (run: top sign-off)
    :header-rows: 1
@@ -287,24 +294,26 @@ apply 35 ps of setup and 8 ps of hold uncertainty and 5 % on-chip variation.
      - skew at the 437 port registers, worst from the mean
      - skew over the top's 7,316 registers
    * - SS (0.63 V, 100 C)
-     - 428 ps
-     - 41 ps
-     - 79 ps
+     - 409 ps
+     - 27 ps
+     - 73 ps
    * - TT (0.7 V, 25 C)
-     - 318 ps
-     - 34 ps
+     - 303 ps
+     - 21 ps
      -
    * - FF (0.77 V, 0 C)
-     - 256 ps
-     - 28 ps
+     - 243 ps
+     - 17 ps
      -
 
 The port registers are those that face a port of the slice. Sign-off allows
-their skew up to 62.5 ps, and their worst is a snoop data register at
-469 ps at SS. The worst clock slew is 32 ps at TT. Over all 30,450 registers
-of the slice, partitions included, the mean insertion delay is 414.1 ps at
-SS and 254.4 ps at FF, with a skew of 98.0 ps and 61.0 ps (run: clock
-report), and each partition's registers lie within 40 ps of the top's.
+their skew up to 62.5 ps, and their worst is a miss-hint data register
+(``u_hint.mh_data[6]``) at 382 ps at SS, 27 ps before the mean. The worst
+clock slew is 28 ps at TT. Over all 30,450 registers of the slice,
+partitions included, the mean insertion delay is 414.4 ps at SS and
+250.9 ps at FF, and the skew over the registers and the 20 SRAM clock pins
+is 67.3 ps and 46.4 ps (run: clock report). Each partition's register mean
+lies within 20 ps of the top's, the pool's furthest at +19.8 ps at SS.
 
 Port timing
 -----------
@@ -328,11 +337,22 @@ constraints.
 
 ``rst_n`` is asynchronous. Its path from the pin to the reset synchronizer is
 bounded at 500 ps without clock latency and has no hold check. At sign-off the
-bound leaves 338 ps at SS.
+bound leaves 107 ps at SS.
 
-Sign-off met every port in both modes (run: top sign-off). The worst output
-path has +148.7 ps of setup at SS (``req1_credit``) and +59.7 ps of hold at FF
-(``rsp0_data[15]``).
+Sign-off met every port in both modes (run: top sign-off).
+
+.. list-table:: Worst output paths, mode ``func`` (run: top sign-off)
+   :header-rows: 1
+
+   * - check
+     - slack
+     - port
+   * - setup at SS
+     - +124.2 ps
+     - ``req0_credit``
+   * - hold at FF
+     - +49.0 ps
+     - ``mh_data[39]``
 
 Reset and start-up
 ------------------
@@ -407,7 +427,7 @@ pins straight to the partitions' scan pins, without a flop of the top. Every
 chain flop inverts its data, so a chain of odd length inverts. The 16 flops of
 the reset synchronizer and its distribution are not on any chain.
 
-.. list-table:: Chains (run: top layout, checked by the scan shift)
+.. list-table:: Chains (run: top layout, from the scan stitch's chain lists)
    :header-rows: 1
 
    * - index
@@ -433,8 +453,9 @@ the reset synchronizer and its distribution are not on any chain.
 
 A load of the longest chain takes 457 shift cycles, 4.57 us at 10 ns. The
 scan shift simulation shifted a pattern through all 84 chains of the routed
-netlists and each repeated it after its listed length, without delays (run:
-scan shift).
+netlists of the layout of commit 8904bdb, whose chains have these lengths,
+and each repeated it after its listed length, without delays (run: scan
+shift). It has not been run on the closing layout.
 
 .. list-table:: Scan constraints
    :header-rows: 1
@@ -461,9 +482,9 @@ scan shift).
 In mode ``func`` the scan ports carry no data, since no flop takes
 ``scan_in`` with ``scan_en`` low, so their paths are bounded by one shift
 period and keep their hold checks. In mode ``shift`` sign-off left
-+6.78 ns of setup at SS from ``scan_en`` to a clock gate's test pin,
-+6.85 ns at ``scan_out[55]`` (an estimate, since the path starts in bank 3's
-timing view) and +21.5 ps of hold at FF (run: top sign-off). Capture at speed
++6.834 ns of setup at SS from ``scan_en`` to a scan flop of ``u_ingress0``,
++6.826 ns at ``scan_out[54]`` (an estimate, since the path starts in bank 3's
+timing view) and +20.0 ps of hold at FF (run: top sign-off). Capture at speed
 has not been constrained or run.
 
 Routing over the slice
@@ -490,8 +511,8 @@ other partitions have no signal wire over them.
      - wire
    * - ``u_bank0``
      - M7
-     - 509, two of them clock nets
-     - 66,966 um
+     - 518, two of them clock nets
+     - 68,107 um
    * - ``u_bank1``, ``u_bank2``, ``u_bank3``, ``u_pool``
      -
      - none
@@ -546,24 +567,28 @@ Limits of the views
    * - DRC
      - the sign-off command's deck ran on a sample of windows: 368 of the
        top's 1,836, 36 of a bank's 156 and 36 of the pool's 140, and it does
-       not judge 526,200 markers at the top in 16 rules that stock blocks
+       not judge 527,874 markers at the top in 16 rules that stock blocks
        break too
      - the rest of the GDS has not been checked
    * - antenna
      - the kit's technology LEF has no antenna rules
      - antennas have not been checked
    * - extraction
-     - one set of wire parasitics serves every corner (96.17 pF of wire at
+     - one set of wire parasitics serves every corner (97.32 pF of wire at
        SS and at FF)
      - the corners differ only in their cells
    * - top timing
      - sign-off times the top with the partitions' Liberty views
      - the flat timing with every level's netlist and wires met too:
-       +48.6 ps of setup at SS and +20.6 ps of hold at FF (run: flat timing)
+       +55.9 ps of setup at SS and +20.4 ps of hold at FF, both inside the
+       pool (run: flat timing)
    * - partition budgets
-     - the partitions' port budgets have not been rebudgeted after the flat
-       timing
-     - no effect at the slice's pins
+     - the partitions' port budgets were set once from the flat timing of
+       the layout of commit 8904bdb (constraints document, Partition
+       budgets)
+     - every outside time of the closing layout lies within its budget, the
+       nearest the pool's operation lanes at 944.0 ps of 975 ps (run: port
+       budgets); no effect at the slice's pins
    * - constraints
      - the SDC files source the sign-off command's ``sdc.tcl`` for the
        mean clock arrival
@@ -588,32 +613,36 @@ Runs
      - commit and layout
      - record
    * - top layout
-     - ``make gds-betelgeuse_dir``, with the figures read from its DEF by
-       ``scripts/integration_figures.tcl`` and from the pdn stage's
-       ``bumps.toml``
-     - layout of commit 8904bdb
-     - Top layout on the crossbar fix
+     - ``make -j2 THREADS=4`` from an empty build folder, with the figures
+       read from the top's DEF by ``scripts/integration_figures.tcl`` and
+       from the pdn stage's ``bumps.toml``
+     - closing layout (commit 9ac64fa)
+     - Rebudget of the partitions
    * - top sign-off
-     - ``signoff run signoff/betelgeuse_dir.toml -j 10 --record --out build/signoff_full/betelgeuse_dir``
-     - commit 4cf84b3, layout of commit 8904bdb
+     - ``signoff run signoff/betelgeuse_dir.toml``, whole run
+     - closing layout (commit 9ac64fa)
      - Whole sign-off of every level
    * - partition sign-off
      - ``signoff run signoff/dir_bank.toml`` and ``signoff/dir_pool.toml``,
-       whole runs with ``--record``
-     - commit 327f935, layouts of the RTL of commit 7bb0273
+       whole runs
+     - closing layout (commit 9ac64fa)
      - Whole sign-off of every level
    * - clock report
      - ``make clock-report``
-     - layouts above
-     - Checks of the routed levels
-   * - scan shift
-     - ``make scan-shift``
-     - layouts above
-     - Checks of the routed levels
+     - closing layout (commit 9ac64fa)
+     - Top clock tree against the partitions
    * - flat timing
      - ``make flat-timing``
-     - layouts above
-     - Top layout on the crossbar fix
+     - closing layout (commit 9ac64fa)
+     - Rebudget of the partitions
+   * - port budgets
+     - ``make port-budgets``
+     - closing layout (commit 9ac64fa)
+     - Rebudget of the partitions
+   * - scan shift
+     - ``make scan-shift``
+     - layout of commit 8904bdb
+     - Checks of the routed levels
    * - start-up
      - ``scripts/reset_startup.sh build/reset_startup``
      - RTL of commit c2d915d
