@@ -32,7 +32,8 @@
       "+test=reset",
       "+test=corners",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=parity +sram_flip0=3000:72:81:u_bank0.u_sram1 +sram_flip1=3000:73:17:u_bank2.u_sram0 +sram_flip2=3000:-1:10:u_pool.u_sram"
     ]
   },
   "spec": "doc/specification.rst",

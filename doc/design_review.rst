@@ -38,21 +38,23 @@ case (Protocol models, Runs).
        decision forwards its new word to the lookup behind it
        (Specification, Ordering rules and hazards, rule 1).
      - ``races``: each of the three cases at spacings of 1, 2 and 3 cycles,
-       then a read own of each line whose snoops must name every sharer.
-       Pipeline model, fault run ``pipeline-no-forward``.
+       then a read own of each line whose snoops must name every sharer. The
+       run fails unless the credit pulses show each pair accepted exactly that
+       many cycles apart. Pipeline model, fault run ``pipeline-no-forward``.
    * - DR2
      - serious
      - A miss picks a way whose line has a read own waiting for
        acknowledgments. Two misses into one full set pick the same victim.
      - Victim and free-way choice skip claimed ways, and a miss with no way
        free waits (rule 3).
-     - ``races``: two misses into a full set at spacings of 1, 2 and 10, each
-       victim evicted once. Slow read owns cannot claim all eight ways, since
-       the bank stops dispatches before its in-flight table is full, so
-       ``recall`` claims them with eight recalls whose acknowledgments are
-       held, sends a miss and a read own into the set, and releases the
-       acknowledgments 60 cycles later. Pipeline model, fault run
-       ``pipeline-unclaimed-victim``.
+     - ``races``: two misses into a full set accepted 1, 2 and 10 cycles
+       apart, each victim evicted once, and a miss into a full set while slow
+       read owns claim its ways, which must meet at least one claimed way (it
+       meets four). Slow read owns cannot claim all eight ways, since the bank
+       stops dispatches before its in-flight table is full, so ``recall``
+       claims them with eight recalls whose acknowledgments are held, sends a
+       miss and a read own into the set, and releases the acknowledgments 60
+       cycles later. Pipeline model, fault run ``pipeline-unclaimed-victim``.
    * - DR3
      - serious
      - A victim way is under invalidation while a read shared of the other
@@ -60,10 +62,11 @@ case (Protocol models, Runs).
        and the new sharer is lost.
      - A write that follows acknowledgments or a pool reply reads the current
        word first (rule 4).
-     - ``races``: six ways claimed, the victim's sharer acknowledges late,
-       and a read shared writes the other way of the word meanwhile; read
-       owns of both lines then check their sharers. Pipeline model, fault run
-       ``pipeline-stale-write``.
+     - ``races``: six ways claimed, the victim's sharer acknowledges 60 cycles
+       late, and a read shared writes the other way of the word meanwhile (it
+       must be accepted before the acknowledgment, and is accepted 4 cycles
+       after the invalidate); read owns of both lines then check their sharers.
+       Pipeline model, fault run ``pipeline-stale-write``.
    * - DR4
      - serious
      - With a channel register per partition a vector-mode hit answered in 16
@@ -72,7 +75,8 @@ case (Protocol models, Runs).
        straight to the response merge, and a held-back dispatch frees the
        slot.
      - ``vector``: pairs of vector hits dispatched together to two banks,
-       each within 14; figure ``vector_hit_latency`` in every run.
+       each within 14, and the run fails unless all eight pairs are accepted
+       in one cycle; figure ``vector_hit_latency`` in every run.
    * - DR5
      - serious
      - Hits measured from port capture answered in 9 or more cycles after a
@@ -102,21 +106,32 @@ case (Protocol models, Runs).
        slow acknowledgments; ``exhaust``: invalidate-alls and allocations with
        the pool empty, then 1,024 as watermark over about 800 vector-mode lines
        while vector-mode hits arrive. Every request must be answered within
-       6,000 cycles. Message model, whose completion check covers rules 7 and
-       10.
+       6,000 cycles. New vector-mode lines take the vectors that probes and
+       recalls free before each step, and the run fails unless the pool is
+       empty then, eight allocations wait in each bank when the first recall
+       acknowledgment leaves, the allocations with the pool empty are followed
+       by recalls, and the watermark of 1,024 recalls at least every vector in
+       use (873 recalls of 826). Message model, whose completion check covers
+       rules 7 and 10.
    * - DR8
      - serious
      - A miss whose vector-mode victim is under recall gets retry, and the
        replay sends a second response and a second hint.
      - A retried victim invalidation resumes only the eviction (rule 9).
-     - ``recall``: a miss into a set of eight vector-mode lines sent 0, 3, 6
-       and 12 cycles after the watermark is written as 1,024, and once after
-       all eight recalls have sent their first invalidate. One response and
+     - ``recall``: a miss into a set of eight vector-mode lines accepted 0,
+       3, 6 and 12 cycles after the watermark is written as 1,024 (checked
+       from the credit pulses), and once after all eight recalls have sent
+       their first invalidate. One response and
        at most one hint per request in every run. None of these sequences
        makes a recall retry the victim's invalidate-all. ``corners``: a miss
        whose vector-mode victim is recalled between the victim choice and its
-       invalidate-all, with the recall in slot 3, so that the retried
-       eviction resumes; one hint and one response per request. Not in the
+       invalidate-all, so that the retried eviction resumes; one hint and one
+       response per request. Each of four rounds reads the recall slot from
+       the tracker of the recall's invalidates and the spacing of the
+       vector-mode hit beside the miss from the credit pulses, and the run
+       fails unless a round holds the invalidate-all with the recall in slot
+       3 and the hit one cycle behind (three rounds do). The relay lane that
+       the invalidate-all takes is not visible at the ports. Not in the
        models, which have no victim eviction of a vector-mode line.
    * - DR9
      - serious
@@ -128,15 +143,19 @@ case (Protocol models, Runs).
      - ``races``: write back against forward own and forward shared, evict
        clean against invalidate and invalidate-all, each in both port orders
        at three spacings, then a read own whose snoops must name exactly the
-       sharers left. Message model (rule 5).
+       sharers left. The run fails unless both requests of each pair are
+       accepted before either is answered. Message model (rule 5).
    * - DR10
      - serious
      - Eight readers of one vector-mode line serialize behind each other's
        pool round trip.
      - Add-sharer operations waiting only for the pool do not block later
        vector-mode reads (rule 2).
-     - ``vector``: eight readers within eight cycles, each within 14.
-       Message model (rule 2).
+     - ``vector``: eight readers sent within eight cycles, each answered
+       within 14. The bank's in-flight stop holds the last reader until the
+       first pool answers return, and the run fails unless at least six of
+       the seven later readers are accepted before the reader ahead of them
+       is answered (six are). Message model (rule 2).
    * - DR11
      - serious
      - All sharers of a vector-mode line evict and the empty vector stays
@@ -191,7 +210,12 @@ case (Protocol models, Runs).
      - Two vector operations a cycle saturate the pool SRAMs.
      - A per-SRAM update queue, with ``pool_hold`` as back-pressure.
      - ``vector``: 400 cycles of vector-mode hits on four lines allocated to
-       one pool SRAM.
+       one pool SRAM. Then vector-mode hits on one line from port 0 while plain
+       hits to the other banks fill port 1, for eight lines: each stream
+       reaches six hits back to back, and port 1 must never stop, so no
+       ``pool_hold`` rises (Specification, Pool operations). The lines are
+       allocated one at a time and lie two in each pool SRAM only because the
+       allocator turns to the next SRAM after every grant.
    * - DR17
      - minor
      - A forwarded read finds no free slot while both ports hit every cycle.
@@ -202,10 +226,17 @@ case (Protocol models, Runs).
      - minor
      - A bad parity bit in one way is hidden when the other way is written.
      - The other way is copied as read, and parity is checked on every way.
-     - Not covered. A parity error cannot be made through the ports, and the
-       testbench holds ``scan_en`` low, so ``ST_ERR_PARITY`` is never
-       reached. The decision's parity branch is excluded from the coverage
-       figures for that reason. The models have no parity.
+     - ``parity``: the SRAM simulation models invert one stored bit at a
+       given cycle (``+sram_flipN=CYCLE:WORD:BIT:PATH``). With a bit flipped
+       in an empty way of set 72 of bank 0 and in the way of a line in set 73
+       of bank 2, a pointer addition, a read own, an evict clean, the owner's
+       write back, a miss and a repeated read shared of each set are answered
+       ``ST_ERR_PARITY`` within 8 with no snoop or hint, an illegal opcode and
+       a bad agent keep their own errors, the next set is unaffected, and
+       both sets work again after a reset. With a bit flipped in every pool
+       word, two vector-mode lines stay in vector mode after their three
+       sharers evict, and their read owns invalidate every other agent (44
+       and 47). The models have no parity.
    * - DR19
      - minor
      - A third sharer found in pointer mode had no bound.
@@ -217,17 +248,22 @@ case (Protocol models, Runs).
      - Two allocations in consecutive cycles got the same index.
      - The allocator keeps a ready free index for each pool SRAM
        (Specification, Pool operations).
-     - ``races``: four allocations in two cycles, then a read own of each
-       line whose snoops must name exactly its three sharers.
+     - ``races``: four allocations in two cycles, which the run checks from
+       the credit pulses, then a read own of each line whose snoops must name
+       exactly its three sharers.
    * - DR21
      - minor
      - Waiters on one hot line fill the in-flight table, leaving no room for
        recall blocks.
      - Recall blocks use their own table, and the bank stops dispatches when
        entries run low.
-     - ``recall``: 24 read owns of one line with slow acknowledgments while
-       the bank's vectors are recalled. Message model, which holds the recall
-       table beside the in-flight entries.
+     - ``recall``: after a reset, 24 read owns of one line with slow
+       acknowledgments, and the watermark written as 1,024 once four of them
+       are accepted, so that the bank's eight vectors are recalled at once.
+       The run fails unless eight read owns of the line, one for each
+       in-flight entry, are accepted and not yet answered when the first
+       recall shows (eight are). Message model, which holds the recall table
+       beside the in-flight entries.
    * - DR22
      - minor
      - The order of requests to one line from different ports was undefined.
@@ -248,10 +284,13 @@ case (Protocol models, Runs).
        The same happens when a recall meets a sharer whose read own waits.
      - A sharer acknowledges an invalidate at once, also with a read own
        outstanding (Interface, Agent rules, rule 1).
-     - ``races``: both orders and three spacings, pointer and vector mode;
-       ``recall``: a recall started beside a sharer's read own at six
-       offsets. Each must complete within 6,000 cycles. Message model, fault
-       run ``messages-held-invalidate``.
+     - ``races``: both orders and three spacings, pointer and vector mode,
+       each pair accepted before either is answered; ``recall``: a recall
+       started beside a sharer's read own at six offsets, each after a reset
+       so that the recall starts at once, and the run fails unless a recall
+       invalidates the sharer while its read own waits (all six do). Each
+       must complete within 6,000 cycles. Message model, fault run
+       ``messages-held-invalidate``.
    * - DR25
      - serious
      - The last sharer of a vector evicts while another agent's read shared
@@ -300,7 +339,8 @@ case (Protocol models, Runs).
      - A read shared that would join a waiting allocation is answered at once
        as a plain hit (rule 2). If a recall retries its add-sharer, it is
        replayed without a response or hint (rule 9).
-     - ``vector`` and ``exhaust``: third and fourth sharer each within 8.
+     - ``vector`` and ``exhaust``: third and fourth sharer each within 8,
+       accepted one cycle apart in ``vector``.
        ``recall``: eight rounds after a reset, in which eight held recalls
        fill the recall slots and leave the pool's hand on the next vector
        granted, a third sharer and a joiner follow, and the first slot is

@@ -324,13 +324,22 @@ Pool operations
 Operations for one vector take effect in their order of arrival. The add-sharer
 reply and its response leave the pool's output registers in the cycle after the
 operation reaches the pool's input register. The per-SRAM update queue holds
-the sharer-bit changes until the SRAM port is free, merges changes to one
-vector, and forwards its contents to later reads of that vector. When any
-update queue has room only for the operations that dispatches already in
-flight can bring, ``pool_hold`` stops dispatches to the banks, so that every
-accepted vector-mode hit finds room. A pool word that fails its parity check
-is taken as having every agent's bit set: invalidations then reach every
-possible sharer, and a remove-sharer reports a count of 47.
+the sharer-bit changes until the SRAM port is free, and forwards its contents
+to later reads of that vector. When any update queue has room only for the
+operations that dispatches already in flight can bring, ``pool_hold`` stops
+dispatches to the banks, so that every accepted vector-mode hit finds room. A
+pool word that fails its parity check is taken as having every agent's bit set:
+invalidations then reach every possible sharer, and a remove-sharer reports a
+count of 47.
+
+An addition at the head of an update queue is merged with the addition behind
+it when both are for the same vector, and the two are applied with one read and
+one write of the word. Additions to one vector that arrive one a cycle, while
+no other operation uses that SRAM, therefore never occupy more than three
+entries of the queue, and a stream of vector-mode hits on one line never
+raises ``pool_hold``. Without the merge, each addition would take a read and a
+write, and six additions in consecutive cycles would fill the four entries at
+which ``pool_hold`` rises.
 
 The allocator keeps a ready free index for each of the four SRAMs, so
 allocations in consecutive cycles, or two in one cycle, receive different

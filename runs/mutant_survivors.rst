@@ -71,7 +71,7 @@ are removed.
      - ``corners``: the recalled victim has agent 47 as a sharer, whose
        invalidate must arrive
 
-Two pool mutants still survive.
+Two pool mutants survived that draw.
 
 * Entry 12 of update queue 1 left out of the reset. The entry is always
   written before it is read, and its stale value reaches only the SRAM's
@@ -80,13 +80,85 @@ Two pool mutants still survive.
   same vector never wait in one queue together, because the bank holds the
   read behind the pending removal, so the mutant only stops two additions
   from merging. It costs throughput: one vector in SRAM 3 took 192 hits in
-  400 cycles against 213. No stated bound covers this, and the bench does not
-  test it.
+  400 cycles against 213.
 
-Several ``corners`` cases depend on the implementation's order of
-allocation, recall slots and relay lanes and on the victim pointer being 0
-after reset. The recalled-victim rounds fail the run if none of them reaches
-its case. The write burst and the exhaust burst do not check that they
-reached theirs. A probe showed that they did, and it was then removed.
-The bench's runs take 6.1 s (bank), 6.1 s (pool) and 7.4 s (top) together,
-under the 40 s limit, and random seeds 1 to 50 pass.
+Merge of two additions
+----------------------
+
+The specification now bounds the merge (Pool operations): additions to one
+vector that arrive one a cycle occupy at most three entries of a queue that no
+other operation uses, so a stream of vector-mode hits on one line never raises
+``pool_hold``. The ``vector`` run checks it at the ports. Port 0 sends
+vector-mode hits on one line, six back to back between its hold-backs, while
+port 1 sends plain hits to the other three banks, which are stopped only by
+``pool_hold``. The run fails if port 1 takes no request in a cycle while three
+or more of its requests wait. This is done for eight lines in turn. With the
+merge, port 1 is never stopped. With the mutant, which sits in queue 3, the
+two lines whose vectors are in SRAM 3 stop port 1 for 8 cycles each and the
+run fails. The ports do not show which SRAM a vector is in. The eight lines
+are allocated one at a time after a reset, and they land two in each SRAM
+only because the allocator moves to the next SRAM after every grant.
+
+The draws were repeated on the new bench at the same seed::
+
+    signoff run signoff/dir_bank.toml -j 6 --only bench,coverage,mutants --out build/h_bench/bank
+    signoff run signoff/dir_pool.toml -j 6 --only bench,coverage,mutants --out build/h_bench/pool
+    signoff run signoff/betelgeuse_dir.toml -j 6 --only bench,coverage,mutants --out build/h_bench/top
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all, before
+     - all, after
+     - control, before
+     - control, after
+     - bar
+   * - ``dir_bank``
+     - 30 of 30
+     - 30 of 30
+     - 14 of 20
+     - 14 of 20
+     - 26 and 14
+   * - ``dir_pool``
+     - 28 of 30
+     - 29 of 30
+     - 14 of 20
+     - 15 of 20
+     - 26 and 14
+   * - ``betelgeuse_dir``
+     - 26 of 30
+     - 26 of 30
+     - 19 of 20
+     - 19 of 20
+     - 26 and 14
+
+``vector`` catches the merge mutant. ``exhaust`` now also catches a pool
+control mutant that survived before (the second push of queue 2 inverted): a
+recall of one of the lines that now refill the pool invalidates an agent that
+is not a sharer.
+
+The pool's survivor left is entry 12 of update queue 1 without its reset, for
+the reason given above. The six bank control survivors, the pool's other four
+control survivors and the top's five survivors are the same mutants as
+before. At the top the ``parity`` run takes the place of ``random`` with seed
+4, since a bench has twelve runs at most, and the top's scores and coverage
+(99.54% of lines, 98.52% of branches) are unchanged.
+
+Directed cases that may miss their case
+---------------------------------------
+
+The directed cases of ``races``, ``vector``, ``exhaust`` and ``corners``, and
+those of ``recall`` for DR8, DR21 and DR24, now count the condition they aim
+at from the ports and fail when the count falls short (run record
+``bench_directed_counts``). The write burst counts the writes that the write
+buffer must have held at once (6), and the exhaust steps count the
+allocations waiting with the pool empty. The ``corners`` rounds read the
+in-flight entry and the recall slot from the snoop trackers rather than
+assuming an order. The pool SRAM of a vector and the relay lane of an
+operation are not visible at the ports, so the removal round and the
+recalled-victim rounds still rely on the allocator's and the relay's order,
+as their comments say.
+
+The bench's runs take 6.1 s (bank), 8.9 s (pool) and 9.0 s (top) together in
+the sign-off command, under the 40 s limit, and random seeds 1 to 50 pass.

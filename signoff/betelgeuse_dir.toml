@@ -388,11 +388,6 @@ reason = "scan data is captured only with scan_en high, in mode shift, where the
 
 # coverage: code that no input reaches
 [[coverage.exclude]]
-module = "bank_decision"
-text = ["if (set_parity_bad) begin"]
-reason = "every way is written by the bank with its parity computed, and the clearing after reset writes all-zero ways with good parity, so no port can make a way fail its check"
-
-[[coverage.exclude]]
 module = "pool_engine"
 text = ["default: begin"]
 reason = "a recall slot's state register takes only the five named codes, from reset on"

@@ -1,0 +1,299 @@
+Directed cases that count what they reach
+=========================================
+
+The bench's directed cases build a condition and then check the outcome
+against the reference model: a full write buffer before a drain, an empty pool
+under waiting allocations, every recall slot busy, a port filled by hits. A
+case that misses its condition still passes, because the outcome is then
+ordinary. The write burst and the exhaust bursts did not check that they
+reached their condition, and several ``corners`` rounds relied on the order in
+which the bank hands out in-flight entries and the pool hands out recall slots.
+
+The directed cases of ``races``, ``vector``, ``exhaust`` and ``corners``, and
+those of ``recall`` for DR8, DR21 and DR24, now count their condition, print
+the count and fail the run when the condition was not reached. The counts come from the ports only: the credit pulses give
+the acceptance cycle of every request, the snoop trackers give the in-flight
+entry (bank) or recall slot (pool) of every snoop, and the bench knows when it
+returns each acknowledgment. The sign-off command does not let the bench reach
+inside the design, and its gate-level and mutant runs would not find internal
+names, so no internal signal is probed.
+
+Counts
+------
+
+Run on the sources of this change (parent commit 3e79f4b) with
+``make sim BUILD=build/h_bench THREADS=6``, whose twelve runs take 0.4 to
+2.2 s each (9.6 s together, ``exhaust`` the longest) after a build of about
+4 minutes. ``make sim-four-state BUILD=build/h_bench`` passes the same twelve
+runs with the same counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - condition counted
+     - from
+     - count
+   * - ``races``
+     - DR1, three cases
+     - acceptance spacing equal to the one sent
+     - credit pulses
+     - 1, 2 and 3 cycles
+   * - ``races``
+     - DR2, two misses into a full set
+     - acceptance spacing
+     - credit pulses
+     - 1, 2 and 10 cycles
+   * - ``races``
+     - DR2, miss into a full set
+     - ways whose read own is accepted and not yet answered
+     - credit pulses, responses
+     - 4 of 8
+   * - ``races``
+     - DR3, write into a victim's word
+     - write accepted before the victim's acknowledgment
+     - credit pulses, snoops
+     - 4 cycles after the invalidate
+   * - ``races``
+     - DR9 and DR24 crossings
+     - both requests accepted before either is answered
+     - credit pulses, responses
+     - 36 of 36 pairs
+   * - ``races``
+     - DR20
+     - four allocations accepted within two cycles
+     - credit pulses
+     - 2 cycles
+   * - ``vector``
+     - DR4 pairs
+     - pairs accepted in one cycle
+     - credit pulses
+     - 8 of 8
+   * - ``vector``
+     - DR10 readers
+     - readers accepted before the reader ahead is answered
+     - credit pulses, responses
+     - 6 of 7
+   * - ``vector``
+     - DR28
+     - fourth sharer accepted one cycle behind the third
+     - credit pulses
+     - 4 of 4
+   * - ``vector``
+     - merge stream
+     - longest run of back-to-back vector-mode hits, cycles port 1 stopped
+     - credit pulses
+     - 6, and 0 cycles on each of 8 lines
+   * - ``recall``
+     - DR8, miss into a set under recall
+     - acceptance spacing after the watermark
+     - credit pulses
+     - 0, 3, 6 and 12 cycles
+   * - ``recall``
+     - DR21, hot line
+     - read owns of the line accepted and not answered at the first recall
+       snoop of the bank's vectors
+     - credit pulses, responses, snoops
+     - 8
+   * - ``recall``
+     - DR24, recall beside a read own
+     - rounds in which the recall invalidates the sharer before its read own
+       is answered
+     - snoops, responses
+     - 6 of 6
+   * - ``exhaust``
+     - pool empty
+     - vectors in use
+     - bench model of the responses
+     - 1,024 of 1,024
+   * - ``exhaust``
+     - allocations waiting
+     - allocations accepted before the first recall acknowledgment
+     - credit pulses, acknowledgments
+     - 8 in each bank
+   * - ``exhaust``
+     - allocations and invalidate-alls with the pool empty
+     - recalls that follow, sharers invalidated by the pool
+     - snoops
+     - 4 recalls, 12 sharers
+   * - ``exhaust``
+     - watermark 1,024
+     - recalls against the vectors in use
+     - snoops
+     - 873 of 826
+   * - ``corners``
+     - write burst
+     - writes that the write buffer held at once
+     - credit pulses
+     - at least 6
+   * - ``corners``
+     - vector hit in every way
+     - hits answered in cycle 13 with port 0 taking a request in every cycle but the held one
+     - credit pulses, responses
+     - 8 of 8
+   * - ``corners``
+     - replayed miss
+     - distinct in-flight entries of the replays' evictions
+     - snoop trackers
+     - entries 1, 2, 3 and 4
+   * - ``corners``
+     - recalled ways
+     - recall slots busy when the miss is sent
+     - snoop trackers
+     - 6
+   * - ``corners``
+     - recalled victim
+     - rounds with the invalidate-all held, the recall in slot 3 and the
+       vector-mode hit one cycle behind
+     - snoops, snoop trackers, credit pulses
+     - 3 of 4
+
+The write buffer count is a lower bound. Each pointer addition writes its word
+at the end of its cycle 4, and a write can drain only in a cycle that carries
+no lookup address, which is cycle 2 of a dispatch. The bench counts the writes
+made less the cycles in which one could have drained, from the acceptance
+cycles of the burst, which is the bank's only traffic.
+
+Cause and fix
+-------------
+
+Six cases did not reach what their comments or the design review stated.
+
+* ``exhaust``: the step of invalidate-alls and allocations "with the pool
+  empty" found 11 vectors free, which the probes and the surplus recalls of the
+  step before had left, so its allocations were granted at once. The burst of
+  waiting allocations found 2 free. New vector-mode lines now take the free
+  vectors before each of the two steps, and the run fails unless the pool is
+  empty then.
+* ``recall``: none of the six rounds of a recall beside a sharer's read own
+  (DR24) had a recall of the line. The recall hand, left elsewhere by the
+  earlier steps, had not reached the line's vector when the watermark went
+  back to 8, and the read own's invalidate-all ran alone. Each round now
+  starts from a reset, so the line's vector is the only one and its recall
+  starts at once, and all six rounds invalidate the sharer while its read own
+  waits.
+* ``recall``: the hot line of DR21 had 2 read owns waiting when the first
+  recall of the bank's vectors showed, or none once the watermark was queued
+  behind the read owns on port 0. The case now starts from a reset, sends the
+  read owns on port 0 and the watermark on port 1 once four are accepted, and
+  eight read owns, one for each in-flight entry, wait at the first recall.
+* ``races``: the miss "into a set whose eight ways are all claimed" met 4
+  claimed ways, because the bank stops dispatches before its in-flight table
+  is full. ``recall`` claims all eight, as the DR2 row says. The case now
+  requires at least one claimed way, and its comment says so.
+* ``vector``: the eight readers of DR10 are not accepted within eight cycles.
+  Seven are, and the bank's in-flight stop holds the eighth until the first
+  pool answers return (16 cycles after the first). The case now counts the
+  readers that met the add-sharer of the reader ahead of them.
+* ``vector``: the fourth sharer of DR28 was sent with no delay or one cycle of
+  delay, and both were accepted one cycle behind the third. The check is one
+  cycle for both.
+
+The replayed-miss and recalled-victim rounds of ``corners`` keep their
+sequences, but read the in-flight entry and the recall slot from the snoop
+trackers and fail if the rounds do not reach the entries and the slot they
+aim at.
+
+Bad case
+--------
+
+``tests/cases/short_write_burst.f`` defines ``WRITE_BURST`` as 7 instead of
+10. Seven pointer additions look long enough to fill six entries, but the free
+cycles between them drain two. The bench built with it must fail ``corners``::
+
+    make build/h_bench/sim/files.f BUILD=build/h_bench
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 6 --top-module betelgeuse_dir_tb \
+      -Mdir build/h_bench/short_burst -o Vbench -f build/h_bench/sim/files.f -f tests/cases/short_write_burst.f
+    ! build/h_bench/short_burst/Vbench +test=corners +period_ns=1.25
+
+It fails as it must::
+
+    write burst: 7 pointer additions, at least 5 held in the write buffer at once
+    BENCH FAIL write burst: 5 writes certainly held at once, fewer than 6 (cycle 482)
+    %Error: dir_tb_pkg.sv:12: Assertion failed in dir_tb_pkg.bench_fail: write burst: 5 writes certainly held at once, fewer than 6
+
+Parity and merge runs
+---------------------
+
+The SRAM simulation models invert a stored bit at a given cycle when a run
+names it (``+sram_flipN=CYCLE:WORD:BIT:PATH``, every word for ``-1``, in every
+model whose instance path contains ``PATH``). The ``parity`` run flips bit 81
+of word 72 in SRAM 1 of bank 0 (an empty way), bit 17 of word 73 in SRAM 0 of
+bank 2 (the way of a line) and bit 10 of every pool word, all at cycle 3000::
+
+    parity: 6 requests to set 72 of bank 0 answered ST_ERR_PARITY
+    parity: 6 requests to set 73 of bank 2 answered ST_ERR_PARITY
+    parity: read owns of the two lines whose pool words were flipped invalidated 44 and 47 agents
+    probe after the flipped vectors were freed: 1023 vectors free, as expected
+
+The first read own invalidates every agent but its requester and the three
+sharers that evicted, the second every agent but its requester. Both outcomes
+are those of the specification (Protocol table, last row, and Pool
+operations), so the RTL shows no defect here. The run passes at every
+level, in both simulators.
+
+The ``vector`` run ends with the merge stream of the specification's bound
+(Pool operations): vector-mode hits on one line from port 0 beside plain hits
+to the other banks on port 1, for eight lines. Port 1 is stopped in no cycle,
+and the pool mutant that disables the merge in queue 3 stops it for 8 cycles
+on each of the two lines in SRAM 3.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines, before
+     - lines, after
+     - branches, before
+     - branches, after
+     - mutants, before
+     - mutants, after
+   * - ``dir_bank``
+     - 99.35%
+     - 99.81%
+     - 98.19%
+     - 98.56%
+     - 30 and 14
+     - 30 and 14
+   * - ``dir_pool``
+     - 98.97%
+     - 98.97%
+     - 98.08%
+     - 98.08%
+     - 28 and 14
+     - 29 and 15
+   * - ``betelgeuse_dir``
+     - 99.54%
+     - 99.54%
+     - 98.52%
+     - 98.52%
+     - 26 and 19
+     - 26 and 19
+
+From ``signoff run LEVEL.toml -j 6 --only bench,coverage,mutants`` with
+``--out build/h_bench/bank``, ``pool`` and ``top``, all three passing. The
+bank's coverage rises because the ``parity`` run reaches the decision's parity
+branch, whose coverage exclusion at the top is removed. At the top the
+``parity`` run replaces ``random`` with seed 4 (twelve runs at most), with no
+loss. The mutant changes are given in the record of the mutant survivors.
+
+Not checked
+-----------
+
+* The pool SRAM of a vector is not visible at the ports. The merge stream, the
+  removal round and the sustained hits of DR29 assume that the allocator moves
+  to the next SRAM after every grant. A probe of the pool's grant messages,
+  outside the bench, also showed that four allocations accepted within two
+  cycles received vectors 0, 1, 5 and 2, two of them in SRAM 1, while the
+  specification (Pool operations) says that allocations in consecutive cycles
+  receive vectors in different SRAMs. The RTL is frozen, so the statement has
+  not been changed.
+* The relay lane of an operation is not visible at the ports. The
+  recalled-victim rounds count the spacing of the vector-mode hit beside the
+  miss, not the lane that the invalidate-all takes.
+* The gate-level runs of the sign-off command were not repeated on the new
+  bench.

@@ -1,0 +1,1 @@
++define+WRITE_BURST=7
