@@ -343,7 +343,10 @@ which ``pool_hold`` rises.
 
 The allocator keeps a ready free index for each of the four SRAMs, so
 allocations in consecutive cycles, or two in one cycle, receive different
-vectors in different SRAMs. The pool's ``PR_WAKE`` follows every cycle in
+vectors. Two allocations in one cycle take vectors in different SRAMs. The
+SRAM that is tried first moves on by one in every cycle with a grant, so
+allocations in consecutive cycles can take vectors of one SRAM (four
+allocations accepted within two cycles were given vectors 0, 1, 5 and 2). The pool's ``PR_WAKE`` follows every cycle in
 which a vector or a recall slot was freed, and reaches each bank after any
 retry that the pool sent to it earlier.
 

@@ -11,20 +11,20 @@ which the bank hands out in-flight entries and the pool hands out recall slots.
 
 The directed cases of ``races``, ``vector``, ``exhaust`` and ``corners``, and
 those of ``recall`` for DR8, DR21 and DR24, now count their condition, print
-the count and fail the run when the condition was not reached. The counts come from the ports only: the credit pulses give
-the acceptance cycle of every request, the snoop trackers give the in-flight
-entry (bank) or recall slot (pool) of every snoop, and the bench knows when it
-returns each acknowledgment. The sign-off command does not let the bench reach
+the count and fail the run when the condition was not reached. The counts come
+from the ports only: the credit pulses give the acceptance cycle of every
+request, the snoop trackers give the in-flight entry (bank) or recall slot
+(pool) of every snoop, and the bench knows when it returns each
+acknowledgment. The sign-off command does not let the bench reach
 inside the design, and its gate-level and mutant runs would not find internal
 names, so no internal signal is probed.
 
 Counts
 ------
 
-Run on the sources of this change (parent commit 3e79f4b) with
-``make sim BUILD=build/h_bench THREADS=6``, whose twelve runs take 0.4 to
-2.2 s each (9.6 s together, ``exhaust`` the longest) after a build of about
-4 minutes. ``make sim-four-state BUILD=build/h_bench`` passes the same twelve
+Run at commit 2b787e7 with ``make sim BUILD=build/h_bench THREADS=6``, whose
+twelve runs take 0.4 to 2.2 s each (9.6 s together, ``exhaust`` the longest)
+after a build of about 4 minutes. ``make sim-four-state BUILD=build/h_bench`` passes the same twelve
 runs with the same counts.
 
 .. list-table::
@@ -218,7 +218,7 @@ Parity and merge runs
 
 The SRAM simulation models invert a stored bit at a given cycle when a run
 names it (``+sram_flipN=CYCLE:WORD:BIT:PATH``, every word for ``-1``, in every
-model whose instance path contains ``PATH``). The ``parity`` run flips bit 81
+model whose instance path holds the names of ``PATH`` in a row). The ``parity`` run flips bit 81
 of word 72 in SRAM 1 of bank 0 (an empty way), bit 17 of word 73 in SRAM 0 of
 bank 2 (the way of a line) and bit 10 of every pool word, all at cycle 3000::
 
@@ -231,7 +231,21 @@ The first read own invalidates every agent but its requester and the three
 sharers that evicted, the second every agent but its requester. Both outcomes
 are those of the specification (Protocol table, last row, and Pool
 operations), so the RTL shows no defect here. The run passes at every
-level, in both simulators.
+level, in both simulators and on the netlists.
+
+The first gate-level run of ``parity`` failed at the bank level: the flattened
+bank netlist names its SRAM instances ``u_u_sram1.u_macro`` where the RTL has
+``u_sram1.u_macro``, so the bank 0 flip found no model and the request to set
+72 was answered ``ST_SHARED_MEM``. The models now match each name of ``PATH``
+as part of an instance's name, and the runs below pass::
+
+    signoff run signoff/dir_bank.toml -j 6 --only gatesim --out build/h_bench/bank_gates
+    signoff run signoff/dir_pool.toml -j 6 --only gatesim --out build/h_bench/pool_gates
+    signoff run signoff/betelgeuse_dir.toml -j 6 --only gatesim --out build/h_bench/top_gates
+
+    PASS  gatesim      22 of 22 items passed, 218 s
+    PASS  gatesim      22 of 22 items passed, 178 s
+    PASS  gatesim      24 of 24 items passed, 185 s
 
 The ``vector`` run ends with the merge stream of the specification's bound
 (Pool operations): vector-mode hits on one line from port 0 beside plain hits
@@ -274,8 +288,9 @@ Results
      - 26 and 19
      - 26 and 19
 
-From ``signoff run LEVEL.toml -j 6 --only bench,coverage,mutants`` with
-``--out build/h_bench/bank``, ``pool`` and ``top``, all three passing. The
+From ``signoff run LEVEL.toml -j 6 --only bench,coverage,mutants`` at commit
+2b787e7 with ``--out build/h_bench/bank``, ``pool`` and ``top``, all three
+passing; the bench's runs take 7.4, 7.2 and 9.2 s together. The
 bank's coverage rises because the ``parity`` run reaches the decision's parity
 branch, whose coverage exclusion at the top is removed. At the top the
 ``parity`` run replaces ``random`` with seed 4 (twelve runs at most), with no
@@ -295,5 +310,5 @@ Not checked
 * The relay lane of an operation is not visible at the ports. The
   recalled-victim rounds count the spacing of the vector-mode hit beside the
   miss, not the lane that the invalidate-all takes.
-* The gate-level runs of the sign-off command were not repeated on the new
-  bench.
+* The recall cases of DR11, DR12 and DR25 and the steps of ``protocol``,
+  ``reset`` and ``workload`` were not given counts.

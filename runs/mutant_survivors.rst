@@ -99,7 +99,8 @@ run fails. The ports do not show which SRAM a vector is in. The eight lines
 are allocated one at a time after a reset, and they land two in each SRAM
 only because the allocator moves to the next SRAM after every grant.
 
-The draws were repeated on the new bench at the same seed::
+The draws were repeated on the new bench at the same seed, at commit
+2b787e7::
 
     signoff run signoff/dir_bank.toml -j 6 --only bench,coverage,mutants --out build/h_bench/bank
     signoff run signoff/dir_pool.toml -j 6 --only bench,coverage,mutants --out build/h_bench/pool
@@ -160,5 +161,5 @@ operation are not visible at the ports, so the removal round and the
 recalled-victim rounds still rely on the allocator's and the relay's order,
 as their comments say.
 
-The bench's runs take 6.1 s (bank), 8.9 s (pool) and 9.0 s (top) together in
+The bench's runs take 7.4 s (bank), 7.2 s (pool) and 9.2 s (top) together in
 the sign-off command, under the 40 s limit, and random seeds 1 to 50 pass.
