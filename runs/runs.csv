@@ -60,3 +60,10 @@ mutants_after_corners_pool,dir_pool,mutants,,,,,,,mutant_survivors.rst
 signoff_327f935_bank,dir_bank,signoff,70.6,0.0,13.5,,0,4038.5,whole_signoff.rst
 signoff_327f935_pool,dir_pool,signoff,17.8,0.0,21.8,,0,5038.3,whole_signoff.rst
 signoff_4cf84b3_top,betelgeuse_dir,signoff,135.6,0.0,21.5,,0,5780.6,whole_signoff.rst
+rebudget_trial_margin40_bank,dir_bank,route,48.8,0.0,18.6,,,,rebudget.rst
+rebudget_trial_margin40_pool,dir_pool,route,35.7,0.0,21.2,,,,rebudget.rst
+rebudget_trial_margin40_top,betelgeuse_dir,route,70.2,0.0,20.5,,,,rebudget.rst
+top_clock_balance_9ac64fa,betelgeuse_dir,route,72.2,0.0,20.5,,,,top_clock_balance.rst
+signoff_2b787e7_bank,dir_bank,signoff,74.6,0.0,19.3,,0,4016.8,whole_signoff.rst
+signoff_2b787e7_pool,dir_pool,signoff,27.9,0.0,19.9,,0,5007.1,whole_signoff.rst
+signoff_2b787e7_top,betelgeuse_dir,signoff,105.2,0.0,20.0,,0,5605.9,whole_signoff.rst

@@ -3,48 +3,48 @@ betelgeuse_dir,bench_hit_latency,7
 betelgeuse_dir,bench_lookups_per_kcycle,2000
 betelgeuse_dir,bench_random_bank_lookups_per_kcycle,1748
 betelgeuse_dir,bench_vector_hit_latency,13
-betelgeuse_dir,cell_area_um2,5780.62
+betelgeuse_dir,cell_area_um2,5605.92
 betelgeuse_dir,core_area_um2,132968
 betelgeuse_dir,die_area_um2,182068
 betelgeuse_dir,excepted_endpoints,232
 betelgeuse_dir,exceptions,7
-betelgeuse_dir,hold_slack_ns,0.02147
+betelgeuse_dir,hold_slack_ns,0.019981
 betelgeuse_dir,max_delays_ns,10.5
 betelgeuse_dir,period_ns,1.25
-betelgeuse_dir,power_mw,152.014
-betelgeuse_dir,setup_slack_ns,0.135577
+betelgeuse_dir,power_mw,152.098
+betelgeuse_dir,setup_slack_ns,0.105226
 betelgeuse_dir,synth_cells,19272
 betelgeuse_dir,timed_endpoints,39336
-betelgeuse_dir,wire_length_um,570078
+betelgeuse_dir,wire_length_um,576809
 dir_bank,bench_hit_latency,7
 dir_bank,bench_lookups_per_kcycle,2000
 dir_bank,bench_random_bank_lookups_per_kcycle,1748
 dir_bank,bench_vector_hit_latency,13
-dir_bank,cell_area_um2,4038.49
+dir_bank,cell_area_um2,4016.76
 dir_bank,core_area_um2,14330
 dir_bank,die_area_um2,14852.2
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,1
-dir_bank,hold_slack_ns,0.013547
+dir_bank,hold_slack_ns,0.019279
 dir_bank,period_ns,1.25
-dir_bank,power_mw,30.666
-dir_bank,setup_slack_ns,0.070555
-dir_bank,synth_cells,22082
+dir_bank,power_mw,30.7045
+dir_bank,setup_slack_ns,0.074628
+dir_bank,synth_cells,22175
 dir_bank,timed_endpoints,23893
-dir_bank,wire_length_um,247519
+dir_bank,wire_length_um,248414
 dir_pool,bench_hit_latency,7
 dir_pool,bench_lookups_per_kcycle,2000
 dir_pool,bench_random_bank_lookups_per_kcycle,1748
 dir_pool,bench_vector_hit_latency,13
-dir_pool,cell_area_um2,5038.29
+dir_pool,cell_area_um2,5007.12
 dir_pool,core_area_um2,12819.3
 dir_pool,die_area_um2,13320.5
 dir_pool,excepted_endpoints,0
 dir_pool,exceptions,1
-dir_pool,hold_slack_ns,0.021786
+dir_pool,hold_slack_ns,0.019917
 dir_pool,period_ns,1.25
-dir_pool,power_mw,23.6628
-dir_pool,setup_slack_ns,0.017762
-dir_pool,synth_cells,27902
+dir_pool,power_mw,23.651
+dir_pool,setup_slack_ns,0.027892
+dir_pool,synth_cells,27776
 dir_pool,timed_endpoints,28866
-dir_pool,wire_length_um,240450
+dir_pool,wire_length_um,237541
