@@ -17,8 +17,9 @@ outline).
 
 The figures in this document are those of the closing layout (commit
 9ac64fa), built from an empty build folder with ``make -j2 THREADS=4``, on
-which the whole sign-off runs of both partitions and of the top passed. A
-figure from any other run names that run.
+which the whole sign-off runs of both partitions and of the top passed. The
+closing ``make -j2 signoff`` at commit 2b787e7 rebuilt this layout exactly.
+A figure from any other run names that run.
 
 .. list-table:: Targets
    :header-rows: 1

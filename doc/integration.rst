@@ -11,7 +11,9 @@ enters from the die's bumps on the slice's M9 straps.
 
 The figures below are those of the closing layout (commit 9ac64fa) of all
 three levels, on which the whole sign-off runs of both partitions and of the
-top passed. Each table or sentence names the run that gave its figures, and
+top passed. The closing ``make -j2 signoff`` at commit 2b787e7 rebuilt this
+layout exactly, DEF for DEF, and its whole runs and release runs passed on it
+(run record "Whole sign-off of every level"). Each table or sentence names the run that gave its figures, and
 the section Runs gives the command and layout of each run. Figures that rest
 on the SRAMs' typical-only models or on a partition's abstract or timing view
 are marked as estimates.
