@@ -1,32 +1,25 @@
 Whole sign-off of every level
 =============================
 
-Each level was signed off whole with ``--record``, the partitions first and
-side by side, the top after both had passed, each from a clean checkout of
-its commit with the build folder of the layouts::
+The closing run is one ``make -j2 signoff`` at commit 2b787e7, in a clean
+checkout whose ``build/`` was a link to an empty folder. It built every level
+from its sources to GDS, ran the whole sign-off runs with ``--record``, the
+partitions side by side and the top after both had passed, then the
+project's own checks with their bad cases and the hand-off::
 
-    signoff run signoff/dir_bank.toml -j 5 --record --out build/signoff_full/dir_bank
-    signoff run signoff/dir_pool.toml -j 5 --record --out build/signoff_full/dir_pool
-    signoff run signoff/betelgeuse_dir.toml -j 10 --record --out build/signoff_full/betelgeuse_dir
+    signoff run signoff/dir_bank.toml -j 6 --record --out build/signoff/dir_bank
+    signoff run signoff/dir_pool.toml -j 6 --record --out build/signoff/dir_pool
+    signoff run signoff/betelgeuse_dir.toml -j 12 --record --out build/signoff/betelgeuse_dir
 
-The partitions ran at commit 327f935 on their layouts of the RTL of commit
-7bb0273, which has not changed since. The top ran at commit 4cf84b3 on its
-layout of commit 8904bdb (RTL of c2d915d).
+The routed layouts of this run are identical, DEF for DEF, to those that the
+run records "Rebudget of the partitions" and "Top clock tree against the
+partitions" measured (commit 9ac64fa built from an empty folder), since the
+flow repeats exactly at a fixed thread count and nothing of the layout changed
+between the two commits. ``--record`` wrote the figures of all three levels
+into ``runs/signoff.csv``.
 
 Partitions
 ----------
-
-::
-
-    SIGNOFF PASS dir_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
-    SIGNOFF PASS dir_pool: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
-
-A first whole run of each at commit fd9b887, with the bench before the
-``corners`` run, was open only on the mutant draw over the partition's own
-modules (24 and 25 of 30, bar 26); the run record "Mutant survivors of the
-partitions" gives the tests that closed it. The figures that ``--record``
-wrote equal those in ``runs/signoff.csv`` from the earlier runs, since the
-layouts are the same.
 
 .. list-table::
    :header-rows: 1
@@ -35,46 +28,122 @@ layouts are the same.
      - ``dir_bank``
      - ``dir_pool``
    * - setup at SS, mode func
-     - +70.6 ps
-     - +17.8 ps
+     - +74.6 ps
+     - +27.9 ps
    * - hold at FF / SS
-     - +13.5 / +44.4 ps
-     - +21.8 / +57.4 ps
+     - +19.3 / +47.7 ps
+     - +19.9 / +56.8 ps
    * - setup at SS, mode shift
-     - +4.96 ns
-     - +5.07 ns
+     - +4.95 ns
+     - +5.10 ns
    * - clock latency and skew at SS
-     - 223 ps, 24 ps
-     - 182 ps, 21 ps
+     - 227 ps, 22 ps
+     - 174 ps, 20 ps
    * - power (workload run)
-     - 30.67 mW
-     - 23.66 mW
+     - 30.70 mW
+     - 23.65 mW
    * - static drop
-     - 0.11 %
+     - 0.12 %
      - 0.16 %
    * - standard cells (logic)
-     - 27,632 (22,067)
-     - 34,692 (27,889)
+     - 27,768 (22,160)
+     - 34,085 (27,763)
    * - lines and branches covered
-     - 99.35 %, 98.19 %
+     - 99.81 %, 98.56 %
      - 98.97 %, 98.08 %
    * - mutants, all and control
      - 30 and 14 of 30 and 20
-     - 28 and 14 of 30 and 20
-   * - DRC, router markers
-     - 0, 0
-     - 0, 0
+     - 29 and 15 of 30 and 20
+   * - DRC (windows run)
+     - 0 (36 of 156)
+     - 0 (36 of 140)
+
+The bank's setup rose from +70.6 ps and the pool's from +17.8 ps in the runs
+on the earlier budgets (commit 327f935), where the pool's operation lanes had
+bound it. Both still keep their worst path on their own port: the bank on its
+reset, the pool on its lanes.
+
+``dir_bank``::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  size         2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    4 of 4 items passed
+    N/A   frozen       the configuration freezes nothing
+    PASS  placement    4 of 4 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dir_bank
+
+``dir_pool``::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  size         2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    4 of 4 items passed
+    N/A   frozen       the configuration freezes nothing
+    PASS  placement    4 of 4 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dir_pool
 
 Top
 ---
 
-::
-
-    SIGNOFF PASS betelgeuse_dir: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-
-The levels check found both partitions' passed runs on the same GDS and RTL,
-and ``--record`` wrote the top's first row of figures to ``runs/signoff.csv``,
-so both pending rows of the top are gone and ``signoff/pending`` is empty.
+The levels check found both partitions' passed runs of this checkout on the
+same GDS and RTL.
 
 .. list-table::
    :header-rows: 1
@@ -82,157 +151,120 @@ so both pending rows of the top are gone and ``signoff/pending`` is empty.
    * - figure
      - ``betelgeuse_dir``
    * - setup at SS, mode func (the partitions by their views)
-     - +135.6 ps
+     - +105.2 ps
    * - hold at FF / SS
-     - +21.5 / +62.3 ps
+     - +20.0 / +53.9 ps
    * - setup at SS, mode shift
-     - +338 ps
+     - +106.8 ps (the ``rst_n`` bound)
    * - clock latency and skew of the top's own registers, SS
-     - 428 ps, 79 ps
+     - 409 ps, 73 ps
    * - power (workload run, each partition at its own run's power)
-     - 152.0 mW
+     - 152.1 mW
    * - static drop
-     - 0.80 % on VDD, 1.00 % on VSS
-   * - standard cells of the top's own (all levels)
-     - 39,966 (135,411 logic cells over all levels)
+     - 0.80 % on VDD (5.58 mV at ``u_bank2``), 1.00 % on VSS (7.00 mV at ``u_bank3``)
+   * - standard cells of the top's own (logic)
+     - 38,007 (19,254; 135,657 logic cells over all levels)
    * - lines and branches covered
      - 99.54 %, 98.52 %
    * - mutants, all and control
      - 26 and 19 of 30 and 20
-   * - DRC, router markers
-     - 0, 0
+   * - DRC (windows run)
+     - 0 (368 of 1,836)
 
-The drop is far below the 2.61 % of the old grid (run record "Top upper
-supply grid"). A whole run of the same layout with the earlier bench, made
-while the pool's run was under way, read the same drop at 128 mW because it
-took the pool at no power; it was otherwise open only on levels and record.
-
-Report excerpts
----------------
-
-The check lines of the three runs, with their durations left out.
-
-``dir_bank``::
-
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   frozen       the configuration freezes nothing
-    PASS  lock         2 of 2 items passed
-    N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed
-    PASS  grid         7 of 7 items passed
-    PASS  size         2 of 2 items passed
-    PASS  structure    7 of 7 items passed
-    PASS  design       14 of 14 items passed
-    PASS  lvs          7 of 7 items passed
-    PASS  macros       7 of 7 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  crossings    4 of 4 items passed
-    PASS  routing      6 of 6 items passed
-    PASS  electrical   13 of 13 items passed
-    PASS  parasitics   3 of 3 items passed
-    PASS  slack        36 of 36 items passed
-    PASS  corners      11 of 11 items passed
-    PASS  coverage     3 of 3 items passed
-    PASS  bench        13 of 13 items passed
-    PASS  power        3 of 3 items passed
-    PASS  rtl          7 of 7 items passed
-    PASS  exceptions   3 of 3 items passed
-    PASS  constrained  19 of 19 items passed
-    PASS  clocks       10 of 10 items passed
-    PASS  sdc          20 of 20 items passed
-    PASS  ir           2 of 2 items passed
-    PASS  gatesim      20 of 20 items passed
-    PASS  drc          3 of 3 items passed
-    PASS  mutants      2 of 2 items passed
-    N/A   levels       no macro is a hardened block with a gds and no netlist
-    N/A   goals        no [[goal]] has a bound
-    N/A   faults       no [[fault]] is listed for this run
-    N/A   record       16 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS dir_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
-
-``dir_pool``::
-
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed
-    N/A   frozen       the configuration freezes nothing
-    N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed
-    PASS  grid         7 of 7 items passed
-    PASS  size         2 of 2 items passed
-    PASS  structure    7 of 7 items passed
-    PASS  design       14 of 14 items passed
-    PASS  lvs          7 of 7 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  electrical   13 of 13 items passed
-    PASS  parasitics   3 of 3 items passed
-    PASS  slack        36 of 36 items passed
-    PASS  corners      11 of 11 items passed
-    PASS  crossings    4 of 4 items passed
-    PASS  macros       7 of 7 items passed
-    PASS  rtl          7 of 7 items passed
-    PASS  coverage     3 of 3 items passed
-    PASS  routing      6 of 6 items passed
-    PASS  bench        13 of 13 items passed
-    PASS  power        3 of 3 items passed
-    PASS  gatesim      20 of 20 items passed
-    PASS  drc          3 of 3 items passed
-    PASS  ir           2 of 2 items passed
-    PASS  mutants      2 of 2 items passed
-    PASS  exceptions   3 of 3 items passed
-    PASS  constrained  19 of 19 items passed
-    PASS  clocks       10 of 10 items passed
-    PASS  sdc          20 of 20 items passed
-    N/A   levels       no macro is a hardened block with a gds and no netlist
-    N/A   goals        no [[goal]] has a bound
-    N/A   faults       no [[fault]] is listed for this run
-    N/A   record       16 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS dir_pool: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+The worst setup path of mode func runs from the relay's read pointer into
+the pool's operation lane ``pq1_data[60]``, timed against the pool's view
+(+105.2 ps; +135.6 ps in the run on the earlier budgets and tree, commit
+4cf84b3). The lanes' budget is now 975 ps, which leaves the pool 25 ps more
+of their cycle inside. The flat run, which sees both sides, keeps +87.8 ps on
+the same lanes. The worst of mode shift is
+the 500 ps bound of the asynchronous ``rst_n`` to the reset synchronizer's
+flops, +106.8 ps (338 ps before), where the repair after routing left a chain
+of twelve buffers (``load_slew*`` and ``rebuffer*``); the cause of that chain
+was not looked into. The top's own cells fell from 39,966 to 38,007, and hold
+at FF moved from +21.5 to +20.0 ps.
 
 ``betelgeuse_dir``::
 
-    N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed
-    N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed
-    PASS  placement    4 of 4 items passed
-    PASS  structure    6 of 6 items passed
     PASS  design       14 of 14 items passed
-    PASS  electrical   13 of 13 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     5 of 5 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  size         2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  crossings    6 of 6 items passed
+    N/A   frozen       the configuration freezes nothing
+    PASS  placement    4 of 4 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  routing      5 of 5 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  corners      11 of 11 items passed
     PASS  parasitics   3 of 3 items passed
     PASS  slack        42 of 42 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  corners      11 of 11 items passed
-    PASS  grid         7 of 7 items passed
-    PASS  crossings    6 of 6 items passed
-    PASS  coverage     6 of 6 items passed
-    PASS  exceptions   3 of 3 items passed
-    PASS  bench        15 of 15 items passed
-    PASS  constrained  19 of 19 items passed
     PASS  clocks       10 of 10 items passed
-    PASS  rtl          6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
     PASS  sdc          20 of 20 items passed
-    PASS  macros       11 of 11 items passed
-    PASS  gatesim      24 of 24 items passed
-    PASS  power        3 of 3 items passed
-    PASS  lvs          7 of 7 items passed
-    PASS  routing      5 of 5 items passed
-    PASS  ir           2 of 2 items passed
-    PASS  mutants      2 of 2 items passed
-    PASS  drc          3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  levels       2 of 2 items passed
-    PASS  goals        3 of 3 items passed
+    PASS  goals        4 of 4 items passed
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       17 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS betelgeuse_dir: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS betelgeuse_dir
 
-Not checked
------------
+Own checks of the same run
+--------------------------
 
-The drc check ran its deck on 368 of the top's 1,836 windows (the bank's and
-the pool's on their own windows), and it does not judge 526,200 markers in
-16 rules that stock blocks break too. The top's timing takes the partitions
-from their Liberty views; the flat timing across the levels (run record "Top
-layout on the crossbar fix") times them from their netlists and extracted
-wires. The partitions' port budgets have not been rebudgeted after the flat
-run.
+``make -j2 signoff`` ended with ``25 passed, 0 failed`` after 94 minutes, with
+other runs sharing the machine. The own checks and their bad cases printed::
+
+    flat timing: every slack met
+    flat timing: the bad case is rejected
+    port budgets: the bad case is rejected
+    clock report: PASS
+    clock report: both bad cases are rejected
+    PASS whole design SLVT 0.0% of 183,164 standard cells, each partition once per instance, limit 28%
+    vt report: the bad case is rejected
+    scan shift: 14 of 14 chains pass, 0 fail
+    scan shift: 12 of 12 chains pass, 0 fail
+    scan shift: 84 of 84 chains pass, 0 fail
+    scan shift: the crossed chains are found
+    XCHECK PASS
+    xcheck: the register without reset is found
+    handoff check: 117 passed, 0 failed
+    handoff case: the truncated view and the missing constraints are found
+
+The flat timing and the port budget report of this run equal, line for line,
+those of the run records "Rebudget of the partitions" and "Top clock tree
+against the partitions".
+
+Release runs
+------------
+
+``make release`` ran ``signoff run --release`` on the same layouts, from a
+checkout of the same commit with the new ``runs/signoff.csv``, so the record
+check compared every figure with the run above::
+
+    signoff run signoff/dir_bank.toml -j 6 --release --out build/release/dir_bank
+    signoff run signoff/dir_pool.toml -j 4 --release --out build/release/dir_pool
+    signoff run signoff/betelgeuse_dir.toml -j 8 --release --out build/release/betelgeuse_dir
+
+Each ended in SIGNOFF PASS, with the record check holding 18 figures of each
+partition and 19 of the top within 2 % of the record, and the top's levels check
+finding both partitions' release runs on the same GDS::
+
+    SIGNOFF PASS dir_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_pool: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS betelgeuse_dir: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The bank's release run took 25 minutes, the pool's 42 and the top's 40,
+while other runs shared the machine. ``signoff/pending`` was empty.

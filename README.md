@@ -11,69 +11,105 @@ and its own ingress, crossbar, merge and relay logic.
 
 ![routed top level: banks 0 and 1 in the west arm, the pool and banks 2 and 3 in the south arm, the spine between, bank 1's wires over bank 0 on M7](doc/images/betelgeuse_dir_routed.png)
 
-**Status.** Every level reaches GDS and is signed off: the whole runs of
-`dir_bank`, `dir_pool` and `betelgeuse_dir` end in SIGNOFF PASS
-(`runs/whole_signoff.rst`), and `signoff/pending` is empty. The open items of
-the project, which the sign-off command does not judge, follow the table.
+**Status.** Every level is signed off. One `make -j2 signoff` from an empty
+build folder at commit 2b787e7 built all three levels to GDS and ran their
+whole sign-off runs, which end in SIGNOFF PASS (`dir_bank`, `dir_pool`, then
+`betelgeuse_dir`), and the project's own checks, which pass and reject their
+bad cases. `signoff run --release` passes at every level on the same
+layouts, and `signoff/pending` is empty. Every figure below comes from that
+run unless its row names another. The partitions' port budgets were
+rebudgeted once from the first flat run (doc/constraints.rst, rebudget
+record), and the design was closed with the new budgets.
 
-The RTL is frozen at commit c2d915d. Any later RTL change names the report,
-review finding or failing test that calls for it.
+The RTL is frozen at commit c2d915d and has not changed since.
 
 ## Targets and results
 
-The partitions' sign-off comes from their whole runs at commit 327f935 on the
-layouts of their RTL of commit 7bb0273 (unchanged since), the top's sign-off,
-flat timing and own checks from the layout of commit 8904bdb (RTL of
-c2d915d). The placement figures come from commit c9bc198, the bench figures
-from the workload run. Each row names its record in `runs/`.
-
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clock, setup at SS 0.63 V 100 C with 5% OCV | 1.25 ns | sign-off: bank +70.6 ps, pool +17.8 ps, top +135.6 ps, TNS 0; flat across the levels +48.6 ps (inside the pool) | whole_signoff, top_crossbar_layout |
-| hold at SS and FF | 0 ps slack | sign-off at FF: bank +13.5 ps, pool +21.8 ps, top +21.5 ps; flat +20.6 ps | whole_signoff, top_crossbar_layout |
-| scan shift | 100 MHz | mode `shift` meets at every level's sign-off (setup +4.96 ns bank, +5.07 ns pool); all 110 chains shift in simulation | whole_signoff, layout_checks |
+| clock, setup at SS 0.63 V 100 C with 5% OCV | 1.25 ns | sign-off: bank +74.6 ps, pool +27.9 ps, top +105.2 ps, TNS 0; flat across the levels +55.9 ps (inside the pool) | whole_signoff, rebudget |
+| hold at SS and FF | 0 ps slack | sign-off at FF: bank +19.3 ps, pool +19.9 ps, top +20.0 ps; flat +20.4 ps | whole_signoff, rebudget |
+| flat timing of all four bank contexts and the pool, both modes | met | every path met; across a partition's edge at least +87.8 ps of setup at SS and +40.5 ps of hold at FF | rebudget |
+| scan shift | 100 MHz | mode `shift` meets at every level's sign-off (setup +4.95 ns bank, +5.10 ns pool); all 110 chains shift in simulation | whole_signoff |
 | uncertainty | 35 ps setup, 8 ps hold | in every constraint set | `constraints/` |
 | port budgets (request in 500, response out 550, snoop out 650, acknowledgment in 600, hint out 450 ps) | as stated | the sdc check passes at every level | whole_signoff |
 | hit latency from acceptance | 8 cycles | 7 | bench `workload` |
 | vector-mode hit latency | 14 cycles | 13 | bench `workload`, `vector`, `corners` |
 | lookups accepted per 1,000 cycles, plain hits over the banks | 2,000 | 2,000 (1,748 with random banks) | bench `workload` |
-| tag compare and hit select in the SRAM read cycle | cycle 3 | by construction; +434 ps estimated at synthesis | bank RTL |
-| SLVT share | at most 28% | 0% at every level and over the whole design | layout_checks |
-| static IR drop, 1% per partition, 2% top | 3% per rail | sign-off: bank 0.11%, pool 0.16%, top 0.80% VDD and 1.00% VSS | whole_signoff, top_upper_grid |
-| cells (estimate) | bank 21,000, pool 20,000, top 12,000 | first synthesis: 22,086 (`INFLIGHT` 8), 28,055, 19,369; routed: 27,632, 34,692, 39,966 with taps and buffers | inflight_sizing, layout_checks |
-| starting utilization | bank 54%, pool 52% | 54.3%, 52.4% | placement_all_levels |
-| channels between partitions | at most 12 um | 11.56, 11.88 and 11.61 um | top_crossbar_layout (layout check) |
+| tag compare and hit select in the SRAM read cycle | cycle 3 | flat, SRAM read data to the hit registers: +291.8 ps at SS in every bank context (an estimate, since the SRAM view is typical only) | rebudget |
+| SLVT share | at most 28% | 0% at every level | whole_signoff (`make vt-report`) |
+| static IR drop, 1% per partition, 2% top | 3% per rail | sign-off: bank 0.12%, pool 0.16%, top 0.80% VDD and 1.00% VSS (estimates: SRAM power as stated) | whole_signoff |
+| cells (estimate) | bank 21,000, pool 20,000, top 12,000 | synthesized 22,175, 27,776, 19,272; placed and routed 27,768, 34,085, 38,007 with scan, taps and buffers | whole_signoff |
+| starting utilization | bank 54%, pool 52% | 54.3%, 52.4% | layout check |
+| channels between partitions | at most 12 um | 11.56, 11.88 and 11.61 um | layout check |
 | routing layers | partitions M6, top M7 | held by the layout check and the routing check | layout check, whole_signoff |
-| coverage | 90% of lines and branches | top 99.54% of lines, 98.52% of branches; bank 99.35%, 98.19%; pool 98.97%, 98.08% | whole_signoff |
-| mutants | 26 of 30, 14 of 20 in control | bank 30 and 14, pool 28 and 14, top 26 and 19 | mutant_survivors, whole_signoff |
+| clock at the partition boundary | the project's 20 ps | partition register means -8.8 to +19.8 ps from the top's at SS | top_clock_balance |
+| coverage | 90% of lines and branches | top 99.54% of lines, 98.52% of branches; bank 99.81%, 98.56%; pool 98.97%, 98.08% | whole_signoff |
+| mutants | 26 of 30, 14 of 20 in control | bank 30 and 14, pool 29 and 15, top 26 and 19 | whole_signoff, mutant_survivors |
 
 `INFLIGHT` is 8: each in-flight entry costs about 1,200 cells, and 8 comes
 nearest the 21,000-cell estimate of a bank (31,441 cells at 16, 41,854 at
-24). The pool and the top are 40% and 61% over their estimates; the reasons
+24). The pool and the top are 39% and 61% over their estimates; the reasons
 are in `runs/inflight_sizing.rst`.
 
 | level | die (um) | die area (um2) | core (um) | standard cells | setup at SS | hold at FF | static drop |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| `dir_bank` | 117.29 x 126.63 | 14,852 | 115.13 x 124.47 | 27,632 | +70.6 ps | +13.5 ps | 0.11% |
-| `dir_pool` | 97.31 x 136.89 | 13,320 | 95.15 x 134.73 | 34,692 | +17.8 ps | +21.8 ps | 0.16% |
-| `betelgeuse_dir` | L in 359.64 x 506.25 | 182,068 box, 119,020 L | L in 355.32 x 501.93, 115,298 um2 | 39,966 own | +135.6 ps | +21.5 ps | 1.00% |
+| `dir_bank` | 117.29 x 126.63 | 14,852 | 115.13 x 124.47 | 27,768 | +74.6 ps | +19.3 ps | 0.12% |
+| `dir_pool` | 97.31 x 136.89 | 13,320 | 95.15 x 134.73 | 34,085 | +27.9 ps | +19.9 ps | 0.16% |
+| `betelgeuse_dir` | L in 359.64 x 506.25 | 182,068 box, 119,020 L | L in 355.32 x 501.93 | 38,007 own | +105.2 ps | +20.0 ps | 1.00% |
 
-## Open items
+## Open items and known weaknesses
 
-- The partitions' port budgets have not been rebudgeted after the first flat
-  run, as the specification asks before the design is closed. The flat run
-  meets every boundary path with at least 133 ps of setup and 91 ps of hold
-  at SS.
-- Two pool mutants survive the draw (a queue entry left out of the reset,
-  which no output can show, and the merge of two additions, which costs
-  throughput only); `runs/mutant_survivors.rst`.
-- Banks 0 and 2 are clocked 35 ps before the top's own registers, within the
-  40 ps that the clock report allows (`make clock-report`).
-- DR18: a parity error cannot be injected from the ports (doc/design_review.rst).
+- The sign-off command's DRC deck judges a sample of windows (368 of the
+  top's 1,836); the rest of the GDS has not been checked by it.
+- Mutants that survive the draw (`runs/mutant_survivors.rst`): in the pool a
+  queue entry left out of the reset, which no output can show, and at the top
+  `~pool_hold` stuck at 1, which no run raises; the control survivors are
+  listed there with the reason each is not observed.
+- Some directed counts of the bench are set at the values observed (DR10, 6
+  of 7 readers; DR21, 8 waiting read owns; the write burst, exactly 6 held
+  writes), and three cases still assume the allocator's SRAM order
+  (`runs/bench_directed_counts.rst`). The top's bench drops its fourth random
+  seed for the parity run, since a bench takes at most 12 runs.
+- The top's bound on the asynchronous `rst_n` keeps +106.8 ps, behind a
+  chain of twelve repair buffers whose cause was not looked into
+  (`runs/whole_signoff.rst`).
+- The pool's clock is 19.8 ps after the top's registers at SS, 0.2 ps inside
+  the 20 ps that the clock report allows, because its routed branch is longer
+  than the clock stage estimates. The flat run shows that the offset costs no
+  timing (`runs/top_clock_balance.rst`).
+- SRAM timing and power rest on typical-only views with a 10% derate and on
+  the power the specification states, so every figure that touches an SRAM
+  is an estimate.
+- The hand-off abstracts carry no antenna values, the timing views were not
+  compared with flat timing, and the shipped constraints source the sign-off
+  command's `sdc.tcl` (`runs/handoff_views.rst`).
 - The scan ports stand on the west edge, not in the south channel as the plan
   draws them (`runs/top_crossbar_layout.rst`).
-- The sign-off command's DRC deck runs on a sample of windows (368 of the
-  top's 1,836); the rest of the GDS has not been checked by it.
+
+## Release 1.0
+
+Release 1.0 is the signed-off slice at commit 2b787e7: the RTL and bench,
+constraints of both modes, the flow that builds every level to GDS, the
+sign-off configurations, and the documents and run records. The hand-off
+views are built, not committed: `make handoff` writes the GDS, LEF abstract,
+Liberty at SS, TT and FF, netlist, SPEF and SDC of each level into
+`build/handoff/LEVEL/` and reads each one back.
+
+To rebuild it from a fresh clone, with `build/` empty or a link to an empty
+folder:
+
+    make -j2 signoff      # every level to GDS, whole sign-off runs, own checks, hand-off
+    make release          # the release bars on the same layouts
+    make handoff          # the hand-off views alone, after a layout
+
+`make -j2 signoff` took 94 minutes on 15 cores with other runs sharing the
+machine, and the release runs 25 (bank), 42 (pool) and 40 minutes (top). From a fresh clone with
+an empty `build/`, `make handoff` alone builds every level first and then the
+views; at commit 1f0d0f1 it ended with `handoff check: 117 passed, 0 failed`
+after 37 minutes at low priority. Every figure of this README comes from the
+run of commit 2b787e7 (`runs/whole_signoff.rst`). The release's known limits
+are the open items above.
 
 ## Documents
 
@@ -83,8 +119,9 @@ are in `runs/inflight_sizing.rst`.
 | `doc/interface.rst` | ports of every level, message formats, agent rules, credits and reset |
 | `doc/design_review.rst` | review findings with their fixes and the runs that cover them |
 | `doc/models.rst` | the Murphi models of the protocol and the bank pipeline |
-| `doc/constraints.rst` | constraints by mode and the derivation of the partition budgets |
+| `doc/constraints.rst` | constraints by mode, the partition budgets and their rebudget record |
 | `doc/floorplan.rst` | outlines, pins, power grid, scan chains, clock tree and routing |
+| `doc/integration.rst` | what the engineer who places the slice needs: outline, pins, supply, power, clock, reset, scan and the limits of the views |
 | `runs/` | the table of runs (`runs.csv`) and a record of each run that decided something |
 | `tools/README.rst` | the tools, their versions and the step each one runs |
 
@@ -106,8 +143,10 @@ when the content of its inputs changes, not their dates.
 | `make equivalence-bank` | equivalence of the bank's netlists with its RTL |
 | `make early` | the sign-off command's early checks on every level |
 | `make signoff-dir_bank` | a whole sign-off run of one level |
-| `make signoff` | every level from its sources to GDS, the whole sign-off of the partitions and then the top, and the checks below with their bad cases |
+| `make -j2 signoff` | every level from its sources to GDS, the whole sign-off of the partitions side by side and then the top (writing `runs/signoff.csv`), the checks below with their bad cases, and the hand-off |
+| `make release` | `signoff run --release` of the partitions and then the top, on the layouts in `build/` |
 | `make flat-timing` | setup and hold across the levels flat, both modes, every bank context |
+| `make port-budgets`, `make port-slack` | the outside time of every partition pin in the flat layout, and each port group's slack in the partition alone |
 | `make clock-report` | clock arrival of every register across the levels, and each partition against its views |
 | `make scan-shift` | a pattern shifted through every chain of the routed netlists |
 | `make xcheck` | the top from power-up in the four-state simulator: no control output unknown after reset |
@@ -117,10 +156,10 @@ when the content of its inputs changes, not their dates.
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 
 The pictures in `doc/images/` were written by `make picture-LEVEL` and
-`make final-picture-LEVEL` with `RESOLUTION=0.25` (partitions) and `0.4`
-(top). Each own check has a bad case that it must reject (`make
-flat-timing-case`, `clock-report-case`, `scan-shift-case`, `xcheck-case`,
-`vt-report-case`, `layout-check-case`); `make signoff` runs them all.
+`make final-picture-LEVEL`. Each own check has a bad case that it must
+reject (`make flat-timing-case`, `port-budgets-case`, `clock-report-case`,
+`scan-shift-case`, `xcheck-case`, `vt-report-case`, `layout-check-case`,
+`handoff-case`); `make signoff` runs them all.
 
 ## Testing
 
@@ -137,7 +176,9 @@ SLVT share's bad case, the
 equivalence of the placed bank with its RTL and of a netlist with a swapped
 gate that it must reject, and the early sign-off checks of every level. The
 last line counts the steps that passed and failed, and the command fails if
-any step failed. It takes about 21 minutes on 15 cores.
+any step failed. It took about 21 minutes alone on 15 cores at commit
+148febc; at commit 2b787e7 a clean clone with an empty `HOME` passed all 17
+steps while other runs shared the machine.
 
 ## Tools
 
