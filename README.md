@@ -89,9 +89,10 @@ are in `runs/inflight_sizing.rst`.
 
 ## Release 1.0
 
-Release 1.0 is the signed-off slice at commit 2b787e7: the RTL and bench,
-constraints of both modes, the flow that builds every level to GDS, the
-sign-off configurations, and the documents and run records. The hand-off
+Release 1.0 is the slice as signed off at commit 2b787e7: the RTL and bench,
+constraints of both modes, the flow that builds every level to GDS, and the
+sign-off configurations. The commits after it add only documents, run records
+and the record of figures (`runs/signoff.csv`). The hand-off
 views are built, not committed: `make handoff` writes the GDS, LEF abstract,
 Liberty at SS, TT and FF, netlist, SPEF and SDC of each level into
 `build/handoff/LEVEL/` and reads each one back.
