@@ -43,7 +43,8 @@ set_output_delay {*}$outside -min 0 $south_outputs
 set_output_delay {*}$outside -max 450 [get_ports {mh_valid mh_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {mh_valid mh_data*}]
 
-# rst_n is asynchronous and enters only the reset synchronizer, so it is bounded, not timed
+# rst_n is asynchronous and clears the reset synchronizer, the spine stage and the reset copies, whose
+# data inputs are still 0 when it rises, so it is bounded, not timed
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

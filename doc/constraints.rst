@@ -52,9 +52,13 @@ scan multiplexers, the clock-gate test pins and the shift paths all receive
 setup and hold checks at 10,000 ps.
 
 ``rst_n`` of the top is asynchronous. It is bounded by a maximum delay of
-500 ps and its hold check is cut. It enters only the two-flop reset
-synchronizer, whose output reaches the partitions as an ordinary synchronous
-input.
+500 ps and its hold check is cut. It clears the two-flop reset synchronizer,
+the spine stage behind it and the 13 reset copies. Every one of these flops
+but the synchronizer's first stage still has 0 at its data input when
+``rst_n`` rises, so a release inside its recovery or removal window leaves it
+at 0. The copies then release together on timed paths from the spine stage,
+and each partition takes its copy as an ordinary synchronous input. The
+net's buffers and the bound's slack are given in the top reset net record.
 
 The driving cells can be left out by setting the Tcl variable
 ``port_drivers`` to 0 before the constraints are read. The timing views of the

@@ -337,9 +337,10 @@ port also has a minimum delay of 0, which keeps a hold check at each port.
 Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF in the
 constraints.
 
-``rst_n`` is asynchronous. Its path from the pin to the reset synchronizer is
-bounded at 500 ps without clock latency and has no hold check. At sign-off the
-bound leaves 107 ps at SS.
+``rst_n`` is asynchronous. Its paths from the pin to the reset synchronizer,
+the spine stage and the 13 reset copies are bounded at 500 ps without clock
+latency and have no hold check. At sign-off the bound leaves 107 ps at SS, at
+the copy of bank 3, 241 um east of the pin.
 
 Sign-off met every port in both modes (run: top sign-off).
 

@@ -176,6 +176,17 @@ port-slack: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.odb)
 	  cat $(BUILD)/$(partition)/port_slack.rpt;)
 .PHONY: port-slack
 
+# the top's asynchronous reset net: its buffers and loads with their places and arrivals
+RESET_TREE_CORNERS := SS FF
+reset-tree: $(BUILD)/$(TOP)/final.odb
+	@$(foreach corner,$(RESET_TREE_CORNERS),DATABASE=$(BUILD)/$(TOP)/final.odb NETLIST=$(BUILD)/$(TOP)/final.v \
+	  SPEF=$(BUILD)/$(TOP)/final.spef SDC=$(call level_sdc,$(TOP),func) CORNER=$(corner) PORT=rst_n \
+	  LIBS="$(LIB_FILES_$(corner)) $(MACRO_LIB_FILES) $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_$(corner).lib)" \
+	  REPORT=$(BUILD)/$(TOP)/reset_tree_$(corner).rpt $(PNR) -threads $(THREADS) -exit scripts/reset_tree.tcl \
+	  > $(BUILD)/$(TOP)/reset_tree_$(corner).log 2>&1 || { grep -E "^FAIL|^Error" $(BUILD)/$(TOP)/reset_tree_$(corner).log; exit 1; };)
+	@cat $(BUILD)/$(TOP)/reset_tree_SS.rpt
+.PHONY: reset-tree
+
 # clock arrival across the levels: the flat hierarchy at each corner, and each partition alone
 # against the mean arrival that its views claim, one corner a session. A partition's register mean
 # may lie half the tree's skew limit from the top's, and a view's claim is held within a quarter

@@ -1,0 +1,143 @@
+Top reset net
+=============
+
+The top's ``rst_n`` is asynchronous. It clears 16 flops: the two stages of
+the reset synchronizer, the spine stage behind it, and the 13 reset copies
+that give each partition and each unit of the spine its own synchronous
+reset. Its path is bounded at 500 ps without clock latency, and its hold
+check is cut. The whole sign-off of the layout of commit 2b787e7 met the
+bound with 106.8 ps in mode ``shift`` at SS, through a chain of twelve
+buffers. This record gives the cause of that chain from the net's loads and
+their places, and why it stands.
+
+Loads and places
+----------------
+
+``scripts/reset_tree.tcl`` walks the net from the pin through its buffers on
+the routed database and times each load with the functional constraints, one
+corner a session (``make reset-tree``, on the build of the closing
+``make -j2 signoff`` at 2b787e7). At SS:
+
+.. code-block:: text
+
+   rst_n at 0.0 238.7 um, corner SS: 13 buffers, 16 loads
+   depth    x_um    y_um   at_ps instance                                       cell
+   0        2.3   230.6       - input166                                       BUFx12f_ASAP7_75t_L
+   1       34.5   217.6       -   load_slew7626                                BUFx12f_ASAP7_75t_L
+   2       34.2   214.4    57.5     u_reset.rst_n[6]$_DFF_PN0_                 DFFASRHQNx1_ASAP7_75t_R
+   2       78.5   213.8       -     rebuffer922                                BUFx12f_ASAP7_75t_L
+   3       77.8   214.1    84.5       u_reset.rst_n[0]$_DFF_PN0_               DFFASRHQNx1_ASAP7_75t_R
+   3       97.1   214.4    87.2       u_reset.rst_n[12]$_DFF_PN0_              DFFASRHQNx1_ASAP7_75t_R
+   3       98.5   184.7       -       rebuffer923                              BUFx12f_ASAP7_75t_L
+   4       98.1   182.8   114.0         u_reset.rst_n[10]$_DFF_PN0_            DFFASRHQNx1_ASAP7_75t_R
+   4       97.6   183.6   113.8         u_reset.rst_n_spine$_DFF_PN0_          DFFASRHQNx1_ASAP7_75t_R
+   4       98.8   146.3       -         load_slew7628                          BUFx6f_ASAP7_75t_L
+   5       98.1   146.9   143.7           u_reset.rst_n[4]$_DFF_PN0_           DFFASRHQNx1_ASAP7_75t_R
+   5       98.9   145.3   144.1           u_reset.rst_n[9]$_DFF_PN0_           DFFASRHQNx1_ASAP7_75t_R
+   5      100.3   141.2   144.7           u_reset.rst_n[11]$_DFF_PN0_          DFFASRHQNx1_ASAP7_75t_R
+   5      114.5   139.9       -           load_slew19523                       BUFx2_ASAP7_75t_L
+   6      138.9   139.3       -             rebuffer921                        BUFx2_ASAP7_75t_L
+   7      138.5   139.6   220.5               u_reset.rst_n[2]$_DFF_PN0_       DFFASRHQNx1_ASAP7_75t_R
+   7      156.2   139.6       -               load_slew19524                   BUFx2_ASAP7_75t_R
+   8      173.4   139.6       -                 load_slew19709                 BUFx2_ASAP7_75t_L
+   9      190.5   139.6       -                   rebuffer7496                 BUFx2_ASAP7_75t_R
+   10     207.8   139.6       -                     load_slew19525             BUFx2_ASAP7_75t_R
+   11     219.4   139.6       -                       load_slew19710           BUFx2_ASAP7_75t_L
+   12     241.6   139.6   417.5                         u_reset.rst_n[3]$_DFF_PN0_ DFFASRHQNx1_ASAP7_75t_L
+   3       97.6   185.8    89.2       u_reset.u_sync.stage$_DFF_PN0_           DFFASRHQNx1_ASAP7_75t_R
+   3       97.8   184.9    89.3       u_reset.u_sync.rst_n$_DFF_PN0_           DFFASRHQNx1_ASAP7_75t_R
+   2       34.7   214.1       -     load_slew7275                              BUFx3_ASAP7_75t_R
+   3       34.1   198.4    94.0       u_reset.rst_n[7]$_DFF_PN0_               DFFASRHQNx1_ASAP7_75t_R
+   3       34.1   204.7    93.7       u_reset.rst_n[5]$_DFF_PN0_               DFFASRHQNx1_ASAP7_75t_R
+   3       33.6   198.2    94.0       u_reset.rst_n[8]$_DFF_PN0_               DFFASRHQNx1_ASAP7_75t_R
+   2       34.0   217.9    56.4     u_reset.rst_n[1]$_DFF_PN0_                 DFFASRHQNx1_ASAP7_75t_R
+
+The copies are numbered as in the top's RTL: 0 to 3 for the banks, 4 for
+the pool, then the ingress units (5, 6), the crossbar, merge, relay, snoop,
+acknowledgment and hint units (7 to 12).
+
+Cause
+-----
+
+The copies are placed beside the logic that each one resets, as intended,
+since the copy's own net then stays short and its release is an ordinary
+timed path from the spine stage. Copy 3 resets bank 3 and its channel
+registers and stands at (241.6, 139.6) um, 241 um east and 99 um south of the
+pin on the west edge. Copy 2, of bank 2, stands at x 138.5 um on the same
+row. The net is therefore one tree that runs the length of the spine.
+
+No stage of the flow plans this net. It is buffered by the generic repairs
+alone:
+
+- At the placement stage, repair of the placed design split the long net,
+  and timing repair rebuffered the bound's path (``rebuffer921`` to
+  ``rebuffer923``), so the bound was among the paths that it worked on.
+- Repair at the routing stage rebuilt the 127 um east tail from ``BUFx2``
+  cells 17.2 um apart. That repair sizes for slew, load and signal edges, not
+  delay, and the bound is invisible to it. It also buffers nets into
+  asynchronous set and reset pins so that switching neighbours can't flip
+  them, and it reported one such net at the top in that stage. Its log does
+  not name the net, so which of the two reasons cut this tail was not
+  established.
+- Timing repair after routing found the bound met with more than its margin
+  and left the chain as it was.
+
+The seven ``BUFx2`` stages after ``load_slew7628`` add 273 ps at SS, two
+thirds of the arrival at copy 3.
+
+Why the chain stands
+--------------------
+
+The chain is kept. Its short segments and sharp edges are what an
+asynchronous clear wants, because a glitch that a neighbour couples onto the
+net would clear flops. The bound limits how late an asserted reset reaches
+the last copy. It is not a timing requirement of the release, which is
+synchronous:
+
+- At the rising edge of ``rst_n`` every cleared flop but the synchronizer's
+  first stage has a data input that is still 0. The second stage takes the
+  first stage's output, the spine stage takes the synchronizer's output, and
+  each copy takes the spine stage's output, all of them cleared. A release
+  inside a recovery or removal window therefore leaves them at 0 either way.
+  Only the first stage can go metastable, which the synchronizer allows for.
+- The copies then rise together, one edge after the spine stage, on ordinary
+  paths that are timed in both modes.
+- The port outputs that must be quiet in reset are gated with the
+  synchronizer's output, which the net clears at 89 ps at SS.
+
+The bound holds with 106.1 ps at SS in mode ``func`` in ``make reset-tree`` and
+106.8 ps in the sign-off's mode ``shift``, at FF with 290.1 ps:
+
+.. list-table:: Slack of the 500 ps bound at its worst load, copy 3 (layout of 2b787e7)
+   :header-rows: 1
+
+   * - run
+     - corner
+     - arrival
+     - slack
+   * - whole sign-off of ``betelgeuse_dir``, mode ``shift``
+     - SS
+     - 416.7 ps
+     - 106.8 ps
+   * - ``make reset-tree``, mode ``func``
+     - SS
+     - 417.5 ps
+     - 106.1 ps
+   * - ``make reset-tree``, mode ``func``
+     - FF
+     - 223.1 ps
+     - 290.1 ps
+
+A placed tree from the pin, with a few large buffers on the upper layers,
+would shorten the path. It would change the top's placement and routing,
+whose closing run leaves the pool's clock offset 0.2 ps inside the clock
+report's limit, for a bound that is already met with a fifth of its length to
+spare. It was not tried.
+
+What was not checked
+--------------------
+
+The arrivals above come from the routed netlist and its extracted wires with
+the partitions' timing views, as in the top's sign-off, not from flat timing.
+The assertion's arrival at the partitions' own registers is outside this net:
+each partition takes the reset through its copy's synchronous path.
