@@ -53,6 +53,65 @@ ifneq ($(BANK_PLACED_NETLIST),)
 $(eval $(call equivalence_rule,dir_bank,$(BANK_PLACED_NETLIST),equivalence_placed,scan_out))
 endif
 
+# timing views against flat timing: each partition's port groups through its views in the top's
+# netlist, and the top's port groups through its own view in a parent, one corner a session. Port
+# delays count from the clock edge at the clk port, which gets no driver, on every side, so that
+# both sides share one reference. The top's views come from make handoff.
+VIEW_TIMING_CORNERS := SS FF
+VIEW_TOLERANCE := 5
+VIEW_PORT_DRIVER := BUFx4_ASAP7_75t_R
+VIEW_CONTEXTS := u_bank0 dir_bank u_bank1 dir_bank u_bank2 dir_bank u_bank3 dir_bank u_pool dir_pool
+VIEW_TOP_GROUPS := west input {req0_valid req0_data* req1_valid req1_data* rsp0_credit rsp1_credit} \
+  west output {req0_credit req1_credit rsp0_valid rsp0_data* rsp1_valid rsp1_data*} \
+  south input {snp_credit ack_valid ack_data*} south output {snp_valid snp_data* ack_credit} \
+  notch output {mh_valid mh_data*} reset input {rst_n} scan input {scan_in*} scan output {scan_out*}
+# rst_n has no hold check in the top's constraints
+VIEW_UNTIMED := {SS hold top reset input} {FF hold top reset input}
+VIEW_TIMING_DIR := $(BUILD)/$(TOP)/view_timing
+
+view_checks = $(if $(filter $(firstword $(VIEW_TIMING_CORNERS)),$(1)),max min,min)
+partition_views = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition)_$(1).lib)
+
+# $(1) corner
+view_side_flat = LIBS="$(LIB_FILES_$(1)) $(MACRO_LIB_FILES)" NETLISTS="$(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)" \
+  PARASITICS="$(foreach level,$(LEVELS),$(level) $(BUILD)/$(level)/final.spef)" CONTEXTS="$(VIEW_CONTEXTS)" TOP_GROUPS="$(VIEW_TOP_GROUPS)"
+view_side_parent = PARENT=1 LIBS="$(LIB_FILES_$(1)) $(MACRO_LIB_FILES) $(HANDOFF_DIR)/$(TOP)/$(TOP)_$(1).lib" \
+  NETLISTS=$(HANDOFF_DIR)/$(TOP)/$(TOP).v TOP_GROUPS="$(VIEW_TOP_GROUPS)"
+# $(1) corner, $(2) the partitions' views
+view_side_views = LIBS="$(LIB_FILES_$(1)) $(MACRO_LIB_FILES) $(2)" NETLISTS=$(BUILD)/$(TOP)/final.v \
+  PARASITICS="$(TOP) $(BUILD)/$(TOP)/final.spef" CONTEXTS="$(VIEW_CONTEXTS)"
+
+# $(1) folder, $(2) side, $(3) corner, $(4) the side's inputs; the table judges a session by its END line
+view_session = SIDE=$(2) CORNER=$(3) CHECKS="$(call view_checks,$(3))" TOP=$(TOP) SDC=$(call level_sdc,$(TOP),func) \
+  DRIVER=$(VIEW_PORT_DRIVER) PORT_GROUPS=scripts/port_groups.tcl RESULT=$(1)/$(2)_$(3).txt $(4) \
+  $(PNR) -threads $(THREADS) -exit scripts/view_timing.tcl > $(1)/$(2)_$(3).log 2>&1 || grep -h -m3 -E "^(FAIL|Error)" $(1)/$(2)_$(3).log;
+
+# $(1) folder, $(2) function that names the partitions' views of a corner, $(3) report
+view_timing_run = rm -rf $(1) && mkdir -p $(1) && { \
+  $(foreach corner,$(VIEW_TIMING_CORNERS),$(call view_session,$(1),flat,$(corner),$(call view_side_flat,$(corner))) \
+    $(call view_session,$(1),views,$(corner),$(call view_side_views,$(corner),$(call $(2),$(corner)))) \
+    $(call view_session,$(1),parent,$(corner),$(call view_side_parent,$(corner)))) }; \
+  FOLDER=$(1) CORNERS="$(VIEW_TIMING_CORNERS)" CONTEXTS="$(VIEW_CONTEXTS)" PORT_GROUPS=scripts/port_groups.tcl \
+  TOP_GROUPS="$(VIEW_TOP_GROUPS)" UNTIMED="$(VIEW_UNTIMED)" TOLERANCE=$(VIEW_TOLERANCE) REPORT=$(3) tclsh scripts/view_timing_table.tcl
+
+view-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/done)
+	@$(call view_timing_run,$(VIEW_TIMING_DIR),partition_views,$(BUILD)/$(TOP)/view_timing.rpt)
+
+# the comparison rejects a bank view whose late clock-to-output arcs are 40 ps short at SS
+VIEW_CASE_DIR := $(BUILD)/view_timing_case
+view_case_views = $(if $(filter SS,$(1)),$(VIEW_CASE_DIR).lib $(BUILD)/dir_pool/views/dir_pool_SS.lib,$(call partition_views,$(1)))
+
+view-timing-case: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/done)
+	@python3 tests/cases/view_arcs_shifted.py --shift -40 $(BUILD)/dir_bank/views/dir_bank_SS.lib $(VIEW_CASE_DIR).lib
+	@if ($(call view_timing_run,$(VIEW_CASE_DIR),view_case_views,$(BUILD)/view_timing_case.rpt)) > /dev/null; then \
+	  echo "view timing: the shifted arcs went unseen"; exit 1; fi
+	@grep "^FAIL" $(BUILD)/view_timing_case.rpt
+	@$(foreach bank,u_bank0 u_bank1 u_bank2 u_bank3,$(foreach group,channel pool,\
+	  grep -q "^FAIL SS setup $(bank) $(group) output: .* optimistic" $(BUILD)/view_timing_case.rpt &&)) \
+	  ! grep "^FAIL" $(BUILD)/view_timing_case.rpt | grep -v -E "^FAIL SS setup u_bank[0-3] (channel|pool|scan) output: "
+	@echo "view timing: the shifted arcs are found"
+.PHONY: view-timing view-timing-case
+
 # synthesis
 synth: $(foreach level,$(LEVELS),synth-$(level))
 synth-%: $(BUILD)/%/synth/synth.v
@@ -234,7 +293,8 @@ SIGNOFF_STEPS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(foreach
   $(foreach level,$(LEVELS),$(BUILD)/$(level)/layout_check.txt) \
   signoff-partitions signoff-$(TOP) \
   flat-timing flat-timing-case port-budgets port-budgets-case port-slack clock-report clock-report-case \
-  vt-report vt-report-case scan-shift scan-shift-case xcheck xcheck-case handoff handoff-case
+  vt-report vt-report-case scan-shift scan-shift-case xcheck xcheck-case reset-tree handoff handoff-case \
+  view-timing view-timing-case
 
 # the whole runs write their figures into runs/signoff.csv
 signoff: export SIGNOFF_FLAGS := --record

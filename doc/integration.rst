@@ -605,6 +605,19 @@ Limits of the views
      - they were not measured on the netlist, whose reset the bench runs in
        sign-off, and the synchronizer's metastability is not modelled
 
+The timing views agree with flat timing of every level's netlist and wires.
+Through the partitions' views, the worst setup at SS and hold at SS and FF of
+every port group in every bank context and in the pool lie within 2.0 ps of
+flat timing, and no view is more than 1.1 ps optimistic. The top's own view,
+timed in a parent with an ideal clock at ``clk`` and the port constraints
+counted from that clock, lies within 3.0 ps of flat timing at every port
+group. Its ``rst_n`` arcs are written against the ideal clock, because the
+constraints bound that input without clock latency, and the bound reads 7.0 ps
+pessimistic (99.1 against 106.1 ps at SS). TT and mode ``shift`` were not
+compared. These figures come from ``make view-timing`` on the layout of
+commit 2b787e7, with the top's views written as the run record "Timing views
+against flat timing" describes.
+
 Runs
 ----
 

@@ -105,6 +105,64 @@ proc draw_outline {lef points pins die} {
     [llength [concat {*}[dict values $lanes]]] pin lanes open"
 }
 
+# {start end} of a pin's group in a Liberty text
+proc pin_group {text pin} {
+  set start [string first "pin(\"$pin\") \{" $text]
+  if {$start < 0} {
+    error "no pin $pin in the timing view"
+  }
+  set depth 0
+  set length [string length $text]
+  for {set index $start} {$index < $length} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" {
+        incr depth
+      }
+      "\}" {
+        if {[incr depth -1] == 0} {
+          return [list $start $index]
+        }
+      }
+    }
+  }
+  error "the group of pin $pin has no end"
+}
+
+# pins of one view put in place of those of another, with the table templates that they use
+proc replace_pins {lib other pins} {
+  foreach name [list $lib $other] {
+    set file [open $name]
+    set texts($name) [read $file]
+    close $file
+  }
+  set text $texts($lib)
+  set templates {}
+  foreach pin $pins {
+    set group [string range $texts($other) {*}[pin_group $texts($other) $pin]]
+    set renames {}
+    foreach {-> template} [regexp -all -inline {\((template_[0-9]+)\)} $group] {
+      dict set templates $template ideal_$template
+      lappend renames ($template) (ideal_$template)
+    }
+    set text [string replace $text {*}[pin_group $text $pin] [string map $renames $group]]
+  }
+  set definitions {}
+  dict for {template renamed} $templates {
+    if {![regexp "\n(  lu_table_template\\($template\\) \\{\[^\}\]*\\})" $texts($other) -> definition]} {
+      error "no template $template in $other"
+    }
+    lappend definitions [string map [list "($template)" "($renamed)"] $definition]
+  }
+  set cell [string first "\n  cell (" $text]
+  if {$cell < 0} {
+    error "$lib has no cell"
+  }
+  set text [string replace $text $cell $cell "\n[join $definitions \n]\n"]
+  set file [open $lib w]
+  puts -nonewline $file $text
+  close $file
+}
+
 # timing view of one corner; the parent drives the pins, so the constraints are read without
 # port drivers, which would add their delay to every arc
 if {[info exists ::env(CORNER)]} {
@@ -114,8 +172,22 @@ if {[info exists ::env(CORNER)]} {
   read_constraints $::env(SDC)
   set_propagated_clock [all_clocks]
   read_spef $::env(SPEF)
-  write_timing_model -library_name ${level}_$corner $::env(OUT)/${level}_$corner.lib
+  set lib $::env(OUT)/${level}_$corner.lib
+  write_timing_model -library_name ${level}_$corner $lib
   puts [format "handoff: %s at %s, mean clock arrival %.1f ps" $level $corner [mean_clock_arrival clk]]
+
+  # The constraints bound rst_n with set_max_delay -ignore_clock_latency. Written against the
+  # propagated clock, its arc nets the insertion delay out of the path, so a parent that applies
+  # the same bound saw some 370 ps more slack at SS than flat timing. Its arcs are written again
+  # with the clock ideal and take the place of those in the view.
+  set bounded_inputs [lmap port [get_ports -quiet rst_n] {get_full_name $port}]
+  if {[llength $bounded_inputs] > 0} {
+    unset_propagated_clock [all_clocks]
+    write_timing_model -library_name ${level}_$corner $lib.ideal
+    replace_pins $lib $lib.ideal $bounded_inputs
+    file delete $lib.ideal
+    puts "handoff: $level at $corner, arcs of $bounded_inputs against the ideal clock"
+  }
 
   if {$corner eq "SS"} {
     set lef $::env(OUT)/$level.lef
