@@ -63,7 +63,10 @@ $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 
 # layout of a level: the kit's cells, at the top the partitions' own layouts; the SRAMs have none
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds_merge.py
+$(BUILD)/%/gds.sha: FORCE
+	$(call stamp,flow/gds_merge.py,$@,$(GDS_PYTHON))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def $(BUILD)/%/gds.sha
 	@echo "layout: $* gds"
 	@$(GDS_PYTHON) flow/gds_merge.py --def $< --top $* --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) $(filter %.lef,$(call level_block_views,$*)) \
