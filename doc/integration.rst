@@ -574,8 +574,13 @@ Limits of the views
        break too
      - the rest of the GDS has not been checked
    * - antenna
-     - the kit's technology LEF has no antenna rules
-     - antennas have not been checked
+     - ASAP7 defines no antenna rule and no antenna area: the technology LEF
+       (``asap7_tech_1x_201209.lef``), the cell LEFs of every flavor and the
+       LEFs of both SRAMs hold no ``ANTENNA`` statement, the kit's DRC deck
+       has no antenna rule, and the platform has no diode cell
+     - the abstracts carry no antenna values because the kit gives none, and
+       the sign-off command's antenna check is not applicable at any level
+       (whole sign-off: "the kit has no antenna rules")
    * - extraction
      - one set of wire parasitics serves every corner (97.32 pF of wire at
        SS and at FF)
