@@ -398,6 +398,19 @@ while that port's response credits cover every response of the port still in
 flight. A response that has waited 16 cycles for a slot makes the crossbar hold
 back one dispatch of its port.
 
+A bank raises ``sched_stop`` early enough that every dispatch finds an
+in-flight entry and a place in the write buffer. The write buffer holds 8
+words. A decision that changes an entry writes its word there at the end of
+cycle 4, and the buffer writes one word to the SRAM in each cycle in which no
+lookup presents its address (cycle 2). A request holds an in-flight entry
+while it waits (rules 2, 3 and 8) and while a pool operation that it sent,
+other than free, is unanswered, so a vector-mode hit holds one until its
+``PR_ADD_DONE`` returns. The stop that a bank computes in cycle *k* holds back
+the dispatch of cycle *k*\ +2, so four dispatches are not yet counted by it:
+those of cycles *k*\ -1 to *k*\ +2. The bank raises the stop when its entries in
+use, plus the requests in cycles 2 to 4, plus four, exceed ``INFLIGHT``, or when
+its buffered words, plus the lookups in cycles 2 to 4, plus four, exceed 8.
+
 Reset
 -----
 

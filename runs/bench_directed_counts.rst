@@ -25,7 +25,8 @@ Counts
 Run at commit 2b787e7 with ``make sim BUILD=build/h_bench THREADS=6``, whose
 twelve runs take 0.4 to 2.2 s each (9.6 s together, ``exhaust`` the longest)
 after a build of about 4 minutes. ``make sim-four-state BUILD=build/h_bench`` passes the same twelve
-runs with the same counts.
+runs with the same counts. The DR10, DR21 and write burst rows come from
+``make sim THREADS=4`` at commit 9fd067d with the derived checks below.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +71,11 @@ runs with the same counts.
      - pairs accepted in one cycle
      - credit pulses
      - 8 of 8
+   * - ``vector``
+     - DR10 readers
+     - readers accepted in the first eight cycles, before the in-flight stop
+     - credit pulses
+     - 7 of 8
    * - ``vector``
      - DR10 readers
      - readers accepted before the reader ahead is answered
@@ -126,7 +132,7 @@ runs with the same counts.
      - write burst
      - writes that the write buffer held at once
      - credit pulses
-     - at least 6
+     - 6
    * - ``corners``
      - vector hit in every way
      - hits answered in cycle 13 with port 0 taking a request in every cycle but the held one
@@ -149,11 +155,125 @@ runs with the same counts.
      - snoops, snoop trackers, credit pulses
      - 3 of 4
 
-The write buffer count is a lower bound. Each pointer addition writes its word
-at the end of its cycle 4, and a write can drain only in a cycle that carries
-no lookup address, which is cycle 2 of a dispatch. The bench counts the writes
-made less the cycles in which one could have drained, from the acceptance
-cycles of the burst, which is the bank's only traffic.
+The bench counts the writes of the burst less the cycles in which one could
+have drained, from the acceptance cycles of the burst, which is the bank's only
+traffic. Each pointer addition writes its word at the end of its cycle 4, and a
+write can drain only in a cycle that carries no lookup address, which is cycle
+2 of a dispatch. The count is a lower bound of what the buffer holds, and it
+equals it when the buffer drains in every cycle that it can.
+
+Derived counts
+--------------
+
+Three counts had been set at the values first observed: DR10 (6 of 7
+readers), DR21 (8 waiting read owns) and the write burst (6 held writes). They
+are now derived from the specification. The derivation needs the rule by which
+a bank raises ``sched_stop``, the size of its write buffer and the in-flight
+entry that a vector-mode hit holds until the pool replies, which the
+specification did not give. They are now stated there (Acceptance, pipeline
+and latency), as the RTL implements them. The bank stops dispatches when its
+entries in use plus the requests in cycles 2 to 4, or its buffered words plus
+the lookups in cycles 2 to 4, would exceed 8 with the four dispatches that the
+stop cannot yet hold back.
+
+In all three cases the requests reach the bank one a cycle from cycle 0. The
+stop computed in cycle 6 is then the first one raised, and it holds back the
+dispatch of cycle 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - derivation
+     - value
+     - specification
+   * - DR10, readers accepted before the stop
+     - A vector-mode hit holds an in-flight entry until its ``PR_ADD_DONE``
+       returns. In cycle 6, two entries, three requests in cycles 2 to 4 and
+       four make 9. The hold-back of reader 0's vector-mode hit takes cycle 6.
+     - exactly 7 of 8
+     - Acceptance, pipeline and latency
+   * - DR10, readers accepted before the reader ahead is answered
+     - The seven readers before the stop are accepted at most two cycles
+       apart, and a vector-mode hit is answered in its cycle 9 at the
+       earliest. The eighth waits until three entries retire, and the cycles
+       between a ``PR_ADD_DONE`` and the release of its entry are not
+       specified, so the eighth is not counted on.
+     - at least 6 of 7, the bound that the specification guarantees
+     - Acceptance, pipeline and latency
+   * - DR21, read owns waiting at the first recall
+     - Read owns of one line all wait, one in each entry. The stop of cycle 6
+       lets the dispatches of cycles 0 to 7 through, eight read owns for the
+       eight entries, and it stays raised until only four entries are in
+       use, so no ninth waits.
+     - exactly 8, ``INFLIGHT``
+     - Acceptance, pipeline and latency, Sizes and margins (``INFLIGHT``),
+       and Ordering rules and hazards (rule 2)
+   * - write burst, writes held at once
+     - In cycle 6, two buffered words, three lookups and four make 9. The
+       dispatch of cycle 8 is held back, so cycle 10 is the first without a
+       lookup address, when the writes of the six requests of cycles 0 to 5
+       are held. In cycles 10 and 11 one word drains as one arrives.
+     - exactly 6 of 8 words
+     - Acceptance, pipeline and latency
+
+The bench now checks the exact values and the DR10 bound. The DR10 readers
+were accepted in cycles 0 to 5, 7 and 16 after the first, and the eighth in
+the cycle in which the seventh was answered, so the seventh pair does not
+overlap in this design.
+
+DR21 relied on a random delay. At commit 9fd067d the owner of the hot line,
+agent 47, acknowledged the first forward after a delay drawn from 10 to 30
+cycles. The forward left 9 cycles after the first read own was accepted, the
+first recall invalidate 29 cycles after it and the first response 37 cycles
+after it, so a short draw would have answered the first read own before the
+recall and left 7 waiting. The case now holds agent 47's acknowledgment for
+60 cycles. The first recall invalidate still comes 22 cycles after the
+watermark is accepted (29 after the first read own), and the first read own is
+now answered 79 cycles after its acceptance.
+
+The merge stream, the sustained hits of DR29 and the removal round allocate
+their vectors one at a time after a reset. The specification (Pool
+operations) states that the SRAM tried first moves on by one in every cycle
+with a grant, so grants in separate cycles take the four SRAMs in turn from
+any start: the eight stream lines take two vectors in each SRAM, vectors 0, 4,
+8 and 12 of ``vector`` share one, and the four removal lines take one each.
+The three cases now cite that statement. The ports still do not show a
+vector's SRAM, so the bench does not check it.
+
+The bench passed all twelve runs of ``make sim THREADS=4`` and of ``make
+sim-four-state``, with the same counts in both, and the sign-off
+command's draws were repeated at commit 9fd067d with these changes::
+
+    signoff run signoff/betelgeuse_dir.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/top.ci
+    signoff run signoff/dir_bank.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/bank.ci
+    signoff run signoff/dir_pool.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/pool.ci
+
+All five checks passed at each level, in 796 s (top), 381 s (bank) and 398 s
+(pool) for the mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants, all and control, before
+     - after
+     - lines and branches, after
+   * - ``dir_bank``
+     - 30 of 30, 14 of 20
+     - 30 of 30, 14 of 20
+     - 99.81%, 98.56%
+   * - ``dir_pool``
+     - 29 of 30, 15 of 20
+     - 29 of 30, 15 of 20
+     - 98.97%, 98.08%
+   * - ``betelgeuse_dir``
+     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+     - 99.54%, 98.52%
+
+The survivors are the same mutants as in the released sign-off run, and no
+new one appears. Coverage is unchanged.
 
 Cause and fix
 -------------
@@ -199,19 +319,21 @@ Bad case
 --------
 
 ``tests/cases/short_write_burst.f`` defines ``WRITE_BURST`` as 7 instead of
-10. Seven pointer additions look long enough to fill six entries, but the free
-cycles between them drain two. The bench built with it must fail ``corners``::
+10. Seven pointer additions are dispatched in cycles 0 to 6, so cycle 9 carries
+no lookup address while five writes are held, and the buffer never holds six.
+The bench built with it must fail ``corners``::
 
-    make build/h_bench/sim/files.f BUILD=build/h_bench
-    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 6 --top-module betelgeuse_dir_tb \
-      -Mdir build/h_bench/short_burst -o Vbench -f build/h_bench/sim/files.f -f tests/cases/short_write_burst.f
-    ! build/h_bench/short_burst/Vbench +test=corners +period_ns=1.25
+    make build/sim/files.f
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module betelgeuse_dir_tb \
+      -Mdir build/short_burst -o Vbench -f build/sim/files.f -f tests/cases/short_write_burst.f
+    ! build/short_burst/Vbench +test=corners +period_ns=1.25
 
-It fails as it must::
+With the exact check, at commit 9fd067d with the changes of this record, it
+fails as it must::
 
     write burst: 7 pointer additions, at least 5 held in the write buffer at once
-    BENCH FAIL write burst: 5 writes certainly held at once, fewer than 6 (cycle 482)
-    %Error: dir_tb_pkg.sv:12: Assertion failed in dir_tb_pkg.bench_fail: write burst: 5 writes certainly held at once, fewer than 6
+    BENCH FAIL write burst: 5 writes certainly held at once, not 6 (cycle 482)
+    %Error: dir_tb_pkg.sv:12: Assertion failed in dir_tb_pkg.bench_fail: write burst: 5 writes certainly held at once, not 6
 
 Parity and merge runs
 ---------------------
@@ -300,13 +422,14 @@ Not checked
 -----------
 
 * The pool SRAM of a vector is not visible at the ports. The merge stream, the
-  removal round and the sustained hits of DR29 assume that the allocator moves
-  to the next SRAM after every grant. A probe of the pool's grant messages,
-  outside the bench, also showed that four allocations accepted within two
-  cycles received vectors 0, 1, 5 and 2, two of them in SRAM 1, while the
-  specification (Pool operations) says that allocations in consecutive cycles
-  receive vectors in different SRAMs. The RTL is frozen, so the statement has
-  not been changed.
+  removal round and the sustained hits of DR29 rest on the allocation order
+  that the specification states (Pool operations), which the bench does not
+  check. The comment above ``allocate_together`` still says that four
+  allocations accepted within two cycles take four different SRAMs, while the
+  specification gives vectors 0, 1, 5 and 2 for them. That case checks only
+  the acceptance spacing and the snoops.
+* The eighth DR10 reader and the release of an in-flight entry after its pool
+  reply are not checked against a cycle.
 * The relay lane of an operation is not visible at the ports. The
   recalled-victim rounds count the spacing of the vector-mode hit beside the
   miss, not the lane that the invalidate-all takes.
