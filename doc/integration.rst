@@ -598,10 +598,14 @@ Limits of the views
        nearest the pool's operation lanes at 944.0 ps of 975 ps (run: port
        budgets); no effect at the slice's pins
    * - constraints
-     - the SDC files source the sign-off command's ``sdc.tcl`` for the
-       mean clock arrival
-     - a timer without it must set the port delays against the insertion
-       delay above
+     - the hand-off SDC files are plain SDC: each port delay counts from one
+       register clock pin (``-reference_pin``), whose late arrival at SS and
+       early arrival at FF lie within 0.11 ps of those of the pins that the
+       build constraints take at each corner, and a comment in the file gives
+       the register mean and the pin's arrival at SS, TT and FF
+     - read back without the sign-off installation, every port group's worst
+       setup at SS and hold at FF equals that of the build constraints within
+       0.12 ps (run record "Hand-off views of every level")
    * - supply
      - static drop at the assumed bumps only
      - current density and dynamic drop have not been checked

@@ -6,7 +6,7 @@ set folder $::env(FOLDER)
 set label $part
 if {$part eq "liberty"} {
   append label " $::env(CORNER)"
-} elseif {$part eq "netlist"} {
+} elseif {$part in {netlist setup hold}} {
   append label " $::env(MODE)"
 }
 set report [open $::env(REPORT) w]
@@ -69,6 +69,16 @@ proc read_physical {} {
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
     must_read read_lef $lef
   }
+}
+
+# commands of the hand-off constraints; any other, such as source, needs a file that a receiver lacks
+set sdc_commands {
+  create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition
+  set_propagated_clock set_case_analysis set_driving_cell set_load set_input_transition set_timing_derate
+  set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path
+  set_clock_groups set_disable_timing set_max_transition set_max_fanout set_max_capacitance set_units
+  current_design set get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins
+  all_inputs all_outputs all_clocks all_registers
 }
 
 # names that the constraints match nothing with
@@ -298,14 +308,123 @@ switch $part {
       check [expr {$loaded == 0}] "$loaded drivers without wires have loads"
     }
 
-    set ::clock_tree_built 1
-    must_read read_sdc $folder/${level}_$mode.sdc
+    # The session runs with the sign-off installation hidden, so the constraints must stand alone.
+    foreach hidden $::env(HIDDEN) {
+      check [expr {[llength [glob -nocomplain -directory $hidden *]] == 0}] "$hidden is hidden from the session"
+    }
+    set sdc $folder/${level}_$mode.sdc
+    if {[file readable $sdc]} {
+      set handle [open $sdc]
+      set text [string map [list \\\n " "] [read $handle]]
+      close $handle
+      set outside {}
+      set count 0
+      foreach line [split $text \n] {
+        if {[regexp {^\s*(#|$)} $line]} {
+          continue
+        }
+        incr count
+        regsub -all {\{[^{}]*\}} $line {} line
+        foreach {-> word} [regexp -all -inline {(?:^|\[)\s*([A-Za-z_][^\s\[\]]*)} $line] {
+          if {$word ni $sdc_commands} {
+            lappend outside $word
+          }
+        }
+      }
+      if {[llength $outside] == 0} {
+        check 1 "${level}_$mode.sdc is plain SDC, $count commands"
+      } else {
+        check 0 "${level}_$mode.sdc calls [lsort -unique $outside], which plain SDC lacks"
+      }
+    }
+    must_read read_sdc $sdc
     set unmatched [unmatched $::read_log]
     check [expr {$unmatched == 0}] "${level}_$mode.sdc reads, $unmatched constraints match nothing"
     set_propagated_clock [all_clocks]
     if {$mode eq "func"} {
       value setup_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
       value hold_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    }
+  }
+
+  setup -
+  hold {
+    set mode $::env(MODE)
+    set corner [expr {$part eq "setup" ? "SS" : "FF"}]
+    read_physical
+    foreach lib $::env(LIBS_$corner) {
+      must_read read_liberty $lib
+    }
+    must_read read_verilog $folder/$level.v
+    if {[catch {link_design $level} message]} {
+      check 0 "$level.v does not link: $message"
+      finish
+    }
+    must_read read_spef $folder/$level.spef
+    must_read read_sdc $folder/${level}_$mode.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $folder/$level.spef
+
+    # the reference pin arrives as the constraints' note states
+    set handle [open $folder/${level}_$mode.sdc]
+    set text [read $handle]
+    close $handle
+    if {[regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $text -> name]
+        && [regexp -line "^#\\s+$corner\\s+(\\S+)\\s+(\\S+)\\s*\$" $text -> mean stated]} {
+      tee -quiet -variable arrivals [list report_arrival -digits 3 [get_pins $name]]
+      if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $arrivals -> early late]} {
+        set arrival [expr {($early + $late) / 2}]
+        check [expr {abs($arrival - $stated) <= 0.1}] [format "reference pin at %.1f ps at %s, as stated (mean %s ps)" $arrival $corner $mean]
+      } else {
+        check 0 "no rising clock arrival at the reference pin $name"
+      }
+    } else {
+      check 0 "${level}_$mode.sdc states no reference pin with its arrival at $corner"
+    }
+
+    # the build constraints' worst slack of each port group at this corner alone
+    set file $::env(SLACKS)_$corner.slack
+    if {![file readable $file]} {
+      check 0 "[file tail $file], the slack of the build constraints, is missing"
+      finish
+    }
+    set handle [open $file]
+    set expected {}
+    foreach line [split [read $handle] \n] {
+      if {[string trim $line] eq ""} {
+        continue
+      }
+      if {[catch {llength $line} words] || $words != 6 || [lrange $line 0 1] ne [list $part $corner]
+          || !([string is double -strict [lindex $line 5]] || [lindex $line 5] eq "none")} {
+        check 0 "[file tail $file] has a line that does not parse: $line"
+        continue
+      }
+      lappend expected $line
+    }
+    close $handle
+    if {[llength $expected] == 0} {
+      check 0 "[file tail $file] holds no port group"
+    }
+
+    # the hand-off constraints must time each group within 1 ps of them
+    set delay [expr {$part eq "setup" ? "max" : "min"}]
+    foreach line $expected {
+      lassign $line kind corner group direction patterns reference
+      set ports [get_ports -quiet $patterns -filter "direction == $direction"]
+      if {[llength $ports] == 0} {
+        check 0 "port group $group ($direction) matches no port"
+        continue
+      }
+      set side [expr {$direction eq "input" ? "-from" : "-to"}]
+      set path [lindex [find_timing_paths $side $ports -path_delay $delay -group_path_count 1] 0]
+      set slack [expr {$path eq "" ? "none" : [format %.2f [get_property $path slack]]}]
+      if {$slack eq "none" || $reference eq "none"} {
+        set pass [expr {$slack eq $reference}]
+      } else {
+        set pass [expr {abs($slack - $reference) <= 1.0}]
+      }
+      check $pass [format "%-7s %-6s at %s %9s ps, build constraints %9s ps" $group $direction $corner $slack $reference]
+      value ${group}_$direction $slack
     }
   }
 
