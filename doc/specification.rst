@@ -392,6 +392,60 @@ cycle 9. The crossbar holds back one dispatch of the port in cycle 6, which
 frees the slot of cycle 13, so a vector-mode hit answers within 13 cycles
 while the pool relay has no backlog, inside the bound of 14.
 
+The 13 cycles rest on the add-sharer leaving the bank in its decision cycle
+and passing the relay without a wait. The table gives what holds each step and
+what follows when it is not met. None of these conditions stops a dispatch.
+``pool_hold`` protects the update queues, which never delay an answer because
+the pool answers an add-sharer from its input register, and the relay credits
+bound the fill of the relay buffers, not the time that an operation spends in
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of a vector-mode hit
+     - held by
+     - when it is not met
+   * - add-sharer sent from the bank output register
+     - a relay credit of the bank in the decision cycle; ``PQ_CREDITS`` (4)
+       per bank, each returned two cycles after its operation leaves the relay
+     - the add-sharer waits in an in-flight entry and is sent later with its
+       vector-hit notice, and the hold-back and the response follow it by that
+       wait
+   * - relay register to the pool input register in one cycle
+     - two lanes from different banks; add-sharers with a response go first,
+       round robin within each kind
+     - the add-sharer waits while an older operation of its bank is at the
+       head of the bank's relay buffer, or while two other banks offer
+       add-sharers
+   * - room for the response
+     - an add-sharer with a response leaves the relay only while the 8-entry
+       vector-response queue of its port has room for it and for those already
+       on the way
+     - the add-sharer waits in the relay
+   * - pool answer
+     - the pool answers in the cycle after the operation reaches its input
+       register, whatever its update queues hold
+     - always met
+   * - response slot
+     - the hold-back of cycle 6 frees the slot of cycle 13; vector-mode
+       responses take free slots in order of arrival, ahead of late responses
+     - a response that arrives after its slot takes the next free slot of its
+       port
+
+Removals, allocations, invalidate-alls and frees leave the bank from in-flight
+entries, a cycle or more after their decision, so more than two operations can
+reach the relay in one cycle although the crossbar dispatches two. The one
+that loses a lane holds back the add-sharers behind it in its bank's buffer.
+An add-sharer that waits in the relay reaches the merge after the slot that
+its hold-back freed. On a port that takes a request in every cycle the next
+free slots belong to later vector-mode hits, which the late response displaces
+in turn, and the last response of such a run waits for a later hold-back or
+for the starvation hold-back after 16 cycles. The bound of 14 is therefore not
+kept while the relay has a backlog. With vector-mode hits on all four banks
+from both ports, mixed with removals, the ``corners`` run answers a vector-mode
+hit 15 cycles after acceptance (``make sim``, run record ``relay_backlog``).
+
 The crossbar dispatches to a bank only while it holds no ``sched_stop``, no
 ``sched_free`` of the current cycle and no ``pool_hold``, and on a port only
 while that port's response credits cover every response of the port still in

@@ -435,3 +435,52 @@ Not checked
   miss, not the lane that the invalidate-all takes.
 * The recall cases of DR11, DR12 and DR25 and the steps of ``protocol``,
   ``reset`` and ``workload`` were not given counts.
+
+Pool hold at the top
+--------------------
+
+The ``vector`` run ends with two rounds that raise ``pool_hold`` from the
+ports and count it there. After a reset, 24 vector-mode lines in banks 0 to 2
+are allocated one at a time, so lines 0, 4, 8, 12, 16 and 20 take vectors in
+pool SRAM 0, since the allocator turns to the next SRAM after every grant.
+Every agent shares lines 12, 16 and 20. One port carries the load: vector-mode
+hits on lines 0, 4 and 8 between evict cleans of lines 12, 16 and 20, which
+the SRAM applies more slowly than they arrive. The other port is the witness
+and sends hits of listed pointer sharers in bank 3, which neither write nor
+take an in-flight entry, so only ``pool_hold`` can stop it. A round counts the
+cycles in which the witness had three or more requests waiting and took none.
+It fails if there is no such cycle, if the load port took a request in one of
+them, if a vector-mode hit answered after more than 14 cycles, or if the
+witness took fewer than eight requests after its last stop. The second round
+swaps the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load port
+     - evict cleans, vector-mode hits
+     - latest hit
+     - witness stopped, longest stop
+     - load port's requests in a stop
+     - witness requests after the last stop
+   * - 0
+     - 47, 48
+     - 13 cycles
+     - 92 cycles, 13 in a row
+     - 0
+     - 22
+   * - 1
+     - 47, 48
+     - 13 cycles
+     - 92 cycles, 13 in a row
+     - 0
+     - 22
+
+In a simulation with a probe of the crossbar outside the bench, each of the
+100 cycles in which an earlier version of the round stopped the witness was a
+cycle in which the crossbar saw ``pool_hold``, and the update queue of SRAM 0
+held up to 10 entries. The same probe showed that ``pool_hold`` already rose
+for 253 cycles in the ``vector`` run before these rounds, during the sustained
+hits of DR29, with no check that could see it. Like the merge stream, the
+rounds rely on the allocator's SRAM order and fail, rather than pass, if
+lines 0 to 20 do not share an SRAM.

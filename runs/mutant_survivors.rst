@@ -163,3 +163,52 @@ as their comments say.
 
 The bench's runs take 7.4 s (bank), 7.2 s (pool) and 9.2 s (top) together in
 the sign-off command, under the 40 s limit, and random seeds 1 to 50 pass.
+
+The crossbar's stop on pool_hold
+--------------------------------
+
+The top's survivor ``~pool_hold`` stuck at 1 (``top_crossbar.sv``, line 144,
+in ``target_ready``) lets the crossbar dispatch to banks while ``pool_hold``
+is high. ``pool_hold`` did rise in the ``vector`` run, during the sustained
+hits of DR29, but nothing that the run checked changed when a dispatch went
+through it. The mutant does not lift the stop for every bank. Repeated from
+the draw's own files, it still stopped the bank 3 witness of the new rounds
+(104 cycles against 92), and it survived a first version of the rounds that
+checked the witness alone.
+
+The ``vector`` run now ends with the pool hold rounds of the run record
+``bench_directed_counts``. A round fails if the load port takes a request in a
+cycle in which ``pool_hold`` stops the witness port, and that catches the
+mutant. The draw is unchanged. It was repeated with the ``corners`` run
+without its relay backlog round (run record ``relay_backlog``), because with
+that round the run fails with no mutant on, and the sign-off command then
+judges no mutant::
+
+    signoff run signoff/betelgeuse_dir.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/top_hold2.ci
+
+    PASS  bench        15 of 15 items passed, 135 s
+    PASS  coverage     5 of 5 items passed, 140 s
+    PASS  mutants      2 of 2 items passed, 771 s
+
+    21,all,caught,test=vector,"rtl/top_crossbar.sv:144: '~pool_hold' stuck at 1, in the logic of u_crossbar.target_ready"
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all, before
+     - all, after
+     - control, before and after
+     - bar
+   * - ``betelgeuse_dir``
+     - 26 of 30
+     - 27 of 30
+     - 19 of 20
+     - 26 and 14
+
+Coverage is unchanged at 99.54% of lines and 98.52% of branches, and the
+bench's runs take 8.5 s together. The top's survivors left are the three
+others of the all draw and the control survivor in the pool engine, as listed
+before. With the relay backlog round in ``corners`` the same command ends in
+``ERROR mutants`` (``build/signoff/top.ci``), so the figures above come from
+the bench without that round.

@@ -1,0 +1,139 @@
+Vector-mode hit latency under a relay backlog
+=============================================
+
+The specification gave 13 cycles for a vector-mode hit while the pool relay
+has no backlog, against a bound of 14, and no mechanism that keeps a hit within
+14 cycles when the relay has one. The ``corners`` run reached 14, the bound
+itself. The ``corners`` run now ends with a round that loads the relay as hard
+as the ports allow, and the round fails: a vector-mode hit answers 15 cycles
+after acceptance. The RTL was not changed, so the round stays in as a failing
+test.
+
+The round
+---------
+
+After a reset, each bank gets four vector-mode lines for hits and one removal
+line that all 48 agents share. For 3,000 cycles both ports keep three requests
+queued. Three requests in four are vector-mode hits on a random line of a
+random bank, each by the next agent. The fourth goes to the removal line of a
+random bank, as an evict clean from a random agent above 2 that holds the line
+or as a new read from one that left it, so the sharer count never reaches
+zero. Halfway through, the watermark is set one above the free count for 300
+cycles, which starts recalls. The round draws from a seed of its own, so the
+rounds before it in ``corners`` do not move its traffic.
+
+Every vector-mode hit is held to 14 cycles. Until the watermark changes the
+bench model does this, as for every hit that it takes as a vector-mode hit.
+After it the model takes no hit as one, and the round checks every read shared
+of a hit line itself, leaving out the lines that a recall invalidated.
+
+Result
+------
+
+``make sim THREADS=4`` at commit 9fd067d with the bench of this record, build
+folder ``build/sim``, passes eleven runs and fails ``corners``::
+
+    FAIL  +test=corners (build/sim/verilator/run8.log)
+    BENCH FAIL read shared of line 00000304378 by agent 6 answered 15 cycles after acceptance, bound 14 (cycle 12702)
+
+The sign-off command's run of the bench, coverage and mutant checks on the
+same worktree fails for the same reason::
+
+    signoff run signoff/betelgeuse_dir.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/top.ci
+
+    FAIL  bench        14 of 15 items passed, 118 s
+    ERROR coverage     1 of 2 items passed, 118 s
+    ERROR mutants      0 of 1 items passed, 200 s
+            error run: with no mutant on, run test=corners of betelgeuse_dir_tb does not pass on the RTL as Yosys reads it
+
+The bench's twelve runs took 8.5 s together, under the 40 s limit. The figure
+``bench_vector_hit_latency`` is 13, and so is its maximum over the runs,
+because ``corners`` stops at the late hit and prints no figure.
+
+The model stops the run at the first late hit. To see how far the round goes,
+a copy of the bench model that prints a late answer (``LATE``) instead of
+failing was built outside the project, with the rest of the bench unchanged.
+Its ``corners`` run gives::
+
+    LATE read shared of line 00000304378 by agent 6 answered 15 cycles after acceptance, bound 14
+    LATE read shared of line 00000304382 by agent 20 answered 15 cycles after acceptance, bound 14
+    LATE read shared of line 00000304379 by agent 41 answered 15 cycles after acceptance, bound 14
+    relay backlog: 1942 vector-mode hits and 347 removals over 3000 cycles, 2 recalled lines; 1814 hits checked, 4 later than 14 cycles, worst 15
+
+With ``+seed=2`` to ``+seed=17``, which move the round's seed too, the round
+had hits later than 14 cycles in 9 of the 16 runs, and the latest answered
+after 16 cycles (``+seed=5``).
+
+Cause
+-----
+
+A hit is late when its add-sharer waits in the relay. The trace below comes
+from the failing run, with the relay's buffers and lanes and the crossbar's
+dispatches printed from inside the design by a probe that was compiled with
+the bench only for this purpose. Cycles count from the dispatch of the late
+hit, a read shared of line ``00000304378`` by agent 6 on port 0, in bank 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - -3, -2
+     - port 0, then port 1 dispatch an evict clean of bank 0's removal line
+   * - 0
+     - port 0 dispatches the hit (acceptance)
+   * - 4
+     - the first removal enters bank 0's relay buffer, which it leaves in the
+       next cycle
+   * - 5
+     - the second removal enters bank 0's buffer, and add-sharers of banks 2
+       and 3 enter theirs: three operations for two lanes
+   * - 6
+     - both lanes take the add-sharers; the removal waits, and the hit's
+       add-sharer enters bank 0's buffer behind it
+   * - 7
+     - the removal leaves; the add-sharer, due to leave now, waits
+   * - 8
+     - the add-sharer is at the head beside add-sharers of banks 1 and 3, and
+       round robin gives the lanes to banks 1 and 3
+   * - 9
+     - the add-sharer leaves, two cycles late
+   * - 15
+     - the response, one cycle after the bound
+
+The add-sharer waited two cycles in the relay, and its response reached the
+response merge after the slot that its hold-back had freed. The two
+vector-mode hits that port 0 accepted next took that slot and the one after it
+and answered in 12 cycles, and the late response took the third.
+
+Two properties of the relay combine. Removals, allocations, invalidate-alls and
+frees leave the bank from in-flight entries a cycle or more after their
+decision, so more than two operations can reach the relay in one cycle although
+the crossbar dispatches two. An operation that loses the lane holds back the
+add-sharers behind it in its bank's buffer, and add-sharers are preferred only
+when they are at a buffer's head. Nothing stops a dispatch while an add-sharer
+waits, and the port's later slots are already taken by later dispatches.
+
+Fix not made
+------------
+
+A fix is not small. It needs either a relay path on which an add-sharer with a
+response never waits behind another operation (for example a buffer of its own
+in each bank, with credits of its own), or a stop of the crossbar that covers
+the relay as well as the update queues. Either changes the top's own logic and
+so its layout, which is released. The specification now states the conditions
+of the 13 cycles and that the bound of 14 is not kept under a relay backlog
+(Acceptance, pipeline and latency). The round stays in ``corners`` and fails
+until the relay is changed.
+
+Not checked
+-----------
+
+* The worst latency that the relay can cause was not bounded. The round and
+  the seeds above give 16 at most, and the passing runs 13.
+* The round was not run on the netlists or in the four-state simulator.
+* In one scratch run of the round with two in five requests on the removal
+  lines, a recall of a removal line invalidated an agent whose evict clean had
+  been answered 45 cycles before, and the bench model, which no longer lists
+  such an agent, failed the run. Whether the model or the design is wrong there
+  was not decided; the round as committed does not meet it.
