@@ -8,7 +8,9 @@ in the specification, and the last column names the top-level testbench run
 (``+test=NAME``) or the flow check that covers it. Findings DR1 to DR23 come
 from the first review, DR24 to DR29 from a second review of the plan. All six
 of the second review's cases hold for the plan as written and are fixed in the
-specification.
+specification. DR30 and DR31 come from a review of release 1.0, whose bench
+never raised ``pool_hold`` at the top and never loaded the relay from all
+banks at once. DR31 is fixed only in part and stays open.
 
 The testbench checks every response, snoop and miss hint against its
 reference model in every run, so the runs named below add the sequence that
@@ -153,9 +155,11 @@ case (Protocol models, Runs).
        vector-mode reads (rule 2).
      - ``vector``: eight readers sent within eight cycles, each answered
        within 14. The bank's in-flight stop holds the last reader until the
-       first pool answers return, and the run fails unless at least six of
-       the seven later readers are accepted before the reader ahead of them
-       is answered (six are). Message model (rule 2).
+       first pool answers return. The run fails unless exactly seven readers
+       are accepted before the stop, and at least six of the seven later
+       readers before the reader ahead of them is answered, both derived
+       from the stop rule of Acceptance, pipeline and latency. Message model
+       (rule 2).
    * - DR11
      - serious
      - All sharers of a vector-mode line evict and the empty vector stays
@@ -214,8 +218,9 @@ case (Protocol models, Runs).
        hits to the other banks fill port 1, for eight lines: each stream
        reaches six hits back to back, and port 1 must never stop, so no
        ``pool_hold`` rises (Specification, Pool operations). The lines are
-       allocated one at a time and lie two in each pool SRAM only because the
-       allocator turns to the next SRAM after every grant.
+       allocated one at a time and lie two in each pool SRAM because the
+       first SRAM that the allocator tries moves on by one with every grant
+       (Specification, Pool operations).
    * - DR17
      - minor
      - A forwarded read finds no free slot while both ports hit every cycle.
@@ -260,10 +265,11 @@ case (Protocol models, Runs).
      - ``recall``: after a reset, 24 read owns of one line with slow
        acknowledgments, and the watermark written as 1,024 once four of them
        are accepted, so that the bank's eight vectors are recalled at once.
-       The run fails unless eight read owns of the line, one for each
+       The run fails unless exactly eight read owns of the line, one for each
        in-flight entry, are accepted and not yet answered when the first
-       recall shows (eight are). Message model, which holds the recall table
-       beside the in-flight entries.
+       recall shows, as the stop rule of Acceptance, pipeline and latency
+       gives. Message model, which holds the recall table beside the
+       in-flight entries.
    * - DR22
      - minor
      - The order of requests to one line from different ports was undefined.
@@ -359,5 +365,32 @@ case (Protocol models, Runs).
        operations already in flight, so every accepted vector-mode hit finds
        room (Specification, Pool operations).
      - ``vector``: every hit of the 400-cycle run within 14. The vectors are
-       allocated one at a time, and the run assumes that the allocator hands
-       out indices in order.
+       allocated one at a time, so they follow the allocator's order of
+       Pool operations in the specification.
+   * - DR30
+     - moderate
+     - No top run raised ``pool_hold`` where a check could see it, so the
+       crossbar's stop on a full update queue was never judged at the level
+       that owns it (the mutant ``~pool_hold`` stuck at 1 survived).
+     - None needed in the design: ``pool_hold`` rises at four occupied entries
+       of an update queue and stops dispatch (Specification, Pool operations).
+     - ``vector``: six vector-mode lines in one pool SRAM loaded from one
+       port, each port in turn; the other port must be stopped, the load
+       port must take nothing while it is, every vector-mode hit must answer
+       within 14 and the stopped port must take at least 8 requests after its
+       last stop.
+   * - DR31
+     - serious
+     - Vector-mode hits on all four banks from both ports in every cycle,
+       mixed with removals and a recall, answer 15 and 16 cycles after
+       acceptance: an add-sharer waits behind an older removal in its bank's
+       relay buffer, or beside add-sharers of two other banks, and its
+       response misses the slot that its hold-back freed.
+     - In part: an add-sharer with a response leaves its bank's relay buffer
+       ahead of older operations of other kinds (Specification, Acceptance,
+       pipeline and latency). Open: three add-sharers in one cycle, one of
+       them delayed in its bank, still give 15.
+     - ``corners``: 3,000 cycles of that load with its own seed, every
+       vector-mode hit within 14. Seven of sixteen other seeds give 15 (run
+       record ``relay_backlog``), so the bound is not met under a relay
+       backlog.

@@ -413,11 +413,11 @@ them.
        vector-hit notice, and the hold-back and the response follow it by that
        wait
    * - relay register to the pool input register in one cycle
-     - two lanes from different banks; add-sharers with a response go first,
-       round robin within each kind
-     - the add-sharer waits while an older operation of its bank is at the
-       head of the bank's relay buffer, or while two other banks offer
-       add-sharers
+     - two lanes from different banks; an add-sharer with a response leaves
+       its bank's relay buffer ahead of older operations of other kinds, and
+       such add-sharers go first, round robin within each kind
+     - the add-sharer waits while two other banks offer add-sharers with a
+       response
    * - room for the response
      - an add-sharer with a response leaves the relay only while the 8-entry
        vector-response queue of its port has room for it and for those already
@@ -435,16 +435,27 @@ them.
 
 Removals, allocations, invalidate-alls and frees leave the bank from in-flight
 entries, a cycle or more after their decision, so more than two operations can
-reach the relay in one cycle although the crossbar dispatches two. The one
-that loses a lane holds back the add-sharers behind it in its bank's buffer.
-An add-sharer that waits in the relay reaches the merge after the slot that
-its hold-back freed. On a port that takes a request in every cycle the next
-free slots belong to later vector-mode hits, which the late response displaces
-in turn, and the last response of such a run waits for a later hold-back or
-for the starvation hold-back after 16 cycles. The bound of 14 is therefore not
-kept while the relay has a backlog. With vector-mode hits on all four banks
-from both ports, mixed with removals, the ``corners`` run answers a vector-mode
-hit 15 cycles after acceptance (``make sim``, run record ``relay_backlog``).
+reach the relay in one cycle although the crossbar dispatches two. Each bank's
+relay buffer therefore lets an add-sharer with a response leave ahead of the
+older operations of its bank, oldest add-sharer first. Add-sharers keep their
+order among themselves, as do the other operations. An add-sharer with a
+response can pass only operations of other lines or an add-sharer without a
+response of its own line, which adds another agent to the same vector, because
+the bank holds a later request to a line behind every other unanswered pool
+operation of that line (rule 2).
+
+An add-sharer still waits when add-sharers of three banks reach the relay in
+one cycle, which needs one of them to have waited in its bank. An add-sharer
+that waits in the relay reaches the merge after the slot that its hold-back
+freed. On a port that takes a request in every cycle the next free slots belong
+to later vector-mode hits, which the late response displaces in turn, and the
+last response of such a run waits for a later hold-back or for the starvation
+hold-back after 16 cycles. The bound of 14 is therefore not kept while the
+relay has a backlog of add-sharers. The ``corners`` run loads the relay with
+vector-mode hits on all four banks from both ports, mixed with removals and a
+recall, and answers every hit within 14 cycles. The same load with other seeds
+answered one or two hits in 15 cycles in 7 of 16 runs (run record
+``relay_backlog``).
 
 The crossbar dispatches to a bank only while it holds no ``sched_stop``, no
 ``sched_free`` of the current cycle and no ``pool_hold``, and on a port only

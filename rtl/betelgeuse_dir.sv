@@ -463,7 +463,6 @@ module betelgeuse_dir
   ) u_relay (
     .clk            (clk),
     .rst_n          (reset_copy[RESET_RELAY]),
-    .scan_en        (scan_en),
     .bank_pq_valid  (bank_pq_valid),
     .bank_pq_data   (bank_pq_data),
     .bank_pq_credit (bank_pq_credit),

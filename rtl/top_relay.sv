@@ -5,7 +5,6 @@ module top_relay
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  scan_en,
   input  logic [3:0]            bank_pq_valid,
   input  logic [3:0][PQ_W-1:0]  bank_pq_data,
   output logic [3:0]            bank_pq_credit,
@@ -32,7 +31,6 @@ module top_relay
 
   logic [3:0][FILL_W-1:0] buffer_count;
   logic [3:0][PQ_W-1:0] buffer_head;
-  logic [3:0] buffer_taken;
   pool_op_t [3:0] head_op;
   logic [3:0] head_vector;
   logic [3:0] eligible;
@@ -52,26 +50,23 @@ module top_relay
   logic [1:0][1:0] lane_bank;
   logic [1:0][1:0] arrived;
 
-  // one buffer of PQ_CREDITS operations per bank
+  // one buffer of PQ_CREDITS operations per bank, from which a vector-mode hit's add-sharer leaves
+  // ahead of older operations of other kinds. The bank holds a later request to a line behind its
+  // unanswered pool operations, except behind an add-sharer, so an add-sharer passes only
+  // operations of other lines or another agent's add-sharer to the same vector.
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    top_fifo #(
-      .WIDTH  (PQ_W),
-      .DEPTH  (PQ_CREDITS),
-      .WRITES (1)
-    ) u_buffer (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .push_valid (bank_pq_valid[b]),
-      .push_data  (bank_pq_data[b]),
-      .push_taken (buffer_taken[b]),
-      .pop        (pop[b]),
-      .count      (buffer_count[b]),
-      .head       (buffer_head[b])
+    top_relay_buffer u_buffer (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .push_valid  (bank_pq_valid[b]),
+      .push_data   (bank_pq_data[b]),
+      .pop         (pop[b]),
+      .count       (buffer_count[b]),
+      .head        (buffer_head[b]),
+      .head_vector (head_vector[b])
     );
 
     assign head_op[b] = pool_op_t'(buffer_head[b]);
-    assign head_vector[b] = (head_op[b].op == PQ_ADD) & head_op[b].respond;
     assign eligible[b] = (buffer_count[b] != '0) & (~head_vector[b] | vector_room[head_op[b].port]);
   end
 
@@ -168,6 +163,5 @@ module top_relay
   // checks
   lanes_from_different_banks: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pq0_valid && pq1_valid |-> pq0_bank != pq1_bank);
   lane1_only_with_lane0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pq1_valid |-> pq0_valid);
-  buffer_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) buffer_taken == bank_pq_valid);
 
 endmodule

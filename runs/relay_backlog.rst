@@ -5,9 +5,11 @@ The specification gave 13 cycles for a vector-mode hit while the pool relay
 has no backlog, against a bound of 14, and no mechanism that keeps a hit within
 14 cycles when the relay has one. The ``corners`` run reached 14, the bound
 itself. The ``corners`` run now ends with a round that loads the relay as hard
-as the ports allow, and the round fails: a vector-mode hit answers 15 cycles
-after acceptance. The RTL was not changed, so the round stays in as a failing
-test.
+as the ports allow. On the frozen RTL the round failed: a vector-mode hit
+answered 15 cycles after acceptance. The relay's buffers were changed so that
+an add-sharer with a response no longer waits behind older operations of its
+bank, and the round passes, but the same round with other seeds still answers
+some hits in 15 cycles.
 
 The round
 ---------
@@ -27,8 +29,8 @@ bench model does this, as for every hit that it takes as a vector-mode hit.
 After it the model takes no hit as one, and the round checks every read shared
 of a hit line itself, leaving out the lines that a recall invalidated.
 
-Result
-------
+Result on the frozen RTL
+------------------------
 
 ``make sim THREADS=4`` at commit 9fd067d with the bench of this record, build
 folder ``build/sim``, passes eleven runs and fails ``corners``::
@@ -114,23 +116,66 @@ add-sharers behind it in its bank's buffer, and add-sharers are preferred only
 when they are at a buffer's head. Nothing stops a dispatch while an add-sharer
 waits, and the port's later slots are already taken by later dispatches.
 
-Fix not made
-------------
+Fix
+---
 
-A fix is not small. It needs either a relay path on which an add-sharer with a
-response never waits behind another operation (for example a buffer of its own
-in each bank, with credits of its own), or a stop of the crossbar that covers
-the relay as well as the update queues. Either changes the top's own logic and
-so its layout, which is released. The specification now states the conditions
-of the 13 cycles and that the bound of 14 is not kept under a relay backlog
-(Acceptance, pipeline and latency). The round stays in ``corners`` and fails
-until the relay is changed.
+The plan asks the relay for two operations per cycle with vector-mode hits
+first, and the first cause above defeats that order: an add-sharer with a
+response waits behind an older removal at the head of its bank's buffer. Each
+bank's buffer is now ``rtl/top_relay_buffer.sv``, a queue of ``PQ_CREDITS``
+entries from which the oldest add-sharer with a response leaves first, and
+otherwise the oldest operation. A pop closes the gap, and the credits are
+unchanged, so no bank port changes. Add-sharers keep their order among
+themselves and so do the other operations. An add-sharer can pass only
+operations of other lines or another agent's add-sharer without a response to
+the same vector, because the bank holds a later request to a line behind its
+other unanswered pool operations (specification, Ordering rules and hazards,
+rule 2). The change is confined to the top.
+
+.. list-table:: Vector-mode hits later than 14 cycles in the relay backlog round
+   :header-rows: 1
+
+   * - run
+     - frozen RTL
+     - relay buffer with add-sharers first
+   * - ``corners``, the round's own seed
+     - 4 hits, worst 15 (fails)
+     - none, worst 14 (passes)
+   * - ``corners`` with ``+seed=2`` to ``+seed=17``
+     - 9 of 16 runs, worst 16
+     - 7 of 16 runs (seeds 4, 5, 6, 8, 9, 14, 16), worst 15
+
+With the fix, ``make sim THREADS=4`` passes all twelve runs, and the round
+prints::
+
+    relay backlog: 1930 vector-mode hits and 344 removals over 3000 cycles, 2 recalled lines; 1799 hits checked, 0 later than 14 cycles, worst 14
+
+The seeds were run with the bench binary of that build, ``+test=corners
++seed=N``, one run each. In the failing ones the bench stops at the first late
+hit, so the count of late hits in them is not known, and each gave 15.
+
+Remaining cause
+---------------
+
+A probe of the relay, compiled with the bench only, shows the late hit of
+``+seed=4`` (a read shared of line ``00000300372`` by agent 38, answered at
+cycle 13715). Three add-sharers with a response entered the relay buffers of
+banks 0, 1 and 2 in one cycle, and round robin gave the two lanes to banks 0
+and 1. The add-sharer of bank 2 left one cycle later, and its response took
+the next free slot after the one that its hold-back had freed. Since the
+crossbar dispatches two requests a cycle, one of the three add-sharers must
+have waited in its bank, for example for a relay credit; which one, and why,
+was not traced. Keeping the bound in that case needs either that the bank
+never delays an add-sharer with a response, which changes the bank partition,
+or a second free slot for a late response, which costs dispatch slots. Neither
+was made in this release, and the bound of 14 stays open under a relay
+backlog (specification, Acceptance, pipeline and latency).
 
 Not checked
 -----------
 
-* The worst latency that the relay can cause was not bounded. The round and
-  the seeds above give 16 at most, and the passing runs 13.
+* The worst latency that the relay can cause was not bounded. With the fix,
+  the round and the seeds above give 15 at most.
 * The round was not run on the netlists or in the four-state simulator.
 * In one scratch run of the round with two in five requests on the removal
   lines, a recall of a removal line invalidated an agent whose evict clean had
