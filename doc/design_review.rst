@@ -388,8 +388,8 @@ case (Protocol models, Runs).
        response misses the slot that its hold-back freed.
      - In part: an add-sharer with a response leaves its bank's relay buffer
        ahead of older operations of other kinds (Specification, Acceptance,
-       pipeline and latency). Open: three add-sharers in one cycle, one of
-       them delayed in its bank, still give 15.
+       pipeline and latency). Open: add-sharers of three banks in one cycle,
+       one of them decided later than its dispatch allows, still give 15.
      - ``corners``: 3,000 cycles of that load with its own seed, every
        vector-mode hit within 14. Seven of sixteen other seeds give 15 (run
        record ``relay_backlog``), so the bound is not met under a relay

@@ -445,7 +445,8 @@ the bank holds a later request to a line behind every other unanswered pool
 operation of that line (rule 2).
 
 An add-sharer still waits when add-sharers of three banks reach the relay in
-one cycle, which needs one of them to have waited in its bank. An add-sharer
+one cycle, which needs one of the three requests to have been decided later
+than four cycles after its dispatch, for example after a replay. An add-sharer
 that waits in the relay reaches the merge after the slot that its hold-back
 freed. On a port that takes a request in every cycle the next free slots belong
 to later vector-mode hits, which the late response displaces in turn, and the

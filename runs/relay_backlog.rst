@@ -157,19 +157,23 @@ hit, so the count of late hits in them is not known, and each gave 15.
 Remaining cause
 ---------------
 
-A probe of the relay, compiled with the bench only, shows the late hit of
-``+seed=4`` (a read shared of line ``00000300372`` by agent 38, answered at
-cycle 13715). Three add-sharers with a response entered the relay buffers of
-banks 0, 1 and 2 in one cycle, and round robin gave the two lanes to banks 0
-and 1. The add-sharer of bank 2 left one cycle later, and its response took
-the next free slot after the one that its hold-back had freed. Since the
-crossbar dispatches two requests a cycle, one of the three add-sharers must
-have waited in its bank, for example for a relay credit; which one, and why,
-was not traced. Keeping the bound in that case needs either that the bank
-never delays an add-sharer with a response, which changes the bank partition,
-or a second free slot for a late response, which costs dispatch slots. Neither
-was made in this release, and the bound of 14 stays open under a relay
-backlog (specification, Acceptance, pipeline and latency).
+A probe of the relay and of each bank's output register, compiled with the
+bench only, shows the late hit of ``+seed=4`` (a read shared of line
+``00000300372`` by agent 38, answered at cycle 13715). In one cycle banks 0, 1
+and 2 each sent an add-sharer with a response from their decision, each with
+relay credits to spare, so none of them waited for a credit. The three entered
+the relay buffers together, round robin gave the two lanes to banks 0 and 1,
+and the add-sharer of bank 2 left one cycle later. Its response took the next
+free slot after the one that its hold-back had freed. Three decisions of
+vector-mode hits in one cycle need one request that did not follow its
+dispatch by the pipeline's fixed four cycles, for example one that waited in
+its bank and was replayed (specification, Ordering rules and hazards, rule 2);
+which of the three it was was not traced. Keeping the bound then needs either
+a third lane into the pool, which changes the pool partition, a bank that
+never decides a replayed vector-mode hit beside two dispatched ones, which
+changes the bank partition, or a second free slot for a late response, which
+costs dispatch slots. None was made in this release, and the bound of 14 stays
+open under a relay backlog (specification, Acceptance, pipeline and latency).
 
 Not checked
 -----------
