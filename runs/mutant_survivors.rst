@@ -179,18 +179,19 @@ checked the witness alone.
 The ``vector`` run now ends with the pool hold rounds of the run record
 ``bench_directed_counts``. A round fails if the load port takes a request in a
 cycle in which ``pool_hold`` stops the witness port, and that catches the
-mutant. The draw is unchanged. It was repeated with the ``corners`` run
-without its relay backlog round (run record ``relay_backlog``), because with
-that round the run fails with no mutant on, and the sign-off command then
-judges no mutant::
+mutant. The draw is unchanged.
 
-    signoff run signoff/betelgeuse_dir.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/top_hold2.ci
+On the frozen RTL the ``corners`` run failed its relay backlog round (run
+record ``relay_backlog``), and the sign-off command then judges no mutant, so
+the draw was first repeated without that round
+(``build/signoff/top_hold2.ci``). With the relay's buffers changed, the round
+passes and the draw ran on the whole bench at commit dfb1719::
 
-    PASS  bench        15 of 15 items passed, 135 s
-    PASS  coverage     5 of 5 items passed, 140 s
-    PASS  mutants      2 of 2 items passed, 771 s
+    signoff run signoff/betelgeuse_dir.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/top.pre
 
-    21,all,caught,test=vector,"rtl/top_crossbar.sv:144: '~pool_hold' stuck at 1, in the logic of u_crossbar.target_ready"
+    PASS  bench        15 of 15 items passed, 92 s
+    PASS  coverage     5 of 5 items passed, 99 s
+    PASS  mutants      2 of 2 items passed, 603 s
 
 .. list-table::
    :header-rows: 1
@@ -206,9 +207,11 @@ judges no mutant::
      - 19 of 20
      - 26 and 14
 
-Coverage is unchanged at 99.54% of lines and 98.52% of branches, and the
-bench's runs take 8.5 s together. The top's survivors left are the three
-others of the all draw and the control survivor in the pool engine, as listed
-before. With the relay backlog round in ``corners`` the same command ends in
-``ERROR mutants`` (``build/signoff/top.ci``), so the figures above come from
-the bench without that round.
+Mutant 21 (``rtl/top_crossbar.sv:144: '~pool_hold' stuck at 1``) is caught by
+``test=vector``. The top's survivors left are the three others of the all draw
+(``bank_decision.sv:244``, ``bank_inflight.sv:316`` and ``pool_ops.sv:115``)
+and the control survivor in the pool engine (``pool_engine.sv:402``), as
+listed before. Coverage rose from 99.54% to 99.90% of lines and from 98.52%
+to 99.02% of branches. The new rounds reach three points that no run had
+reached: a remove-sharer under recall (``pool_ops.sv:124``) and the crossbar's
+hold-back of a starved response (``top_crossbar.sv:133`` and ``:135``).
