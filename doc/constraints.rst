@@ -233,6 +233,15 @@ keeps the hold check at each port and asks more of the partition than the
 flat layout, whose earliest boundary arrival at FF leaves at least 38 ps of
 hold slack.
 
+The top of release 1.0.1 (commit dfb1719) was laid out around the same
+budgets. One outside time of its flat run lies over its budget: the relay's
+buffers take each bank's ``pq_valid`` into their write enables, and
+``u_bank3``'s needs 824.7 ps against the 800 ps of the bank's pool outputs
+(722.4 ps in release 1.0). The flat timing meets that pin with +194.2 ps, so
+the slice is not affected, but the bank's own constraints allow the outside
+24.7 ps less than this top takes. The budgets were not changed in this
+release.
+
 Budgets by level
 ----------------
 

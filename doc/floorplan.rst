@@ -19,7 +19,11 @@ The figures in this document are those of the closing layout (commit
 9ac64fa), built from an empty build folder with ``make -j2 THREADS=4``, on
 which the whole sign-off runs of both partitions and of the top passed. The
 closing ``make -j2 signoff`` at commit 2b787e7 rebuilt this layout exactly.
-A figure from any other run names that run.
+A figure from any other run names that run. Release 1.0.1 (commit dfb1719)
+changed the relay's buffers at the top, so its top was placed and routed
+anew, while the partitions' layouts stayed the same, DEF for DEF. The top's
+figures of release 1.0.1 are given in the integration notes and the whole
+sign-off record.
 
 .. list-table:: Targets
    :header-rows: 1

@@ -9,11 +9,12 @@ The partitions inside it (four ``dir_bank`` and one ``dir_pool``) are signed
 off and delivered with it, and need no work at the die level. The supply
 enters from the die's bumps on the slice's M9 straps.
 
-The figures below are those of the closing layout (commit 9ac64fa) of all
-three levels, on which the whole sign-off runs of both partitions and of the
-top passed. The closing ``make -j2 signoff`` at commit 2b787e7 rebuilt this
-layout exactly, DEF for DEF, and its whole runs and release runs passed on it
-(run record "Whole sign-off of every level"). Each table or sentence names the run that gave its figures, and
+The figures below are those of the layout of release 1.0.1, built by the
+closing ``make -j2 signoff`` at commit dfb1719 from an empty build folder, on
+which the whole sign-off runs of both partitions and of the top and the
+release runs passed (run record "Whole sign-off of every level"). The
+partitions' layouts are those of release 1.0 (commit 2b787e7), DEF for DEF.
+Each table or sentence names the run that gave its figures, and
 the section Runs gives the command and layout of each run. Figures that rest
 on the SRAMs' typical-only models or on a partition's abstract or timing view
 are marked as estimates.
@@ -78,12 +79,12 @@ from the mean clock arrival at the slice's registers (see Port timing).
    * - ``req0_valid``, ``req0_data[71:0]``, ``req1_valid``, ``req1_data[71:0]``
      - in
      - M4, M6
-     - 183.46 to 208.92
+     - 183.46 to 210.08
      - 500
    * - ``req0_credit``, ``req1_credit``
      - out
      - M6
-     - 183.42 to 185.50
+     - 183.42 to 184.99
      - 550
    * - ``rsp0_credit``, ``rsp1_credit``
      - in
@@ -117,12 +118,12 @@ from the mean clock arrival at the slice's registers (see Port timing).
    * - ``snp_credit``
      - in
      - M3
-     - 100.58 to 100.60
+     - 104.11 to 104.13
      - 600
    * - ``snp_valid``, ``snp_data[79:0]``
      - out
      - M3, M5, M7
-     - 101.25 to 108.22
+     - 101.57 to 108.22
      - 650
    * - ``ack_credit``
      - out
@@ -154,8 +155,8 @@ edge, so the spans of neighbouring groups overlap. The south pins stand in
 the 9.3 um between the pool and bank 2, and the west pins beside the spine,
 above the pool. The floorplan fixes the span of each pin group, and the pin
 placer chooses each pin's place inside it, so a pin can move within its
-group's span from one layout to the next. Against the layout of commit
-8904bdb, the request pins and the snoop pins moved in this way.
+group's span from one layout to the next. Against the layout of release 1.0,
+the request pins and the snoop pins moved in this way.
 
 Supply
 ------
@@ -263,18 +264,18 @@ macros. Every figure that holds SRAM power is an estimate.
      - 10.0
      - 23.65
    * - the top's standard cells
-     - 5.63
+     - 7.87
      -
      -
-     - 5.63
+     - 7.87
    * - ``betelgeuse_dir``
-     - 31.31
+     - 33.55
      - 46.79
      - 74.0
-     - 152.10
+     - 154.34
 
 The top takes each partition at the power of its own sign-off run. The
-workload's energy is 942.1 nJ.
+workload's energy is 955.9 nJ.
 
 Clock
 -----
@@ -284,8 +285,7 @@ registers and the partitions' clock pins. It reaches each partition's pin
 earlier than the top's registers by the insertion delay that the partition's
 timing view gives. Once the tree is built, the top's clock stage puts delay
 buffers ahead of the partition pins that the tree reaches too early, a
-``BUFx4`` each ahead of banks 0 and 2 and a ``BUFx2`` ahead of the pool in the
-closing layout. The constraints apply 35 ps of setup and 8 ps of hold
+``BUFx4`` each ahead of bank 0 and the pool in the layout of release 1.0.1. The constraints apply 35 ps of setup and 8 ps of hold
 uncertainty and 5 % on-chip variation.
 
 .. list-table:: Clock at the top's registers, propagated through the routed tree (run: top sign-off)
@@ -294,28 +294,29 @@ uncertainty and 5 % on-chip variation.
    * - corner
      - insertion delay, mean at the top's registers
      - skew at the 437 port registers, worst from the mean
-     - skew over the top's 7,316 registers
+     - skew over the top's 7,288 registers
    * - SS (0.63 V, 100 C)
-     - 409 ps
-     - 27 ps
-     - 73 ps
+     - 398 ps
+     - 8 ps
+     - 23 ps
    * - TT (0.7 V, 25 C)
-     - 303 ps
-     - 21 ps
+     - 296 ps
+     - 11 ps
      -
    * - FF (0.77 V, 0 C)
-     - 243 ps
-     - 17 ps
+     - 238 ps
+     - 12 ps
      -
 
 The port registers are those that face a port of the slice. Sign-off allows
-their skew up to 62.5 ps, and their worst is a miss-hint data register
-(``u_hint.mh_data[6]``) at 382 ps at SS, 27 ps before the mean. The worst
-clock slew is 28 ps at TT. Over all 30,450 registers of the slice,
-partitions included, the mean insertion delay is 414.4 ps at SS and
-250.9 ps at FF, and the skew over the registers and the 20 SRAM clock pins
-is 67.3 ps and 46.4 ps (run: clock report). Each partition's register mean
-lies within 20 ps of the top's, the pool's furthest at +19.8 ps at SS.
+their skew up to 62.5 ps, and their worst at SS is the schedule-free register
+of bank 3's channel (``u_bank3_channel.spine_sched_free``) at 406 ps, 8 ps
+after the mean. The worst clock slew is 26 ps at TT. Over all 30,422
+registers of the slice, partitions included, the mean insertion delay is
+402.7 ps at SS and 244.4 ps at FF, and the skew over the registers and the 20
+SRAM clock pins is 50.6 ps and 34.2 ps (run: clock report). Each partition's
+register mean lies within 20 ps of the top's, the pool's furthest at
++10.6 ps at SS.
 
 Port timing
 -----------
@@ -339,8 +340,9 @@ constraints.
 
 ``rst_n`` is asynchronous. Its paths from the pin to the reset synchronizer,
 the spine stage and the 13 reset copies are bounded at 500 ps without clock
-latency and have no hold check. At sign-off the bound leaves 107 ps at SS, at
-the copy of bank 3, 241 um east of the pin.
+latency and have no hold check. At sign-off the bound leaves 90.0 ps at SS, at
+the copy of bank 3, 158 um east of the pin, and it is the top's worst check
+at SS (run record "Top reset net").
 
 Sign-off met every port in both modes (run: top sign-off).
 
@@ -351,11 +353,11 @@ Sign-off met every port in both modes (run: top sign-off).
      - slack
      - port
    * - setup at SS
-     - +124.2 ps
+     - +164.0 ps
      - ``req0_credit``
    * - hold at FF
-     - +49.0 ps
-     - ``mh_data[39]``
+     - +70.7 ps
+     - ``mh_data[54]``
 
 Reset and start-up
 ------------------
@@ -451,14 +453,13 @@ the reset synchronizer and its distribution are not on any chain.
    * - 68 to 83
      - top
      - 16
-     - 456
-     - 456, and 457 at 71, 75, 79 and 83, inverting
+     - 454
+     - 455, inverting
 
-A load of the longest chain takes 457 shift cycles, 4.57 us at 10 ns. The
+A load of the longest chain takes 456 shift cycles, 4.56 us at 10 ns. The
 scan shift simulation shifted a pattern through all 84 chains of the routed
-netlists of the layout of commit 8904bdb, whose chains have these lengths,
-and each repeated it after its listed length, without delays (run: scan
-shift). It has not been run on the closing layout.
+netlists of this layout, and each repeated it after its listed length,
+without delays (run: scan shift).
 
 .. list-table:: Scan constraints
    :header-rows: 1
@@ -485,9 +486,9 @@ shift). It has not been run on the closing layout.
 In mode ``func`` the scan ports carry no data, since no flop takes
 ``scan_in`` with ``scan_en`` low, so their paths are bounded by one shift
 period and keep their hold checks. In mode ``shift`` sign-off left
-+6.834 ns of setup at SS from ``scan_en`` to a scan flop of ``u_ingress0``,
-+6.826 ns at ``scan_out[54]`` (an estimate, since the path starts in bank 3's
-timing view) and +20.0 ps of hold at FF (run: top sign-off). Capture at speed
++6.963 ns of setup at SS from ``scan_en`` to a scan flop of the pool's channel
+registers, +6.947 ns at ``scan_out[54]`` (an estimate, since the path starts in
+bank 3's timing view) and +16.4 ps of hold at FF (run: top sign-off). Capture at speed
 has not been constrained or run.
 
 Routing over the slice
@@ -514,8 +515,8 @@ other partitions have no signal wire over them.
      - wire
    * - ``u_bank0``
      - M7
-     - 518, two of them clock nets
-     - 68,107 um
+     - 500
+     - 65,728 um
    * - ``u_bank1``, ``u_bank2``, ``u_bank3``, ``u_pool``
      -
      - none
@@ -546,7 +547,9 @@ Hand-off files
    * - ``LEVEL.spef``
      - extracted wires of the level's nets
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - constraints of both modes
+     - constraints of both modes as plain SDC, each port delay counted from
+       the register clock pin that a comment names with the register mean
+       and the pin's arrival at SS, TT and FF
 
 A flat view of the slice takes the top's netlist and wires with those of
 each partition at its instance, ``u_bank0`` to ``u_bank3`` and ``u_pool``.
@@ -588,24 +591,27 @@ Limits of the views
    * - top timing
      - sign-off times the top with the partitions' Liberty views
      - the flat timing with every level's netlist and wires met too:
-       +55.9 ps of setup at SS and +20.4 ps of hold at FF, both inside the
-       pool (run: flat timing)
+       +55.9 ps of setup at SS inside the pool and +16.0 ps of hold at FF in
+       bank 2's channel registers (run: flat timing)
    * - partition budgets
      - the partitions' port budgets were set once from the flat timing of
        the layout of commit 8904bdb (constraints document, Partition
        budgets)
-     - every outside time of the closing layout lies within its budget, the
-       nearest the pool's operation lanes at 944.0 ps of 975 ps (run: port
-       budgets); no effect at the slice's pins
+     - in the layout of release 1.0.1 every outside time lies within its
+       budget but one: the bank's pool output ``pq_valid`` of ``u_bank3``
+       needs 824.7 ps outside against its budget of 800 ps, since the relay's
+       new buffers take it into their write enables. The flat timing meets
+       that pin with +194.2 ps, and the pool's lanes come next at 941.3 ps of
+       975 ps (run: port budgets); no effect at the slice's pins
    * - constraints
      - the hand-off SDC files are plain SDC: each port delay counts from one
        register clock pin (``-reference_pin``), whose late arrival at SS and
-       early arrival at FF lie within 0.11 ps of those of the pins that the
-       build constraints take at each corner, and a comment in the file gives
-       the register mean and the pin's arrival at SS, TT and FF
+       early arrival at FF come nearest those of the pins that the build
+       constraints take at each corner, and a comment in the file gives the
+       register mean and the pin's arrival at SS, TT and FF
      - read back without the sign-off installation, every port group's worst
        setup at SS and hold at FF equals that of the build constraints within
-       0.12 ps (run record "Hand-off views of every level")
+       0.50 ps in release 1.0.1 (run record "Hand-off views of every level")
    * - supply
      - static drop at the assumed bumps only
      - current density and dynamic drop have not been checked
@@ -617,15 +623,14 @@ Limits of the views
 The timing views agree with flat timing of every level's netlist and wires.
 Through the partitions' views, the worst setup at SS and hold at SS and FF of
 every port group in every bank context and in the pool lie within 2.0 ps of
-flat timing, and no view is more than 1.1 ps optimistic. The top's own view,
+flat timing, and no view is more than 1.2 ps optimistic. The top's own view,
 timed in a parent with an ideal clock at ``clk`` and the port constraints
-counted from that clock, lies within 3.0 ps of flat timing at every port
-group. Its ``rst_n`` arcs are written against the ideal clock, because the
-constraints bound that input without clock latency, and the bound reads 7.0 ps
-pessimistic (99.1 against 106.1 ps at SS). TT and mode ``shift`` were not
-compared. These figures come from ``make view-timing`` on the layout of
-commit 2b787e7, with the top's views written as the run record "Timing views
-against flat timing" describes.
+counted from that clock, lies within 1.8 ps of flat timing at every port
+group but ``rst_n``. Its ``rst_n`` arcs are written against the ideal clock,
+because the constraints bound that input without clock latency, and the bound
+reads 6.8 ps pessimistic (72.6 against 79.4 ps at SS). TT and mode ``shift``
+were not compared. These figures come from ``make view-timing`` in the
+closing ``make -j2 signoff`` of release 1.0.1 (commit dfb1719).
 
 Runs
 ----
@@ -638,36 +643,36 @@ Runs
      - commit and layout
      - record
    * - top layout
-     - ``make -j2 THREADS=4`` from an empty build folder, with the figures
+     - ``make -j2 signoff`` from an empty build folder, with the figures
        read from the top's DEF by ``scripts/integration_figures.tcl`` and
        from the pdn stage's ``bumps.toml``
-     - closing layout (commit 9ac64fa)
-     - Rebudget of the partitions
+     - release 1.0.1 (commit dfb1719)
+     - Whole sign-off of every level
    * - top sign-off
      - ``signoff run signoff/betelgeuse_dir.toml``, whole run
-     - closing layout (commit 9ac64fa)
+     - release 1.0.1 (commit dfb1719)
      - Whole sign-off of every level
    * - partition sign-off
      - ``signoff run signoff/dir_bank.toml`` and ``signoff/dir_pool.toml``,
        whole runs
-     - closing layout (commit 9ac64fa)
+     - release 1.0.1 (commit dfb1719), partitions as in release 1.0
      - Whole sign-off of every level
    * - clock report
      - ``make clock-report``
-     - closing layout (commit 9ac64fa)
-     - Top clock tree against the partitions
+     - release 1.0.1 (commit dfb1719)
+     - Whole sign-off of every level
    * - flat timing
      - ``make flat-timing``
-     - closing layout (commit 9ac64fa)
-     - Rebudget of the partitions
+     - release 1.0.1 (commit dfb1719)
+     - Whole sign-off of every level
    * - port budgets
      - ``make port-budgets``
-     - closing layout (commit 9ac64fa)
-     - Rebudget of the partitions
+     - release 1.0.1 (commit dfb1719)
+     - Whole sign-off of every level
    * - scan shift
      - ``make scan-shift``
-     - layout of commit 8904bdb
-     - Checks of the routed levels
+     - release 1.0.1 (commit dfb1719)
+     - Whole sign-off of every level
    * - start-up
      - ``scripts/reset_startup.sh build/reset_startup``
      - RTL of commit c2d915d

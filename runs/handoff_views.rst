@@ -463,6 +463,72 @@ difference over both modes is 0.09 ps for setup and 0.12 ps for hold. The constr
 and 3,693, bank 3,941 and 3,828, pool 4,712 and 4,599 for ``func`` and
 ``shift``).
 
+Release 1.0.1
+-------------
+
+The closing ``make -j2 signoff`` at commit dfb1719 ran ``make handoff`` on the
+layouts of release 1.0.1 in an empty build folder, with the rules of this
+record committed. It ended with::
+
+    handoff check: 237 passed, 0 failed
+
+The partitions' layouts equal those above, and so do their pins and figures.
+The top's reference pin is now ``u_relay.g_bank[2].u_buffer.entry[0][73]$_SDFFE_PP0P_/CLK``, at 403.1 ps at SS against a register
+mean of 401.2 ps, and 237.6 ps at FF against 238.6 ps. Its port groups, in ps
+(``build/handoff/ports.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``betelgeuse_dir`` port group
+     - setup at SS, hand-off
+     - setup at SS, build
+     - hold at FF, hand-off
+     - hold at FF, build
+   * - west inputs
+     - +398.57
+     - +398.08
+     - +22.31
+     - +21.81
+   * - west outputs
+     - +167.31
+     - +167.80
+     - +77.16
+     - +77.65
+   * - south inputs
+     - +238.74
+     - +238.25
+     - +32.03
+     - +31.53
+   * - south outputs
+     - +183.19
+     - +183.68
+     - +73.59
+     - +74.08
+   * - notch outputs
+     - +431.40
+     - +431.89
+     - +72.85
+     - +73.35
+   * - reset inputs
+     - +79.41
+     - +79.41
+     - none
+     - none
+   * - scan inputs
+     - +8580.35
+     - +8579.86
+     - +19.65
+     - +19.15
+   * - scan outputs
+     - +7835.77
+     - +7835.77
+     - +91.76
+     - +92.26
+
+The largest difference is 0.50 ps. ``make handoff-case`` ended with
+``handoff check: 180 passed, 10 failed`` and found its three bad inputs.
+
 Bad cases
 ---------
 

@@ -8,7 +8,9 @@ reset. Its path is bounded at 500 ps without clock latency, and its hold
 check is cut. The whole sign-off of the layout of commit 2b787e7 met the
 bound with 106.8 ps in mode ``shift`` at SS, through a chain of twelve
 buffers. This record gives the cause of that chain from the net's loads and
-their places, and why it stands.
+their places, and why it stands. The layout of release 1.0.1 (commit dfb1719),
+whose relay grew, has a different chain on the same net, described at the
+end.
 
 Loads and places
 ----------------
@@ -130,9 +132,60 @@ The bound holds with 106.1 ps at SS in mode ``func`` in ``make reset-tree`` and
 
 A placed tree from the pin, with a few large buffers on the upper layers,
 would shorten the path. It would change the top's placement and routing,
-whose closing run leaves the pool's clock offset 0.2 ps inside the clock
-report's limit, for a bound that is already met with a fifth of its length to
+whose run at commit 2b787e7 left the pool's clock offset 0.2 ps inside the
+clock report's limit, for a bound that was met with a fifth of its length to
 spare. It was not tried.
+
+Layout of release 1.0.1
+-----------------------
+
+The relay's buffers of commit dfb1719 changed the top's placement, and the
+repairs built another tree. ``make reset-tree`` in the closing
+``make -j2 signoff`` of that commit gives at SS:
+
+.. code-block:: text
+
+   rst_n at 0.0 238.7 um, corner SS: 10 buffers, 16 loads
+   depth    x_um    y_um   at_ps instance                                       cell
+   0        3.6   229.5       - input166                                       BUFx2_ASAP7_75t_L
+   1       19.9   229.5       -   load_slew20155                               BUFx3_ASAP7_75t_R
+   2       36.1   229.5       -     rebuffer7523                               BUFx3_ASAP7_75t_R
+   3       35.5   211.1   118.2       u_reset.rst_n[6]$_DFF_PN0_               DFFASRHQNx1_ASAP7_75t_R
+   3       36.2   213.3   117.7       u_reset.rst_n[0]$_DFF_PN0_               DFFASRHQNx1_ASAP7_75t_R
+   3       37.6   203.0   120.1       u_reset.rst_n[7]$_DFF_PN0_               DFFASRHQNx1_ASAP7_75t_R
+   3       36.1   203.3   120.0       u_reset.rst_n[5]$_DFF_PN0_               DFFASRHQNx1_ASAP7_75t_R
+   3       35.2   203.0   120.1       u_reset.rst_n[8]$_DFF_PN0_               DFFASRHQNx1_ASAP7_75t_R
+   3       56.9   203.3       -       load_slew6788                            BUFx2_ASAP7_75t_L
+   4       76.7   203.3       -         load_slew20157                         BUFx3_ASAP7_75t_R
+   5       96.0   202.8       -           load_slew13975                       BUFx3_ASAP7_75t_R
+   6       96.7   163.6       -             rebuffer926                        BUFx3_ASAP7_75t_R
+   7       96.6   146.1   302.9               u_reset.rst_n[4]$_DFF_PN0_       DFFASRHQNx1_ASAP7_75t_R
+   7       96.4   151.2   302.4               u_reset.rst_n[9]$_DFF_PN0_       DFFASRHQNx1_ASAP7_75t_R
+   7      103.2   145.5       -               load_slew20158                   BUFx3_ASAP7_75t_R
+   8      130.0   145.8       -                 load_slew19326                 BUFx2_ASAP7_75t_R
+   9      129.3   145.5   398.3                   u_reset.rst_n[2]$_DFF_PN0_   DFFASRHQNx1_ASAP7_75t_R
+   9      144.5   145.8       -                   load_slew20159               BUFx2_ASAP7_75t_R
+   10     158.2   145.8   443.9                     u_reset.rst_n[3]$_DFF_PN0_ DFFASRHQNx1_ASAP7_75t_L
+   8      102.5   145.8   349.6                 u_reset.rst_n[11]$_DFF_PN0_    DFFASRHQNx1_ASAP7_75t_R
+   6       96.0   213.8   244.1             u_reset.rst_n[1]$_DFF_PN0_         DFFASRHQNx1_ASAP7_75t_R
+   6       96.8   214.1   244.1             u_reset.rst_n[12]$_DFF_PN0_        DFFASRHQNx1_ASAP7_75t_R
+   6       96.3   194.4   245.4             u_reset.u_sync.stage$_DFF_PN0_     DFFASRHQNx1_ASAP7_75t_R
+   6       95.5   202.5   243.2             u_reset.rst_n_spine$_DFF_PN0_      DFFASRHQNx1_ASAP7_75t_R
+   6       97.3   194.1   245.6             u_reset.u_sync.rst_n$_DFF_PN0_     DFFASRHQNx1_ASAP7_75t_R
+   6       96.5   176.3   248.1             u_reset.rst_n[10]$_DFF_PN0_        DFFASRHQNx1_ASAP7_75t_R
+
+Copy 3 now stands at x 158.2 um, 83 um nearer the pin, but its tail is made
+of ``BUFx2`` and ``BUFx3`` cells behind a ``BUFx2`` at the pin, and it is
+reached at 443.9 ps (216.7 ps at FF). The whole sign-off of that run gives the
+bound 89.96 ps of slack at SS in both modes (recovery of copy 3), 225.7 ps at
+TT and 300.5 ps at FF, and the flat timing 79.4 ps at SS. The bound is now the
+worst check of the top at SS.
+
+The chain stands for the reasons above, but the two layouts show that the
+generic repairs give this net a different tree each time, with 17 ps less
+slack in the second. A placed tree from the pin would fix its delay from one
+layout to the next. It was not tried in this release, because it changes the
+top's layout, which would need another full sign-off.
 
 What was not checked
 --------------------

@@ -138,6 +138,21 @@ The run after the change ends with::
     most optimistic view: +1.1 ps at SS hold u_pool relay output (tolerance 5 ps)
     view timing: PASS (135 groups)
 
+Release 1.0.1
+-------------
+
+The closing ``make -j2 signoff`` at commit dfb1719 ran the comparison on the
+layouts of release 1.0.1, whose top was placed and routed anew around the
+changed relay. It ended with::
+
+    most optimistic view: +1.2 ps at SS hold u_pool relay output (tolerance 5 ps)
+    view timing: PASS (135 groups)
+
+The partition groups lie within -2.0 to +1.2 ps of flat timing, and the top's
+within -1.8 to +0.9 ps, except ``rst_n``, whose view reads 72.6 ps of setup at
+SS against 79.4 ps flat (6.8 ps pessimistic). ``make view-timing-case``
+failed with its twelve expected lines.
+
 Bad case
 --------
 
