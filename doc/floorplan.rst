@@ -410,7 +410,7 @@ notch's horizontal edge from 2 um east of its inner corner, one every
 0.192 um, and each ends 0.1 um inside the die, since the router keeps M5
 0.072 um away from the die's edge.
 
-.. list-table:: The top of the closing layout, placed and routed, 0.4 um a pixel
+.. list-table:: The top of release 1.0.1 (commit dfb1719), placed and routed, 0.4 um a pixel
    :header-rows: 1
 
    * - placed (``make picture-betelgeuse_dir``)
