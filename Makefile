@@ -152,6 +152,24 @@ sim: $(SIM_DIR)/verilator/Vbench
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 .PHONY: sim
 
+# the relay backlog round of run corners with sixteen other seeds, which move the round's own
+# seed too: a listed miss (review row DR31), outside CI, that fails while any hit answers late
+RELAY_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
+relay-seeds: $(SIM_DIR)/verilator/Vbench
+	@passed=0; failed=0; \
+	for seed in $(RELAY_SEEDS); do \
+	  log=$(SIM_DIR)/verilator/relay_seed$$seed.log; \
+	  if timeout 300 $< +verilator+quiet +test=corners +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
+	     && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE "BENCH FAIL|%Error" $$log; then \
+	    passed=$$((passed + 1)); echo "pass  +test=corners +seed=$$seed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  +test=corners +seed=$$seed ($$log)"; \
+	    grep -m1 -E "BENCH FAIL|%Error" $$log || tail -n 1 $$log; \
+	  fi; \
+	done; \
+	echo "relay seeds: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+.PHONY: relay-seeds
+
 # scan shift through every chain of the routed netlists, in Verilator
 SCAN_DIR := $(BUILD)/scan_shift
 

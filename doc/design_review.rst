@@ -391,6 +391,7 @@ case (Protocol models, Runs).
        pipeline and latency). Open: add-sharers of three banks in one cycle,
        one of them decided later than its dispatch allows, still give 15.
      - ``corners``: 3,000 cycles of that load with its own seed, every
-       vector-mode hit within 14. Seven of sixteen other seeds give 15 (run
+       vector-mode hit within 14. Seven of sixteen other seeds give 15 (``make
+       relay-seeds``, run
        record ``relay_backlog``), so the bound is not met under a relay
        backlog.

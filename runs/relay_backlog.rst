@@ -154,6 +154,33 @@ The seeds were run with the bench binary of that build, ``+test=corners
 +seed=N``, one run each. In the failing ones the bench stops at the first late
 hit, so the count of late hits in them is not known, and each gave 15.
 
+``make relay-seeds`` runs the same sixteen seeds and fails while any of them
+has a late hit. It stays in as a listed miss, outside CI, until the cause
+below is fixed. At commit 642bff0 (RTL of dfb1719), ``make THREADS=4
+relay-seeds`` on an empty ``build/sim`` took 5 minutes 44 seconds with the
+bench's build and printed::
+
+    FAIL  +test=corners +seed=4 (build/sim/verilator/relay_seed4.log)
+    BENCH FAIL read shared of line 00000300372 by agent 38 answered 15 cycles after acceptance, bound 14 (cycle 13715)
+    FAIL  +test=corners +seed=5 (build/sim/verilator/relay_seed5.log)
+    BENCH FAIL read shared of line 0000030437b by agent 5 answered 15 cycles after acceptance, bound 14 (cycle 13159)
+    FAIL  +test=corners +seed=6 (build/sim/verilator/relay_seed6.log)
+    BENCH FAIL read shared of line 00000304377 by agent 32 answered 15 cycles after acceptance, bound 14 (cycle 13712)
+    FAIL  +test=corners +seed=8 (build/sim/verilator/relay_seed8.log)
+    BENCH FAIL relay backlog: 1 vector-mode hits answered later than 14 cycles after acceptance, the latest after 15 (cycle 15537)
+    FAIL  +test=corners +seed=9 (build/sim/verilator/relay_seed9.log)
+    BENCH FAIL relay backlog: 1 vector-mode hits answered later than 14 cycles after acceptance, the latest after 15 (cycle 15566)
+    FAIL  +test=corners +seed=14 (build/sim/verilator/relay_seed14.log)
+    BENCH FAIL relay backlog: 2 vector-mode hits answered later than 14 cycles after acceptance, the latest after 15 (cycle 15540)
+    FAIL  +test=corners +seed=16 (build/sim/verilator/relay_seed16.log)
+    BENCH FAIL relay backlog: 1 vector-mode hits answered later than 14 cycles after acceptance, the latest after 15 (cycle 15546)
+    relay seeds: 9 passed, 7 failed
+
+The nine seeds that pass print ``pass  +test=corners +seed=N``. Four of the
+failing runs stop at the late hit itself; the other three stop at the round's
+end, where the round counts the late hits of the reads that it checks itself
+after the watermark changed.
+
 Remaining cause
 ---------------
 
