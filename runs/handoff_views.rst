@@ -570,12 +570,18 @@ Not checked
 
 - No parent design has been placed or routed against the abstracts. The
   notch lanes are checked for geometry only, not for the router's pin access.
-- The abstracts carry no antenna values, and the GDS has been read for its
-  outline and placements only, not checked for DRC or LVS here (the sign-off
-  runs do that).
-- The timing views have not been compared with flat timing in this run.
-  ``make clock-report`` holds each partition against its views' clock
-  arrival.
+- The abstracts carry no antenna values because the kit defines none: the
+  technology LEF (``asap7_tech_1x_201209.lef``), the cell LEFs of every
+  flavor and the LEFs of both SRAMs hold no ``ANTENNA`` statement, the kit's
+  DRC deck (``drc/asap7.lydrc`` of the platform) has no antenna rule, and no
+  Liberty file of the platform has a diode cell (each read with grep). The
+  sign-off command's antenna check reports itself not applicable at every
+  level ("the kit has no antenna rules").
+- The GDS has been read for its outline and placements only, not checked for
+  DRC or LVS here (the sign-off runs do that).
+- The timing views are compared with flat timing by ``make view-timing``
+  (its record: SS setup and SS and FF hold, functional mode), not by this
+  read-back; TT and the shift mode are compared by neither.
 - The hand-off constraints have been read in OpenROAD only. The pin names
   hold ``[``, ``]`` and ``$`` inside braces, as OpenROAD writes them, and
   another timer may need them escaped.
@@ -589,5 +595,5 @@ Not checked
   unchanged and still need sdc.tcl.
 - ``scan_en`` is in no port group of the partitions, so its shift timing is
   not compared there.
-- ``make signoff`` ends with ``make handoff`` but does not run its case, and
-  CI runs neither.
+- ``make signoff`` runs ``make handoff`` and ``make handoff-case``; CI runs
+  neither.
