@@ -10,9 +10,11 @@ off and delivered with it, and need no work at the die level. The supply
 enters from the die's bumps on the slice's M9 straps.
 
 The figures below are those of the layout of release 1.0.1, built by the
-closing ``make -j2 signoff`` at commit dfb1719 from an empty build folder, on
-which the whole sign-off runs of both partitions and of the top and the
-release runs passed (run record "Whole sign-off of every level"). The
+closing ``make -j2 signoff`` at commit dfb1719 from an empty build folder, and
+built again the same way at commit 642bff0, which differs from dfb1719 in
+documents and run records only, with equal figures in every level's record.
+On the second build the whole sign-off runs of both partitions and of the top
+and the release runs passed (run record "Whole sign-off of every level"). The
 partitions' layouts are those of release 1.0 (commit 2b787e7), DEF for DEF.
 Each table or sentence names the run that gave its figures, and
 the section Runs gives the command and layout of each run. Figures that rest

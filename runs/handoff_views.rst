@@ -65,6 +65,7 @@ its own view of the same corner. The netlist, SPEF and GDS are the flow's
      - 70,900,718
      - 43,213,965
      - 45,291,813
+
 Sizes are in bytes, from the run of commit 388b17c; the constraints have
 changed since and are listed under Constraints. ``README.txt`` in the folder lists the same files, the
 commit and the databases. ASAP7 has one set of extraction rules (a single

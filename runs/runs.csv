@@ -67,3 +67,6 @@ top_clock_balance_9ac64fa,betelgeuse_dir,route,72.2,0.0,20.5,,,,top_clock_balanc
 signoff_2b787e7_bank,dir_bank,signoff,74.6,0.0,19.3,,0,4016.8,whole_signoff.rst
 signoff_2b787e7_pool,dir_pool,signoff,27.9,0.0,19.9,,0,5007.1,whole_signoff.rst
 signoff_2b787e7_top,betelgeuse_dir,signoff,105.2,0.0,20.0,,0,5605.9,whole_signoff.rst
+signoff_642bff0_bank,dir_bank,signoff,74.6,0.0,19.3,,0,4016.8,whole_signoff.rst
+signoff_642bff0_pool,dir_pool,signoff,27.9,0.0,19.9,,0,5007.1,whole_signoff.rst
+signoff_642bff0_top,betelgeuse_dir,signoff,90.0,0.0,16.4,,0,5835.0,whole_signoff.rst

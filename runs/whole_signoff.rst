@@ -1,22 +1,32 @@
 Whole sign-off of every level
 =============================
 
-The closing run is one ``make -j2 signoff`` at commit 2b787e7, in a clean
-checkout whose ``build/`` was a link to an empty folder. It built every level
-from its sources to GDS, ran the whole sign-off runs with ``--record``, the
-partitions side by side and the top after both had passed, then the
-project's own checks with their bad cases and the hand-off::
+Release 1.0.1 was closed by one ``make -j2 signoff`` at commit dfb1719, the
+release's last design commit, in a clean checkout whose ``build/`` was a link
+to an empty folder: ``28 passed, 0 failed`` in 92 minutes, every level in
+SIGNOFF PASS, and ``runs/signoff.csv`` as committed at 5ba0912. The machine that held that build was replaced while its
+``make release`` ran, and that release run's results were lost.
+
+The run below repeats it at commit 642bff0, which differs from dfb1719
+in documents and run records only, again in a clean checkout with ``build/``
+a link to an empty folder. It built every level from its sources to GDS, ran
+the whole sign-off runs with ``--record``, the partitions side by side and
+the top after both had passed, then the project's own checks with their bad
+cases and the hand-off::
 
     signoff run signoff/dir_bank.toml -j 6 --record --out build/signoff/dir_bank
     signoff run signoff/dir_pool.toml -j 6 --record --out build/signoff/dir_pool
     signoff run signoff/betelgeuse_dir.toml -j 12 --record --out build/signoff/betelgeuse_dir
 
-The routed layouts of this run are identical, DEF for DEF, to those that the
-run records "Rebudget of the partitions" and "Top clock tree against the
-partitions" measured (commit 9ac64fa built from an empty folder), since the
-flow repeats exactly at a fixed thread count and nothing of the layout changed
-between the two commits. ``--record`` wrote the figures of all three levels
-into ``runs/signoff.csv``.
+``--record`` rewrote ``runs/signoff.csv`` unchanged: every figure of the
+three levels equals that of the run at dfb1719. The
+partitions' routed databases are those of release 1.0 (commit 2b787e7),
+byte for byte (``final.odb`` sha256 ``055ebeb8dc3dfede...`` for the bank,
+``4fa264c58e9bc52d...`` for the pool), since the flow repeats exactly at a
+fixed thread count and nothing of the partitions changed. The top was placed
+and routed anew around the relay buffers of commit dfb1719 (``final.odb``
+sha256 ``e53a0429c8425763...``, ``final.def`` ``6bfbeabd61dd7a75...``). The check lines
+below are those of each run's report, without their times.
 
 Partitions
 ----------
@@ -50,18 +60,23 @@ Partitions
      - 34,085 (27,763)
    * - lines and branches covered
      - 99.81 %, 98.56 %
-     - 98.97 %, 98.08 %
+     - 99.59 %, 98.56 %
    * - mutants, all and control
      - 30 and 14 of 30 and 20
      - 29 and 15 of 30 and 20
+   * - vector-mode hit latency over the bench's runs
+     - 9 to 14 cycles (13 in ``workload``)
+     - 9 to 14 cycles (13 in ``workload``)
    * - DRC (windows run)
      - 0 (36 of 156)
      - 0 (36 of 140)
 
-The bank's setup rose from +70.6 ps and the pool's from +17.8 ps in the runs
-on the earlier budgets (commit 327f935), where the pool's operation lanes had
-bound it. Both still keep their worst path on their own port: the bank on its
-reset, the pool on its lanes.
+Every figure equals release 1.0's but the pool's coverage (98.97 % and
+98.08 % there), which rose with the bench's new rounds. Each partition's
+bench runs in the top's testbench, so the latency figures are the same at
+every level; their maximum, 14 cycles, comes from ``corners``. Both
+partitions keep their worst path on their own port: the bank on its reset,
+the pool on its lanes.
 
 ``dir_bank``::
 
@@ -142,46 +157,40 @@ reset, the pool on its lanes.
 Top
 ---
 
-The levels check found both partitions' passed runs of this checkout on the
-same GDS and RTL.
-
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ``betelgeuse_dir``
-   * - setup at SS, mode func (the partitions by their views)
-     - +105.2 ps
+   * - setup at SS, modes func and shift
+     - +90.0 ps, the 500 ps bound of ``rst_n`` to the reset synchronizer
+       (recovery); between registers +108.9 ps, a relay buffer entry of bank
+       2 to one of bank 0
    * - hold at FF / SS
-     - +20.0 / +53.9 ps
-   * - setup at SS, mode shift
-     - +106.8 ps (the ``rst_n`` bound)
-   * - clock latency and skew of the top's own registers, SS
-     - 409 ps, 73 ps
+     - +16.4 / +46.7 ps, a scan input of bank 2's channel registers
+   * - output setup at SS
+     - +164.0 ps (``req0_credit``)
+   * - clock latency, skew and port skew at SS
+     - 398 ps, 23 ps, 7.8 ps
    * - power (workload run, each partition at its own run's power)
-     - 152.1 mW
+     - 154.3 mW (standard cells of the top 7.87 mW, leakage 0.01 mW),
+       955.9 nJ over the workload
    * - static drop
      - 0.80 % on VDD (5.58 mV at ``u_bank2``), 1.00 % on VSS (7.00 mV at ``u_bank3``)
    * - standard cells of the top's own (logic)
-     - 38,007 (19,254; 135,657 logic cells over all levels)
+     - 40,548 (22,056; 138,459 logic cells over all levels)
    * - lines and branches covered
-     - 99.54 %, 98.52 %
+     - 99.90 %, 99.02 %
    * - mutants, all and control
-     - 26 and 19 of 30 and 20
+     - 27 and 19 of 30 and 20
    * - DRC (windows run)
      - 0 (368 of 1,836)
 
-The worst setup path of mode func runs from the relay's read pointer into
-the pool's operation lane ``pq1_data[60]``, timed against the pool's view
-(+105.2 ps; +135.6 ps in the run on the earlier budgets and tree, commit
-4cf84b3). The lanes' budget is now 975 ps, which leaves the pool 25 ps more
-of their cycle inside. The flat run, which sees both sides, keeps +87.8 ps on
-the same lanes. The worst of mode shift is
-the 500 ps bound of the asynchronous ``rst_n`` to the reset synchronizer's
-flops, +106.8 ps (338 ps before), where the repair after routing left a chain
-of twelve buffers (``load_slew*`` and ``rebuffer*``); the cause of that chain
-was not looked into. The top's own cells fell from 39,966 to 38,007, and hold
-at FF moved from +21.5 to +20.0 ps.
+Against release 1.0 the top's setup fell from +105.2 ps to +90.0 ps and its
+worst path moved from the pool's operation lanes to the reset bound, after
+the relay buffers of commit dfb1719 changed the placement
+(``runs/top_reset_net.rst`` gives the net's new tree). Hold at FF fell from
++20.0 to +16.4 ps and the top's own cells rose from 38,007 to 40,548.
 
 ``betelgeuse_dir``::
 
@@ -224,15 +233,17 @@ at FF moved from +21.5 to +20.0 ps.
 Own checks of the same run
 --------------------------
 
-``make -j2 signoff`` ended with ``25 passed, 0 failed`` after 94 minutes, with
-other runs sharing the machine. The own checks and their bad cases printed::
+``make -j2 signoff`` ended with ``28 passed, 0 failed`` after 107
+minutes, with CI on a clean clone sharing the machine for its first 34 and
+``make release`` for its last 16. The
+own checks and their bad cases printed::
 
     flat timing: every slack met
     flat timing: the bad case is rejected
     port budgets: the bad case is rejected
     clock report: PASS
     clock report: both bad cases are rejected
-    PASS whole design SLVT 0.0% of 183,164 standard cells, each partition once per instance, limit 28%
+    PASS whole design SLVT 0.0% of 185,705 standard cells, each partition once per instance, limit 28%
     vt report: the bad case is rejected
     scan shift: 14 of 14 chains pass, 0 fail
     scan shift: 12 of 12 chains pass, 0 fail
@@ -240,31 +251,52 @@ other runs sharing the machine. The own checks and their bad cases printed::
     scan shift: the crossed chains are found
     XCHECK PASS
     xcheck: the register without reset is found
-    handoff check: 117 passed, 0 failed
-    handoff case: the truncated view and the missing constraints are found
+    handoff check: 237 passed, 0 failed
+    handoff case: the truncated view, the missing constraints and the constraints that source sdc.tcl are found
+    view timing: PASS (135 groups)
+    view timing: the shifted arcs are found
 
-The flat timing and the port budget report of this run equal, line for line,
-those of the run records "Rebudget of the partitions" and "Top clock tree
-against the partitions".
+Flat timing across the levels, with every partition's netlist and wires in
+place: setup at SS +55.9 ps (inside the pool), hold at FF +16.0 ps (a scan
+input of bank 2's channel registers), and across a partition's edge at least
++93.5 ps of setup at SS (the pool's operation lanes) and +37.0 ps of hold at
+FF (the pool's vector responses). Mode ``shift`` is bound by ``rst_n``,
++79.4 ps at SS, 10.5 ps below the sign-off run's +90.0 ps on the same path
+(the cause of the gap was not looked into). The tag compare keeps +291.8 ps
+in every bank context. The partitions' register means lie -8.5 to +10.6 ps
+from the top's at SS and +0.6 to +12.5 ps at FF, and each partition's clock
+arrival alone equals its views' (206.9 and 153.8 ps at SS).
+
+Every partition pin's outside time lies within its budget but one: bank 3's
+``pq_valid`` needs 824.7 ps against 800, with +194.2 ps of flat slack; the
+pool's lanes come next at 941.3 of 975 ps. The budgets were not changed
+(constraints document, section on the top of release 1.0.1).
+
+The top's ``rst_n`` (``make reset-tree``) runs through ten buffers to its 16
+loads; the latest load is reached at 443.9 ps at SS and 216.7 ps at FF
+(``runs/top_reset_net.rst``).
 
 Release runs
 ------------
 
-``make release`` ran ``signoff run --release`` on the same layouts, from a
-checkout of the same commit with the new ``runs/signoff.csv``, so the record
+``make release`` ran ``signoff run --release`` on the same layouts, in the
+same checkout at commit 642bff0 with its ``runs/signoff.csv``, so the record
 check compared every figure with the run above::
 
     signoff run signoff/dir_bank.toml -j 6 --release --out build/release/dir_bank
-    signoff run signoff/dir_pool.toml -j 4 --release --out build/release/dir_pool
-    signoff run signoff/betelgeuse_dir.toml -j 8 --release --out build/release/betelgeuse_dir
+    signoff run signoff/dir_pool.toml -j 6 --release --out build/release/dir_pool
+    signoff run signoff/betelgeuse_dir.toml -j 12 --release --out build/release/betelgeuse_dir
 
-Each ended in SIGNOFF PASS, with the record check holding 18 figures of each
-partition and 19 of the top within 2 % of the record, and the top's levels check
-finding both partitions' release runs on the same GDS::
+Each ended in SIGNOFF PASS. The record check passed 18 of 18 items for each
+partition (16 figures, each within 2 % of the record, and none missing on
+either side) and 19 of 19 for the top (17 figures), and the top's levels check found
+both partitions' release reports passing::
 
     SIGNOFF PASS dir_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dir_pool: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS betelgeuse_dir: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The bank's release run took 25 minutes, the pool's 42 and the top's 40,
-while other runs shared the machine. ``signoff/pending`` was empty.
+``make release`` started while the hand-off step of ``make -j2 signoff`` ran
+(its last 16 minutes), on layouts that step does not change. The bank's
+release run took 24 minutes, the pool's 43 and the top's 32
+(75 in all). ``signoff/pending`` was empty.
