@@ -11,106 +11,152 @@ and its own ingress, crossbar, merge and relay logic.
 
 ![routed top level: banks 0 and 1 in the west arm, the pool and banks 2 and 3 in the south arm, the spine between, bank 1's wires over bank 0 on M7](doc/images/betelgeuse_dir_routed.png)
 
-**Status.** Every level is signed off. One `make -j2 signoff` from an empty
-build folder at commit 2b787e7 built all three levels to GDS and ran their
-whole sign-off runs, which end in SIGNOFF PASS (`dir_bank`, `dir_pool`, then
-`betelgeuse_dir`), and the project's own checks, which pass and reject their
-bad cases. `signoff run --release` passes at every level on the same
-layouts, and `signoff/pending` is empty. Every figure below comes from that
-run unless its row names another. The partitions' port budgets were
-rebudgeted once from the first flat run (doc/constraints.rst, rebudget
-record), and the design was closed with the new budgets.
+**Status: release 1.0.1.** Every level is signed off. One `make -j2 signoff`
+from an empty build folder at commit 642bff0 built all three levels to GDS
+and ran their whole sign-off runs, which end in SIGNOFF PASS (`dir_bank`,
+`dir_pool`, then `betelgeuse_dir`), and the project's own checks, which pass
+and reject their bad cases. `make release` (`signoff run --release`) then
+passed at every level on the same layouts, and `signoff/pending` is empty.
+Commit 642bff0 differs from the release's last design commit, dfb1719,
+in documents and run records only; its layouts and recorded figures equal
+those of the closing run at dfb1719 (`runs/whole_signoff.rst`). Every figure
+below comes from the run at 642bff0 unless its row names another. The
+commits after 642bff0 add documents, run records and the `make relay-seeds`
+target, and change no file that the layout stages or the sign-off runs take
+as input.
 
-The RTL is frozen at commit c2d915d and has not changed since.
+One target is not met: under a relay backlog a vector-mode hit can answer in
+15 cycles against the bound of 14 (open items).
+
+The RTL was frozen at commit c2d915d for release 1.0. It changed once after
+the freeze, at commit dfb1719, for a failing test: the relay buffer of each
+bank (`rtl/top_relay_buffer.sv`) lets a vector-mode hit's add-sharer leave
+ahead of older operations of other kinds.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clock, setup at SS 0.63 V 100 C with 5% OCV | 1.25 ns | sign-off: bank +74.6 ps, pool +27.9 ps, top +105.2 ps, TNS 0; flat across the levels +55.9 ps (inside the pool) | whole_signoff, rebudget |
-| hold at SS and FF | 0 ps slack | sign-off at FF: bank +19.3 ps, pool +19.9 ps, top +20.0 ps; flat +20.4 ps | whole_signoff, rebudget |
-| flat timing of all four bank contexts and the pool, both modes | met | every path met; across a partition's edge at least +87.8 ps of setup at SS and +40.5 ps of hold at FF | rebudget |
-| scan shift | 100 MHz | mode `shift` meets at every level's sign-off (setup +4.95 ns bank, +5.10 ns pool); all 110 chains shift in simulation | whole_signoff |
+| clock, setup at SS 0.63 V 100 C with 5% OCV | 1.25 ns | sign-off: bank +74.6 ps, pool +27.9 ps, top +90.0 ps (the bound on `rst_n`; +108.9 ps between registers), TNS 0; flat across the levels +55.9 ps (inside the pool) | whole_signoff, flat_timing |
+| hold at SS and FF | 0 ps slack | sign-off at FF: bank +19.3 ps, pool +19.9 ps, top +16.4 ps; at SS +47.7, +56.8 and +46.7 ps; flat at FF +16.0 ps | whole_signoff, flat_timing |
+| flat timing of all four bank contexts and the pool, both modes | met | every path met; across a partition's edge at least +93.5 ps of setup at SS and +37.0 ps of hold at FF | whole_signoff (`make flat-timing`) |
+| scan shift | 100 MHz | mode `shift` meets at every level's sign-off (setup +4.95 ns bank, +5.10 ns pool); every chain shifts in simulation (14 a bank, 12 in the pool, 84 at the top) | whole_signoff |
 | uncertainty | 35 ps setup, 8 ps hold | in every constraint set | `constraints/` |
 | port budgets (request in 500, response out 550, snoop out 650, acknowledgment in 600, hint out 450 ps) | as stated | the sdc check passes at every level | whole_signoff |
+| partition pin budgets in the flat layout | each pin's budget | met but one: `u_bank3` `pq_valid` needs 824.7 ps outside against 800 (flat slack +194.2 ps) | whole_signoff (`make port-budgets`) |
 | hit latency from acceptance | 8 cycles | 7 | bench `workload` |
-| vector-mode hit latency | 14 cycles | 13 | bench `workload`, `vector`, `corners` |
+| vector-mode hit latency | 14 cycles | 13 without a relay backlog; worst 14 over the bench's runs at every level; **15, not met**, in 7 of 16 extra seeds of the relay backlog round (`corners +seed=4`, 5, 6, 8, 9, 14, 16) | bench `workload`, `vector`, `corners`; `make relay-seeds` |
 | lookups accepted per 1,000 cycles, plain hits over the banks | 2,000 | 2,000 (1,748 with random banks) | bench `workload` |
-| tag compare and hit select in the SRAM read cycle | cycle 3 | flat, SRAM read data to the hit registers: +291.8 ps at SS in every bank context (an estimate, since the SRAM view is typical only) | rebudget |
+| tag compare and hit select in the SRAM read cycle | cycle 3 | flat, SRAM read data to the hit registers: +291.8 ps at SS in every bank context (an estimate, since the SRAM view is typical only) | whole_signoff (`make port-slack`) |
 | SLVT share | at most 28% | 0% at every level | whole_signoff (`make vt-report`) |
 | static IR drop, 1% per partition, 2% top | 3% per rail | sign-off: bank 0.12%, pool 0.16%, top 0.80% VDD and 1.00% VSS (estimates: SRAM power as stated) | whole_signoff |
-| cells (estimate) | bank 21,000, pool 20,000, top 12,000 | synthesized 22,175, 27,776, 19,272; placed and routed 27,768, 34,085, 38,007 with scan, taps and buffers | whole_signoff |
+| cells (estimate) | bank 21,000, pool 20,000, top 12,000 | synthesized 22,175, 27,776, 22,074; placed and routed 27,768, 34,085, 40,548 with scan, taps and buffers | whole_signoff |
 | starting utilization | bank 54%, pool 52% | 54.3%, 52.4% | layout check |
 | channels between partitions | at most 12 um | 11.56, 11.88 and 11.61 um | layout check |
 | routing layers | partitions M6, top M7 | held by the layout check and the routing check | layout check, whole_signoff |
-| clock at the partition boundary | the project's 20 ps | partition register means -8.8 to +19.8 ps from the top's at SS | top_clock_balance |
-| coverage | 90% of lines and branches | top 99.54% of lines, 98.52% of branches; bank 99.81%, 98.56%; pool 98.97%, 98.08% | whole_signoff |
-| mutants | 26 of 30, 14 of 20 in control | bank 30 and 14, pool 29 and 15, top 26 and 19 | whole_signoff, mutant_survivors |
+| clock at the partition boundary | the project's 20 ps | partition register means -8.5 to +10.6 ps from the top's at SS | whole_signoff (`make clock-report`) |
+| coverage | 90% of lines and branches | top 99.90% of lines, 99.02% of branches; bank 99.81%, 98.56%; pool 99.59%, 98.56% | whole_signoff |
+| mutants | 26 of 30, 14 of 20 in control | bank 30 and 14, pool 29 and 15, top 27 and 19 | whole_signoff, mutant_survivors |
 
 `INFLIGHT` is 8: each in-flight entry costs about 1,200 cells, and 8 comes
 nearest the 21,000-cell estimate of a bank (31,441 cells at 16, 41,854 at
-24). The pool and the top are 39% and 61% over their estimates; the reasons
-are in `runs/inflight_sizing.rst`.
+24). The pool and the top are 39% and 84% over their estimates; the reasons
+are in `runs/inflight_sizing.rst` (the top's relay buffers of release 1.0.1
+added 2,800 synthesized cells).
 
 | level | die (um) | die area (um2) | core (um) | standard cells | setup at SS | hold at FF | static drop |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | `dir_bank` | 117.29 x 126.63 | 14,852 | 115.13 x 124.47 | 27,768 | +74.6 ps | +19.3 ps | 0.12% |
 | `dir_pool` | 97.31 x 136.89 | 13,320 | 95.15 x 134.73 | 34,085 | +27.9 ps | +19.9 ps | 0.16% |
-| `betelgeuse_dir` | L in 359.64 x 506.25 | 182,068 box, 119,020 L | L in 355.32 x 501.93 | 38,007 own | +105.2 ps | +20.0 ps | 1.00% |
+| `betelgeuse_dir` | L in 359.64 x 506.25 | 182,068 box, 119,020 L | L in 355.32 x 501.93 | 40,548 own | +90.0 ps | +16.4 ps | 1.00% |
 
 ## Open items and known weaknesses
 
+- **Vector-mode hit latency under a relay backlog (a listed miss).** When
+  add-sharers of three banks are decided in one cycle and one of them was
+  decided later than its dispatch allows (a replay, say), its hit answers in
+  15 cycles. The round of `corners` with its own seed passes (worst 14), but
+  7 of 16 other seeds give 15: `make relay-seeds` runs them and fails
+  (`relay seeds: 9 passed, 7 failed` at commit 642bff0; outside CI;
+  `runs/relay_backlog.rst`, review row DR31). A fix needs a change to the
+  bank, to the pool's lanes or to the dispatch slots, and is not made.
+- Bank 3's pool output `pq_valid` needs 824.7 ps outside the bank in the
+  top's layout, 24.7 ps over its budget of 800 ps; the flat timing meets the
+  pin with +194.2 ps, and the budget was not changed (`doc/constraints.rst`).
+- The top's `rst_n` net is the router's repair tree, not a planned one: ten
+  buffers, bound met with +90.0 ps at SS (`runs/top_reset_net.rst`). The
+  project's flat timer reads that bound 10.5 ps tighter (+79.4 ps), a gap not
+  looked into.
 - The sign-off command's DRC deck judges a sample of windows (368 of the
   top's 1,836); the rest of the GDS has not been checked by it.
 - Mutants that survive the draw (`runs/mutant_survivors.rst`): in the pool a
-  queue entry left out of the reset, which no output can show, and at the top
-  `~pool_hold` stuck at 1, which no run raises; the control survivors are
-  listed there with the reason each is not observed.
-- Some directed counts of the bench are set at the values observed (DR10, 6
-  of 7 readers; DR21, 8 waiting read owns; the write burst, exactly 6 held
-  writes), and three cases still assume the allocator's SRAM order
-  (`runs/bench_directed_counts.rst`). The top's bench drops its fourth random
-  seed for the parity run, since a bench takes at most 12 runs.
-- The top's bound on the asynchronous `rst_n` keeps +106.8 ps, behind a
-  chain of twelve repair buffers whose cause was not looked into
-  (`runs/whole_signoff.rst`).
-- The pool's clock is 19.8 ps after the top's registers at SS, 0.2 ps inside
-  the 20 ps that the clock report allows, because its routed branch is longer
-  than the clock stage estimates. The flat run shows that the offset costs no
-  timing (`runs/top_clock_balance.rst`).
+  queue entry left out of the reset, which no output can show; at the top
+  three of 30; the control survivors are listed there with the reason each
+  is not observed.
+- The top's bench drops its fourth random seed for the parity run, since a
+  bench takes at most 12 runs.
+- The timing views were compared with flat timing at SS (setup and hold) and
+  FF (hold) in mode `func` only; TT and mode `shift` were not compared
+  (`runs/view_timing.rst`). The hand-off constraints match the build
+  constraints at SS setup and FF hold only (`runs/handoff_views.rst`).
 - SRAM timing and power rest on typical-only views with a 10% derate and on
   the power the specification states, so every figure that touches an SRAM
   is an estimate.
-- The hand-off abstracts carry no antenna values, the timing views were not
-  compared with flat timing, and the shipped constraints source the sign-off
-  command's `sdc.tcl` (`runs/handoff_views.rst`).
 - The scan ports stand on the west edge, not in the south channel as the plan
   draws them (`runs/top_crossbar_layout.rst`).
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the slice as signed off at commit 2b787e7: the RTL and bench,
-constraints of both modes, the flow that builds every level to GDS, and the
-sign-off configurations. The commits after it add only documents, run records
-and the record of figures (`runs/signoff.csv`). The hand-off
-views are built, not committed: `make handoff` writes the GDS, LEF abstract,
-Liberty at SS, TT and FF, netlist, SPEF and SDC of each level into
-`build/handoff/LEVEL/` and reads each one back.
+Release 1.0.1 follows a review of release 1.0 (commit 2b787e7). The
+partitions' layouts are those of release 1.0, DEF for DEF; the top was laid
+out anew around the changed relay. Against release 1.0 it changes:
 
-To rebuild it from a fresh clone, with `build/` empty or a link to an empty
+- **Hand-off constraints stand alone.** `make handoff` writes each level's
+  SDC of both modes as plain SDC: every port delay counts from one register
+  clock pin, and a comment gives the mean clock arrival at SS, TT and FF.
+  The read-back runs where the sign-off installation can't be seen, rejects
+  an SDC that sources or calls an outside file, and matches the build
+  constraints within 1 ps per port group (setup at SS, hold at FF):
+  `handoff check: 237 passed, 0 failed` (`runs/handoff_views.rst`).
+- **Antenna values.** The abstracts carry none because ASAP7 defines none:
+  no `ANTENNA` statement in the technology, cell or SRAM LEFs, no antenna
+  rule in the kit's DRC deck, no diode cell (`doc/integration.rst`).
+- **Timing views against flat timing.** `make view-timing` holds the
+  partitions' views in every bank context and the top's own view against flat
+  timing; no view is more than 1.2 ps optimistic, and the top's `rst_n`
+  arcs, which were 372.9 ps optimistic, are now written against the ideal
+  clock (`runs/view_timing.rst`).
+- **`pool_hold` at the top.** The `vector` run loads one pool SRAM's update
+  queue from one port at a time and counts the stops at the ports; the top's
+  mutant `~pool_hold` is now caught (review row DR30).
+- **Bench counts derived.** The DR10, DR21 and write-burst counts follow
+  from the specification, and the cases that rely on the allocator's order
+  cite it (`runs/bench_directed_counts.rst`).
+- **Reset net.** `make reset-tree` walks the top's `rst_n` from its port to
+  its 16 loads and gives the cause of the repair's chain and why it stands
+  (`runs/top_reset_net.rst`).
+- **Relay backlog.** The `corners` run ends with a round that loads the relay
+  as hard as the ports allow and holds every vector-mode hit to 14 cycles; on
+  the frozen RTL it failed, and the relay buffer was changed (commit dfb1719,
+  review rows DR30 and DR31). The miss that remains is an open item.
+
+## Rebuilding a release
+
+To rebuild from a fresh clone, with `build/` empty or a link to an empty
 folder:
 
     make -j2 signoff      # every level to GDS, whole sign-off runs, own checks, hand-off
     make release          # the release bars on the same layouts
     make handoff          # the hand-off views alone, after a layout
 
-`make -j2 signoff` took 94 minutes on 15 cores with other runs sharing the
-machine, and the release runs 25 (bank), 42 (pool) and 40 minutes (top). From a fresh clone with
-an empty `build/`, `make handoff` alone builds every level first and then the
-views; at commit 1f0d0f1 it ended with `handoff check: 117 passed, 0 failed`
-after 37 minutes at low priority. Every figure of this README comes from the
-run of commit 2b787e7 (`runs/whole_signoff.rst`). The release's known limits
-are the open items above.
+At commit 642bff0, `make -j2 signoff` took 107 minutes
+on 15 cores, with CI sharing the machine for its first 34, and
+`make release` 75 minutes (bank 24 and pool 43 side by side, then the top
+32). The hand-off
+views are built, not committed: `make handoff` writes the GDS, LEF abstract,
+Liberty at SS, TT and FF, netlist, SPEF and SDC of each level into
+`build/handoff/LEVEL/` and reads each one back. The release's known limits are
+the open items above.
 
 ## Documents
 
@@ -141,6 +187,7 @@ when the content of its inputs changes, not their dates.
 | `make picture-LEVEL`, `make final-picture-LEVEL` | the placed or routed layout as a PNG |
 | `make sim` | every run of the bench in Verilator |
 | `make sim-four-state` | every run of the bench in the four-state simulator |
+| `make relay-seeds` | the relay backlog round of `corners` with 16 other seeds; fails while a vector-mode hit answers late (a listed miss) |
 | `make equivalence-bank` | equivalence of the bank's netlists with its RTL |
 | `make early` | the sign-off command's early checks on every level |
 | `make signoff-dir_bank` | a whole sign-off run of one level |
@@ -152,7 +199,9 @@ when the content of its inputs changes, not their dates.
 | `make scan-shift` | a pattern shifted through every chain of the routed netlists |
 | `make xcheck` | the top from power-up in the four-state simulator: no control output unknown after reset |
 | `make vt-report` | the SLVT share of every level |
-| `make handoff` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, extracted wires and constraints of every level in `build/handoff/`, each read back (`make handoff-case` shows the read-back rejecting a cut Liberty view and a missing constraint file) |
+| `make reset-tree` | the top's `rst_n` net from its port through its buffers to each load, with place and arrival |
+| `make view-timing` | the partitions' and the top's timing views against flat timing, per port group |
+| `make handoff` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, extracted wires and plain SDC of every level in `build/handoff/`, each read back where the sign-off installation can't be seen |
 | `make bump-sources` | copies the top's bump feed points from its power grid into its sign-off configuration |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 
@@ -160,7 +209,8 @@ The pictures in `doc/images/` were written by `make picture-LEVEL` and
 `make final-picture-LEVEL`. Each own check has a bad case that it must
 reject (`make flat-timing-case`, `port-budgets-case`, `clock-report-case`,
 `scan-shift-case`, `xcheck-case`, `vt-report-case`, `layout-check-case`,
-`handoff-case`); `make signoff` runs them all.
+`handoff-case`, `view-timing-case`); `make signoff` runs them all but
+`layout-check-case`, which CI runs.
 
 ## Testing
 
@@ -177,9 +227,9 @@ SLVT share's bad case, the
 equivalence of the placed bank with its RTL and of a netlist with a swapped
 gate that it must reject, and the early sign-off checks of every level. The
 last line counts the steps that passed and failed, and the command fails if
-any step failed. It took about 21 minutes alone on 15 cores at commit
-148febc; at commit 2b787e7 a clean clone with an empty `HOME` passed all 17
-steps while other runs shared the machine.
+any step failed. At commit 642bff0 a clean clone with an empty `HOME`
+passed all 17 steps in 34 minutes at low priority beside the
+closing run.
 
 ## Tools
 
