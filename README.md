@@ -229,7 +229,8 @@ gate that it must reject, and the early sign-off checks of every level. The
 last line counts the steps that passed and failed, and the command fails if
 any step failed. At commit 642bff0 a clean clone with an empty `HOME`
 passed all 17 steps in 34 minutes at low priority beside the
-closing run.
+closing run, and at commit 4c517da, which adds `make relay-seeds`
+(outside CI) and documents, in 23 minutes alone.
 
 ## Tools
 
