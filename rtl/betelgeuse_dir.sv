@@ -139,6 +139,9 @@ module betelgeuse_dir
   logic [1:0] slot_reserved;
   logic [1:0] starving;
   logic [1:0][3:0] vrsp_count;
+  logic [1:0] vrsp_due;
+  logic [3:0] relay_stop;
+  logic [3:0] due_notice;
   logic [3:0] merge_rsp_credit;
   logic [1:0] rsp_valid;
   logic [1:0][RSP_W-1:0] rsp_data;
@@ -211,6 +214,8 @@ module betelgeuse_dir
     .sched_stop       (channel_sched_stop),
     .vhit_valid       (channel_vhit_valid),
     .vhit_port        (channel_vhit_port),
+    .due_notice       (due_notice),
+    .relay_stop       (relay_stop),
     .pool_hold        (channel_pool_hold),
     .target_valid     (target_valid),
     .target_port      (target_port),
@@ -450,6 +455,7 @@ module betelgeuse_dir
     .vrsp_valid      (pool_vrsp_valid),
     .vrsp_port       (pool_vrsp_port),
     .vrsp_data       (pool_vrsp_data),
+    .vrsp_due        (vrsp_due),
     .vrsp_count      (vrsp_count),
     .slot_reserved   (slot_reserved),
     .starving        (starving),
@@ -463,9 +469,15 @@ module betelgeuse_dir
   ) u_relay (
     .clk            (clk),
     .rst_n          (reset_copy[RESET_RELAY]),
+    .scan_en        (scan_en),
+    .target_valid   (target_valid[3:0]),
+    .target_port    (target_port[3:0]),
+    .target_data    (target_data[3:0]),
     .bank_pq_valid  (bank_pq_valid),
     .bank_pq_data   (bank_pq_data),
     .bank_pq_credit (bank_pq_credit),
+    .relay_stop     (relay_stop),
+    .due_notice     (due_notice),
     .pq0_valid      (pool_pq0_valid),
     .pq0_bank       (pool_pq0_bank),
     .pq0_data       (pool_pq0_data),
@@ -475,6 +487,7 @@ module betelgeuse_dir
     .vrsp_count     (vrsp_count),
     .vrsp_valid     (pool_vrsp_valid),
     .vrsp_port      (pool_vrsp_port),
+    .vrsp_due       (vrsp_due),
     .pool_pr_valid  (pool_pr_valid),
     .pool_pr_data   (pool_pr_data),
     .bank_pr_valid  (bank_pr_valid),

@@ -19,7 +19,7 @@ package dir_pkg;
   // scan chains per level
   localparam int BANK_CHAINS = 14;
   localparam int POOL_CHAINS = 12;
-  localparam int TOP_CHAINS = 16;
+  localparam int TOP_CHAINS = 24;
   localparam int SCAN_CHAINS = 4 * BANK_CHAINS + POOL_CHAINS + TOP_CHAINS;
 
   // external channel widths

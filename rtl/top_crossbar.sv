@@ -17,6 +17,8 @@ module top_crossbar
   input  logic [3:0]            sched_stop,
   input  logic [3:0]            vhit_valid,
   input  logic [3:0]            vhit_port,
+  input  logic [3:0]            due_notice,
+  input  logic [3:0]            relay_stop,
   input  logic                  pool_hold,
   output logic [4:0]            target_valid,
   output logic [4:0]            target_port,
@@ -35,6 +37,9 @@ module top_crossbar
   logic [1:0][7:0] spare_next;
   logic [1:0] spare_any;
   logic [1:0][2:0] vhit_count;
+  logic [1:0][2:0] due_count;
+  logic [1:0][2:0] other_count;
+  logic [1:0] hold_due;
   logic [1:0][3:0] hold_count;
   logic [1:0][3:0] hold_count_next;
   logic [1:0] holding;
@@ -77,13 +82,16 @@ module top_crossbar
 
   assign req_credit = dispatch | init_pulse;
 
-  // vector-hit notices per port
+  // vector-hit notices per port, the due ones apart
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       vhit_count[p] = '0;
+      due_count[p] = '0;
       for (int b = 0; b < 4; b++) begin
         vhit_count[p] = vhit_count[p] + 3'(vhit_valid[b] && vhit_port[b] == p[0]);
+        due_count[p] = due_count[p] + 3'(vhit_valid[b] && due_notice[b] && vhit_port[b] == p[0]);
       end
+      other_count[p] = vhit_count[p] - due_count[p];
     end
   end
 
@@ -95,12 +103,14 @@ module top_crossbar
   for (genvar p = 0; p < 2; p++) begin : g_port
     assign slot_reserved[p] = history[p][5];
 
-    // one dispatch held back per vector hit, and one for a response starved of slots
-    assign hold_vector[p] = holding[p] || vhit_count[p] != 3'd0;
+    // one dispatch held back per vector hit, a due one in its notice's cycle and the others in
+    // the next cycles without one, and one for a response starved of slots
+    assign hold_due[p] = due_count[p] != 3'd0;
+    assign hold_vector[p] = hold_due[p] || holding[p] || other_count[p] != 3'd0;
     assign hold_starve[p] = starving[p] & (starve_gap[p] == 3'd0) & ~hold_vector[p];
 
     assign port_ready[p] = head_valid[p] & granted_all[p] & spare_any[p] & ~hold_vector[p] & ~hold_starve[p];
-    assign hold_count_next[p] = hold_count[p] + 4'(vhit_count[p]) - 4'(hold_vector[p]);
+    assign hold_count_next[p] = hold_count[p] + 4'(other_count[p]) - 4'(hold_vector[p] && !hold_due[p]);
 
     assign spare_base[p] = spare[p] + 8'(rsp_credit_q[p]);
     assign spare_next[p] = spare_base[p] - 8'(dispatch[p]);
@@ -141,7 +151,7 @@ module top_crossbar
 
   // targets are banks 0 to 3 and the pool (4), which takes configuration writes in every cycle
   for (genvar b = 0; b < 4; b++) begin : g_ready
-    assign target_ready[b] = ~sched_stop[b] & ~sched_free[b] & ~pool_hold;
+    assign target_ready[b] = ~sched_stop[b] & ~sched_free[b] & ~pool_hold & ~relay_stop[b];
   end
   assign target_ready[4] = 1'b1;
 
@@ -169,9 +179,11 @@ module top_crossbar
     spare_never_wraps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) spare[p] != '1);
     spare_any_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) spare_any[p] == (spare[p] != 8'd0));
     hold_never_wraps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hold_count[p] != '1);
+    one_due_notice: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) due_count[p] <= 3'd1);
     dispatch_has_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dispatch[p] |-> spare[p] != 8'd0);
   end
 
+  due_notice_with_notice: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (due_notice & ~vhit_valid) == 4'd0);
   no_dispatch_to_held_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (target_valid[3:0] & (sched_stop | sched_free)) == 4'd0);
   for (genvar t = 0; t < 5; t++) begin : g_select_check
     data_follows_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) target_valid[t] |-> target_select[t] == target_port[t]);

@@ -17,6 +17,7 @@ module top_merge
   input  logic [1:0]            vrsp_valid,
   input  logic [1:0]            vrsp_port,
   input  logic [2*RSP_W-1:0]    vrsp_data,
+  input  logic [1:0]            vrsp_due,
   output logic [1:0][3:0]       vrsp_count,
   input  logic [1:0]            slot_reserved,
   output logic [1:0]            starving,
@@ -41,6 +42,14 @@ module top_merge
   logic [1:0][1:0] vrsp_push;
   logic [1:0][1:0] vrsp_taken;
   logic [1:0][4:0] vrsp_wait;
+  logic [1:0] due_arrival;
+  logic [1:0][RSP_W-1:0] due_direct;
+  logic [1:0][3:0] due_count;
+  logic [1:0][RSP_W-1:0] due_head;
+  logic [1:0] due_pop;
+  logic [1:0] due_bypass;
+  logic [1:0] due_push;
+  logic [1:0] due_sent;
   logic [LATE_SLOTS-1:0] late_valid;
   logic [LATE_SLOTS-1:0] late_port;
   logic [RSP_W-1:0] late_data [LATE_SLOTS];
@@ -78,12 +87,43 @@ module top_merge
     end
   end
 
-  // vector-hit responses in order per port, straight to the port when none waits. like late ones,
-  // they hold the credit of their own dispatch and wait only for a free slot
+  // due vector-hit responses, one a port and cycle at most, take every free slot first and so
+  // leave by the slot that their own hold-back freed
+  for (genvar p = 0; p < 2; p++) begin : g_due
+    assign due_arrival[p] = (vrsp_valid[0] & vrsp_due[0] & (vrsp_port[0] == p[0])) | (vrsp_valid[1] & vrsp_due[1] & (vrsp_port[1] == p[0]));
+    assign due_direct[p] = (vrsp_valid[0] & vrsp_due[0] & (vrsp_port[0] == p[0])) ? vrsp_data[RSP_W-1:0] : vrsp_data[2*RSP_W-1:RSP_W];
+    assign due_pop[p] = ~slot_reserved[p] & (due_count[p] != 4'd0);
+    assign due_bypass[p] = ~slot_reserved[p] & (due_count[p] == 4'd0) & due_arrival[p];
+    assign due_push[p] = due_arrival[p] & ~due_bypass[p];
+    assign due_sent[p] = due_pop[p] | due_bypass[p];
+
+    top_fifo #(
+      .WIDTH  (RSP_W),
+      .DEPTH  (VRSP_DEPTH),
+      .WRITES (1)
+    ) u_due_queue (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .push_valid (due_push[p]),
+      .push_data  (due_direct[p]),
+      .push_taken (),
+      .pop        (due_pop[p]),
+      .count      (due_count[p]),
+      .head       (due_head[p])
+    );
+
+    one_due_response: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !((vrsp_valid[0] & vrsp_due[0] & (vrsp_port[0] == p[0])) && (vrsp_valid[1] & vrsp_due[1] & (vrsp_port[1] == p[0]))));
+    due_queue_short: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) due_count[p] <= 4'd4);
+  end
+
+  // other vector-hit responses in order per port, straight to the port when none waits. like late
+  // ones, they hold the credit of their own dispatch and wait only for a free slot
   for (genvar p = 0; p < 2; p++) begin : g_vector
-    assign vrsp_arrival[p][0] = vrsp_valid[0] & (vrsp_port[0] == p[0]);
-    assign vrsp_arrival[p][1] = vrsp_valid[1] & (vrsp_port[1] == p[0]);
-    assign vrsp_free_slot[p] = ~slot_reserved[p];
+    assign vrsp_arrival[p][0] = vrsp_valid[0] & ~vrsp_due[0] & (vrsp_port[0] == p[0]);
+    assign vrsp_arrival[p][1] = vrsp_valid[1] & ~vrsp_due[1] & (vrsp_port[1] == p[0]);
+    assign vrsp_free_slot[p] = ~slot_reserved[p] & ~due_sent[p];
     assign vrsp_pop[p] = vrsp_free_slot[p] & (vrsp_count[p] != 4'd0);
     assign vrsp_bypass[p] = vrsp_free_slot[p] & (vrsp_count[p] == 4'd0) & (vrsp_arrival[p] != 2'd0);
     assign vrsp_push[p][0] = vrsp_arrival[p][0] & ~vrsp_bypass[p];
@@ -199,7 +239,7 @@ module top_merge
 
   // free slots go to vector-hit responses first, then to late ones
   for (genvar p = 0; p < 2; p++) begin : g_choice
-    assign late_sent[p] = ~slot_reserved[p] & ~vrsp_sent[p] & late_pending[p];
+    assign late_sent[p] = ~slot_reserved[p] & ~due_sent[p] & ~vrsp_sent[p] & late_pending[p];
   end
 
   assign late_free = (late_sent[0] ? late_grant[0] : '0) | (late_sent[1] ? late_grant[1] : '0);
@@ -228,6 +268,9 @@ module top_merge
         if (slot_reserved[p]) begin
           rsp_valid[p] <= slotted_match[p];
           rsp_data[p] <= slotted_data[p];
+        end else if (due_sent[p]) begin
+          rsp_valid[p] <= 1'b1;
+          rsp_data[p] <= due_pop[p] ? due_head[p] : due_direct[p];
         end else if (vrsp_sent[p]) begin
           rsp_valid[p] <= 1'b1;
           rsp_data[p] <= vrsp_pop[p] ? vrsp_head[p] : vrsp_direct[p];
@@ -280,7 +323,7 @@ module top_merge
     one_slotted_response: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slotted_count[p] <= 3'd1);
     slotted_in_reserved_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slotted_match[p] |-> slot_reserved[p]);
     free_slot_filled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !slot_reserved[p] && (vrsp_count[p] != 4'd0 || vrsp_arrival[p] != 2'd0 || late_pending[p]) |=> rsp_valid[p]);
+      !slot_reserved[p] && (due_count[p] != 4'd0 || due_arrival[p] || vrsp_count[p] != 4'd0 || vrsp_arrival[p] != 2'd0 || late_pending[p]) |=> rsp_valid[p]);
     vector_queue_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) vrsp_taken[p] == vrsp_push[p]);
   end
 
