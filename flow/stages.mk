@@ -168,6 +168,14 @@ port-budgets-case: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	  $(PNR) -threads $(THREADS) -exit scripts/port_budget_report.tcl > $(BUILD)/port_budgets_case.log 2>&1; status=$$?; \
 	  grep -m3 "^FAIL" $(BUILD)/port_budgets_case.log; \
 	  test $$status -ne 0 && grep -q "^FAIL: .*pq0_valid (input) is in no port group" $(BUILD)/port_budgets_case.log && echo "port budgets: the bad case is rejected"
+	@mkdir -p $(BUILD)/port_budgets_tight
+	@sed 's/-max 800 \$$pool_outputs/-max 500 $$pool_outputs/' constraints/dir_bank_func.sdc > $(BUILD)/port_budgets_tight/dir_bank_func.sdc
+	@cp constraints/dir_pool_func.sdc $(BUILD)/port_budgets_tight/
+	@grep -q -- "-max 500 \$$pool_outputs" $(BUILD)/port_budgets_tight/dir_bank_func.sdc
+	@$(port_budget_env) PORT_GROUPS=scripts/port_groups.tcl BUDGET_DIR=$(BUILD)/port_budgets_tight REPORT=$(BUILD)/port_budgets_tight.rpt \
+	  $(PNR) -threads $(THREADS) -exit scripts/port_budget_report.tcl > $(BUILD)/port_budgets_tight.log 2>&1; status=$$?; \
+	  grep -m3 "^FAIL" $(BUILD)/port_budgets_tight.log; \
+	  test $$status -ne 0 && grep -q "^FAIL: dir_bank .* over its budget of 500 ps" $(BUILD)/port_budgets_tight.log && echo "port budgets: the pool outputs held to 500 ps are rejected"
 .PHONY: port-budgets port-budgets-case
 
 # each port group's worst slack in the partition's own layout and constraints

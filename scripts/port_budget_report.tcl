@@ -59,6 +59,30 @@ set uncertainty 35.0
 # port groups by module: name, direction, port patterns
 source $::env(PORT_GROUPS)
 
+# each group's budget from the partition's functional constraints: the -max delay of the
+# set_input_delay or set_output_delay whose port list is the group's
+proc sdc_budgets {path} {
+  set budgets {}
+  set lists {}
+  set file [open $path r]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^set (\w+) \[get_ports \{([^\}]*)\}\]$} $line -> name patterns]} {
+      dict set lists $name $patterns
+    } elseif {[regexp {^set_(input|output)_delay \{\*\}\$outside -max ([0-9.]+) (.*)$} $line -> direction value target]} {
+      if {[regexp {^\[get_ports \{?([^\}\]]*)\}?\]$} $target -> patterns]} {
+      } elseif {[regexp {^\$(\w+)$} $target -> name] && [dict exists $lists $name]} {
+        set patterns [dict get $lists $name]
+      } else {
+        fail "$path: unparsed delay target in: $line"
+        continue
+      }
+      dict set budgets [list $direction [lsort $patterns]] $value
+    }
+  }
+  close $file
+  return $budgets
+}
+
 proc group_of {module port direction} {
   foreach {name group_direction patterns} [dict get $::port_groups $module] {
     if {$group_direction ne $direction} {
@@ -187,6 +211,43 @@ foreach context_module [lsort -index 0 $contexts] {
   }
 }
 
+# every pin against its group's budget
+set budget_of {}
+foreach module [dict keys $port_groups] {
+  set budget_dir [expr {[info exists ::env(BUDGET_DIR)] ? $::env(BUDGET_DIR) : [file dirname $::env(SDC)]}]
+  set sdc [file join $budget_dir ${module}_func.sdc]
+  if {![file readable $sdc]} {
+    fail "missing constraints $sdc"
+    continue
+  }
+  set budgets [sdc_budgets $sdc]
+  # scan data is captured in mode shift only, and the top bounds it by the shift period there, so
+  # the functional budgets of the scan groups are not held against this functional run
+  foreach {name direction patterns} [dict get $port_groups $module] {
+    if {$name in {none scan}} {
+      continue
+    }
+    set key [list $direction [lsort $patterns]]
+    if {![dict exists $budgets $key]} {
+      fail "$module $name $direction: no budget in $sdc"
+      continue
+    }
+    dict set budget_of [list $module $name $direction] [dict get $budgets $key]
+  }
+}
+set over 0
+foreach row $rows {
+  lassign $row module group context port direction arrival delay slack
+  if {$delay eq "-" || ![dict exists $budget_of [list $module $group $direction]]} {
+    continue
+  }
+  set budget [dict get $budget_of [list $module $group $direction]]
+  if {$delay > $budget} {
+    incr over
+    fail [format "%s %s %s (%s) needs %.1f ps outside, over its budget of %s ps" $module $context $port $direction $delay $budget]
+  }
+}
+
 # per pin, then the worst of each group over every context
 set file [open $::env(REPORT) w]
 puts $file "flat layout at SS, mode func: equivalent port delay = arrival at the edge less the partition's register mean (inputs),"
@@ -197,7 +258,7 @@ dict for {context mean} $means {
   puts $file [format "%-10s %-16s %8.1f" $context [lindex [lsearch -inline -index 0 $contexts $context] 1] $mean]
 }
 puts $file ""
-puts $file [format "%-8s %-18s %-6s %10s %-10s %-24s %10s %-10s %-24s %6s" module group dir "delay" context "at pin" "slack" context "at pin" paths]
+puts $file [format "%-8s %-18s %-6s %7s %10s %-10s %-24s %10s %-10s %-24s %6s" module group dir budget "delay" context "at pin" "slack" context "at pin" paths]
 set summary {}
 foreach row $rows {
   lassign $row module group context port direction arrival delay slack
@@ -221,11 +282,12 @@ foreach row $rows {
 dict for {key values} $summary {
   lassign $key module group direction
   lassign $values worst_delay delay_context delay_port worst_slack slack_context slack_port paths pins
+  set budget [expr {[dict exists $budget_of $key] ? [dict get $budget_of $key] : "-"}]
   if {$paths == 0} {
-    puts $file [format "%-8s %-18s %-6s %10s %-10s %-24s %10s %-10s %-24s %6s" $module $group $direction - - - - - - "0/$pins"]
+    puts $file [format "%-8s %-18s %-6s %7s %10s %-10s %-24s %10s %-10s %-24s %6s" $module $group $direction $budget - - - - - - "0/$pins"]
     continue
   }
-  puts $file [format "%-8s %-18s %-6s %10.1f %-10s %-24s %10.1f %-10s %-24s %6s" $module $group $direction \
+  puts $file [format "%-8s %-18s %-6s %7s %10.1f %-10s %-24s %10.1f %-10s %-24s %6s" $module $group $direction $budget \
     $worst_delay $delay_context $delay_port $worst_slack $slack_context $slack_port "$paths/$pins"]
 }
 puts $file ""
@@ -234,9 +296,9 @@ foreach row $rows {
   puts $file [join $row " "]
 }
 if {$failures > 0} {
-  puts $file "port budget report: $failures failures"
+  puts $file "port budget report: $failures failures, $over pins over their budgets"
 } else {
-  puts $file "port budget report: [llength $rows] pins measured"
+  puts $file "port budget report: [llength $rows] pins measured, every one within its group's budget"
 }
 close $file
 exit [expr {$failures > 0}]
