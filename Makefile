@@ -153,7 +153,7 @@ sim: $(SIM_DIR)/verilator/Vbench
 .PHONY: sim
 
 # the relay backlog round of run corners with sixteen other seeds, which move the round's own
-# seed too: a listed miss (review row DR31), outside CI, that fails while any hit answers late
+# seed too; it fails while any vector-mode hit answers later than 14 cycles
 RELAY_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
 relay-seeds: $(SIM_DIR)/verilator/Vbench
 	@passed=0; failed=0; \
@@ -282,7 +282,7 @@ early-%: FORCE
 .PHONY: early
 
 # CI: every step runs, and the last line counts them
-CI_STEPS = tools-check sim-four-state xcheck xcheck-case $(foreach level,$(LEVELS),ci-design-$(level)) $(CI_LAYOUT_STEPS) layout-check-case vt-report-case equivalence-bank equivalence-bank-fault $(foreach level,$(LEVELS),early-$(level))
+CI_STEPS = tools-check sim-four-state relay-seeds xcheck xcheck-case $(foreach level,$(LEVELS),ci-design-$(level)) $(CI_LAYOUT_STEPS) layout-check-case vt-report-case equivalence-bank equivalence-bank-fault $(foreach level,$(LEVELS),early-$(level))
 
 # CI runs alone on the machine, so its sign-off steps take more threads
 CI_THREADS ?= 12
@@ -307,7 +307,7 @@ ci:
 
 # every level from its sources to GDS and views, the whole sign-off of each (partitions first,
 # since the top's run asks for their passed runs), then the project's own checks of the layout
-SIGNOFF_STEPS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/done) \
+SIGNOFF_STEPS = relay-seeds $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/done) \
   $(foreach level,$(LEVELS),$(BUILD)/$(level)/layout_check.txt) \
   signoff-partitions signoff-$(TOP) \
   flat-timing flat-timing-case port-budgets port-budgets-case port-slack clock-report clock-report-case \
