@@ -170,6 +170,52 @@ relay-seeds: $(SIM_DIR)/verilator/Vbench
 	echo "relay seeds: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 .PHONY: relay-seeds
 
+# the relay backlog round with two requests in five on the removal lines and a recall window every
+# 400 cycles, outside CI: each seed has a recall invalidate an agent whose evict clean was already
+# answered (run record relay_backlog), and fails unless the round reports at least one
+RELAY_REMOVAL_SEEDS ?= 1 2 5 7 8 9 11 12 13 14 16 19 20 21 23 24 25 27
+RELAY_REMOVAL_ARGS := +relay_removals=40 +relay_recall_period=400
+relay-removals: $(SIM_DIR)/verilator/Vbench
+	@passed=0; failed=0; \
+	for seed in $(RELAY_REMOVAL_SEEDS); do \
+	  log=$(SIM_DIR)/verilator/relay_removal$$seed.log; \
+	  if timeout 300 $< +verilator+quiet +test=corners +seed=$$seed $(RELAY_REMOVAL_ARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
+	     && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE "BENCH FAIL|%Error" $$log \
+	     && grep -qE "^relay backlog recalls: [1-9][0-9]* invalidates" $$log; then \
+	    passed=$$((passed + 1)); echo "pass  +test=corners +seed=$$seed $(RELAY_REMOVAL_ARGS)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  +test=corners +seed=$$seed $(RELAY_REMOVAL_ARGS) ($$log)"; \
+	    grep -m1 -E "BENCH FAIL|%Error|^relay backlog recalls" $$log || tail -n 1 $$log; \
+	  fi; \
+	done; \
+	echo "relay removals: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+.PHONY: relay-removals
+
+# a wider draw of the relay backlog round, run once for the record and outside CI: a third of the
+# requests on the removal lines and a recall window every 400 cycles, THREADS runs side by side
+RELAY_DRAW_SEEDS ?= $(shell seq 1 64)
+RELAY_DRAW_ARGS := +relay_removals=33 +relay_recall_period=400
+relay-draw: $(SIM_DIR)/verilator/Vbench
+	@mkdir -p $(SIM_DIR)/relay_draw
+	@printf '%s\n' $(RELAY_DRAW_SEEDS) | xargs -P $(THREADS) -I{} sh -c \
+	  'timeout 300 $< +verilator+quiet +test=corners +seed={} $(RELAY_DRAW_ARGS) +period_ns=$(BENCH_PERIOD) > $(SIM_DIR)/relay_draw/seed{}.log 2>&1; true'
+	@passed=0; failed=0; \
+	for seed in $(RELAY_DRAW_SEEDS); do \
+	  log=$(SIM_DIR)/relay_draw/seed$$seed.log; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE "BENCH FAIL|%Error" $$log \
+	     && grep -q "^relay backlog: " $$log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  +test=corners +seed=$$seed $(RELAY_DRAW_ARGS) ($$log)"; \
+	    grep -m1 -E "BENCH FAIL|%Error" $$log || tail -n 1 $$log; \
+	  fi; \
+	done; \
+	cat $(foreach seed,$(RELAY_DRAW_SEEDS),$(SIM_DIR)/relay_draw/seed$(seed).log) | awk \
+	  '/^relay backlog: / { runs++; sent += $$3; checked += $$15; late += $$18; if ($$24 > worst) worst = $$24; cycles += $$10 } \
+	   END { printf "relay draw: %d runs, %d vector-mode hits sent and %d checked over %d cycles, %d later than 14 cycles, worst %d\n", runs, sent, checked, cycles, late, worst }'; \
+	echo "relay draw: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+.PHONY: relay-draw
+
 # scan shift through every chain of the routed netlists, in Verilator
 SCAN_DIR := $(BUILD)/scan_shift
 
