@@ -234,13 +234,19 @@ flat layout, whose earliest boundary arrival at FF leaves at least 38 ps of
 hold slack.
 
 The top of release 1.0.1 (commit dfb1719) was laid out around the same
-budgets. One outside time of its flat run lies over its budget: the relay's
-buffers take each bank's ``pq_valid`` into their write enables, and
-``u_bank3``'s needs 824.7 ps against the 800 ps of the bank's pool outputs
-(722.4 ps in release 1.0). The flat timing meets that pin with +194.2 ps, so
-the slice is not affected, but the bank's own constraints allow the outside
-24.7 ps less than this top takes. The budgets were not changed in this
-release.
+budgets, and one outside time of its flat run lay over its budget: the relay's
+buffers took each bank's ``pq_valid`` into their write enables, and
+``u_bank3``'s needed 824.7 ps against the 800 ps of the bank's pool outputs.
+From commit 5301d86 each bank's ``pq_valid`` and ``pq_data`` load only a
+register beside the relay and the one gate that marks a due add-sharer, and
+``make port-budgets`` holds every functional pin of every context against its
+group's budget, read from the partition's constraints, and fails on one over
+it. The scan groups are left out of that comparison, because scan data is
+captured in mode ``shift`` only and the top times the scan ports there. On
+the top of commit 5301d86 (the trial layout of run record ``relay_backlog``)
+every pin is within its budget; the nearest are the pool's ``pr_data`` at
+415.8 ps against 425 and ``vrsp_valid`` at 863.2 ps against 875, and the
+bank's pool outputs need at most 598.3 ps. The budgets were not changed.
 
 Budgets by level
 ----------------

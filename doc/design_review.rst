@@ -10,7 +10,8 @@ from the first review, DR24 to DR29 from a second review of the plan. All six
 of the second review's cases hold for the plan as written and are fixed in the
 specification. DR30 and DR31 come from a review of release 1.0, whose bench
 never raised ``pool_hold`` at the top and never loaded the relay from all
-banks at once. DR31 is fixed only in part and stays open.
+banks at once. DR32 comes from the same load with more removals and recalls,
+and is a fault of the bench model, not of the design.
 
 The testbench checks every response, snoop and miss hint against its
 reference model in every run, so the runs named below add the sequence that
@@ -384,14 +385,30 @@ case (Protocol models, Runs).
      - Vector-mode hits on all four banks from both ports in every cycle,
        mixed with removals and a recall, answer 15 and 16 cycles after
        acceptance: an add-sharer waits behind an older removal in its bank's
-       relay buffer, or beside add-sharers of two other banks, and its
-       response misses the slot that its hold-back freed.
-     - In part: an add-sharer with a response leaves its bank's relay buffer
-       ahead of older operations of other kinds (Specification, Acceptance,
-       pipeline and latency). Open: add-sharers of three banks in one cycle,
-       one of them decided later than its dispatch allows, still give 15.
-     - ``corners``: 3,000 cycles of that load with its own seed, every
-       vector-mode hit within 14. Seven of sixteen other seeds give 15 (``make
-       relay-seeds``, run
-       record ``relay_backlog``), so the bound is not met under a relay
-       backlog.
+       relay buffer, beside add-sharers of two other banks one of which was
+       replayed, or in its bank for a relay credit, and its response misses
+       the slot that its hold-back freed.
+     - Every add-sharer that its bank sends in its request's decision cycle
+       is due: it leaves the relay first, its notice holds back the dispatch
+       of its own cycle, its response has a queue of its own and the first
+       free slots, and a relay stop keeps a credit for every dispatched
+       request (Specification, Acceptance, pipeline and latency; commit
+       5301d86).
+     - ``corners``: 3,000 cycles of that load, every vector-mode hit within
+       14, worst 13. ``make relay-seeds``: sixteen other seeds, all within
+       14, worst 13; in CI and ``make signoff``. ``make relay-draw``: 64
+       seeds with a third of the requests on the removal lines and a recall
+       every 400 cycles, worst 13 (run record ``relay_backlog``).
+   * - DR32
+     - moderate
+     - With two requests in five on the removal lines and a recall every 400
+       cycles, a recall invalidates an agent whose evict clean was answered
+       up to 563 cycles before, and the bench model fails the run: its
+       remove-sharer met the recall and was retried, so the agent's bit
+       stayed in the vector.
+     - None in the design, which follows rules 8 and 9. The bench model
+       checks every recall's invalidates against every agent ever listed on
+       the line, and takes a read that a pending remove may hold as waiting
+       (commits 9ce4445 and a86200f, run record ``relay_backlog``).
+     - ``make relay-removals``: 18 seeds of that load, each reaching such an
+       invalidate, outside CI; 600 seeds with the single recall window pass.

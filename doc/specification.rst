@@ -385,84 +385,98 @@ finds the line and needs no snoop.
 
 A plain hit answers in 7 cycles, inside the bound of 8. A response leaves on
 the port of its request. A vector-mode hit sends its add-sharer from the bank
-output register (loaded at the end of cycle 4), which passes the relay
-register and the pool input register (end of cycle 6); the pool answers at the
-end of cycle 7 and the response merge beside it can place the response from
-cycle 9. The crossbar holds back one dispatch of the port in cycle 6, which
-frees the slot of cycle 13, so a vector-mode hit answers within 13 cycles
-while the pool relay has no backlog, inside the bound of 14.
+output register (loaded at the end of cycle 4), which passes the relay's
+arrival register (end of cycle 5) and the pool input register (end of cycle
+6); the pool answers at the end of cycle 7 and the response merge beside it
+can place the response from cycle 9. The bank's vector-hit notice reaches the
+crossbar in cycle 6, which holds back that cycle's dispatch of the port and so
+frees the slot of cycle 13. A vector-mode hit therefore answers within 13
+cycles, inside the bound of 14.
 
-The 13 cycles rest on the add-sharer leaving the bank in its decision cycle
-and passing the relay without a wait. The table gives what holds each step and
-what follows when it is not met. None of these conditions stops a dispatch.
-``pool_hold`` protects the update queues, which never delay an answer because
-the pool answers an add-sharer from its input register, and the relay credits
-bound the fill of the relay buffers, not the time that an operation spends in
-them.
+The top keeps these 13 cycles for every vector-mode hit that its bank decides
+in cycle 4, called a due hit. The relay keeps the port, agent and transaction
+ID of each request dispatched to a bank for five cycles, and an add-sharer with
+a response that arrives from that bank five cycles after its request's
+dispatch, with the same three fields, is due. Each step of a due hit is held
+as the table gives.
 
 .. list-table::
    :header-rows: 1
 
-   * - step of a vector-mode hit
+   * - step of a due hit
      - held by
-     - when it is not met
-   * - add-sharer sent from the bank output register
-     - a relay credit of the bank in the decision cycle; ``PQ_CREDITS`` (4)
-       per bank, each returned two cycles after its operation leaves the relay
-     - the add-sharer waits in an in-flight entry and is sent later with its
-       vector-hit notice, and the hold-back and the response follow it by that
-       wait
-   * - relay register to the pool input register in one cycle
-     - two lanes from different banks; an add-sharer with a response leaves
-       its bank's relay buffer ahead of older operations of other kinds, and
-       such add-sharers go first, round robin within each kind
-     - the add-sharer waits while two other banks offer add-sharers with a
-       response
-   * - room for the response
-     - an add-sharer with a response leaves the relay only while the 8-entry
-       vector-response queue of its port has room for it and for those already
-       on the way
-     - the add-sharer waits in the relay
-   * - pool answer
+   * - add-sharer sent from the bank output register in cycle 4
+     - a relay credit of the bank, which the relay stop keeps free for every
+       dispatched request (below)
+   * - arrival register to the pool input register in cycle 6
+     - due add-sharers leave the relay ahead of every other operation. At
+       most two are due in a cycle, from different banks and ports, because
+       the crossbar dispatches at most two requests a cycle, one a port, to
+       different targets, and the relay has two lanes
+   * - pool answer in cycle 7
      - the pool answers in the cycle after the operation reaches its input
        register, whatever its update queues hold
-     - always met
-   * - response slot
-     - the hold-back of cycle 6 frees the slot of cycle 13; vector-mode
-       responses take free slots in order of arrival, ahead of late responses
-     - a response that arrives after its slot takes the next free slot of its
-       port
+   * - room for the response
+     - due responses have a queue of their own in the merge for each port,
+       which holds at most four, since each arrives in cycle 8 of its hit and
+       leaves by cycle 12
+   * - hold-back in cycle 6
+     - a due notice holds back its port's dispatch in its own cycle. Other
+       notices are held back in the next cycles without a due notice, and the
+       starvation hold-back only in a cycle without either
+   * - response slot of cycle 13
+     - due responses take free slots ahead of every other response, in order
+       of arrival, which is the order of their hold-backs. Each arrives four
+       cycles before the slot that its own hold-back freed, so every earlier
+       due response has left by then and it leaves in that slot at the latest
 
-Removals, allocations, invalidate-alls and frees leave the bank from in-flight
-entries, a cycle or more after their decision, so more than two operations can
-reach the relay in one cycle although the crossbar dispatches two. Each bank's
-relay buffer therefore lets an add-sharer with a response leave ahead of the
-older operations of its bank, oldest add-sharer first. Add-sharers keep their
-order among themselves, as do the other operations. An add-sharer with a
-response can pass only operations of other lines or an add-sharer without a
-response of its own line, which adds another agent to the same vector, because
-the bank holds a later request to a line behind every other unanswered pool
-operation of that line (rule 2).
+No other traffic delays a due hit: replays, removals, allocations,
+invalidate-alls, frees and the operations of a recall wait behind due
+add-sharers, and take only slots that no due response waits for. A due
+add-sharer therefore never waits in the relay, and every vector-mode hit that
+its bank decides in cycle 4 answers within 13 cycles, whatever the ports send.
+A due add-sharer passes only operations of other lines or an add-sharer
+without a response of its own line, which adds another agent to the same
+vector, because the bank holds a later request to a line behind every other
+unanswered pool operation of that line (rule 2). Over any *n* cycles the due
+add-sharers take at most *n* + 6 of the relay's 2\ *n* lane slots, because each
+due hit also costs its port the dispatch that its notice holds back. The
+other operations wait for the remaining slots, which the relay gives round
+robin over the banks, vector-mode hits first, and each bank's in order of
+arrival.
 
-An add-sharer still waits when add-sharers of three banks reach the relay in
-one cycle, which needs one of the three requests to have been decided later
-than four cycles after its dispatch, for example after a replay. An add-sharer
-that waits in the relay reaches the merge after the slot that its hold-back
-freed. On a port that takes a request in every cycle the next free slots belong
-to later vector-mode hits, which the late response displaces in turn, and the
-last response of such a run waits for a later hold-back or for the starvation
-hold-back after 16 cycles. The bound of 14 is therefore not kept while the
-relay has a backlog of add-sharers. The ``corners`` run loads the relay with
-vector-mode hits on all four banks from both ports, mixed with removals and a
-recall, and answers every hit within 14 cycles. The same load with other seeds
-answered one or two hits in 15 cycles in 7 of 16 runs (run record
-``relay_backlog``).
+Two kinds of vector-mode hit are not due, and both answer late, as a request
+that must wait does (section Protocol table). A request that waited in its
+bank (rules 2, 3 and 8) sends its add-sharer when its replay is decided, and
+an add-sharer that the pool retries for a vector under recall is replayed
+after the recall (rule 9), when its line no longer holds the vector. An
+add-sharer of these leaves the relay after due ones and ahead of other
+operations, while the 8-entry queue of the merge's other vector responses for
+its port has room for it and for those already on the way. Its notice holds
+back a later dispatch of its port, and its response takes a free slot after
+the due responses and before late ones. The bound of 14 cycles applies to
+every request that its bank decides in cycle 4; a line that a recall touches
+can turn such a request into a replayed one.
+
+Each bank holds ``PQ_CREDITS`` (4) relay credits. A credit spent in cycle
+*s* is ready at the bank again in cycle *s*\ +4 when the relay returns it as
+the operation arrives, so three are in flight while a bank sends in every
+cycle and the fourth covers its next decision. Each relay buffer holds eight
+operations of its bank, in the arrival register and a queue behind it. The
+relay returns a credit as an operation arrives while the buffer can still take
+every operation that the bank could send with the credits it then holds, and
+otherwise as operations leave. It raises its relay stop for the bank while
+more than one operation waits in the buffer after the cycle's departures, or
+while a credit is owed. A request dispatched in the next cycle is decided four
+cycles later. The waiting operations grow by one a cycle at most, so at most
+four wait when the credits for that decision are returned, all of them are
+returned at once, and the bank holds a credit for the request's add-sharer.
 
 The crossbar dispatches to a bank only while it holds no ``sched_stop``, no
-``sched_free`` of the current cycle and no ``pool_hold``, and on a port only
-while that port's response credits cover every response of the port still in
-flight. A response that has waited 16 cycles for a slot makes the crossbar hold
-back one dispatch of its port.
+``sched_free`` of the current cycle, no ``pool_hold`` and no relay stop, and
+on a port only while that port's response credits cover every response of the
+port still in flight. A response that has waited 16 cycles for a slot makes
+the crossbar hold back one dispatch of its port.
 
 A bank raises ``sched_stop`` early enough that every dispatch finds an
 in-flight entry and a place in the write buffer. The write buffer holds 8
@@ -531,9 +545,11 @@ arrive when it rises, and four more keep the SRAM busy while a read and a
 write of one word take two cycles. ``pool_hold`` therefore rises at four
 occupied entries.
 
-Each relay buffer holds ``PQ_CREDITS`` (4) operations of its bank: a credit
-returns about four cycles after the operation left the bank, so four keep one
-vector-mode hit per cycle flowing from one bank.
+Each relay buffer holds eight operations of its bank. A bank holds four
+credits, so eight let the relay return every credit as its operation arrives
+while up to four operations wait, which the relay stop needs (section
+Acceptance, pipeline and latency). The top's own scan chains grow to 24 for
+the relay's buffers, since no chain holds more than 500 flops.
 
 A bank is 117.29 by 126.63 um: four SRAMs of 16.72 by 84 um in two facing
 pairs around 20 um channels with 2 um halos make the 117.29 um width, and the

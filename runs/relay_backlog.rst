@@ -184,32 +184,303 @@ after the watermark changed.
 Remaining cause
 ---------------
 
-A probe of the relay and of each bank's output register, compiled with the
-bench only, shows the late hit of ``+seed=4`` (a read shared of line
-``00000300372`` by agent 38, answered at cycle 13715). In one cycle banks 0, 1
-and 2 each sent an add-sharer with a response from their decision, each with
-relay credits to spare, so none of them waited for a credit. The three entered
-the relay buffers together, round robin gave the two lanes to banks 0 and 1,
-and the add-sharer of bank 2 left one cycle later. Its response took the next
-free slot after the one that its hold-back had freed. Three decisions of
-vector-mode hits in one cycle need one request that did not follow its
-dispatch by the pipeline's fixed four cycles, for example one that waited in
-its bank and was replayed (specification, Ordering rules and hazards, rule 2);
-which of the three it was was not traced. Keeping the bound then needs either
-a third lane into the pool, which changes the pool partition, a bank that
-never decides a replayed vector-mode hit beside two dispatched ones, which
-changes the bank partition, or a second free slot for a late response, which
-costs dispatch slots. None was made in this release, and the bound of 14 stays
-open under a relay backlog (specification, Acceptance, pipeline and latency).
+A probe of the crossbar's dispatches, each bank's pool sends (from its
+decision or from an in-flight entry), the relay's buffers and lanes, the
+pool's vector responses and the ports, compiled with the bench into a scratch
+build of commit 642bff0 and not committed, shows how the late hits of seven
+failing seeds came about (``+test=corners +seed=N +probe``). A hit is late
+when its add-sharer waits in the relay or leaves its bank late, since its
+response then misses the slot that its hold-back freed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - late hit
+     - how it came about
+   * - 4
+     - read shared of ``00000300372`` by agent 38, bank 2
+     - three add-sharers in one cycle: bank 0's was a read shared of its
+       removal line by agent 40, dispatched 20 cycles before, which had waited
+       behind that line's remove-sharer (rule 2) and was replayed
+   * - 5
+     - read shared of ``0000030437b`` by agent 5, bank 3
+     - a relay credit: bank 3 had sent four operations in four cycles while
+       its remove-sharer waited five cycles in the relay behind vector-mode
+       hits, so the hit's add-sharer waited two cycles in an in-flight entry,
+       and its notice, hold-back and response followed it by two cycles
+   * - 6
+     - read shared of ``00000304377`` by agent 32, bank 3
+     - three add-sharers in one cycle: bank 2's was a replayed read shared of
+       its removal line, dispatched 27 cycles before; bank 3's add-sharers of
+       the next three cycles then waited one cycle each
+   * - 8
+     - a hit of bank 3, relay wait 3 cycles
+     - a replayed read shared of bank 3's removal line, dispatched 18 cycles
+       before, beside two dispatched hits
+   * - 14
+     - two hits of bank 2, relay wait 1 cycle
+     - a replayed read shared of bank 1's removal line, dispatched 28 cycles
+       before, beside two dispatched hits
+   * - 9, 16
+     - one hit each, relay wait 1 cycle
+     - a wait carried from an earlier cycle, not traced further
+
+The third add-sharer was a replay after a rule 2 wait in four seeds and a
+wait for a relay credit in one. No write-buffer stop took part. The credit
+wait needs no third add-sharer: a bank whose older operation waits in the
+relay behind vector-mode hits of other banks runs out of its four credits when
+it sends an operation in every cycle, because a credit comes back four cycles
+after it is spent only while the operation leaves the relay at once.
+
+Choice of fix
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - where
+     - weighed
+   * - a third lane into the pool
+     - pool partition
+     - changes the pool and its lane budgets; four banks can still replay at
+       once, and the credit wait stays
+   * - a bank that decides no replayed vector-mode hit beside two dispatched
+       ones
+     - bank partition
+     - the credit wait stays
+   * - a second free slot for each vector-mode hit
+     - top
+     - costs a dispatch per vector-mode hit; a relay wait longer than the
+       slot's margin and the credit wait stay
+   * - vector-mode responses take freed slots in order of acceptance, or each
+       the slot that its own hold-back freed
+     - top
+     - absorbs a relay wait of up to four cycles, but replays of every bank
+       can keep a dispatched hit's add-sharer waiting longer under round
+       robin, and a credit wait moves the hold-back with the add-sharer, so
+       its own slot is late too
+   * - lanes to the oldest add-sharers across the banks
+     - top
+     - favours replayed add-sharers, which are the oldest and answer late
+       anyway, over dispatched ones
+   * - due add-sharers first, with their own hold-back, response queue and
+       first claim on free slots, credits returned as operations arrive, and a
+       relay stop
+     - top
+     - covers both causes, and leaves the partitions as signed off
+
+The last was made. The relay keeps each bank's dispatches for five cycles and
+marks an add-sharer with a response as due when it arrives five cycles after
+its request's dispatch with the request's port, agent and transaction ID, so
+when its bank decided it in cycle 4 and sent it at once. Due add-sharers take
+the lanes first; at most two arrive in a cycle, one a port from different
+banks, since that is what the crossbar dispatches. The crossbar holds back a
+due notice's dispatch in the notice's own cycle and the others' in the next
+cycles without one. The merge keeps due responses in a queue of their own per
+port and gives them every free slot first, so each leaves by the slot that its
+own hold-back freed. Each bank's buffer is now a register at the bank's pins
+and an eight-entry queue in order of arrival; a due add-sharer leaves from the
+register. Credits go back as operations arrive while the buffer can take all
+that the bank could send, and a relay stop keeps dispatches from a bank while
+more than one operation waits in its buffer or a credit is owed, so that every
+dispatched request finds a credit at its decision. The specification's
+section on acceptance, pipeline and latency gives the argument and the
+numbers.
+
+The change is confined to the top (commit 5301d86). Its synthesized cells
+grow from 22,074 to 25,404 and its flops from 7,272 to 10,344, so the top
+takes 24 scan chains of at most 431 flops instead of 16.
+
+Assertions in the RTL check the argument in simulation: a due add-sharer
+leaves in the cycle after it arrives (``due_leaves_at_once``), every request
+dispatched to a bank finds a relay credit there in its decision cycle
+(``credit_at_decision``), at most one due notice reaches a port in a cycle,
+and the due queue holds at most four responses. The bench's Verilator build
+leaves assertions out, so a scratch build with ``--assert`` ran the twelve
+bench runs and ``corners`` with seeds 4, 5, 6 and 8 at commit 5301d86's RTL:
+every run passed and no assertion failed.
+
+Result
+------
+
+.. list-table:: Vector-mode hits later than 14 cycles in the relay backlog round
+   :header-rows: 1
+
+   * - run
+     - commit 642bff0
+     - commit 5301d86
+   * - ``corners``, the round's own seed
+     - none, worst 14
+     - none, worst 13
+   * - ``make relay-seeds`` (``corners`` with ``+seed=2`` to ``+seed=17``)
+     - 7 of 16 runs fail, worst 15
+     - ``relay seeds: 16 passed, 0 failed``, worst 13 in every run
+
+``make THREADS=4 relay-seeds`` at commit 6e366bc took 4 minutes 30 seconds
+with the bench's build. ``make THREADS=4 sim`` passes all twelve runs, and
+``corners`` prints::
+
+    relay backlog: 1871 vector-mode hits and 345 removals over 3000 cycles, 2 recalled lines; 1621 hits checked, 0 later than 14 cycles, worst 13
+
+``make relay-seeds`` now runs in CI and in ``make signoff``.
+
+Options of the round
+--------------------
+
+Three plusargs of ``+test=corners`` change the round. Their defaults give the
+round described above, and with them the committed runs print what they
+printed before (``make sim THREADS=4`` at commit 62093fb with the bench of
+commit 9ce4445: the same lines in every run but the two new ones).
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - default
+     - effect
+   * - ``+relay_cycles=N``
+     - 3000
+     - cycles of traffic
+   * - ``+relay_removals=P``
+     - 25
+     - percentage of requests that go to the removal lines
+   * - ``+relay_recall_period=N``
+     - 0
+     - 0 gives the single window from the middle of the round; N raises the
+       watermark to one above the free count from cycle N/2 of every N
+       cycles, for N/2 cycles or 300, whichever is less
+
+After its result line the round prints the vector-mode hits checked and sent
+per 1,000 cycles of traffic, and the recall invalidates that reached an agent
+whose last request to that removal line was an evict clean already answered.
+
+Wider draw and rates
+--------------------
+
+``make relay-draw`` runs the round with a third of the requests on the
+removal lines and a recall window every 400 cycles, seeds 1 to 64, and sums
+the rounds' result lines. It stays outside CI and was run once on commit
+9ce4445's RTL and again with the bench model of commit a86200f::
+
+    relay draw: 64 runs, 79876 vector-mode hits sent and 35859 checked over 192000 cycles, 0 later than 14 cycles, worst 13
+    relay draw: 64 passed, 0 failed
+
+The same 64 runs with the RTL of commit 62093fb and the bench of commit
+9ce4445 (the model with every listed agent), built in a scratch folder, had 15
+failing runs, 21 hits later than 14 cycles and a worst of 16 cycles, with
+80,271 hits sent and 34,560 checked. With two requests in five on the
+removal lines, seeds 1 to 600 with the single window and seeds 1 to 120 with
+a window every 400 cycles all pass at commit a86200f, worst 13 (683,349 and
+50,235 hits checked).
+
+Lookups per 1,000 cycles stay at 2,000 in ``workload`` (1,748 with random
+banks). The relay stop and the due path change the round's own rate:
+
+.. list-table:: Vector-mode hits per 1,000 cycles of the round, ``corners``
+   :header-rows: 1
+
+   * - run
+     - sent
+     - checked
+     - worst latency
+   * - commit 62093fb's RTL, bench of commit 9ce4445
+     - 643.3
+     - 599.7
+     - 14
+   * - commit 5301d86's RTL, bench of commit a86200f
+     - 623.7
+     - 540.3
+     - 13
+
+The relay stop holds back dispatches to a bank while more than one of its
+operations waits in the relay, which costs the round 3% of the hits sent.
+Fewer hits are checked because more of them meet lines that a recall
+touched, which the round leaves out.
+
+Recall of an agent after its evict clean
+----------------------------------------
+
+In one scratch run of the round with two requests in five on the removal
+lines, a recall of a removal line invalidated an agent whose evict clean had
+been answered 45 cycles before, and the bench model failed the run. With the
+options above the load was run again on commit 62093fb (bench of commit
+9ce4445 with the earlier model). With ``+relay_removals=40
++relay_recall_period=400`` each removal line is recalled several times, and
+19 of seeds 1 to 120 failed the recall check, for example::
+
+    BENCH FAIL recall of line 00000300370 invalidates agent 11, which is not a sharer (cycle 14065)
+
+A probe of the pool's input register, its messages, its recall slots and the
+banks' pool outputs, compiled with the bench in a scratch build and not
+committed, gives the sequence for ``+seed=29`` on bank 0's removal line,
+which an earlier recall had left unknown to the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 13955
+     - port 1 accepts an evict clean of the line by agent 11
+   * - 13961
+     - the pool's hand takes vector 20 into recall slot 2
+   * - 13963
+     - ``PR_RECALL_BLOCK`` leaves the pool for bank 0
+   * - 13967
+     - bank 0 sends the remove-sharer of agent 11 for vector 20
+   * - 13969
+     - it reaches the pool with the vector under recall, and
+       ``PR_REMOVE_RETRY`` follows
+   * - 13974
+     - the evict clean is answered with ``ST_DONE``
+   * - 13981
+     - slot 2 reads vector 20 with bit 11 set
+   * - 14065
+     - the pool sends ``SNP_INVALIDATE`` to agent 11, 91 cycles after the
+       answer
+
+The design is right and the bench model was wrong. A remove-sharer that
+arrives for a vector under recall is answered with retry and retires, because
+the recall invalidates every sharer (specification, Ordering rules and
+hazards, rules 8 and 9), so the agent's bit stays in the vector that the
+recall reads. An agent that holds no copy acknowledges the invalidate at once
+(interface document, Agent rules). On a line that an earlier recall had left
+unknown, the model had taken the evicting agent out of the agents that a
+recall may invalidate. It now checks every recall's invalidates against every
+agent ever listed on the line (commit 9ce4445). Over the 18 failing seeds of
+that run, a probe found 44 such invalidates: in 42 the remove-sharer had been
+retried, and in 2 the block reached the bank before it sent one. None
+followed a ``PR_REMOVE_DONE``.
+
+``make relay-removals`` keeps the load as a case outside CI: ``+test=corners
++relay_removals=40 +relay_recall_period=400`` for 18 seeds that each reach at
+least one such invalidate at commit 9ce4445's RTL, and it fails unless every
+seed passes and reaches one. It prints ``relay removals: 18 passed, 0
+failed`` at commit a86200f. With the earlier model and commit 62093fb's RTL,
+each of the 18 seeds that reached such an invalidate then failed the recall
+check.
+
+The same load with the single window found a second fault of the model, at
+commit 9ce4445: in seed 569 of 600, a read shared of bank 2's removal line
+was answered after 45 cycles against the bound of 14. Bank 2 held it, as rule
+2 asks, behind older reads of the line that were waiting, and the oldest of
+them had met a pending remove. The model held reads behind a pending remove to
+no bound but did not take them as waiting, so the next read was held to 14
+cycles. The model now takes such a read as waiting (commit a86200f), and all
+600 seeds pass.
 
 Not checked
 -----------
 
-* The worst latency that the relay can cause was not bounded. With the fix,
-  the round and the seeds above give 15 at most.
-* The round was not run on the netlists or in the four-state simulator.
-* In one scratch run of the round with two in five requests on the removal
-  lines, a recall of a removal line invalidated an agent whose evict clean had
-  been answered 45 cycles before, and the bench model, which no longer lists
-  such an agent, failed the run. Whether the model or the design is wrong there
-  was not decided; the round as committed does not meet it.
+* The scratch run itself, with its invalidate 45 cycles after the answer, was
+  not reproduced: its bench was not kept.
+* The round was not run on the netlists or in the four-state simulator, apart
+  from the committed ``corners`` run in the sign-off command's bench.
+* The assertions of the relay, the merge and the crossbar were run in a
+  scratch Verilator build with ``--assert`` on the twelve bench runs and
+  four seeds of ``corners`` only.
+* How long a recall can take to reach its last sharer was not bounded; the
+  latest invalidate seen came 563 cycles after the evict clean's answer.
+* The relay stop's cost was measured on this round only.
