@@ -194,3 +194,125 @@ The arrivals above come from the routed netlist and its extracted wires with
 the partitions' timing views, as in the top's sign-off, not from flat timing.
 The assertion's arrival at the partitions' own registers is outside this net:
 each partition takes the reset through its copy's synchronous path.
+
+Two timers
+----------
+
+The whole sign-off of release 1.0.1 reads the bound at 89.96 ps of slack at
+SS and the flat timing at 79.40 ps, 10.6 ps apart, on the same layout. Both
+time the same path, from ``rst_n`` through the ten buffers of the tree above
+to the ``RESETN`` pin of copy 3, against the same constraint. The bound is a
+``set_max_delay`` with ``-ignore_clock_latency``, so neither clock latency
+nor uncertainty enters it, and in both timers the required time is 500 ps
+less the library's recovery time, which is negative for this flop. Both
+propagate the clock, read the derates of the constraints (5% late on cells
+and nets) and take the kit's Liberty at SS. Sign-off's own copy of the
+sequential library differs from the kit's only in the clock gates' ``when``
+lines.
+
+The difference is in the parasitics of the top's nets. The flat timer reads
+the flow's extraction, ``final.spef`` of each level, which the router writes
+at the finish stage. Sign-off extracts the top's DEF afresh with OpenROAD's
+``extract_parasitics`` and the kit's cut resistances. Both use the platform's
+``rcx_patterns.rules``, and the router reads more capacitance from it. Over
+the top's 42,544 nets its total capacitance is 1.14 times sign-off's at the
+median (1.05 to 1.31 from the 10th to the 90th percentile), while its
+resistance is 0.98 times sign-off's. On the eleven nets of this path it is
+37.5 fF against 34.9 fF. A buffer therefore sees up to 0.8 fF more load and
+is up to 2.4 ps slower, and the difference grows along the chain to 1.9 ps
+at ``rebuffer7523``, 6.5 ps at ``load_slew13975``, 8.7 ps at ``rebuffer926``
+and 10.7 ps at copy 3. The slower edge at the pin makes the recovery time
+0.2 ps more negative, which leaves 10.5 ps of slack. The two reports at the
+largest loads and at the end, the flat timer in ps and sign-off in ns
+(fanout, load in fF, slew, delay, arrival)::
+
+    flat timer
+         6   10.8535   62.2274   49.3815  114.1519 ^ rebuffer7523/Y (BUFx3_ASAP7_75t_R)
+         7   11.0521   62.0490   50.6479  242.7758 ^ load_slew13975/Y (BUFx3_ASAP7_75t_R)
+                       30.6159    0.9061  443.9457 ^ u_reset.rst_n[3]$_DFF_PN0_/RESETN (DFFASRHQNx1_ASAP7_75t_L)
+                                 23.3422  523.3422   library recovery time
+                                           79.3965   slack (MET)
+
+    sign-off
+         6   10.3931    0.0601    0.0482    0.1123 ^ rebuffer7523/Y (BUFx3_ASAP7_75t_R)
+         7   10.2432    0.0581    0.0483    0.2363 ^ load_slew13975/Y (BUFx3_ASAP7_75t_R)
+                        0.0317    0.0011    0.4332 ^ u_reset.rst_n[3]$_DFF_PN0_/RESETN (DFFASRHQNx1_ASAP7_75t_L)
+                                  0.0231    0.5231   library recovery time
+                                            0.0900   slack (MET)
+
+Given sign-off's parasitics of the top in place of the router's, the flat
+timer reads 89.93 ps, and its arrivals from the first buffer on are within
+0.1 ps of sign-off's. Its worst hold at the top then also equals sign-off's,
+on the same path (46.7 ps at SS and 16.4 ps at FF, against 45.7 and 16.0 ps
+with the router's wires), while its paths inside the partitions, whose
+parasitics did not change, stay as they were. The cut resistances are not
+the cause. Extracted without them, sign-off's wires give 93.4 ps, and the
+router's resistance is within 2% of sign-off's with them, so the router
+counts its vias as well.
+
+.. list-table:: Slack of the 500 ps bound at copy 3, SS, layout of commit 642bff0
+   :header-rows: 1
+
+   * - run
+     - slack
+     - what it times
+   * - ``signoff run signoff/betelgeuse_dir.toml --only slack -j 4``
+     - 89.96 ps
+     - the top's DEF with the partitions as their views, on sign-off's
+       extraction with the kit's cut resistances
+   * - ``make flat-timing``
+     - 79.40 ps
+     - the routed netlists of all three levels, on the router's extraction
+       of each level
+   * - the command line of ``make flat-timing``, with the top's
+       parasitics from sign-off's ``SS.spef``
+     - 89.93 ps
+     - as above, on sign-off's extraction of the top
+   * - the point-by-point session below, with sign-off's extraction of the
+       top repeated without cut resistances
+     - 93.43 ps
+     - as above, with vias of no resistance
+
+The runs were made on a tree whose scripts, flow and constraints are those
+of commit 642bff0, with ``build/`` at ``/var/cache/h5-build``, which holds a
+copy of the three level folders of the release build (top DEF sha256
+6bfbeabd61dd7a75...). ``make flat-timing`` wrote a report equal to the
+release build's. The sign-off run, with ``--out
+/var/cache/h5-build/signoff_slack``, passed its 42 items and wrote a setup
+report of mode ``shift`` at SS equal to that of the whole sign-off, with the
+same 89.96 ps in mode ``func``. The flat timer's point-by-point report came
+from ``report_checks -format full_clock_expanded`` in a session that repeats
+the flat timer's reads (libraries of both corners, the three routed
+netlists, each level's parasitics, the constraints of mode ``shift`` and
+propagated clocks). It gives 79.40 ps with the constraints of mode ``func``
+as well. The extraction without cut resistances was a separate OpenROAD
+session on sign-off's database with the same rules file.
+
+The sign-off figure, 90.0 ps, holds. Sign-off is the project's measure of the
+layout that is handed over, its extractor is the one that the rules file is
+written for (the file is headed as OpenRCX's rules), and the flat timer
+agrees with it once both read the same wires. The flat figure is the same
+bound on the router's wires, 10.6 ps pessimistic on this path. The router's
+wires do not make the flat timer pessimistic everywhere. With sign-off's
+wires its setup slack at the partitions' boundaries changes by -4.3 to
++16.2 ps in mode ``func`` and its hold slack by -4.8 to +2.2 ps.
+``make reset-tree`` reads the same ``final.spef``, so its arrivals in this
+record follow the flat timer (443.9 ps at copy 3 against sign-off's
+433.2 ps). Both figures meet the bound.
+
+``scripts/flat_timing.tcl`` was not changed. Its constraints, derates, clock
+setting and path ends give sign-off's path to within 0.03 ps once its wires
+are the same. The gap lies in the parasitics that the flow gives it, which
+the port budgets, the view timing and the reset tree read as well. Taking
+sign-off's extraction into the flow would change the finish stage, and was
+not done here.
+
+Which of the two extractions is nearer the silicon was not checked, since
+no field solver was run on these wires. Why the router reads more
+capacitance was not traced either. Its split between ground and coupling
+capacitance differs from sign-off's on every net of the path, and its model
+of a wire's surroundings was not compared. The partitions' parasitics were
+not compared with their own sign-off runs, and the flat timer times setup at
+SS only. On the layout of commit 2b787e7, sign-off and ``make reset-tree``
+were only 0.7 ps apart (106.8 and 106.1 ps). That layout was not timed again,
+and why its gap was smaller was not examined.
