@@ -1,8 +1,9 @@
 Protocol models
 ===============
 
-The message protocol and the bank pipeline are checked in two Murphi models,
-``model/messages.m`` and ``model/pipeline.m``, with the explicit-state checker
+The message protocol, the bank pipeline and the path of a vector-mode hit
+through the relay are checked in three Murphi models, ``model/messages.m``,
+``model/pipeline.m`` and ``model/relay.m``, with the explicit-state checker
 Rumur. Each model is run at the smallest size at which requests collide.
 ``make -C model`` (or ``make model`` from the top) generates, compiles and runs
 every configuration under ``build/model/``, and fails when a check finds an
@@ -163,6 +164,178 @@ The checks are these:
   another waiting entry, so the table cannot deadlock;
 - every request is answered exactly once.
 
+Relay model
+-----------
+
+The relay model follows a vector-mode hit from its dispatch to its response,
+cycle by cycle, through the bank decision, the relay buffer of its bank, the
+two lanes to the pool, the pool and the response merge. It holds no line
+state. The pipeline model holds the set images of one bank and has no ports,
+relay, pool or merge, and its state space is already too large for a
+reachability check of completion, so the relay path is checked in a model of
+its own.
+
+A dispatch in cycle 0 is decided in cycle 4. A vector-mode hit then sends its
+add-sharer from the bank output register, and the relay recognizes it as due
+in its arrival register in cycle 6, where it takes a lane at once. The
+crossbar holds back the port's dispatch in that cycle. The pool's answer
+reaches the merge in cycle 8, and the response is on the port by cycle 13, in
+the slot that the hold-back freed or earlier in another free slot. The model follows port 0 to its
+responses and one bank, the own bank, with its relay buffer and credits in
+full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - contents
+   * - crossbar
+     - port 0 dispatches to the own bank, to another bank or not at all in any
+       cycle, except in the cycle of its due notice and to the own bank while
+       the bank's relay stop is up; port 1 dispatches to the own bank in any
+       cycle in which the stop is down and port 0 does not
+   * - own bank
+     - decision in cycle 4; a vector-mode hit sends its add-sharer at once, and
+       in a cycle without one the bank may send another operation (a replayed
+       or late add-sharer, a removal, an allocation, a free); each send takes a
+       relay credit, and the credit count and its input register are modelled
+   * - other banks
+     - a vector-mode hit of port 0 sends its due add-sharer in cycle 4
+   * - relay buffer
+     - arrival register, the number of waiting operations, the owed credits,
+       the credit register and the stop, with the rules of ``top_relay_buffer``
+   * - lanes
+     - a due add-sharer leaves in its arrival cycle; the own bank's other
+       offer may leave in any cycle with a free lane, or wait
+   * - pool
+     - answers two cycles after the lane; may retry an add-sharer, which then
+       sends no response
+   * - merge, port 0
+     - the dispatches of the last six cycles, which own the slots, and the due
+       responses by age; a free slot goes to the oldest due response
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - value
+   * - ports
+     - 2, of which port 0 is followed to its responses
+   * - banks
+     - 3, of which one is modelled in full
+   * - lanes to the pool
+     - 2
+   * - relay credits per bank
+     - 4 (``PQ_CREDITS``)
+   * - relay buffer
+     - arrival register and 8 waiting operations
+   * - due queue
+     - 4 responses
+   * - bound
+     - response within 13 cycles of acceptance
+
+Three banks are the smallest number at which a due add-sharer meets two other
+offers for the two lanes. Each cycle chooses port 0's target, a dispatch of
+port 1 to the own bank, the outcome of each decision, the own bank's send, the
+own bank's lane and a pool retry.
+
+The checks are these:
+
+- every due vector-mode hit of port 0 is answered within 13 cycles, that is,
+  no due response of age 13 still waits;
+- a dispatched request finds a relay credit at its decision
+  (``credit_at_decision`` in the RTL);
+- a due add-sharer leaves in its arrival cycle (``due_leaves_at_once``);
+- the relay buffer has room for every arrival and covers every credit of the
+  bank, and no more credits are owed than the bank holds
+  (``queue_has_room``, ``buffer_covers_credits``, ``owed_in_range``);
+- the due queue holds at most four responses (``due_queue_short``);
+- every credit is with the bank, on its way back or owed.
+
+Six cover properties must each be reached: a due response that waits for the
+slot of its own hold-back and leaves at age 12, two due add-sharers in one
+cycle, a due add-sharer that passes waiting operations, a decision with the
+bank's last credit, the relay stop up with a decision on its way, and a full
+relay buffer.
+
+The following is abstracted:
+
+- The waiting operations of a relay buffer are counted, not stored, and the own
+  bank's offer may be passed over in any cycle. This stands for an add-sharer without
+  room in the vector-response queue and for lost round-robin turns, so every
+  drain that the relay can give is in the model, and more.
+- The other banks hold a relay credit at each decision. The own bank is given
+  every dispatch pattern and every drain that a bank can see, so its check
+  covers them.
+- Port 1's responses are not followed, since they behave as port 0's. Its due
+  add-sharers in other banks take only lanes that the own bank's offer may
+  also lose by choice.
+- Responses other than due ones (other vector-hit responses, late responses)
+  are not modelled. In the merge they take only free slots that no due
+  response wants. The crossbar's hold-backs for them and for starvation leave
+  more slots free, and a dispatch may be left out in any cycle, which also
+  stands for an empty request queue, a missing response credit, a bank
+  scheduler stop and ``pool_hold``.
+- A retried due add-sharer leaves the due class, because its request is
+  replayed and answered late.
+
+The following is not checked: the fixed four cycles from dispatch to
+decision, the pool's answer two cycles after the lane and the pairing of
+``vrsp_due`` with the pool's lanes, which the model assumes; the latency of
+non-due operations, the vector-response queue and its room check, late
+responses and starvation; the fourth bank; reset. The model is written from
+the rules of ``top_crossbar``, ``top_relay``, ``top_relay_buffer``,
+``top_merge`` and ``bank_output``, and nothing checks that the RTL follows
+them.
+
+Four fault runs, listed under Runs, show that the checks fail on a wrong
+relay, credit return, stop or merge priority.
+
+The figures below are from ``make -C model BUILD=/var/cache/h7-build/model``
+on commit 62093fb with this model and its Makefile entries added but not yet
+committed, with four threads, while other jobs kept the load average of the
+15-core machine between about 12 and 24, so the times vary between runs. That call redid the
+five relay runs in 4 minutes. The message and pipeline runs were up to date
+from an earlier call of the same command, which ran every configuration in
+14.5 minutes with every expected result. A fault run stops at its first
+error, so its count depends on the order of the threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+   * - ``relay``
+     - 4,913,344
+     - 102,256,236
+     - 172 s
+   * - ``relay-no-due-priority``
+     - 381,184
+     - 1,653,584
+     - 3 s
+   * - ``relay-late-credit``
+     - 1,500
+     - 1,541
+     - under 1 s
+   * - ``relay-no-stop``
+     - 1,479,301
+     - 9,182,980
+     - 16 s
+   * - ``relay-due-behind-vector``
+     - 1,942,750
+     - 21,390,869
+     - 37 s
+
+All six covers were reached in the ``relay`` run. A copy with ``RETRY`` set to
+0, generated and run by hand with the same options in
+``/var/cache/h7-build/model-retry0``, reached the same 4,913,344 states (79
+million rules fired, 142 s), so pool retries lead to no state that the run
+without them misses. The ``relay`` run takes more than half of the 300 s
+limit, so following port 1 to its responses or a fourth bank in full would
+need a further abstraction.
+
 Decisions
 ---------
 
@@ -279,6 +452,9 @@ constant ``FAULT`` or ``POINTERS`` in a copy of the model.
    * - ``pipeline``
      - none
      - no error
+   * - ``relay``
+     - none
+     - no error
    * - ``messages-stale-copy``
      - an agent keeps the data of a read shared after an invalidate
      - the directory covers every copy, violated
@@ -303,3 +479,16 @@ constant ``FAULT`` or ``POINTERS`` in a copy of the model.
    * - ``pipeline-lost-wake``
      - a retirement does not replay reads waiting for a way
      - every waiting request has a cause, violated
+   * - ``relay-no-due-priority``
+     - due add-sharers rank with other add-sharers with a response, so two
+       other banks can take both lanes
+     - a due add-sharer leaves in its arrival cycle, violated
+   * - ``relay-late-credit``
+     - credits returned only as operations leave the relay
+     - a dispatched request finds a relay credit at its decision, violated
+   * - ``relay-no-stop``
+     - no relay stop
+     - a dispatched request finds a relay credit at its decision, violated
+   * - ``relay-due-behind-vector``
+     - other responses ahead of due responses in the merge
+     - every due vector-mode hit is answered within 13 cycles, violated

@@ -4,10 +4,11 @@ THREADS ?= 4
 TIME_LIMIT ?= 300
 BUILD ?= ../build/model
 
-runs := messages pipeline
+runs := messages pipeline relay
 faults := messages-stale-copy messages-held-invalidate messages-stale-write-back \
           pipeline-no-forward pipeline-unclaimed-victim pipeline-stale-write \
-          pipeline-lost-wake
+          pipeline-lost-wake relay-no-due-priority relay-late-credit relay-no-stop \
+          relay-due-behind-vector
 findings := messages-joiner-recall
 
 messages.source := messages.m
@@ -15,6 +16,9 @@ messages.set :=
 
 pipeline.source := pipeline.m
 pipeline.set :=
+
+relay.source := relay.m
+relay.set :=
 
 messages-stale-copy.source := messages.m
 messages-stale-copy.set := FAULT=1
@@ -43,6 +47,22 @@ pipeline-stale-write.expect := the SRAM and the write buffer hold every update
 pipeline-lost-wake.source := pipeline.m
 pipeline-lost-wake.set := FAULT=4
 pipeline-lost-wake.expect := every waiting request has a cause
+
+relay-no-due-priority.source := relay.m
+relay-no-due-priority.set := FAULT=1
+relay-no-due-priority.expect := a due add-sharer leaves in its arrival cycle
+
+relay-late-credit.source := relay.m
+relay-late-credit.set := FAULT=2
+relay-late-credit.expect := a dispatched request finds a relay credit at its decision
+
+relay-no-stop.source := relay.m
+relay-no-stop.set := FAULT=3
+relay-no-stop.expect := a dispatched request finds a relay credit at its decision
+
+relay-due-behind-vector.source := relay.m
+relay-due-behind-vector.set := FAULT=4
+relay-due-behind-vector.expect := every due vector-mode hit is answered within 13 cycles
 
 # one pointer lets a third agent join a pending allocation
 messages-joiner-recall.source := messages.m
