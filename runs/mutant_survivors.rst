@@ -215,3 +215,25 @@ listed before. Coverage rose from 99.54% to 99.90% of lines and from 98.52%
 to 99.02% of branches. The new rounds reach three points that no run had
 reached: a remove-sharer under recall (``pool_ops.sv:124``) and the crossbar's
 hold-back of a starved response (``top_crossbar.sv:133`` and ``:135``).
+
+The due path of release 1.1
+---------------------------
+
+The relay, merge and crossbar changes of commit 5301d86 move the top's draw,
+which the sign-off command takes from the RTL. In the whole sign-off at
+commit d241c2b the top's all draw caught 26 of 30 and the control draw 19 of
+20, with two mutants proved equivalent. Three survivors are those listed
+above (``bank_decision.sv:244``, ``bank_inflight.sv:316``,
+``pool_ops.sv:115``), as is the control survivor (``pool_engine.sv:402``).
+The fourth is new:
+
+    survivor 10 (all): rtl/top_relay_buffer.sv:100: u_relay.g_bank[0].u_buffer.reach[5] stuck at 0 in 'reach <= (FILL_W+2)'(DEPTH)', in the logic of u_relay.g_bank[0].u_buffer.give
+
+``reach`` is the buffer's fill after the cycle's departures, plus the credits
+that the bank may still spend, plus one. The fill is at most eight, which the
+assertion ``queue_has_room`` checks, and the credits at most four, so
+``reach`` never exceeds 13 and its bit 5 (32) is 0 in every reachable state.
+The mutant changes no value that the design can reach, so no run can catch
+it, and it stays a survivor: the sign-off command marked the two mutants of
+the reset copies equivalent, but not this one. The draw and the design were
+not changed.

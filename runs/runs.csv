@@ -70,3 +70,7 @@ signoff_2b787e7_top,betelgeuse_dir,signoff,105.2,0.0,20.0,,0,5605.9,whole_signof
 signoff_642bff0_bank,dir_bank,signoff,74.6,0.0,19.3,,0,4016.8,whole_signoff.rst
 signoff_642bff0_pool,dir_pool,signoff,27.9,0.0,19.9,,0,5007.1,whole_signoff.rst
 signoff_642bff0_top,betelgeuse_dir,signoff,90.0,0.0,16.4,,0,5835.0,whole_signoff.rst
+signoff_d241c2b_bank,dir_bank,signoff,74.6,0.0,19.3,,0,4016.8,whole_signoff.rst
+signoff_d241c2b_pool,dir_pool,signoff,27.9,0.0,19.9,,0,5007.1,whole_signoff.rst
+signoff_d241c2b_top,betelgeuse_dir,signoff,121.9,0.0,14.2,,0,7566.0,whole_signoff.rst
+trial_5301d86_top,betelgeuse_dir,finish,107.2,0.0,15.0,,,,relay_backlog.rst
