@@ -243,8 +243,8 @@ register beside the relay and the one gate that marks a due add-sharer, and
 group's budget, read from the partition's constraints, and fails on one over
 it. The scan groups are left out of that comparison, because scan data is
 captured in mode ``shift`` only and the top times the scan ports there. On
-the top of commit 5301d86 (the trial layout of run record ``relay_backlog``)
-every pin is within its budget; the nearest are the pool's ``pr_data`` at
+the top of release 1.1 (run record ``whole_signoff``, commit d241c2b) every
+pin is within its budget; the nearest are the pool's ``pr_data`` at
 415.8 ps against 425 and ``vrsp_valid`` at 863.2 ps against 875, and the
 bank's pool outputs need at most 598.3 ps. The budgets were not changed.
 

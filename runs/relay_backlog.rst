@@ -293,6 +293,13 @@ The change is confined to the top (commit 5301d86). Its synthesized cells
 grow from 22,074 to 25,404 and its flops from 7,272 to 10,344, so the top
 takes 24 scan chains of at most 431 flops instead of 16.
 
+A trial layout of the top at commit 5301d86, on the partitions of release
+1.0.1, met timing at the finish stage with +107.2 ps of setup at SS and
++15.0 ps of hold at FF (``make THREADS=8 build/betelgeuse_dir/final.odb``),
+and ``make port-budgets`` found every pin within its budget. Its DEF equals
+that of the whole sign-off of release 1.1 (``final.def`` sha256
+``b70ca57c5a6a3fff...``).
+
 Assertions in the RTL check the argument in simulation: a due add-sharer
 leaves in the cycle after it arrives (``due_leaves_at_once``), every request
 dispatched to a bank finds a relay credit there in its decision cycle
