@@ -291,14 +291,13 @@ them.
 Four fault runs, listed under Runs, show that the checks fail on a wrong
 relay, credit return, stop or merge priority.
 
-The figures below are from ``make -C model BUILD=/var/cache/h7-build/model``
-on commit 62093fb with this model and its Makefile entries added but not yet
-committed, with four threads, while other jobs kept the load average of the
-15-core machine between about 12 and 24, so the times vary between runs. That call redid the
-five relay runs in 4 minutes. The message and pipeline runs were up to date
-from an earlier call of the same command, which ran every configuration in
-14.5 minutes with every expected result. A fault run stops at its first
-error, so its count depends on the order of the threads.
+The figures below are from ``make -C model BUILD=/var/cache/model-build``
+with the five relay runs as its targets, on commit 6bb1f29 with four threads,
+beside a release run of the sign-off command, so the times vary between
+runs. The call took 4 minutes. An earlier call of ``make -C model`` with the
+same model ran every configuration in 14.5 minutes with every expected
+result. A fault run stops at its first error, so its count depends on the
+order of the threads.
 
 .. list-table::
    :header-rows: 1
@@ -310,27 +309,27 @@ error, so its count depends on the order of the threads.
    * - ``relay``
      - 4,913,344
      - 102,256,236
-     - 172 s
+     - 170 s
    * - ``relay-no-due-priority``
-     - 381,184
-     - 1,653,584
-     - 3 s
+     - 1,077,102
+     - 7,500,324
+     - 12 s
    * - ``relay-late-credit``
-     - 1,500
-     - 1,541
+     - 1,380
+     - 1,381
      - under 1 s
    * - ``relay-no-stop``
-     - 1,479,301
-     - 9,182,980
-     - 16 s
+     - 1,579,940
+     - 15,663,212
+     - 24 s
    * - ``relay-due-behind-vector``
-     - 1,942,750
-     - 21,390,869
-     - 37 s
+     - 1,831,026
+     - 17,415,689
+     - 29 s
 
 All six covers were reached in the ``relay`` run. A copy with ``RETRY`` set to
-0, generated and run by hand with the same options in
-``/var/cache/h7-build/model-retry0``, reached the same 4,913,344 states (79
+0, generated and run by hand with the same options in a scratch folder,
+reached the same 4,913,344 states (79
 million rules fired, 142 s), so pool retries lead to no state that the run
 without them misses. The ``relay`` run takes more than half of the 300 s
 limit, so following port 1 to its responses or a fourth bank in full would
