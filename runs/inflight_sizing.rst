@@ -66,3 +66,10 @@ requests, the channel registers in both directions for five partitions, the
 relay buffers of four operations per bank, the merge queues and the hint
 queue hold about 7,300 flops, every one with a synchronous reset. Nothing was
 padded or cut to move these figures.
+
+Release 1.1 gives the relay an eight-operation buffer behind a register at
+each bank's pins, keeps each bank's dispatches of the last five cycles and
+adds a due-response queue per port to the merge (run record
+``relay_backlog``). The top's flops rose from 7,272 to 10,344 and its
+synthesized cells from 22,074 to 25,399 (whole sign-off at commit d241c2b),
+112% over the estimate. The partitions did not change.
