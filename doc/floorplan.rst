@@ -572,13 +572,13 @@ order of every chain to ``scan_chains.txt``.
      - 12
      - 456
    * - top
-     - 7,300
-     - 16
-     - 457
+     - 10,344
+     - 24
+     - 431
 
 ``scan_en`` reaches its loads over the buffer tree that placement builds.
 ``make scan-shift`` shifts a pattern through every chain of the routed
-netlists, the top's 84 through its own ports (run record "Checks of the routed
+netlists, the top's 92 through its own ports (run record "Checks of the routed
 levels").
 
 Placement

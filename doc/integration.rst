@@ -9,13 +9,13 @@ The partitions inside it (four ``dir_bank`` and one ``dir_pool``) are signed
 off and delivered with it, and need no work at the die level. The supply
 enters from the die's bumps on the slice's M9 straps.
 
-The figures below are those of the layout of release 1.0.1, built by the
-closing ``make -j2 signoff`` at commit dfb1719 from an empty build folder, and
-built again the same way at commit 642bff0, which differs from dfb1719 in
-documents and run records only, with equal figures in every level's record.
-On the second build the whole sign-off runs of both partitions and of the top
-and the release runs passed (run record "Whole sign-off of every level"). The
-partitions' layouts are those of release 1.0 (commit 2b787e7), DEF for DEF.
+The figures below are those of the layout of release 1.1, built by the
+closing ``make -j2 signoff`` at commit d241c2b from an empty build folder, in
+which the whole sign-off runs of both partitions and of the top and the
+project's own checks passed (run record "Whole sign-off of every level").
+Release 1.1 changed the top alone. The partitions' layouts are those of
+release 1.0 (commit 2b787e7), DEF for DEF, and their sign-off figures are
+those of release 1.0.1.
 Each table or sentence names the run that gave its figures, and
 the section Runs gives the command and layout of each run. Figures that rest
 on the SRAMs' typical-only models or on a partition's abstract or timing view
@@ -66,37 +66,37 @@ from the mean clock arrival at the slice's registers (see Port timing).
    * - ``scan_en``
      - in
      - M6
-     - 149.12 to 149.15
+     - 154.37 to 154.40
      - held at 0, 2,000 in mode shift
-   * - ``scan_in[83:0]``
+   * - ``scan_in[91:0]``
      - in
      - M4, M6
-     - 140.16 to 183.38
+     - 140.16 to 185.63
      - 600, 2,000 in mode shift
-   * - ``scan_out[83:0]``
+   * - ``scan_out[91:0]``
      - out
      - M4, M6
-     - 142.34 to 181.85
+     - 142.34 to 184.10
      - 650, 2,000 in mode shift
    * - ``req0_valid``, ``req0_data[71:0]``, ``req1_valid``, ``req1_data[71:0]``
      - in
      - M4, M6
-     - 183.46 to 210.08
+     - 185.95 to 216.22
      - 500
    * - ``req0_credit``, ``req1_credit``
      - out
-     - M6
-     - 183.42 to 184.99
+     - M4
+     - 186.43 to 186.65
      - 550
    * - ``rsp0_credit``, ``rsp1_credit``
      - in
-     - M6, M4
-     - 221.31 to 223.22
+     - M4, M6
+     - 222.05 to 223.90
      - 500
    * - ``rsp0_valid``, ``rsp0_data[31:0]``, ``rsp1_valid``, ``rsp1_data[31:0]``
      - out
      - M4, M6
-     - 221.38 to 225.05
+     - 222.08 to 225.72
      - 550
    * - ``rst_n``
      - in
@@ -119,13 +119,13 @@ from the mean clock arrival at the slice's registers (see Port timing).
      - budget (ps)
    * - ``snp_credit``
      - in
-     - M3
-     - 104.11 to 104.13
+     - M5
+     - 108.19 to 108.22
      - 600
    * - ``snp_valid``, ``snp_data[79:0]``
      - out
      - M3, M5, M7
-     - 101.57 to 108.22
+     - 102.60 to 108.19
      - 650
    * - ``ack_credit``
      - out
@@ -157,8 +157,9 @@ edge, so the spans of neighbouring groups overlap. The south pins stand in
 the 9.3 um between the pool and bank 2, and the west pins beside the spine,
 above the pool. The floorplan fixes the span of each pin group, and the pin
 placer chooses each pin's place inside it, so a pin can move within its
-group's span from one layout to the next. Against the layout of release 1.0,
-the request pins and the snoop pins moved in this way.
+group's span from one layout to the next. Against the layout of release
+1.0.1, the request, response and snoop pins and ``scan_en`` moved in this way,
+and the scan groups grew to 92 pins each.
 
 Supply
 ------
@@ -266,18 +267,18 @@ macros. Every figure that holds SRAM power is an estimate.
      - 10.0
      - 23.65
    * - the top's standard cells
-     - 7.87
+     - 7.31
      -
      -
-     - 7.87
+     - 7.31
    * - ``betelgeuse_dir``
-     - 33.55
+     - 33.00
      - 46.79
      - 74.0
-     - 154.34
+     - 153.78
 
 The top takes each partition at the power of its own sign-off run. The
-workload's energy is 955.9 nJ.
+workload's energy is 952.5 nJ.
 
 Clock
 -----
@@ -286,39 +287,40 @@ Clock
 registers and the partitions' clock pins. It reaches each partition's pin
 earlier than the top's registers by the insertion delay that the partition's
 timing view gives. Once the tree is built, the top's clock stage puts delay
-buffers ahead of the partition pins that the tree reaches too early, a
-``BUFx4`` each ahead of bank 0 and the pool in the layout of release 1.0.1. The constraints apply 35 ps of setup and 8 ps of hold
-uncertainty and 5 % on-chip variation.
+buffers ahead of the partition pins that the tree reaches too early. In the
+layout of release 1.1 these are a ``BUFx2`` ahead of bank 0 and a ``BUFx4``
+each ahead of bank 2 and the pool. The constraints apply 35 ps of setup and
+8 ps of hold uncertainty and 5 % on-chip variation.
 
 .. list-table:: Clock at the top's registers, propagated through the routed tree (run: top sign-off)
    :header-rows: 1
 
    * - corner
      - insertion delay, mean at the top's registers
-     - skew at the 437 port registers, worst from the mean
-     - skew over the top's 7,288 registers
+     - skew at the 445 port registers, worst from the mean
+     - skew over the top's 10,360 registers
    * - SS (0.63 V, 100 C)
-     - 398 ps
-     - 8 ps
-     - 23 ps
+     - 413 ps
+     - 17 ps
+     - 39 ps
    * - TT (0.7 V, 25 C)
-     - 296 ps
-     - 11 ps
+     - 307 ps
+     - 13 ps
      -
    * - FF (0.77 V, 0 C)
-     - 238 ps
-     - 12 ps
+     - 247 ps
+     - 11 ps
      -
 
 The port registers are those that face a port of the slice. Sign-off allows
-their skew up to 62.5 ps, and their worst at SS is the schedule-free register
-of bank 3's channel (``u_bank3_channel.spine_sched_free``) at 406 ps, 8 ps
-after the mean. The worst clock slew is 26 ps at TT. Over all 30,422
-registers of the slice, partitions included, the mean insertion delay is
-402.7 ps at SS and 244.4 ps at FF, and the skew over the registers and the 20
-SRAM clock pins is 50.6 ps and 34.2 ps (run: clock report). Each partition's
-register mean lies within 20 ps of the top's, the pool's furthest at
-+10.6 ps at SS.
+their skew up to 62.5 ps, and their worst at SS is the register of bank 0's
+channel that takes the bank's ``vhit_valid``
+(``u_bank0_channel.spine_vhit_valid``) at 395 ps, 17 ps before the mean. The
+worst clock slew is 27 ps at TT. Over all 33,494 registers of the slice,
+partitions included, the mean insertion delay is 412.2 ps at SS and 247.6 ps
+at FF, and the skew over the registers and the 20 SRAM clock pins is 54.1 ps
+and 32.9 ps (run: clock report). Each partition's register mean lies within
+20 ps of the top's, bank 1's furthest at -16.5 ps at SS.
 
 Port timing
 -----------
@@ -342,9 +344,9 @@ constraints.
 
 ``rst_n`` is asynchronous. Its paths from the pin to the reset synchronizer,
 the spine stage and the 13 reset copies are bounded at 500 ps without clock
-latency and have no hold check. At sign-off the bound leaves 90.0 ps at SS, at
-the copy of bank 3, 158 um east of the pin, and it is the top's worst check
-at SS (run record "Top reset net").
+latency and have no hold check. At sign-off the bound leaves 175.7 ps at SS,
+at the copy of bank 3, which is placed 123 um east of the pin (runs: top
+sign-off, and ``make reset-tree`` in the build of the top layout).
 
 Sign-off met every port in both modes (run: top sign-off).
 
@@ -355,11 +357,11 @@ Sign-off met every port in both modes (run: top sign-off).
      - slack
      - port
    * - setup at SS
-     - +164.0 ps
-     - ``req0_credit``
+     - +205.8 ps
+     - ``req1_credit``
    * - hold at FF
-     - +70.7 ps
-     - ``mh_data[54]``
+     - +63.7 ps
+     - ``snp_data[58]``
 
 Reset and start-up
 ------------------
@@ -428,7 +430,7 @@ return its buffer size again.
 Scan
 ----
 
-The slice has 84 scan chains between ``scan_in`` and ``scan_out`` of the same
+The slice has 92 scan chains between ``scan_in`` and ``scan_out`` of the same
 index, all on the west edge. The chains of the partitions run from the top's
 pins straight to the partitions' scan pins, without a flop of the top. Every
 chain flop inverts its data, so a chain of odd length inverts. The 16 flops of
@@ -452,14 +454,14 @@ the reset synchronizer and its distribution are not on any chain.
      - 12
      - 455, inverting
      - 456
-   * - 68 to 83
+   * - 68 to 91
      - top
-     - 16
-     - 454
-     - 455, inverting
+     - 24
+     - 431, inverting
+     - 431, inverting
 
 A load of the longest chain takes 456 shift cycles, 4.56 us at 10 ns. The
-scan shift simulation shifted a pattern through all 84 chains of the routed
+scan shift simulation shifted a pattern through all 92 chains of the routed
 netlists of this layout, and each repeated it after its listed length,
 without delays (run: scan shift).
 
@@ -488,10 +490,10 @@ without delays (run: scan shift).
 In mode ``func`` the scan ports carry no data, since no flop takes
 ``scan_in`` with ``scan_en`` low, so their paths are bounded by one shift
 period and keep their hold checks. In mode ``shift`` sign-off left
-+6.963 ns of setup at SS from ``scan_en`` to a scan flop of the pool's channel
-registers, +6.947 ns at ``scan_out[54]`` (an estimate, since the path starts in
-bank 3's timing view) and +16.4 ps of hold at FF (run: top sign-off). Capture at speed
-has not been constrained or run.
++6.959 ns of setup at SS from ``scan_en`` to a scan flop of the crossbar
+(``u_crossbar.history[5]``), +6.957 ns at ``scan_out[53]`` (an estimate, since
+the path starts in bank 3's timing view) and +14.2 ps of hold at FF (run: top
+sign-off). Capture at speed has not been constrained or run.
 
 Routing over the slice
 ----------------------
@@ -517,8 +519,8 @@ other partitions have no signal wire over them.
      - wire
    * - ``u_bank0``
      - M7
-     - 500
-     - 65,728 um
+     - 521
+     - 68,664 um
    * - ``u_bank1``, ``u_bank2``, ``u_bank3``, ``u_pool``
      -
      - none
@@ -575,7 +577,7 @@ Limits of the views
    * - DRC
      - the sign-off command's deck ran on a sample of windows: 368 of the
        top's 1,836, 36 of a bank's 156 and 36 of the pool's 140, and it does
-       not judge 527,874 markers at the top in 16 rules that stock blocks
+       not judge 534,694 markers at the top in 16 rules that stock blocks
        break too
      - the rest of the GDS has not been checked
    * - antenna
@@ -587,24 +589,23 @@ Limits of the views
        the sign-off command's antenna check is not applicable at any level
        (whole sign-off: "the kit has no antenna rules")
    * - extraction
-     - one set of wire parasitics serves every corner (97.32 pF of wire at
+     - one set of wire parasitics serves every corner (100.43 pF of wire at
        SS and at FF)
      - the corners differ only in their cells
    * - top timing
      - sign-off times the top with the partitions' Liberty views
      - the flat timing with every level's netlist and wires met too:
-       +55.9 ps of setup at SS inside the pool and +16.0 ps of hold at FF in
-       bank 2's channel registers (run: flat timing)
+       +55.9 ps of setup at SS inside the pool and +15.0 ps of hold at FF in
+       the relay's buffer for bank 2 (run: flat timing)
    * - partition budgets
      - the partitions' port budgets were set once from the flat timing of
        the layout of commit 8904bdb (constraints document, Partition
        budgets)
-     - in the layout of release 1.0.1 every outside time lies within its
-       budget but one: the bank's pool output ``pq_valid`` of ``u_bank3``
-       needs 824.7 ps outside against its budget of 800 ps, since the relay's
-       new buffers take it into their write enables. The flat timing meets
-       that pin with +194.2 ps, and the pool's lanes come next at 941.3 ps of
-       975 ps (run: port budgets); no effect at the slice's pins
+     - in the layout of release 1.1 every outside time lies within its
+       budget. The nearest are the pool's relay outputs at 415.8 ps of
+       425 ps (``pr_data[144]``) and its vector outputs at 863.2 ps of
+       875 ps (``vrsp_valid[1]``), and the bank's pool outputs need at most
+       598.3 ps of 800 ps (run: port budgets)
    * - constraints
      - the hand-off SDC files are plain SDC: each port delay counts from one
        register clock pin (``-reference_pin``), whose late arrival at SS and
@@ -613,7 +614,8 @@ Limits of the views
        register mean and the pin's arrival at SS, TT and FF
      - read back without the sign-off installation, every port group's worst
        setup at SS and hold at FF equals that of the build constraints within
-       0.50 ps in release 1.0.1 (run record "Hand-off views of every level")
+       0.12 ps in release 1.1 (``make handoff`` in the build of the top
+       layout)
    * - supply
      - static drop at the assumed bumps only
      - current density and dynamic drop have not been checked
@@ -624,15 +626,15 @@ Limits of the views
 
 The timing views agree with flat timing of every level's netlist and wires.
 Through the partitions' views, the worst setup at SS and hold at SS and FF of
-every port group in every bank context and in the pool lie within 2.0 ps of
-flat timing, and no view is more than 1.2 ps optimistic. The top's own view,
+every port group in every bank context and in the pool lie within 2.1 ps of
+flat timing, and no view is more than 1.4 ps optimistic. The top's own view,
 timed in a parent with an ideal clock at ``clk`` and the port constraints
-counted from that clock, lies within 1.8 ps of flat timing at every port
+counted from that clock, lies within 2.2 ps of flat timing at every port
 group but ``rst_n``. Its ``rst_n`` arcs are written against the ideal clock,
 because the constraints bound that input without clock latency, and the bound
-reads 6.8 ps pessimistic (72.6 against 79.4 ps at SS). TT and mode ``shift``
-were not compared. These figures come from ``make view-timing`` in the
-closing ``make -j2 signoff`` of release 1.0.1 (commit dfb1719).
+reads 11.8 ps pessimistic (155.2 against 167.0 ps at SS). TT and mode
+``shift`` were not compared. These figures come from ``make view-timing`` in
+the closing ``make -j2 signoff`` of release 1.1 (commit d241c2b).
 
 Runs
 ----
@@ -648,11 +650,11 @@ Runs
      - ``make -j2 signoff`` from an empty build folder, with the figures
        read from the top's DEF by ``scripts/integration_figures.tcl`` and
        from the pdn stage's ``bumps.toml``
-     - release 1.0.1 (commit dfb1719)
+     - release 1.1 (commit d241c2b)
      - Whole sign-off of every level
    * - top sign-off
      - ``signoff run signoff/betelgeuse_dir.toml``, whole run
-     - release 1.0.1 (commit dfb1719)
+     - release 1.1 (commit d241c2b)
      - Whole sign-off of every level
    * - partition sign-off
      - ``signoff run signoff/dir_bank.toml`` and ``signoff/dir_pool.toml``,
@@ -661,23 +663,24 @@ Runs
      - Whole sign-off of every level
    * - clock report
      - ``make clock-report``
-     - release 1.0.1 (commit dfb1719)
+     - release 1.1 (commit d241c2b)
      - Whole sign-off of every level
    * - flat timing
      - ``make flat-timing``
-     - release 1.0.1 (commit dfb1719)
+     - release 1.1 (commit d241c2b)
      - Whole sign-off of every level
    * - port budgets
      - ``make port-budgets``
-     - release 1.0.1 (commit dfb1719)
+     - release 1.1 (commit d241c2b)
      - Whole sign-off of every level
    * - scan shift
      - ``make scan-shift``
-     - release 1.0.1 (commit dfb1719)
+     - release 1.1 (commit d241c2b)
      - Whole sign-off of every level
    * - start-up
      - ``scripts/reset_startup.sh build/reset_startup``
-     - RTL of commit c2d915d
+     - RTL of release 1.1 (commit 5301d86, run at commit 3d0cbb3), with the
+       same pulses as the RTL of commit c2d915d
      - this document
 
 ``scripts/integration_figures.tcl`` reads the LEF and DEF files named by
