@@ -1,32 +1,25 @@
 Whole sign-off of every level
 =============================
 
-Release 1.0.1 was closed by one ``make -j2 signoff`` at commit dfb1719, the
-release's last design commit, in a clean checkout whose ``build/`` was a link
-to an empty folder: ``28 passed, 0 failed`` in 92 minutes, every level in
-SIGNOFF PASS, and ``runs/signoff.csv`` as committed at 5ba0912. The machine that held that build was replaced while its
-``make release`` ran, and that release run's results were lost.
-
-The run below repeats it at commit 642bff0, which differs from dfb1719
-in documents and run records only, again in a clean checkout with ``build/``
-a link to an empty folder. It built every level from its sources to GDS, ran
-the whole sign-off runs with ``--record``, the partitions side by side and
-the top after both had passed, then the project's own checks with their bad
-cases and the hand-off::
+Release 1.1 was closed by one ``make -j2 signoff`` at commit d241c2b, in a
+clean checkout whose ``build/`` was a link to an empty folder. It built every
+level from its sources to GDS, ran the whole sign-off runs with ``--record``,
+the partitions side by side and the top after both had passed, then the
+project's own checks with their bad cases and the hand-off::
 
     signoff run signoff/dir_bank.toml -j 6 --record --out build/signoff/dir_bank
     signoff run signoff/dir_pool.toml -j 6 --record --out build/signoff/dir_pool
     signoff run signoff/betelgeuse_dir.toml -j 12 --record --out build/signoff/betelgeuse_dir
 
-``--record`` rewrote ``runs/signoff.csv`` unchanged: every figure of the
-three levels equals that of the run at dfb1719. The
-partitions' routed databases are those of release 1.0 (commit 2b787e7),
-byte for byte (``final.odb`` sha256 ``055ebeb8dc3dfede...`` for the bank,
-``4fa264c58e9bc52d...`` for the pool), since the flow repeats exactly at a
-fixed thread count and nothing of the partitions changed. The top was placed
-and routed anew around the relay buffers of commit dfb1719 (``final.odb``
-sha256 ``e53a0429c8425763...``, ``final.def`` ``6bfbeabd61dd7a75...``). The check lines
-below are those of each run's report, without their times.
+``--record`` rewrote the top's figures in ``runs/signoff.csv`` and left the
+partitions' unchanged. The partitions' synthesized netlists, DEF, routed
+databases and GDS equal those of release 1.0.1 byte for byte (``final.odb``
+sha256 ``055ebeb8dc3dfede...`` for the bank, ``4fa264c58e9bc52d...`` for the
+pool, as in release 1.0), since the flow repeats exactly at a fixed thread
+count and the RTL change of commit 5301d86 lies in the top. The top was
+placed and routed anew around its new relay (``final.odb`` sha256
+``0b6c6e4c3155e95b...``, ``final.def`` ``b70ca57c5a6a3fff...``). The check
+lines below are those of each run's report, without their times.
 
 Partitions
 ----------
@@ -65,18 +58,16 @@ Partitions
      - 30 and 14 of 30 and 20
      - 29 and 15 of 30 and 20
    * - vector-mode hit latency over the bench's runs
-     - 9 to 14 cycles (13 in ``workload``)
-     - 9 to 14 cycles (13 in ``workload``)
+     - 9 to 13 cycles (13 in ``workload``)
+     - 9 to 13 cycles (13 in ``workload``)
    * - DRC (windows run)
      - 0 (36 of 156)
      - 0 (36 of 140)
 
-Every figure equals release 1.0's but the pool's coverage (98.97 % and
-98.08 % there), which rose with the bench's new rounds. Each partition's
-bench runs in the top's testbench, so the latency figures are the same at
-every level; their maximum, 14 cycles, comes from ``corners``. Both
-partitions keep their worst path on their own port: the bank on its reset,
-the pool on its lanes.
+Every figure equals release 1.0.1's but the vector-mode hit latency, whose
+maximum over the bench's runs fell from 14 to 13 cycles with the top's due
+path. Each partition's bench runs in the top's testbench, so the latency
+figures are the same at every level.
 
 ``dir_bank``::
 
@@ -162,35 +153,38 @@ Top
 
    * - figure
      - ``betelgeuse_dir``
-   * - setup at SS, modes func and shift
-     - +90.0 ps, the 500 ps bound of ``rst_n`` to the reset synchronizer
-       (recovery); between registers +108.9 ps, a relay buffer entry of bank
-       2 to one of bank 0
+   * - setup at SS, mode func
+     - +121.9 ps between registers, a relay queue's read pointer of bank 2
+       to the owed credits of bank 1's buffer; the 500 ps bound of ``rst_n``
+       +175.7 ps
+   * - setup at SS, mode shift
+     - +175.7 ps, the ``rst_n`` bound
    * - hold at FF / SS
-     - +16.4 / +46.7 ps, a scan input of bank 2's channel registers
-   * - output setup at SS
-     - +164.0 ps (``req0_credit``)
+     - +14.2 / +37.4 ps
    * - clock latency, skew and port skew at SS
-     - 398 ps, 23 ps, 7.8 ps
+     - 413 ps, 39 ps, 24.6 ps
    * - power (workload run, each partition at its own run's power)
-     - 154.3 mW (standard cells of the top 7.87 mW, leakage 0.01 mW),
-       955.9 nJ over the workload
+     - 153.8 mW (standard cells of the top 7.31 mW, leakage 0.02 mW),
+       952.5 nJ over the workload
    * - static drop
-     - 0.80 % on VDD (5.58 mV at ``u_bank2``), 1.00 % on VSS (7.00 mV at ``u_bank3``)
+     - 0.80 % on VDD (5.58 mV), 1.00 % on VSS (7.00 mV)
    * - standard cells of the top's own (logic)
-     - 40,548 (22,056; 138,459 logic cells over all levels)
+     - 49,666 (25,373; 141,776 logic cells over all levels)
+   * - registers of the top's own, scan chains
+     - 10,360, 24 chains of at most 431 flops
    * - lines and branches covered
-     - 99.90 %, 99.02 %
+     - 99.90 %, 99.20 %
    * - mutants, all and control
-     - 27 and 19 of 30 and 20
+     - 26 and 19 of 30 and 20
    * - DRC (windows run)
      - 0 (368 of 1,836)
 
-Against release 1.0 the top's setup fell from +105.2 ps to +90.0 ps and its
-worst path moved from the pool's operation lanes to the reset bound, after
-the relay buffers of commit dfb1719 changed the placement
-(``runs/top_reset_net.rst`` gives the net's new tree). Hold at FF fell from
-+20.0 to +16.4 ps and the top's own cells rose from 38,007 to 40,548.
+Against release 1.0.1 the top's setup between registers rose from +108.9 to
++121.9 ps, and the ``rst_n`` bound from +90.0 to +175.7 ps, since the
+router's repair built its tree anew with eight buffers. Hold at FF fell from
++16.4 to +14.2 ps. The top's own cells rose from 40,548 to 49,666 and its
+registers from 7,272 to 10,360 with the relay's eight-deep buffers, the
+dispatch records and the merge's due queues.
 
 ``betelgeuse_dir``::
 
@@ -233,21 +227,23 @@ the relay buffers of commit dfb1719 changed the placement
 Own checks of the same run
 --------------------------
 
-``make -j2 signoff`` ended with ``28 passed, 0 failed`` after 107
-minutes, with CI on a clean clone sharing the machine for its first 34 and
-``make release`` for its last 16. The
-own checks and their bad cases printed::
+``make -j2 signoff`` ended with ``29 passed, 0 failed`` after 121 minutes,
+with CI on a clean clone at low priority sharing the machine for its first
+49 and ``make release`` for its last 28. The first step is now
+``make relay-seeds``. The own checks and their bad cases printed::
 
+    relay seeds: 16 passed, 0 failed
     flat timing: every slack met
     flat timing: the bad case is rejected
     port budgets: the bad case is rejected
+    port budgets: the pool outputs held to 500 ps are rejected
     clock report: PASS
     clock report: both bad cases are rejected
-    PASS whole design SLVT 0.0% of 185,705 standard cells, each partition once per instance, limit 28%
+    PASS whole design SLVT 0.0% of 194,823 standard cells, each partition once per instance, limit 28%
     vt report: the bad case is rejected
     scan shift: 14 of 14 chains pass, 0 fail
     scan shift: 12 of 12 chains pass, 0 fail
-    scan shift: 84 of 84 chains pass, 0 fail
+    scan shift: 92 of 92 chains pass, 0 fail
     scan shift: the crossed chains are found
     XCHECK PASS
     xcheck: the register without reset is found
@@ -257,46 +253,52 @@ own checks and their bad cases printed::
     view timing: the shifted arcs are found
 
 Flat timing across the levels, with every partition's netlist and wires in
-place: setup at SS +55.9 ps (inside the pool), hold at FF +16.0 ps (a scan
-input of bank 2's channel registers), and across a partition's edge at least
-+93.5 ps of setup at SS (the pool's operation lanes) and +37.0 ps of hold at
-FF (the pool's vector responses). Mode ``shift`` is bound by ``rst_n``,
-+79.4 ps at SS, 10.5 ps below the sign-off run's +90.0 ps on the same path
-(the cause of the gap was not looked into). The tag compare keeps +291.8 ps
-in every bank context. The partitions' register means lie -8.5 to +10.6 ps
-from the top's at SS and +0.6 to +12.5 ps at FF, and each partition's clock
-arrival alone equals its views' (206.9 and 153.8 ps at SS).
+place: setup at SS +55.9 ps (inside the pool), hold at FF +15.0 ps (from a
+relay arrival register to its queue, on the scan path), and across a
+partition's edge at least +138.1 ps of setup at SS (the relay's queue to the
+pool's lanes) and +40.4 ps of hold at FF (a scan input of bank 0). Mode
+``shift`` is bound by ``rst_n``, +167.0 ps at SS against the sign-off run's
++175.7 ps on the same path; the gap is the router's extraction, as run
+record ``top_reset_net`` found for release 1.0.1. The tag compare keeps
++291.8 ps in every bank context. The partitions' register means lie -16.5 to
++8.2 ps from the top's at SS, within the project's 20 ps. No timing view is
+more than 1.4 ps optimistic against flat timing (``make view-timing``, hold
+at FF on bank 0's pool outputs).
 
-Every partition pin's outside time lies within its budget but one: bank 3's
-``pq_valid`` needs 824.7 ps against 800, with +194.2 ps of flat slack; the
-pool's lanes come next at 941.3 of 975 ps. The budgets were not changed
-(constraints document, section on the top of release 1.0.1).
+``make port-budgets`` now holds every functional pin of every context
+against its group's budget from the partition's constraints. Every pin is
+within its budget: the bank's pool outputs need at most 598.3 ps of their
+800 (bank 3's ``pq_valid`` needed 824.7 ps in release 1.0.1), and the nearest
+are the pool's ``pr_data`` at 415.8 of 425 ps and ``vrsp_valid`` at 863.2 of
+875 ps.
 
-The top's ``rst_n`` (``make reset-tree``) runs through ten buffers to its 16
-loads; the latest load is reached at 443.9 ps at SS and 216.7 ps at FF
-(``runs/top_reset_net.rst``).
+The top's ``rst_n`` (``make reset-tree``) runs through eight buffers to its
+16 loads; the latest load, copy 3, is reached at 367.4 ps at SS and 181.2 ps
+at FF.
 
 Release runs
 ------------
 
 ``make release`` ran ``signoff run --release`` on the same layouts, in the
-same checkout at commit 642bff0 with its ``runs/signoff.csv``, so the record
-check compared every figure with the run above::
+same checkout at commit d241c2b with its ``runs/signoff.csv`` as the run above
+had rewritten it, so the record check compared every figure with that run::
 
     signoff run signoff/dir_bank.toml -j 6 --release --out build/release/dir_bank
     signoff run signoff/dir_pool.toml -j 6 --release --out build/release/dir_pool
     signoff run signoff/betelgeuse_dir.toml -j 12 --release --out build/release/betelgeuse_dir
 
 Each ended in SIGNOFF PASS. The record check passed 18 of 18 items for each
-partition (16 figures, each within 2 % of the record, and none missing on
-either side) and 19 of 19 for the top (17 figures), and the top's levels check found
-both partitions' release reports passing::
+partition and 19 of 19 for the top, and the top's levels check found both
+partitions' release reports passing::
 
     SIGNOFF PASS dir_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dir_pool: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS betelgeuse_dir: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``make release`` started while the hand-off step of ``make -j2 signoff`` ran
-(its last 16 minutes), on layouts that step does not change. The bank's
-release run took 24 minutes, the pool's 43 and the top's 32
-(75 in all). ``signoff/pending`` was empty.
+(its last 28 minutes), on layouts that step does not change. The bank's
+release run took 23 minutes, the pool's 40 and the top's 32 (72 in all).
+``signoff/pending`` was empty.
+
+CI (``.ci/run``) on a clean clone of commit d241c2b with an empty ``HOME``,
+at low priority beside the run above, passed all 18 steps in 49 minutes.
