@@ -31,13 +31,13 @@ level_box_views = $(if $(filter $(TOP),$(1)),$(if $(filter 1,$(SYNTH_WITH_VIEWS)
 level_box_libs = $(foreach done,$(call level_box_views,$(1)),$(dir $(done))$(notdir $(patsubst %/views/,%,$(dir $(done))))_SS.lib)
 
 # content stamp: the file changes only when the inputs' content or the settings change,
-# so a stage that depends on it is redone for a real change and never for a date
+# so a stage that depends on it is redone for a real change and never for a date.
+# Side-by-side steps of make ci redo the same stamps, so each shell writes its own
+# scratch file and replaces the stamp in one rename.
 # $(1) input files, $(2) stamp file, $(3) settings
 define stamp
-@mkdir -p $(dir $(2))
-@sha256sum $(sort $(1)) > $(2).new
-@echo '$(3)' >> $(2).new
-@if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); fi
+@mkdir -p $(dir $(2)) && { sha256sum $(sort $(1)) && echo '$(3)'; } > $(2).new$$$$ \
+  && if cmp -s $(2).new$$$$ $(2); then rm $(2).new$$$$; else mv $(2).new$$$$ $(2); fi
 endef
 
 # bench
@@ -330,9 +330,6 @@ early-%: FORCE
 # CI: every step runs, and the last line counts them
 CI_STEPS = tools-check sim-four-state relay-seeds xcheck xcheck-case $(foreach level,$(LEVELS),ci-design-$(level)) $(CI_LAYOUT_STEPS) layout-check-case vt-report-case equivalence-bank equivalence-bank-fault $(foreach level,$(LEVELS),early-$(level))
 
-# CI runs alone on the machine, so its sign-off steps take more threads
-CI_THREADS ?= 12
-
 ci-design-%: FORCE
 	signoff run signoff/$*.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.ci
 
@@ -347,8 +344,57 @@ done; \
 echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 endef
 
+# CI runs alone on the machine: make ci runs its steps side by side, CI_JOBS at a time, and
+# every tool that a step starts takes CI_THREADS threads (CI_THREADS_STEP for one step). The
+# longest steps start first, and each step's output goes to its own log in build/ci as it
+# runs, printed whole when the step ends.
+CI_JOBS ?= 4
+CI_THREADS ?= 3
+CI_THREADS_ci-design-$(TOP) ?= 8
+CI_FIRST = ci-design-$(TOP) ci-design-dir_bank ci-design-dir_pool relay-seeds early-dir_bank early-dir_pool early-$(TOP)
+CI_DIR := $(BUILD)/ci
+
+# a step that reads what another step builds waits for it, so that no two steps write the
+# same files; the bank's placed database and the simulator's file list are built once
+CI_AFTER_relay-seeds := sim-four-state
+CI_AFTER_$(BUILD)/dir_bank/layout_check.txt := $(BUILD)/dir_bank/place.odb
+CI_AFTER_equivalence-bank := $(BUILD)/dir_bank/place.odb
+CI_AFTER_equivalence-bank-fault := $(BUILD)/dir_bank/place.odb
+CI_AFTER_early-dir_bank := $(BUILD)/dir_bank/place.odb
+CI_AFTER_early-dir_pool := $(BUILD)/dir_pool/layout_check.txt
+
+ci_log = $(CI_DIR)/$(subst /,_,$(1))
+ci_threads = $(or $(CI_THREADS_$(1)),$(CI_THREADS))
+
+# $(1) step; its recipe always succeeds and leaves the verdict and seconds for the count
+define ci_step
+ci-step/$(1): $(foreach step,$(filter $(CI_STEPS),$(CI_AFTER_$(1))),ci-step/$(step))
+	@mkdir -p $(CI_DIR)
+	@start=$$$$(date +%s); \
+	if $(MAKE) --no-print-directory --no-keep-going --output-sync=none $(1) THREADS=$(call ci_threads,$(1)) CI_THREADS=$(call ci_threads,$(1)) \
+	  < /dev/null > $(call ci_log,$(1)).log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+	echo "$$$$verdict $$$$(($$$$(date +%s) - start))" > $(call ci_log,$(1)).result
+	@read -r verdict seconds < $(call ci_log,$(1)).result; \
+	echo "=== $(1)"; cat $(call ci_log,$(1)).log; echo "=== $(1) $$$$verdict ($$$$seconds s)"
+.PHONY: ci-step/$(1)
+endef
+
+$(foreach step,$(CI_STEPS),$(eval $(call ci_step,$(step))))
+
+# a step without a verdict, whose run never started or was cut short, counts as failed
 ci:
-	$(call run_steps,$(CI_STEPS))
+	@rm -rf $(CI_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory --keep-going -j $(CI_JOBS) --output-sync=target \
+	  $(addprefix ci-step/,$(filter $(CI_STEPS),$(CI_FIRST)) $(filter-out $(CI_FIRST),$(CI_STEPS))); \
+	passed=0; failed=0; \
+	echo "=== $(words $(CI_STEPS)) steps in $$(($$(date +%s) - start)) s, $(CI_JOBS) at a time"; \
+	for step in $(CI_STEPS); do \
+	  read -r verdict seconds 2> /dev/null < $(CI_DIR)/$${step//\//_}.result || { verdict=FAILED; seconds=-; }; \
+	  printf '%-8s %6s s  %s\n' $$verdict $$seconds $$step; \
+	  if [ "$$verdict" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 .PHONY: ci
 
 # every level from its sources to GDS and views, the whole sign-off of each (partitions first,
