@@ -17,19 +17,12 @@ commit d241c2b built all three levels to GDS and ran their whole sign-off
 runs, which end in SIGNOFF PASS (`dir_bank`, `dir_pool`, then
 `betelgeuse_dir`), and the project's own checks, which pass and reject their
 bad cases. `make release` (`signoff run --release`) then passed at every
-level on the same layouts, and `signoff/pending` is empty. The partitions'
-layouts equal those of release 1.0.1 file for file (netlist, DEF, database
-and GDS). Every figure below comes from the run at d241c2b unless its row
-names another. The commits after d241c2b add run records, the relay model
-and documents, and change no file that the layout stages or the sign-off
-runs take as input.
-
-Release 1.1 changes the top's relay, merge and crossbar so that every
-vector-mode hit that its bank decides in its fixed cycle answers within 13
-cycles, under any relay backlog (commit 5301d86). The RTL was frozen at
-commit c2d915d for release 1.0 and has changed twice since, each time for a
-failing test: at commit dfb1719 for the relay backlog round of `corners`,
-and at commit 5301d86 for `make relay-seeds`.
+level on the same layouts, and `signoff/pending` is empty. Every figure
+below comes from the run at d241c2b unless its row names another. The
+commits after d241c2b add run records, the relay model and documents, and
+change no file that the layout stages or the sign-off runs take as input.
+What each release changed, and how long its runs took, is given in the
+[release notes](doc/release_notes.rst).
 
 ## Targets and results
 
@@ -58,10 +51,9 @@ and at commit 5301d86 for `make relay-seeds`.
 
 `INFLIGHT` is 8: each in-flight entry costs about 1,200 cells, and 8 comes
 nearest the 21,000-cell estimate of a bank (31,441 cells at 16, 41,854 at
-24). The pool and the top are 39% and 112% over their estimates; the reasons
-are in `runs/inflight_sizing.rst`. The top's relay buffers of release 1.0.1
-added 2,800 synthesized cells, and the due path of release 1.1 another 3,325
-(7,272 flops became 10,344, so the top takes 24 scan chains instead of 16).
+24). The pool and the top are 39% and 112% over their estimates, for the
+reasons given in the run record
+[In-flight table size](runs/inflight_sizing.rst).
 
 | level | die (um) | die area (um2) | core (um) | standard cells | setup at SS | hold at FF | static drop |
 | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -75,128 +67,66 @@ added 2,800 synthesized cells, and the due path of release 1.1 another 3,325
   holds back dispatches to a bank while more than one of its operations waits
   in the relay. Under the relay backlog round it costs 3% of the vector-mode
   hits sent (643.3 to 623.7 per 1,000 cycles); its cost was measured on that
-  round only (`runs/relay_backlog.rst`).
+  round only (run record [Vector-mode hit latency under a relay
+  backlog](runs/relay_backlog.rst)).
 - The latency bound of 14 cycles holds for every request that its bank
   decides in its fixed cycle. A request that waits in its bank (ordering
   rules 2, 3 and 8) answers late, as the specification states, and the
   bench holds no bound on it.
 - The top's `rst_n` net is the router's repair tree, not a planned one (ten
-  buffers in release 1.0.1; `runs/top_reset_net.rst`). The project's flat
-  timer reads its bound on the router's extraction, which has more
-  capacitance than sign-off's: +167.0 ps in this release against sign-off's
-  +175.7 ps. The record explains the 10.5 ps gap of release 1.0.1 and why the
-  sign-off figure holds; the flow's extraction was not changed.
+  buffers in release 1.0.1, run record [Top reset
+  net](runs/top_reset_net.rst)). The project's flat timer reads its bound on
+  the router's extraction, which has more capacitance than sign-off's:
+  +167.0 ps in this release against sign-off's +175.7 ps. The record explains
+  the 10.5 ps gap of release 1.0.1 and why the sign-off figure holds; the
+  flow's extraction was not changed.
 - The sign-off command's DRC deck judges a sample of windows (368 of the
   top's 1,836); the rest of the GDS has not been checked by it.
-- Mutants that survive the draw (`runs/mutant_survivors.rst`): in the pool a
-  queue entry left out of the reset, which no output can show; at the top
-  four of 30, one of them a bit of the relay buffer's fill count that no
-  reachable state sets; the control survivors are listed there with the
-  reason each is not observed.
+- Mutants that survive the draw (run record [Mutant survivors of the
+  partitions](runs/mutant_survivors.rst)): in the pool a queue entry left out
+  of the reset, which no output can show; at the top four of 30, one of them a
+  bit of the relay buffer's fill count that no reachable state sets; the
+  control survivors are listed there with the reason each is not observed.
 - The top's bench drops its fourth random seed for the parity run, since a
   bench takes at most 12 runs.
 - The timing views were compared with flat timing at SS (setup and hold) and
-  FF (hold) in mode `func` only; TT and mode `shift` were not compared
-  (`runs/view_timing.rst`). The hand-off constraints match the build
-  constraints at SS setup and FF hold only (`runs/handoff_views.rst`).
+  FF (hold) in mode `func` only; TT and mode `shift` were not compared (run
+  record [Timing views against flat timing](runs/view_timing.rst)). The
+  hand-off constraints match the build constraints at SS setup and FF hold
+  only (run record [Hand-off views of every level](runs/handoff_views.rst)).
 - The port budget report holds the scan groups to no budget in mode `func`,
   since scan data is captured in mode `shift` only.
 - SRAM timing and power rest on typical-only views with a 10% derate and on
   the power the specification states, so every figure that touches an SRAM
   is an estimate.
 - The scan ports stand on the west edge, not in the south channel as the plan
-  draws them (`runs/top_crossbar_layout.rst`).
-
-## Release 1.1
-
-Release 1.1 follows release 1.0.1 (commit 642bff0). The partitions are those
-of release 1.0.1, file for file; the top was laid out anew around the
-changed relay. Against release 1.0.1 it changes:
-
-- **Vector-mode hits within 14 cycles under a relay backlog.** Traced on
-  seven failing seeds, a hit answered in 15 cycles when a replayed request's
-  add-sharer met two dispatched ones in the relay, or when its bank had run
-  out of relay credits because an older operation waited in the relay. Every
-  add-sharer that its bank sends in its request's decision cycle is now due:
-  the relay knows it by the request dispatched to that bank five cycles
-  before and sends it first, the crossbar holds back the dispatch of its
-  notice's own cycle, and the merge gives due responses a queue of their own
-  and the first free slots. The relay returns credits as operations arrive,
-  into an eight-deep buffer behind a register at the bank's pins, and a
-  relay stop keeps a credit for every dispatched request. The specification
-  gives the argument (Acceptance, pipeline and latency); the change lies in
-  the top alone (commit 5301d86, review row DR31).
-- **Tests of the bound.** `make relay-seeds` passes (16 of 16, was 9 of 16)
-  and runs in CI and `make signoff`. `make relay-draw` ran 64 seeds with a
-  third of the requests on the removal lines and a recall every 400 cycles:
-  35,859 hits checked, worst 13 (15 of the 64 failed, worst 16, on the RTL of
-  release 1.0.1). The round takes its length, removal share and recall period
-  as plusargs and prints its hit rates.
-- **The model of the relay.** `model/relay.m` checks that every due hit
-  answers within 13 cycles and that every dispatched request finds a relay
-  credit at its decision, with four fault runs that break it
-  (`doc/models.rst`).
-- **A recall after an evict clean.** The scratch run left undecided in
-  release 1.0.1 was a fault of the bench model: a remove-sharer that meets a
-  recall is retried and leaves its bit in the vector, so the recall may
-  invalidate an agent that has evicted the line. `make relay-removals` keeps
-  that load as a case (review row DR32).
-- **Bank 3's pool outputs within their budget.** The relay takes each bank's
-  `pq_valid` and `pq_data` into a register at the pins, and `make
-  port-budgets` now holds every functional pin of every context against its
-  budget from the partition's constraints, and fails on one over it (bank 3's
-  `pq_valid` had needed 824.7 ps against 800).
-- **The reset bound seen by two timers.** The 10.5 ps between the flat timer
-  and sign-off on release 1.0.1's `rst_n` bound lies in the top's parasitics:
-  the router's extraction reads 1.14 times sign-off's capacitance at the
-  median, and with sign-off's SPEF the flat timer reads 89.93 against
-  89.96 ps (`runs/top_reset_net.rst`).
-
-Release 1.0.1 (commit 642bff0) made the hand-off constraints plain SDC,
-recorded that ASAP7 defines no antenna values, held the timing views against
-flat timing (`make view-timing`), caught the top's `~pool_hold` mutant,
-derived the bench's directed counts, walked the reset net (`make
-reset-tree`) and gave each bank a relay buffer in which a vector-mode hit's
-add-sharer passes older operations of other kinds (commit dfb1719).
-
-## Rebuilding a release
-
-To rebuild from a fresh clone, with `build/` empty or a link to an empty
-folder:
-
-    make -j2 signoff      # every level to GDS, whole sign-off runs, own checks, hand-off
-    make release          # the release bars on the same layouts
-    make handoff          # the hand-off views alone, after a layout
-
-At commit d241c2b, `make -j2 signoff` took 121 minutes
-on 15 cores, with CI sharing the machine for its first 49, and
-`make release` 72 minutes (bank 23 and pool 40 side by side, then the top
-32). The hand-off
-views are built, not committed: `make handoff` writes the GDS, LEF abstract,
-Liberty at SS, TT and FF, netlist, SPEF and SDC of each level into
-`build/handoff/LEVEL/` and reads each one back. The release's known limits are
-the open items above.
+  draws them (run record [Top layout on the crossbar
+  fix](runs/top_crossbar_layout.rst)).
 
 ## Documents
 
 | document | content |
 | --- | --- |
-| `doc/specification.rst` | behaviour, entry formats, protocol table, ordering rules, latency |
-| `doc/interface.rst` | ports of every level, message formats, agent rules, credits and reset |
-| `doc/design_review.rst` | review findings with their fixes and the runs that cover them |
-| `doc/models.rst` | the Murphi models of the protocol, the bank pipeline and the relay |
-| `doc/constraints.rst` | constraints by mode, the partition budgets and their rebudget record |
-| `doc/floorplan.rst` | outlines, pins, power grid, scan chains, clock tree and routing |
-| `doc/integration.rst` | what the engineer who places the slice needs: outline, pins, supply, power, clock, reset, scan and the limits of the views |
-| `runs/` | the table of runs (`runs.csv`) and a record of each run that decided something |
-| `tools/README.rst` | the tools, their versions and the step each one runs |
+| [Specification](doc/specification.rst) | behaviour, entry formats, protocol table, ordering rules, latency |
+| [Interface](doc/interface.rst) | ports of every level, message formats, agent rules, credits and reset |
+| [Design review](doc/design_review.rst) | review findings with their fixes and the runs that cover them |
+| [Protocol models](doc/models.rst) | the Murphi models of the protocol, the bank pipeline and the relay |
+| [Constraints](doc/constraints.rst) | constraints by mode, the partition budgets and their rebudget record |
+| [Floorplan](doc/floorplan.rst) | outlines, pins, power grid, scan chains, clock tree and routing |
+| [Integration](doc/integration.rst) | what the engineer who places the slice needs: outline, pins, supply, power, clock, reset, scan and the limits of the views |
+| [Release notes](doc/release_notes.rst) | what each release changed, and how long its runs took |
+| [Run records](runs/) | the [table of runs](runs/runs.csv) and a record of each run that decided something |
+| [Tools](tools/README.rst) | the tools, their versions and the step each one runs |
 
 ## Building
 
 The flow needs the machine's EDA tools on `PATH`, the sign-off command
 `signoff`, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`
 (default `/opt/orfs/flow`). Every result goes to `build/`. A stage is redone
-when the content of its inputs changes, not their dates.
+when the content of its inputs changes, not their dates. A release is rebuilt
+from a fresh clone, with `build/` empty or a link to an empty folder, by
+`make -j2 signoff` and then `make release`. The hand-off views are built, not
+committed.
 
 | command | result |
 | --- | --- |
@@ -241,20 +171,26 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the bench in the four-state simulator, the relay backlog round with
 16 seeds (`make relay-seeds`) and the reset check of the top's control
-outputs with its bad case, then, at every level, the sign-off
-command's lock, design, bench, coverage and mutant checks, then the bank's
+outputs with its bad case, at every level the sign-off
+command's lock, design, bench, coverage and mutant checks, the bank's
 layout flow through placement with its checks,
 the layout check of both partitions and of a bad case that it must reject, the
 SLVT share's bad case, the
 equivalence of the placed bank with its RTL and of a netlist with a swapped
-gate that it must reject, and the early sign-off checks of every level. The
-last line counts the steps that passed and failed, and the command fails if
-any step failed. At commit d241c2b a clean clone with an empty `HOME`
-passed all 18 steps in 49 minutes at low priority beside the closing run.
+gate that it must reject, and the early sign-off checks of every level.
+
+The 18 steps run side by side, at most `CI_JOBS` at a time (4), and every
+tool that a step starts takes `CI_THREADS` threads (3, and 8 for the top's
+design checks). A step that reads what another step builds waits for it.
+Each step writes its output to `build/ci/STEP.log` as it runs and prints it
+whole when it ends. A table of every step's verdict and time closes the run,
+its last line counts the steps that passed and failed, and the command fails
+if any step failed or left no verdict.
 
 ## Tools
 
 Synthesis, placement and routing, simulation and equivalence run on the
-team's tools, which are named only in `tools/`. See `tools/README.rst`. The
+team's tools, which are named only in `tools/`. See
+[Tools](tools/README.rst) for the tool that runs each step. The
 sign-off command `signoff` is a tool the project needs; only its verdict
 SIGNOFF PASS signs a level off.
