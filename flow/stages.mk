@@ -86,6 +86,23 @@ $(BUILD)/%/layout_check.txt: $(BUILD)/%/place.def scripts/check_layout.tcl flow/
 
 $(BUILD)/$(TOP)/layout_check.txt: flow/partition_clocks.tcl
 
+# the top's spine as laid out in SPINE_LAYOUT: nets across the cuts, tracks and density of its
+# squares, cells by unit and kind. The layout is measured as it stands, not brought up to date.
+SPINE_LAYOUT ?= $(BUILD)
+spine_measure_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(SC_LEF_FILES)" \
+  MACRO_LEFS="$(MACRO_LEF_FILES) $(foreach p,$(PARTITIONS),$(SPINE_LAYOUT)/$(p)/views/$(p).lef)"
+
+spine-measure:
+	@mkdir -p $(BUILD)/$(TOP)
+	@$(spine_measure_env) DEF=$(SPINE_LAYOUT)/$(TOP)/final.def REPORT=$(BUILD)/$(TOP)/spine_measure.txt \
+	  $(OPENROAD) -no_init -exit scripts/spine_measure.tcl > $(BUILD)/$(TOP)/spine_measure.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(TOP)/spine_measure.log; exit 1; }
+	@$(spine_measure_env) DEF=$(SPINE_LAYOUT)/$(TOP)/place.def SPINE_PARTS="cells density" REPORT=$(BUILD)/$(TOP)/spine_measure_place.txt \
+	  $(OPENROAD) -no_init -exit scripts/spine_measure.tcl > $(BUILD)/$(TOP)/spine_measure_place.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(TOP)/spine_measure_place.log; exit 1; }
+	@echo "spine measure: $(BUILD)/$(TOP)/spine_measure.txt (routed), $(BUILD)/$(TOP)/spine_measure_place.txt (placed)"
+.PHONY: spine-measure
+
 # the layout check rejects the bad case kept in tests/cases
 layout-check-case:
 	@$(call stage_env,dir_bank) DEF=tests/cases/layout_bad_bank.def CHAINS=tests/cases/layout_bad_bank_chains.txt REPORT=$(BUILD)/layout_check_case.txt \
