@@ -130,13 +130,16 @@ $(SIM_DIR)/files.f: $(SIM_DIR)/files.sha
 $(SIM_DIR)/files.sha: FORCE
 	$(call stamp,$(SIM_SOURCES) design.json,$@,$(SIM_SOURCES))
 
-# bench in Verilator, every run of design.json
+# bench in Verilator: $(1) file list, $(2) options, into the folder of the target
+verilate_bench = verilator $(2) --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique \
+  --output-split-cfuncs 1000 --output-groups 4 -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(@D) -o Vbench \
+  -f $(1) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+# every run of design.json
 $(SIM_DIR)/verilator/Vbench: $(SIM_DIR)/files.f
 	@mkdir -p $(@D)
 	@echo "building the bench in Verilator"
-	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique \
-	  --output-split-cfuncs 1000 --output-groups 4 -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(@D) -o Vbench \
-	  -f $(SIM_DIR)/files.f > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	@$(call verilate_bench,$(SIM_DIR)/files.f,--binary)
 
 sim: $(SIM_DIR)/verilator/Vbench
 	@passed=0; failed=0; number=0; \
@@ -215,6 +218,47 @@ relay-draw: $(SIM_DIR)/verilator/Vbench
 	   END { printf "relay draw: %d runs, %d vector-mode hits sent and %d checked over %d cycles, %d later than 14 cycles, worst %d\n", runs, sent, checked, cycles, late, worst }'; \
 	echo "relay draw: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 .PHONY: relay-draw
+
+# corners with three seeds and the relay draw with three, with a check bound into every bank and the
+# top: every vector-mode hit that its bank decides in cycle 4 sends its add-sharer in that cycle and
+# answers within 14 cycles. Outside CI and sign-off, since the RTL of release 1.1 fails it (a hit in
+# the cycle after its line's grant defers its add-sharer). VECTOR_WINDOW_RTL runs it on another RTL tree
+VECTOR_WINDOW_DIR ?= $(SIM_DIR)/vector_window
+VECTOR_WINDOW_RTL ?= rtl
+VECTOR_WINDOW_SOURCES = $(patsubst rtl/%,$(VECTOR_WINDOW_RTL)/%,$(call level_rtl,$(TOP))) $(SIM_MODELS) $(BENCH_FILES) tb/vector_window_check.sv tb/vector_window_main.cpp
+VECTOR_WINDOW_SEEDS ?= 1 2 3
+VECTOR_WINDOW_DRAW_SEEDS ?= 9 27 64
+vector_window_runs = printf '%s\n' $(foreach seed,$(VECTOR_WINDOW_SEEDS),'+test=corners +seed=$(seed)') \
+  $(foreach seed,$(VECTOR_WINDOW_DRAW_SEEDS),'+test=corners +seed=$(seed) $(RELAY_DRAW_ARGS)')
+
+$(VECTOR_WINDOW_DIR)/files.f: $(VECTOR_WINDOW_DIR)/files.sha
+	@printf '%s\n' $(VECTOR_WINDOW_SOURCES) > $@
+
+$(VECTOR_WINDOW_DIR)/files.sha: FORCE
+	$(call stamp,$(VECTOR_WINDOW_SOURCES) design.json,$@,$(VECTOR_WINDOW_SOURCES))
+
+$(VECTOR_WINDOW_DIR)/Vbench: $(VECTOR_WINDOW_DIR)/files.f
+	@echo "building the bench with the vector window check in Verilator"
+	@$(call verilate_bench,$<,--cc --exe --build --prefix Vbench)
+
+vector-window: $(VECTOR_WINDOW_DIR)/Vbench
+	@rm -f $(VECTOR_WINDOW_DIR)/run*.log $(VECTOR_WINDOW_DIR)/run*.rc
+	@$(vector_window_runs) | cat -n | xargs -P $(THREADS) -L 1 sh -c \
+	  'number=$$0; timeout 300 $< +verilator+quiet "$$@" +period_ns=$(BENCH_PERIOD) > $(VECTOR_WINDOW_DIR)/run$$number.log 2>&1; \
+	   echo $$? > $(VECTOR_WINDOW_DIR)/run$$number.rc'
+	@passed=0; failed=0; number=0; \
+	while read -r words; do \
+	  number=$$((number + 1)); log=$(VECTOR_WINDOW_DIR)/run$$number.log; \
+	  if [ "$$(cat $(VECTOR_WINDOW_DIR)/run$$number.rc)" = 0 ] && grep -q "^BENCH PASS" $$log \
+	     && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "VECTOR WINDOW PASS" ] && ! grep -qE "BENCH FAIL|%Error|%Fatal" $$log; then \
+	    passed=$$((passed + 1)); echo "pass  $$words: $$(grep -m1 '^vector window: ' $$log)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$words ($$log)"; \
+	    grep -E "^VECTOR WINDOW (MISS|LATE)|BENCH FAIL|%Error|^vector window: " $$log || tail -n 3 $$log; \
+	  fi; \
+	done < <($(vector_window_runs)); \
+	echo "vector window: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+.PHONY: vector-window
 
 # scan shift through every chain of the routed netlists, in Verilator
 SCAN_DIR := $(BUILD)/scan_shift

@@ -11,7 +11,9 @@ of the second review's cases hold for the plan as written and are fixed in the
 specification. DR30 and DR31 come from a review of release 1.0, whose bench
 never raised ``pool_hold`` at the top and never loaded the relay from all
 banks at once. DR32 comes from the same load with more removals and recalls,
-and is a fault of the bench model, not of the design.
+and is a fault of the bench model, not of the design. DR33 was found by
+tracing hits that the relay backlog round leaves unchecked, and is open in
+release 1.2, whose RTL and partitions are frozen.
 
 The testbench checks every response, snoop and miss hint against its
 reference model in every run, so the runs named below add the sequence that
@@ -412,3 +414,24 @@ case (Protocol models, Runs).
        (commits 9ce4445 and a86200f, run record ``relay_backlog``).
      - ``make relay-removals``: 18 seeds of that load, each reaching such an
        invalidate, outside CI; 600 seeds with the single recall window pass.
+   * - DR33
+     - serious
+     - A vector-mode hit whose line has its grant applied in the cycle before
+       its decision is decided in cycle 4 but leaves its add-sharer queued:
+       the bank reads the entry as vector-mode only through the decision's
+       patch, ``op_vector_read`` (from the cycle-3 set, which holds the write
+       two operations ahead but not the decision in cycle 4) stays 0, so
+       ``pool_direct`` does not send it. The add-sharer reaches the relay after
+       its fifth cycle, is not due, and the hit answers 15 to 19 cycles after
+       acceptance. A younger due add-sharer of the same line then passes it,
+       against the ordering rules.
+     - Open. The RTL and the partitions are frozen in release 1.2. The fix,
+       tried only on a scratch copy of the RTL, also sets ``op_vector_read``
+       when the decision in cycle 4 applies the grant of the same line
+       (``rtl/bank_lookup.sv``), and changes the bank partition.
+     - ``make vector-window``: a check bound into every bank and the top
+       (``tb/vector_window_check.sv``) over ``corners`` seeds 1 to 3 and the
+       relay draw's seeds 9, 27 and 64. It fails all six runs on the RTL of
+       release 1.1 (one or two hits each, worst 19 cycles) and passed all six
+       on the scratch fix, beside ``make relay-seeds`` (16 of 16) and
+       ``make sim`` (12 of 12). Outside CI and sign-off while it fails.

@@ -403,8 +403,166 @@ banks). The relay stop and the due path change the round's own rate:
 
 The relay stop holds back dispatches to a bank while more than one of its
 operations waits in the relay, which costs the round 3% of the hits sent.
-Fewer hits are checked because more of them meet lines that a recall
-touched, which the round leaves out.
+Fewer hits are checked because the recall window of the default run took
+two hit lines instead of one (see Hits the bench does not check).
+
+Hits the bench does not check
+-----------------------------
+
+The round checks a vector-mode hit only when the bench model took it as a
+vector add and no recall invalidate reached its line at any time in the round.
+Nothing else is left out: a hit on a recalled line is skipped whether or not
+the recall met it. Each skipped hit was classified from what its bank and the
+pool did with it. The bank's decision (cycle 4) and every replay were read
+from the bank's decision stage, and the add-sharer retries and recall blocks
+from the pool messages at the bank's input register. Each hit takes the first
+class that applies, in the order of the table, and the probe fails the run
+unless the hits checked and the classes add up to the hits sent.
+
+The probe is a scratch copy of the bench with these counters added, kept in a
+scratch folder and not committed. It observes only, and the bench's own lines
+of every run below equal those of the bench of release 1.1. The bench of
+release 1.1 compiled unchanged against the RTL of commit 62093fb. Both builds
+use the bench's Verilator options. The runs are ``+test=corners`` with the
+defaults, which gave the rates above, and ``+test=corners +seed=N
++relay_removals=33 +relay_recall_period=400 +period_ns=1.25`` for N from 1 to
+64 (the runs of ``make relay-draw``), each on the RTL of commits 62093fb and
+5301d86.
+
+.. list-table:: Vector-mode hits of the relay backlog round by class: count, per 1,000 cycles, worst latency in cycles
+   :header-rows: 1
+
+   * - class
+     - ``corners``, RTL of 62093fb
+     - ``corners``, RTL of 5301d86
+     - draw of 64, RTL of 62093fb
+     - draw of 64, RTL of 5301d86
+   * - checked by the round
+     - 1,799, 599.7, 14
+     - 1,621, 540.3, 13
+     - 34,560, 180.0, 16
+     - 35,859, 186.8, 13
+   * - add-sharer retried for a vector under recall (rule 9)
+     - 1, 0.3, 169
+     - 3, 1.0, 185
+     - 172, 0.9, 1,161
+     - 168, 0.9, 1,082
+   * - held by a recall block of its line (rule 8)
+     - 4, 1.3, 163
+     - 4, 1.3, 193
+     - 1,406, 7.3, 1,160
+     - 1,355, 7.1, 1,145
+   * - waited for a free way (rule 3)
+     - 0
+     - 0
+     - 0
+     - 0
+   * - waited behind a pending remove (rule 2)
+     - 0
+     - 0
+     - 0
+     - 0
+   * - waited behind another request of its line (rule 2)
+     - 1, 0.3, 32
+     - 2, 0.7, 62
+     - 297, 1.5, 83
+     - 309, 1.6, 72
+   * - joined an allocation in flight (rule 2), answered at once
+     - 0
+     - 1, 0.3, 7
+     - 159, 0.8, 7
+     - 172, 0.9, 7
+   * - decided in cycle 4, add-sharer not sent in that cycle (DR33)
+     - 0
+     - 0
+     - 9, 0.05, 15
+     - 4, 0.02, 16
+   * - decided after the recall, as a miss
+     - 0
+     - 0
+     - 708, 3.7, 7
+     - 725, 3.8, 7
+   * - sent its add-sharer in cycle 4, on a line recalled at another time
+     - 125, 41.7, 14
+     - 240, 80.0, 13
+     - 42,960, 223.8, 16
+     - 41,284, 215.0, 13
+   * - all hits not checked
+     - 131, 43.7
+     - 250, 83.3
+     - 45,711, 238.1
+     - 44,017, 229.3
+   * - sent
+     - 1,930, 643.3
+     - 1,871, 623.7
+     - 80,271, 418.1
+     - 79,876, 416.0
+
+The sums match the bench's own lines::
+
+    relay backlog: 1930 vector-mode hits and 344 removals over 3000 cycles, 2 recalled lines; 1799 hits checked, 0 later than 14 cycles, worst 14
+    relay backlog: 1871 vector-mode hits and 345 removals over 3000 cycles, 2 recalled lines; 1621 hits checked, 0 later than 14 cycles, worst 13
+    relay draw: 64 runs, 80271 vector-mode hits sent and 34560 checked over 192000 cycles, 21 later than 14 cycles, worst 16
+    relay draw: 64 runs, 79876 vector-mode hits sent and 35859 checked over 192000 cycles, 0 later than 14 cycles, worst 13
+
+Two further classes stayed empty in every run: a hit that the model did not
+take as a vector add on a line never recalled, and a hit whose decision the
+probe did not see. No hit that sent its add-sharer in cycle 4 was open while
+a recall blocked its line. The waits behind a pending remove are empty
+because the round's hit lines receive no evict clean, and the model never
+held a pending remove on one.
+
+The fall of the checked rate in ``corners`` comes from the choice of the lines
+recalled, not from hits held longer. The single recall window took one hit
+line and one removal line on the RTL of 62093fb, and two hit lines on that of
+5301d86. Each recalled hit line takes every hit of the round off the check,
+about 125 of them. Of the 119 added unchecked hits, 115 sent their add-sharer
+in cycle 4 and answered within 13 cycles. Of such hits, 73 and 129 were
+accepted before their line's recall began. The hits that the design held for
+the recall or behind another request of their line went from 6 to 10.
+
+Over the 64 runs of the draw nothing grew. The hits held by a recall block,
+retried by the pool or waiting behind another request of their line are
+2,755 on the RTL of 62093fb and 2,733 on that of 5301d86, and the recalled hit
+lines 593 and 571 of 1,024. The relay stop and the due path therefore do not
+hold requests into a recall window or behind a pending remove in this round.
+The recall of a whole hit line for all 3,000 cycles is the main reason a hit
+goes unchecked (94% of them on either RTL), and the round could check those
+hits outside the recall if it left out only the hits that a recall block, a
+retry or a replay met.
+
+One class needed a trace. On the RTL of 5301d86, four hits of the draw
+(``+seed=27``, ``+seed=58``, ``+seed=60``, ``+seed=64``) were decided in cycle
+4 as vector-mode hits and did not send their add-sharer in that cycle. The
+probe took them as waits for a relay credit, but a trace showed that each
+bank held credits (four in seed 27, two in seed 64). The line of each hit had
+its grant applied in cycle 3 of the same request, so the bank took the entry
+as vector-mode only after its fixed cycle, queued the add-sharer instead of
+sending it, and the relay did not take it as due. Two of the four answered
+16 cycles after acceptance, past the bound of 14. The round skipped all four
+because each came after a recall of its line. The fault and its
+reproductions are DR33 of the design review record. The bench's Verilator
+build keeps the RTL's assertions, and the four seeds also passed in the
+four-state simulator with assertions, since ``credit_at_decision`` holds and
+``due_leaves_at_once`` only covers add-sharers taken as due.
+
+The probe's sum check was seen to fail. With ``+probe_drop=11``, which leaves
+out the class of the hits that sent their add-sharer in cycle 4 on a recalled
+line, the ``corners`` run on the RTL of 5301d86 ends with::
+
+    probe sum: 1621 checked and 10 in the other classes make 1631, of 1871 sent over 3000 cycles
+    BENCH FAIL probe: the classes sum to 1631 hits, 1871 were sent (cycle 15582)
+
+Not checked
+^^^^^^^^^^^
+
+* The four hits of the last class were traced on seeds 27 and 64 only; seeds
+  58 and 60 showed the same pattern in the trace's summary and answered in 13
+  and 11 cycles.
+* The classes come from one probe of the banks' decision stage and pool
+  inputs. A hit that waited for several reasons counts once, in the first
+  class of the table that applies.
+* Only the round was classified. Other runs of the bench were not.
 
 Recall of an agent after its evict clean
 ----------------------------------------
