@@ -24,10 +24,10 @@ set channels {u_pool u_bank2 u_bank2 u_bank3 u_bank0 u_bank1}
 set target_utilization 0.30
 set utilization_tolerance 0.05
 set placement_growth 1.04
-# the spine carries every wire between the west end and banks 2 and 3 (2,744 nets beside the west
-# arm at about 45 tracks per um on M2, M4 and M6), and the wires of banks 0 and 1 drop into it under
-# bank 0: at 75 um the detailed route stalled there, at 100 um only the notch pins were left
-set min_spine_height 100.0
+# lower bound of the spine: its wires need about 26 um (1,122 nets across x 125 um at 77 % of the
+# 56.7 free tracks per um of M2, M4 and M6), and the cells of its west end about 50 um at the density
+# of the densest square that routed; at 45 um a pool budget was missed, at 40 um the route stalled
+set min_spine_height 50.0
 set channel_register_depth 4.32
 set hint_box_width 40.0
 set hint_box_height 12.0
@@ -83,6 +83,10 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # placement
 set placement_density 0.55
+
+# the asynchronous reset's 16 flops stand beside the units they reset, up to 160 um from the west
+# pin: a leaf buffer for each group within 50 um in x and a trunk from the pin, fixed before repair
+set reset_tree {rst_n BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L 50.0}
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set setup_margin 0
@@ -105,6 +109,9 @@ set clock_cluster_size 24
 set clock_cluster_diameter 20
 set cts_setup_margin 20
 set hold_margin 25
+# shift hops between neighbouring scan flops: 7,127 of 10,344 SI pins lay within 25 ps of hold at FF
+# before the repair, and each took a hold buffer at the full margin
+set scan_hold_margin 15
 
 # partition clock pins after the tree: the delay buffers tried, and at most so many in a row
 set partition_delay_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
@@ -115,6 +122,11 @@ source $::env(FLOW_DIR)/partition_clocks.tcl
 # packs nearly to every free track, so it keeps no reserve; the lower layers keep the platform's
 set routing_adjustment {M2-M6 0.25 M7 0.0}
 set route_setup_margin 10
+
+# repairs after the tree hold the pins of these groups to their partitions' budgets: the pool's
+# channel, relay, lane and vector pins and the banks' pool pins, whose budgets the flat layout came
+# within 12 ps of, or missed, where the spine was lowered
+set budget_groups {dir_bank {pool} dir_pool {channel relay lanes vector}}
 
 # fill after routing in both flavors, whose implants must match their neighbours'
 set fill_cells {}

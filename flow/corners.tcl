@@ -50,3 +50,18 @@ proc write_summary {file lines} {
   close $summary
   puts [exec cat $file]
 }
+
+# hold at both corners. Where the level sets scan_hold_margin, the shift hops into the scan
+# flops' SI pins aim for that smaller margin: their wires are short, so the flow's and sign-off's
+# delays agree closely, and the full margin there only adds a buffer to most hops.
+proc repair_hold {margin} {
+  if {![info exists ::scan_hold_margin]} {
+    repair_timing -hold -hold_margin $margin
+    return
+  }
+  set scan_pins [get_pins */SI]
+  set_false_path -hold -to $scan_pins
+  repair_timing -hold -hold_margin $margin
+  unset_path_exceptions -hold -to $scan_pins
+  repair_timing -hold -hold_margin $::scan_hold_margin
+}

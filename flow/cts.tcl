@@ -117,10 +117,13 @@ detailed_placement
 # port budgets follow the built tree
 read_built_constraints
 estimate_parasitics -placement
+if {[info procs apply_partition_budgets] ne ""} {
+  apply_partition_budgets SS
+}
 
 # setup at the slow corner, hold at both
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -171,3 +171,102 @@ proc after_clock_tree {} {
     balance_partition_clock $iterm $means
   }
 }
+
+# partition pin budgets. The views give the delays inside each partition as laid out, so the
+# repairs would spend on the top's side what a partition leaves unused, while the partitions'
+# constraints give each pin a budget that make port-budgets holds the flat layout to. Each pin
+# of the groups in budget_groups gets a path delay bound that stands for its budget: an input
+# must arrive by the budget after the partition's register mean, and an output's load paths may
+# take only the budget.
+proc apply_partition_budgets {corner} {
+  global partitions budget_groups
+  source $::env(FLOW_DIR)/../scripts/port_groups.tcl
+  set period [get_property [lindex [all_clocks] 0] period]
+  set bounds {}
+  foreach module $partitions {
+    set budgets [partition_budgets constraints/${module}_func.sdc]
+    set groups {}
+    foreach {group direction patterns} [dict get $port_groups $module] {
+      if {$group in [dict get $budget_groups $module]} {
+        if {![dict exists $budgets [list $direction [lsort $patterns]]]} {
+          fail_stage "constraints/${module}_func.sdc gives no budget for the $direction group $group"
+        }
+        lappend groups [list $direction $patterns [dict get $budgets [list $direction [lsort $patterns]]]]
+      }
+    }
+    foreach inst [get_cells -filter "ref_name==$module" *] {
+      set name [get_full_name $inst]
+      set clock_pin $name/clk
+      set mean [expr {[pin_arrival $clock_pin $corner] + [view_inside_delay $module $corner clk [pin_slew $clock_pin $corner]]}]
+      foreach group $groups {
+        lassign $group direction patterns budget
+        foreach pattern $patterns {
+          foreach pin [get_pins -quiet $name/$pattern] {
+            set times [pin_times $pin $corner]
+            if {$times eq ""} {
+              continue
+            }
+            lassign $times arrival required
+            if {$direction eq "input"} {
+              lappend bounds [list -to $pin [expr {$budget + $mean - $required + $period}]]
+            } else {
+              lappend bounds [list -through $pin [expr {$budget - $mean + $arrival + 35.0}]]
+            }
+          }
+        }
+      }
+    }
+  }
+
+  # every time is read before the first bound, since each bound makes the next read time the design again
+  foreach bound $bounds {
+    lassign $bound option pin value
+    set_max_delay $value $option $pin
+  }
+  puts "partition budgets: [llength $bounds] pins bounded at $corner"
+}
+
+# budgets of a partition's constraints: the -max of each group's set_input_delay or set_output_delay
+proc partition_budgets {path} {
+  set budgets {}
+  set lists {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^set (\w+) \[get_ports \{([^\}]*)\}\]$} $line -> name patterns]} {
+      dict set lists $name $patterns
+    } elseif {[regexp {^set_(input|output)_delay \{\*\}\$outside -max ([0-9.]+) (.*)$} $line -> direction value target]} {
+      if {[regexp {^\[get_ports \{?([^\}\]]*)\}?\]$} $target -> patterns]} {
+      } elseif {[regexp {^\$(\w+)$} $target -> name] && [dict exists $lists $name]} {
+        set patterns [dict get $lists $name]
+      } else {
+        fail_stage "$path: unparsed delay target in: $line"
+      }
+      dict set budgets [list $direction [lsort $patterns]] $value
+    }
+  }
+  close $file
+  return $budgets
+}
+
+# worst arrival and required time at a pin over both edges, or nothing where it is untimed
+proc pin_times {pin corner} {
+  set arrival ""
+  set required ""
+  foreach edge {rise fall} {
+    set time [get_property $pin arrival_max_$edge]
+    set slack [get_property $pin slack_max_$edge]
+    if {$time eq "" || $slack eq "" || abs($slack) > 1e20} {
+      continue
+    }
+    if {$arrival eq "" || $time > $arrival} {
+      set arrival $time
+    }
+    if {$required eq "" || $time + $slack < $required} {
+      set required [expr {$time + $slack}]
+    }
+  }
+  if {$arrival eq ""} {
+    return ""
+  }
+  return [list $arrival $required]
+}

@@ -13,6 +13,9 @@ set_dont_use $::env(DONT_USE)
 # placement with timing, from the places of the first one
 buffer_ports
 global_placement -timing_driven -skip_initial_place -density $placement_density
+if {[info exists reset_tree]} {
+  source $::env(FLOW_DIR)/reset_tree.tcl
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

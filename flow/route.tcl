@@ -17,12 +17,15 @@ if {[catch {global_route -congestion_report_file $results/congestion.rpt -verbos
 }
 estimate_parasitics -global_routing
 set global_slacks [corner_slacks]
+if {[info procs apply_partition_budgets] ne ""} {
+  apply_partition_budgets SS
+}
 
 # repair on the global routes
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 if {[catch {global_route -end_incremental -congestion_report_file $results/congestion_repaired.rpt} message]} {

@@ -16,7 +16,7 @@ corner_env = $(if $(filter $(CORNER_STAGES),$(1)),CORNERS="SS FF" LIBS= MACRO_LI
   LIBS_SS="$(LIB_FILES_SS)" LIBS_FF="$(LIB_FILES_FF)" CORNER_MACRO_LIBS="$(MACRO_LIB_FILES)" CTS_TOOL_ARGS="$(PNR_CTS_ARGS)")
 
 # constraints enter at placement; the top's settings source its partition clock step
-stage_inputs = $(call level_block_views,$(2)) $(if $(filter $(TOP),$(2)),flow/partition_clocks.tcl) $(if $(filter floorplan,$(1)),flow/outline_$(if $(filter $(TOP),$(2)),top,partition).tcl) \
+stage_inputs = $(call level_block_views,$(2)) $(if $(filter $(TOP),$(2)),flow/partition_clocks.tcl scripts/port_groups.tcl $(foreach p,$(PARTITIONS),$(call level_sdc,$(p),func)) $(if $(filter place,$(1)),flow/reset_tree.tcl)) $(if $(filter floorplan,$(1)),flow/outline_$(if $(filter $(TOP),$(2)),top,partition).tcl) \
   $(if $(filter place $(CORNER_STAGES),$(1)),$(call level_sdc,$(2),func)) $(if $(filter $(CORNER_STAGES),$(1)),flow/corners.tcl)
 
 # $(1) stage, $(2) the file it starts from, $(3) the database it writes if not named after the stage
