@@ -13,7 +13,10 @@ never raised ``pool_hold`` at the top and never loaded the relay from all
 banks at once. DR32 comes from the same load with more removals and recalls,
 and is a fault of the bench model, not of the design. DR33 was found by
 tracing hits that the relay backlog round leaves unchecked, and is open in
-release 1.2, whose RTL and partitions are frozen.
+release 1.2, whose RTL and partitions are frozen. DR34 to DR39 come from a
+review of the plan of the lower spine of release 1.2 against the requirements
+and the measurements of release 1.1 and of the trial layouts, made before the
+layout change was committed.
 
 The testbench checks every response, snoop and miss hint against its
 reference model in every run, so the runs named below add the sequence that
@@ -435,3 +438,76 @@ case (Protocol models, Runs).
        release 1.1 (one or two hits each, worst 19 cycles) and passed all six
        on the scratch fix, beside ``make relay-seeds`` (16 of 16) and
        ``make sim`` (12 of 12). Outside CI and sign-off while it fails.
+   * - DR34
+     - serious
+     - At 45.09 um, with the budget bounds, the pool's channel outputs still
+       miss their 275 ps budget (``rsp_data[15]`` 275.6 ps). Hold repair put
+       six buffers on that path and 568 in the pool's channel band, against
+       35 at 50.22 um; the bounds hold only in the repairs' sessions, and the
+       detailed route and extraction come after them.
+     - The spine is 50.22 um, the lowest trial height that met every budget
+       (run record "Spine height of release 1.2"). No margin was added to the
+       bounds.
+     - ``make port-budgets`` on the routed layout, a step of ``make signoff``
+       whose failure fails the run.
+   * - DR35
+     - moderate
+     - The drop figure of the first 83.16 um trial came from a run of the
+       sign-off checks alone, in which the partitions drew no power (0.18 %),
+       and sign-off's feed points were those of another outline: 105 VDD and
+       15 VSS points lie outside a 50.22 um die.
+     - The feed points are regenerated from the release layout's power grid
+       (``make bump-sources``, all 620 VDD and 540 VSS points inside the
+       die), and the drop is that of the whole sign-off run, with the
+       partitions' power.
+     - The ir check of the top's whole sign-off run.
+   * - DR36
+     - moderate
+     - The wires do set a lower bound once the spine is low: the crossings at
+       x 125 um grow from 1,122 (100.17 um) to 1,420 to 1,499 (50.22 um),
+       since more of the western banks' wires run in the band, and M6 reaches
+       83 to 89 % in routed squares. At 77 % of the tracks they need about
+       42 um, not 26. At 40.23 um the flow of release 1.1 routed with no
+       violation and the flow with the reset tree and the scan margin did
+       not, and squares of 74.5 and 76.2 % routed, above the 70.8 % of
+       release 1.1.
+     - The height is set by the trials, not by the estimate: the lowest that
+       routed without violation with the flow as committed and met every
+       budget. Each trial names its flow, and the wire estimate and density
+       figures are given as they were measured.
+     - ``make spine-measure`` on the release layout (nets, tracks and density
+       of every square), and the router's violation count of the release run.
+   * - DR37
+     - moderate
+     - The units that the plan keeps at the west end spread on the lower
+       spine: ``u_ingress1`` flops reach y 122 um and ``u_crossbar`` y 38 um,
+       in the channel between the pool and bank 2 that carries the south pins,
+       and about 60 relay cells stand in the channel between banks 0 and 1.
+       Timing meets, so the cost is longer paths, not a missed budget.
+     - None in the layout. Only the channel registers, hint queue and south
+       port registers are fenced, since a fence of a whole unit holds its
+       registers but not its logic (run record "Regions of the top's units").
+     - The whole sign-off's port slack and port register skew, ``make
+       port-budgets`` and ``make flat-timing`` on the release layout.
+   * - DR38
+     - minor
+     - The planned reset tree is not kept whole: the net from the pin to the
+       pin's own buffer is not fixed, and the repairs put buffers there and
+       size the tree's cells. At 45.09 um ``rst_n`` reached its last flop in
+       394.7 ps through eight buffers, against 367.4 ps in release 1.1, with
+       130 ps of the 500 ps bound left. The trunk is a chain from the pin's
+       buffer, one buffer per group.
+     - None in this release: the bound is met.
+     - ``make reset-tree`` (buffers, loads and arrivals of the net) and the
+       ``rst_n`` bound of the top's whole sign-off run.
+   * - DR39
+     - minor
+     - Trial figures of the plan were incomplete or wrong: ``rcl_data[138]``
+       missed at 50.22 um (658.1 of 600 ps), the fence trials missed bank 3's
+       ``pr_data`` by up to 828.1 (50.22 um) and 804.7 ps (58.05 um) and also
+       ``vrsp_port[0]`` and ``pq1_data[11]``, and some trial folders held the
+       port budget and flat timing reports of the release 1.1 build they were
+       copied from.
+     - The run record gives each trial's figures from reports written after
+       its layout, and none from the copied reports.
+     - The run record "Spine height of release 1.2".

@@ -12,15 +12,20 @@ What sets the spine now
 -----------------------
 
 The measurement of release 1.1 (run record "Spine crossings and crowding of
-release 1.1") found that the wires along the spine no longer set its height.
-The cut at x 125 um is crossed by 1,122 nets, all on M2, M4 and M6, and no
-cut uses more than 27 % of its free horizontal tracks. The band offers
-56.7 free horizontal tracks per um of height on those layers, so at the 77 %
-of the fullest square that routed the nets need 25.7 um. The square at
-x 120, y 200 um where the 75 um spine of an earlier RTL stalled held 15 % or
-less on every layer. The cells set the height instead. West of x 150 um the
-band was 43.7 % full and east of it 1.5 %, and its densest square that
-routed was 70.8 %.
+release 1.1") found that the wires along the spine of 100.17 um were far from
+its limit. The cut at x 125 um is crossed by 1,122 nets, all on M2, M4 and
+M6, no cut uses more than 27 % of its free horizontal tracks, and the square
+at x 120, y 200 um where the 75 um spine of an earlier RTL stalled held 15 %
+or less on every layer. West of x 150 um the band was 43.7 % full and east of
+it 1.5 %, and its densest square that routed was 70.8 %. At 56.7 free
+horizontal tracks per um of height and 77 %, the fill of the fullest square
+that routed, those 1,122 nets would need 25.7 um. A lower spine brings more
+of the western banks' wires into the band, though: on the 50.22 um layouts
+1,420 to 1,499 nets cross x 125 um, M4 and M6 take 62 to 67 % of their free
+tracks at that cut and M6 up to 83 to 89 % in single squares, and at 77 % the
+wires would need about 42 um. Squares of 74.5 and 76.2 % routed in the trials,
+so 70.8 % is not a limit either. Neither estimate sets the height, and the
+trials below do.
 
 Each spine height below was judged at placement and global route, and routed
 in detail when the global route ended without overflow. The first trials
@@ -35,11 +40,13 @@ Release 1.1 left the net to the repairs, whose tree of eight buffers ran
 along the spine (run record "Top reset net"). The placement stage now builds
 the tree itself after the timing-driven global placement
 (``flow/reset_tree.tcl``). It removes the buffers that placement put on the
-net, groups the flops by place within 50 um in x, gives each group a leaf
-buffer at its centre and feeds each leaf from a trunk buffer, and marks the
-nets dont_touch so that no repair rebuilds them. The repairs still size the
-four buffers. On the 50.22 um trial the flops fell into two groups, at
-x 80 to 101 um and x 131 to 157 um.
+net behind the pin's own buffer, groups the flops by place within 50 um in
+x, gives each group a leaf buffer at its centre, feeds the leaves from a
+chain of trunk buffers that starts at the pin's buffer, one beside each leaf,
+and marks those nets dont_touch. The repairs still size these buffers and may
+buffer the net from the pin to the pin's own buffer (design review, DR38). On
+the 50.22 um trial the flops fell into two groups, at x 59 to 106 um and
+x 123 to 154 um.
 
 Hold buffers. 8,085 of the 11,901 hold buffers of release 1.1 drove the SI pin
 of a scan flop. Before the hold repair of the clock tree stage, 7,127 of the
@@ -66,7 +73,7 @@ read -210.3 ps and ``make port-budgets`` -210.6 ps on the same layout.
 
 A fence for the relay's ``pr`` and ``rcl`` registers in a band above the
 pool was tried and dropped: the pool's side then met, but bank 3's slice was
-235 um from bank 3's pins and its ``pr_data`` needed up to 819.6 ps against
+235 um from bank 3's pins and its ``pr_data`` needed up to 828.1 ps against
 625 ps.
 
 Trials
@@ -92,7 +99,7 @@ table says otherwise.
      - 0
      - 71.5 %
      - +97.8, +9.1 ps
-     - not run; sign-off slack +118.5 ps, hold +10.7 ps, drop passed
+     - not run; sign-off slack +118.5 ps and hold +10.7 ps in a run of the slack checks alone
    * - 83.16 um
      - reset tree
      - 0
@@ -140,7 +147,7 @@ table says otherwise.
      - 0
      - 66.9, 67.6 %
      - +56.4, +12.4 and +72.7, +12.7 ps
-     - missed: bank 3's ``pr_data`` up to 804.7 and 819.6 of 625 ps
+     - missed: bank 3's ``pr_data`` up to 804.7 and 828.1 of 625 ps, ``vrsp_port[0]`` 880.9 and 910.4 of 875 ps, and at 58.05 um ``pq1_data[11]`` 990.3 of 975 ps
    * - 45.09 um
      - reset tree, scan hold margin
      - 0, after 640 tracks of overflow in the incremental route
@@ -194,9 +201,16 @@ Not checked
   that build. Their partitions' databases, DEF and GDS equalled release
   1.1's byte for byte where they were rebuilt with the changed flow scripts
   (58.05 and 50.22 um trials).
-- No trial but 83.16 um without changes and 50.22 um with every change went
-  through the sign-off command. The 50.22 um trial's run of its slack,
-  electrical, drop and placement checks is given in the whole sign-off record.
+- Only the first 83.16 um trial and the 50.22 um trial with every change went
+  through checks of the sign-off command, each a run of its placement, slack,
+  electrical, parasitics and drop checks alone. In such a run the partitions
+  draw no power, so its drop is not the top's (design review, DR35). The
+  release layout's whole sign-off run is given in the whole sign-off record.
+- The copies of the release 1.1 build kept that build's reports until a
+  stage wrote them again. Figures of the table come only from reports written
+  after the trial's layout (design review, DR39).
+- Each height was placed once. No second placement of the chosen height was
+  tried.
 - The budget bounds use the flow's estimate of each partition's register
   mean (its clock pin's arrival and its view's mean clock arrival), which can
   differ from the flat check's by about a picosecond.
