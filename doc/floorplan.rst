@@ -25,6 +25,17 @@ anew, while the partitions' layouts stayed the same, DEF for DEF. The top's
 figures of release 1.0.1 are given in the integration notes and the whole
 sign-off record.
 
+Release 1.2 lowered the top's spine from 100.17 to 50.22 um and left the
+partitions, the RTL and the bench as they were. The top's outline, places,
+fences, pins, bumps, reset tree, hold buffers and scan chains below are those
+of the release layout, built by ``make -j2 signoff`` at commit 9bd1083 from an
+empty build folder (its layout stages, read from the top's DEF, the stage logs
+and reports, ``bumps.toml`` and ``layout_check.txt``). The partitions of that
+build equal those of release 1.1 byte for byte (DEF, GDS and abstract). Its
+whole sign-off runs had not finished when this document was written, so the
+top's sign-off figures below are still those of an earlier layout, and each
+such place says so.
+
 .. list-table:: Targets
    :header-rows: 1
 
@@ -231,7 +242,7 @@ Every channel between partitions is the setting of 11.5 um rounded up to the
 11.56 um between the pool and bank 2, 11.88 um between banks 2 and 3, and
 11.61 um between banks 0 and 1.
 
-.. list-table:: Partition places, lower left corner in die coordinates
+.. list-table:: Partition places, lower left corner in die coordinates (release layout, make -j2 signoff at commit 9bd1083)
    :header-rows: 1
 
    * - instance
@@ -253,28 +264,40 @@ Every channel between partitions is the setting of 11.5 um rounded up to the
    * - ``u_bank0``
      - MX
      - 2.160
-     - 239.220
+     - 189.270
    * - ``u_bank1``
      - MX
      - 2.160
-     - 377.460
+     - 327.510
 
-The spine height follows from the top's own cell area in the same way as a
-partition's strip, over the spine and the channels, with a lower bound of
-100 um for the wires that run along it (see Routing). The top's own cells
-(19,272 synthesized besides the partitions, 3,918 um2 with scan flops) would
-need 25.6 um at the utilization target of 30 % with a growth of 1.04, so the
-bound sets the spine.
-It starts on the pool, the tallest block of the south arm (136.89 um), and is
-100.17 um high once its top edge is on the 0.27 um grid.
+The outline's own rule sizes the spine like a partition's strip, over the
+spine and the channels: the top's own cells (25,399 synthesized besides the
+partitions, 5,405 um2 with scan flops) at the utilization target of 30 % with
+a growth of 1.04 would need 40.23 um once the top edge is on the 0.27 um grid
+(floorplan log). The lower bound ``min_spine_height`` of 50 um sets the spine
+instead. It comes from the trial layouts of the run record "Spine height of
+release 1.2": 50.22 um is the smallest height that routed without violation
+with the committed flow and met every partition budget. At 45.09 um the
+layout routed but missed a budget of the pool's channel by 0.6 ps, and at
+40.23 um, with the reset tree and the scan hold margin, the detailed route
+stalled at 130 to 145 violations. The record also gives the estimates of the
+wires along the spine. At 77 % of the free tracks, the 1,122 nets across
+x 125 um of release 1.1 would need 25.7 um and the 1,420 to 1,499 nets of the
+50.22 um trials about 42 um. Squares of 74.5 and 76.2 % density routed in the
+trials, above the densest square of release 1.1 (70.8 %), so neither the
+wires nor a density limit sets the height. The spine starts on the pool, the
+tallest block of the south arm (136.89 um), and is 50.22 um high once its top
+edge is on the 0.27 um grid. Release 1.1 had a lower bound of 100 um and a
+spine of 100.17 um.
 
-The die is an L: its bounding box runs from (0, 0) to (359.64, 506.25) um, and
-the notch east of x 121.608 um and north of y 241.38 um is cut out of it,
-which leaves 119,020 um2 of the box's 182,068 um2.
-The plan drew about 350 by 370 um, with banks 110 um high and a spine of
-about 30 um. The top's own utilization is an outcome of the spine height:
-11.3 % of the 41,267 um2 of rows that the placed top leaves to standard cells
-(layout check), which the check bounds from above only.
+The die is an L: its bounding box runs from (0, 0) to (359.64, 456.30) um, and
+the notch east of x 121.608 um and north of y 191.43 um is cut out of it,
+which leaves 101,056 um2 of the box's 164,104 um2 (release 1.1: 359.64 by
+506.25 um, 182,068 um2). The plan drew about 350 by 370 um, with banks 110 um
+high and a spine of about 30 um. The top's own utilization is an outcome of
+the spine height: 26.1 % of the 23,518 um2 of rows that the placed top leaves
+to standard cells (layout check of the release layout, against 15.1 % of
+41,267 um2 in release 1.1), which the check bounds from above only.
 
 The channel registers of each partition are fenced in a band 4.32 um deep
 along its port edge: those of bank 1 lie along bank 1's side of the channel
@@ -286,10 +309,46 @@ and the snoop and acknowledgment port registers in the first 20 um of the
 channel next to the south pins, since an output port's budget leaves no room
 for a long wire behind its register. The placer closes a region to every
 other cell, and the synthesized top keeps module names on registers only, so
-the larger units have no fence. The west pins draw the ingress queues to the
-west end. The fences guide placement only, and the finish stage drops them.
+the larger units have no fence. The fences guide placement only, and the
+finish stage drops them.
 
-.. list-table:: Registers of the top's units in the placement of the closing layout (die coordinates)
+.. list-table:: Fences of the top (floorplan log of the release layout, make -j2 signoff at commit 9bd1083)
+   :header-rows: 1
+
+   * - region
+     - cells
+     - x (um)
+     - y (um)
+   * - ``pool_channel``
+     - 209
+     - 2.16 to 99.47
+     - 140.13 to 144.45
+   * - ``bank0_channel``
+     - 271
+     - 2.16 to 119.45
+     - 183.87 to 188.19
+   * - ``bank1_channel``
+     - 271
+     - 2.16 to 119.45
+     - 322.11 to 326.43
+   * - ``bank2_channel``
+     - 271
+     - 111.02 to 228.31
+     - 140.13 to 144.45
+   * - ``bank3_channel``
+     - 271
+     - 240.19 to 357.48
+     - 140.13 to 144.45
+   * - ``hint``
+     - 527
+     - 99.45 to 139.45
+     - 176.19 to 188.19
+   * - ``south_ports``
+     - 100
+     - 100.55 to 109.94
+     - 2.16 to 22.16
+
+.. list-table:: Registers of the top's units in the placement of the release layout, make -j2 signoff at commit 9bd1083 (``place_units.txt``, die coordinates)
    :header-rows: 1
 
    * - unit
@@ -298,77 +357,83 @@ west end. The fences guide placement only, and the finish stage drops them.
      - y (um)
    * - ``u_ingress0``
      - 747
-     - 2.5 to 47.7
-     - 184.7 to 214.7
+     - 39.9 to 125.3
+     - 144.2 to 183.1
    * - ``u_ingress1``
      - 747
-     - 2.8 to 48.0
-     - 188.5 to 232.2
+     - 48.3 to 116.7
+     - 122.3 to 174.4
    * - ``u_crossbar``
      - 59
-     - 28.4 to 46.9
-     - 158.8 to 218.4
+     - 99.8 to 115.7
+     - 38.3 to 156.1
    * - ``u_merge``
-     - 958
-     - 6.5 to 88.3
-     - 145.3 to 227.6
+     - 1,498
+     - 3.7 to 111.4
+     - 131.8 to 183.3
    * - ``u_relay``
-     - 1,950
-     - 20.7 to 142.8
-     - 26.2 to 231.4
+     - 4,454
+     - 19.0 to 271.0
+     - 43.2 to 321.6
    * - ``u_snoop``
      - 930
-     - 84.1 to 116.3
-     - 9.4 to 182.5
+     - 100.7 to 219.5
+     - 4.6 to 171.2
    * - ``u_ack``
      - 97
-     - 100.8 to 108.1
-     - 15.9 to 79.7
+     - 100.7 to 108.4
+     - 14.8 to 38.3
    * - ``u_hint``
      - 519
-     - 99.5 to 138.1
-     - 226.3 to 237.9
+     - 100.1 to 138.1
+     - 176.3 to 187.9
    * - ``u_pool_channel``
      - 209
-     - 4.3 to 98.1
+     - 10.0 to 98.1
      - 140.1 to 144.2
    * - ``u_bank0_channel``
      - 271
-     - 4.1 to 98.1
-     - 233.8 to 237.9
+     - 17.1 to 97.8
+     - 183.9 to 187.9
    * - ``u_bank1_channel``
      - 271
-     - 2.3 to 118.0
-     - 372.1 to 376.1
+     - 8.9 to 117.6
+     - 322.1 to 326.2
    * - ``u_bank2_channel``
      - 271
-     - 111.0 to 208.0
+     - 113.6 to 210.1
      - 140.1 to 144.2
    * - ``u_bank3_channel``
      - 271
-     - 240.2 to 285.0
+     - 240.2 to 287.1
      - 140.1 to 144.2
 
-These 7,300 flops are the top's scan flops. The other 16 registers, those of
+These 10,344 flops are the top's scan flops. The other 16 registers, those of
 the reset synchronizer and its distribution, have no fence and no scan.
 
-The ingress queues, the crossbar and the merge fill the west 90 um of the
-spine. The relay spreads over the same part and on to x 143 um, and down the
-channel between the pool and bank 2, where the snoop arbiter and the acknowledgment
-registers reach the south pins. The spine east of x 150 um holds little more
-than the channel registers of banks 2 and 3, the taps and a thin scatter of
-other cells.
+On the spine of 50.22 um the units spread further than on the spine of
+100.17 um of release 1.1, where the ingress queues, the crossbar and the merge
+stayed west of x 54 um. The merge now starts at the west pins, the ingress
+queues lie between x 40 and 125 um, and 35 of the crossbar's 59 flops and 11
+of ``u_ingress1`` stand in the channel between the pool and bank 2, which also
+holds the acknowledgment registers, 82 of the snoop unit's flops and 52 of the
+relay's. The relay spreads from x 19 to 271 um: 3,191 of its 4,454 flops lie
+east of x 150 um, 66 in the channel between banks 2 and 3 and 61 in the channel
+between banks 0 and 1. These counts come from the placed DEF of the release
+layout. Timing meets with the units spread this way (design review, DR37).
 
 The plan puts the scan ports on the south edge as well. With them, 270 pins
 shared the 9.3 um of the channel, the global route overflowed the vertical
 layers just above the port registers and the detailed route ended with 38
 violations there. The scan pins therefore stand on the west edge, whose
-99 um held only the request, response, clock and reset pins, and the channel
-keeps the snoop and acknowledgment pins (run record "Top layout on the crossbar
-fix"). The pins of each group stand inside the span below, which the floorplan
-gives the group in proportion to its pin count.
+99 um on the spine of release 1.0 held only the request, response, clock and
+reset pins, and the channel keeps the snoop and acknowledgment pins (run
+record "Top layout on the crossbar fix"). On the spine of 50.22 um the west
+edge beside the spine is 49.14 um long and holds 403 pins. The pins of each
+group stand inside the span below, which the floorplan gives the group in
+proportion to its pin count.
 
-.. list-table:: Top pins
+.. list-table:: Top pins (floorplan log of the release layout, make -j2 signoff at commit 9bd1083)
    :header-rows: 1
 
    * - edge
@@ -377,19 +442,19 @@ gives the group in proportion to its pin count.
      - layers
    * - west, x 0
      - ``scan_en``, ``scan_in``, ``scan_out``
-     - y 140.13 to 183.40 um
+     - y 140.13 to 162.69 um
      - M4, M6
    * - west, x 0
      - ``req0_*``, ``req1_*``
-     - y 183.40 to 221.30 um
+     - y 162.69 to 180.74 um
      - M4, M6
    * - west, x 0
      - ``rsp0_*``, ``rsp1_*``
-     - y 221.30 to 238.71 um
+     - y 180.74 to 189.03 um
      - M4, M6
    * - west, x 0
      - ``clk``, ``rst_n``
-     - y 238.71 to 239.22 um
+     - y 189.03 to 189.27 um
      - M4, M6
    * - south, y 0
      - ``snp_*``
@@ -399,7 +464,7 @@ gives the group in proportion to its pin count.
      - ``ack_*``
      - x 108.21 to 109.89 um
      - M3, M5, M7
-   * - notch, y 241.38
+   * - notch, y 191.43
      - ``mh_data``, ``mh_valid``
      - x 123.60 to 134.38 um
      - M5
@@ -410,7 +475,7 @@ notch's horizontal edge from 2 um east of its inner corner, one every
 0.192 um, and each ends 0.1 um inside the die, since the router keeps M5
 0.072 um away from the die's edge.
 
-.. list-table:: The top of release 1.0.1 (commit dfb1719), placed and routed, 0.4 um a pixel
+.. list-table:: The top of release 1.2 (release layout, make -j2 signoff at commit 9bd1083), placed and routed, 0.4 um a pixel
    :header-rows: 1
 
    * - placed (``make picture-betelgeuse_dir``)
@@ -474,13 +539,15 @@ grid"), and the top's spine and channels take the same pitch.
 
 The top is fed from bumps on a 50 um grid for each rail. The VDD grid's first
 column lies on the first VDD strap, and the VSS grid is offset by half a pitch
-in x and y, on the VSS strap nearest that point. In the closing layout the
-VDD bumps stand at (9.035 + 50 i, 12.5 + 50 j) um and the VSS bumps at
-(30.91 + 50 i, 37.5 + 50 j) um, over the L. Each bump feeds every M9 strap of
-its net that lies wholly under its 16 um pad, at five points 3 um apart, which gives
-725 feed points on VDD and 645 on VSS. The pdn stage writes these points as
-the source file of the drop analysis and as the supply sources of the top's
-sign-off configuration (``make bump-sources``). The vias from M6 to M7 use a
+in x and y, on the VSS strap nearest that point. In the release layout
+(``bumps.toml`` of make -j2 signoff at commit 9bd1083) the VDD bumps stand at
+(9.035 + 50 i, 12.5 + 50 j) um and the VSS bumps at (30.91 + 50 i,
+37.5 + 50 j) um, over the L. Each bump feeds every M9 strap of its net that
+lies wholly under its 16 um pad, at five points 3 um apart, which gives 47
+bumps with 620 feed points on VDD and 38 bumps with 540 on VSS. The taller
+die of release 1.1 had 55 and 45 bumps with 725 and 645 points. The pdn stage
+writes these points as the source file of the drop analysis and as the supply
+sources of the top's sign-off configuration (``make bump-sources``). The vias from M6 to M7 use a
 cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, which the kit's
 spacing rules need.
 
@@ -521,6 +588,10 @@ VSS, over the top's share of 2 % (run record "Top sign-off").
      - 160 mW
      - 0.67 %
      - 0.65 %
+   * - top, release 1.2 layout (make -j2 signoff at commit 9bd1083)
+     - 164 mW
+     - 0.68 %
+     - 0.77 %
 
 The scratch builds are those of the run record "Top upper supply grid". These
 estimates take the cells at the slow corner with the analysis's default
@@ -535,7 +606,7 @@ and M8 and M9 at 0.02 ohm/um, at which the estimate of the old grid came within
 Sign-off measures the drop at the typical corner (0.7 V) with the activity of
 the bench's workload run. The whole sign-off runs of the closing layout read
 0.12 % in the bank (30.7 mW), 0.16 % in the pool (23.7 mW) and, at the top's
-bumps, 0.80 % on VDD and 1.00 % on VSS at 152.1 mW. These rest on the SRAMs'
+bumps, 0.80 % on VDD and 1.00 % on VSS at 152.1 mW (closing layout, 9ac64fa; not yet redone for release 1.2). These rest on the SRAMs'
 typical-only power models and are estimates.
 
 Scan
@@ -556,7 +627,7 @@ the north edge, and each band is chained from west to east, from its
 ``scan_in`` to a buffer that drives its ``scan_out``. The stage stops when a chain would exceed 500 flops, and writes the
 order of every chain to ``scan_chains.txt``.
 
-.. list-table:: Chains
+.. list-table:: Chains, the top's row from the layout check of the release layout (make -j2 signoff at commit 9bd1083)
    :header-rows: 1
 
    * - level
@@ -579,7 +650,7 @@ order of every chain to ``scan_chains.txt``.
 ``scan_en`` reaches its loads over the buffer tree that placement builds.
 ``make scan-shift`` shifts a pattern through every chain of the routed
 netlists, the top's 92 through its own ports (run record "Checks of the routed
-levels").
+levels") (release 1.1, d241c2b; not yet redone for release 1.2).
 
 Placement
 ---------
@@ -590,7 +661,7 @@ variation and 35 ps of setup uncertainty. The ports are buffered first. Global
 placement starts from the places of the scan stitch, and design repair,
 legalization and setup repair follow.
 
-.. list-table:: Placement of the closing layout, slow corner (``place_summary.txt``)
+.. list-table:: Placement, slow corner (``place_summary.txt``): partitions of the closing layout, top of the release layout (make -j2 signoff at commit 9bd1083)
    :header-rows: 1
 
    * - level
@@ -612,11 +683,11 @@ legalization and setup repair follow.
      - 0
      - +41.0 ps
    * - top
-     - 30,428
-     - 11.3 %
-     - +95.0 ps
+     - 35,488
+     - 26.1 %
+     - +80.0 ps
      - 0
-     - +18.0 ps
+     - +21.0 ps
 
 Every level meets the placement target of a WNS no worse than -62 ps, 5 % of
 the period. The top was placed on the partitions' abstracts and slow timing
@@ -624,6 +695,22 @@ views, written from their routed databases. Its scan ports are bounded by one sh
 ``func``: before that bound (commit 57be326) bank 1's ``scan_out`` missed its
 650 ps budget at placement by 182 ps over about 350 um to the south pins,
 where the scan ports stood then.
+
+``rst_n`` clears the top's 16 flops of the reset synchronizer and its
+distribution, which stand beside the units that they reset. After the
+timing-driven global placement the placement stage builds a planned tree for
+this net (``flow/reset_tree.tcl``). It removes the buffers that placement put
+on the net behind the pin's own buffer, groups the flops by place within 50 um
+in x, gives each group a leaf buffer at its centre, feeds the leaves from a
+chain of trunk buffers that starts at the pin's buffer, one beside each leaf,
+and marks those nets dont_touch. The repairs may still size these buffers and
+buffer the net between the pin and the pin's own buffer (design review,
+DR38). In the release layout the flops fell into two groups, 11 at x 58.7 to
+105.5 um and 5 at x 123.1 to 153.5 um, fed by a trunk of two buffers (place
+log), and the routed layout drives them from a ``BUFx12f`` and a ``BUFx3``
+leaf behind a ``BUFx5`` and a ``BUFx2`` of the trunk. Release 1.1 left the net
+to the repairs, whose eight buffers ran along the spine. The run record
+"Spine height of release 1.2" gives the trials.
 
 Clock tree
 ----------
@@ -656,6 +743,29 @@ switches and is timed from the mean arrival as in mode ``shift``, since the
 constraints of mode ``func`` hold it at 0 and its hold paths to the scan
 enables would get no repair. A hold margin of 15 ps left the bank 3.6 ps at
 the fast corner in sign-off.
+
+At the top, paths into the SI pins of scan flops, the shift hops, are
+repaired to 15 ps of hold (``scan_hold_margin``) and every other path to
+25 ps. The repair first works on the other paths with the SI pins cut for
+hold, then takes the cut back and repairs the SI pins (``repair_hold`` in
+``flow/corners.tcl``). Most shift hops lie within 25 ps of hold at FF before
+the repair, and at the full margin each of them took a buffer. The release
+layout holds 6,362 hold buffers, 4,296 from the clock tree stage and 2,066
+from the repair on the global routes (stage logs and the final DEF), against
+11,901 in release 1.1.
+
+The repairs after the tree and on the global routes also bound the top's side
+of the partition pins of the pool's channel, relay, lane and vector groups and
+of the banks' pool groups by the partitions' budgets (``budget_groups``,
+applied by ``apply_partition_budgets`` in ``flow/partition_clocks.tcl``). An
+input must arrive by its budget after the partition's register mean, and the
+paths from an output may take only its budget. Without the bounds the repairs
+spent on the top's side what a partition left unused, and the lower spines of
+the trials missed the pool's budgets by up to 210.6 ps. The release layout
+bounds 1,479 pins at SS in both repairs (clock tree and route stage logs).
+The bounds act in the repairs' sessions only, so ``make port-budgets`` on the
+routed layout stays the check (design review, DR34). The run record "Spine
+height of release 1.2" gives the figures of the trials.
 
 .. list-table:: Insertion delay of the routed partitions of the closing layout: mean clock arrival at the registers (views logs)
    :header-rows: 1
@@ -691,9 +801,11 @@ and bank 3 4 ps late. Once the tree is built, the top's clock stage
 the register mean that the partition's view claims, corrected for the slew at
 the pin, against the top's register mean at SS and FF. It inserts ``BUFx2``
 or ``BUFx4`` delay buffers ahead of the pin while one more brings the worse
-corner nearer. Banks 0 and 2 get a ``BUFx4`` each and the pool a ``BUFx2``.
+corner nearer. In the closing layout banks 0 and 2 got a ``BUFx4`` each and
+the pool a ``BUFx2``. In the release layout of release 1.2 bank 0 and the pool
+get a ``BUFx4`` each (clock tree stage log).
 
-.. list-table:: Partition register means against the top's, routed, in ps at SS / FF
+.. list-table:: Partition register means against the top's, routed, in ps at SS / FF (closing layout, 9ac64fa; not yet redone for release 1.2)
    :header-rows: 1
 
    * - partition
@@ -716,7 +828,7 @@ corner nearer. Banks 0 and 2 get a ``BUFx4`` each and the pool a ``BUFx2``.
      - +19.8 / +16.2
 
 ``make clock-report`` holds every partition within 20 ps of the top's
-registers, half the tree's skew limit. The pool passes at SS with 0.2 ps to
+registers, half the tree's skew limit (closing layout, 9ac64fa; not yet redone for release 1.2). The pool passes at SS with 0.2 ps to
 spare, because its routed branch is longer than the clock stage estimates.
 The offset that remains costs no timing: flat timing keeps at least 87.8 ps
 of setup at SS and 40.5 ps of hold at FF on every path across a partition's
@@ -740,16 +852,18 @@ Partitions route signals on M2 to M6 and clocks on M4 to M6, and the top
 signals on M2 to M7 and clocks on M4 to M7. Global routing holds back a
 quarter of each layer up to M6, as the platform does, and nothing of the top's
 M7, which carries bank 1's channels over bank 0 as straight wires. In the
-closing layout 518 nets cross bank 0 on M7, two of them clock nets, with
-68,107 um of wire (``scripts/integration_figures.tcl`` on the top's DEF). A
+release layout 427 nets cross bank 0 on M7 with 55,907 um of wire
+(``scripts/integration_figures.tcl`` on the top's DEF of make -j2 signoff at
+commit 9bd1083), against 518 nets and 68,107 um in the closing layout. A
 global route that the router gives up on stops the stage before a detailed route is
 tried, and its congestion report is kept. A route left with a few tracks of
 overflow goes on with the router's warning: the top of the closing layout
-kept 6 tracks on 6 gcell edges, two of them short of free tracks, which the
-detailed route resolved.
+kept 6 tracks on 6 gcell edges, two of them short of free tracks, and the
+release layout 18 tracks on 18 gcell edges (route log), which the detailed
+route resolved.
 
-Setup and hold are then repaired on the global routes with the same margins as
-after the tree (10 ps of setup), the changed nets are routed again
+Setup and hold are then repaired on the global routes with the same margins and,
+at the top, the same budget bounds as after the tree (10 ps of setup), the changed nets are routed again
 incrementally, and the detailed route follows. Any violation that the router
 leaves stops the stage, and the database is kept beside it for a look. The
 technology LEF of ASAP7 has no antenna rules, so the antenna check after the
@@ -776,7 +890,7 @@ database. Each Liberty view is written in a session with only its corner
 loaded, and from the constraints without the port drivers, whose delay the
 parent provides.
 
-.. list-table:: Routed levels of the closing layout, figures of the whole sign-off runs
+.. list-table:: Routed levels of the closing layout, figures of the whole sign-off runs, the top's column (closing layout, 9ac64fa; not yet redone for release 1.2)
    :header-rows: 1
 
    * - figure
@@ -820,7 +934,8 @@ The top's timing takes the partitions from their Liberty views, its latency
 and skew count its own registers, and its power takes each partition at the
 power of its own run.
 
-The top routes with the spine of 100 um. With 30 um the global route left
+Releases 1.0 and 1.1 routed the top with a spine of 100 um, and release 1.2
+with 50.22 um. With 30 um, on an earlier RTL, the global route left
 167,783 tracks of overflow, because every wire between the west end and banks
 2 and 3 runs along the spine: the router counted 2,744 nets across it beside
 the west arm, at about 45 tracks per um of spine height on M2, M4 and M6. At
@@ -834,10 +949,15 @@ Their M5 shapes now end 0.1 um inside the die, more than the 0.072 um that M5
 keeps from a wide shape, and the detailed route closes with no violation.
 Until the scan ports of mode ``func`` were bounded by one shift period, the
 repair on the global routes also buffered bank 1's scan paths, which missed by
-up to 299 ps, and overflowed the spine.
+up to 299 ps, and overflowed the spine. The measurement of release 1.1 found
+its spine's wires far from their limit, and trial layouts from 83.16 down to
+40.23 um then set the lower bound of 50 um (see Top level). The release layout
+of release 1.2 routed with no router violation (route stage summary of make
+-j2 signoff at commit 9bd1083).
 
 The run record "Top routing and the spine height" gives the figures of each
-run, "Rebudget of the partitions" the build of the closing layout, and
+run up to release 1.1, "Spine height of release 1.2" those of the trials of
+release 1.2, "Rebudget of the partitions" the build of the closing layout, and
 "Whole sign-off of every level" the sign-off of every level.
 
 Checks
@@ -849,7 +969,7 @@ allow, or off its grid), on a supply pin that is not on its net or a supply
 net whose shapes are not all connected, on a constraint that matches nothing,
 and on an endpoint without a timing check. The layout check then holds the
 placed design to the targets of this document: utilization (at the top
-only its upper bound, since the spine height is set by wires), halos, macro
+only its upper bound, since a lower bound sets the spine height), halos, macro
 orientation and facing pins, the top's plain channels, pin edges, routing and
 supply layers against the limits of the level, and the scan chains traced through the netlist from each
 ``scan_in`` to its ``scan_out``. ``tests/cases/layout_bad_bank.def`` is a
@@ -866,7 +986,7 @@ other than fill, decap and tap cells, and on a missing input.
 ``tests/cases/flat_timing_no_period.sdc`` leaves setup no period, and the
 check rejects it (``make flat-timing-case``).
 
-.. list-table:: Flat timing of the closing layout, mode ``func``, worst slack
+.. list-table:: Flat timing of the closing layout, mode ``func``, worst slack (closing layout, 9ac64fa; not yet redone for release 1.2)
    :header-rows: 1
 
    * - path
@@ -892,7 +1012,7 @@ check rejects it (``make flat-timing-case``).
      - every bank
 
 Mode ``shift`` meets with at least +106.1 ps of setup at SS, on the top's
-reset synchronizer.
+reset synchronizer (closing layout, 9ac64fa; not yet redone for release 1.2).
 
 The clock report (``make clock-report``) loads the same flat hierarchy, one
 corner a session, and gives the clock arrival of every register and SRAM

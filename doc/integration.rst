@@ -9,13 +9,19 @@ The partitions inside it (four ``dir_bank`` and one ``dir_pool``) are signed
 off and delivered with it, and need no work at the die level. The supply
 enters from the die's bumps on the slice's M9 straps.
 
-The figures below are those of the layout of release 1.1, built by the
-closing ``make -j2 signoff`` at commit d241c2b from an empty build folder, in
-which the whole sign-off runs of both partitions and of the top and the
-project's own checks passed (run record "Whole sign-off of every level").
-Release 1.1 changed the top alone. The partitions' layouts are those of
-release 1.0 (commit 2b787e7), DEF for DEF, and their sign-off figures are
-those of release 1.0.1.
+Release 1.2 lowered the top's spine from 100.17 to 50.22 um, which makes the
+die 49.95 um lower, and changed the top alone. The outline, pins, supply pins,
+bumps, scan chains and wires over the partitions below are those of the
+layout of release 1.2, built by ``make -j2 signoff`` at commit 9bd1083 from an
+empty build folder (its layout stages). The whole sign-off runs of that build
+had not finished when these notes were written, so the top's sign-off
+figures, those of the project's checks on the routed layout and those of the
+hand-off are still the ones of release 1.1 (the closing ``make -j2 signoff``
+at commit d241c2b, run record "Whole sign-off of every level"), and each is
+marked (release 1.1, d241c2b; not yet redone for release 1.2).
+The partitions' layouts are those of release 1.0 (commit 2b787e7), DEF for DEF: the release 1.2 build's partition DEF, GDS and
+abstracts equal those of the release 1.1 build byte for byte. Their sign-off
+figures are those of release 1.0.1.
 Each table or sentence names the run that gave its figures, and
 the section Runs gives the command and layout of each run. Figures that rest
 on the SRAMs' typical-only models or on a partition's abstract or timing view
@@ -33,19 +39,23 @@ block's origin, with the block placed R0.
    * - figure
      - value
    * - corners, counterclockwise
-     - (0, 0), (359.64, 0), (359.64, 241.38), (121.608, 241.38),
-       (121.608, 506.25), (0, 506.25)
+     - (0, 0), (359.64, 0), (359.64, 191.43), (121.608, 191.43),
+       (121.608, 456.30), (0, 456.30)
    * - bounding box
-     - 359.64 by 506.25 um, 182,068 um2
+     - 359.64 by 456.30 um, 164,104 um2
    * - notch, cut out of the box
-     - x 121.608 to 359.64 um, y 241.38 to 506.25 um, 63,048 um2
+     - x 121.608 to 359.64 um, y 191.43 to 456.30 um, 63,048 um2
    * - area of the L
-     - 119,020 um2
+     - 101,056 um2
    * - core, inside the die edge
      - 2.16 um on every side
 
-The notch edge of the slice is its horizontal edge at y 241.38 um and its
-vertical edge at x 121.608 um. Only the horizontal one carries pins.
+The notch edge of the slice is its horizontal edge at y 191.43 um and its
+vertical edge at x 121.608 um. Only the horizontal one carries pins. The die
+of release 1.1 was 359.64 by 506.25 um (182,068 um2, 119,020 um2 of L) with
+its notch edge at y 241.38 um. The notch is as large as before, because the
+west arm above the spine is unchanged, and the whole of the 49.95 um comes out of
+the spine.
 
 Pins
 ----
@@ -66,47 +76,47 @@ from the mean clock arrival at the slice's registers (see Port timing).
    * - ``scan_en``
      - in
      - M6
-     - 154.37 to 154.40
+     - 149.12 to 149.15
      - held at 0, 2,000 in mode shift
    * - ``scan_in[91:0]``
      - in
      - M4, M6
-     - 140.16 to 185.63
+     - 140.16 to 162.65
      - 600, 2,000 in mode shift
    * - ``scan_out[91:0]``
      - out
      - M4, M6
-     - 142.34 to 184.10
+     - 142.34 to 161.11
      - 650, 2,000 in mode shift
    * - ``req0_valid``, ``req0_data[71:0]``, ``req1_valid``, ``req1_data[71:0]``
      - in
      - M4, M6
-     - 185.95 to 216.22
+     - 162.72 to 180.70
      - 500
    * - ``req0_credit``, ``req1_credit``
      - out
-     - M4
-     - 186.43 to 186.65
+     - M4, M6
+     - 162.69 to 162.84
      - 550
    * - ``rsp0_credit``, ``rsp1_credit``
      - in
      - M4, M6
-     - 222.05 to 223.90
+     - 180.74 to 182.62
      - 500
    * - ``rsp0_valid``, ``rsp0_data[31:0]``, ``rsp1_valid``, ``rsp1_data[31:0]``
      - out
      - M4, M6
-     - 222.08 to 225.72
+     - 180.77 to 184.44
      - 550
    * - ``rst_n``
      - in
-     - M6
-     - 238.72 to 238.75
+     - M4
+     - 189.02 to 189.05
      - asynchronous, 500 to the synchronizer
    * - ``clk``
      - in
-     - M4
-     - 238.75 to 238.78
+     - M6
+     - 189.06 to 189.09
      - 1,250 ps period, 10,000 in mode shift
 
 .. list-table:: South edge, y = 0 (run: top layout)
@@ -125,7 +135,7 @@ from the mean clock arrival at the slice's registers (see Port timing).
    * - ``snp_valid``, ``snp_data[79:0]``
      - out
      - M3, M5, M7
-     - 102.60 to 108.19
+     - 103.58 to 108.19
      - 650
    * - ``ack_credit``
      - out
@@ -138,7 +148,7 @@ from the mean clock arrival at the slice's registers (see Port timing).
      - 108.29 to 108.79
      - 600
 
-.. list-table:: Notch edge, y = 241.38 (run: top layout)
+.. list-table:: Notch edge, y = 191.43 (run: top layout)
    :header-rows: 1
 
    * - ports
@@ -157,9 +167,15 @@ edge, so the spans of neighbouring groups overlap. The south pins stand in
 the 9.3 um between the pool and bank 2, and the west pins beside the spine,
 above the pool. The floorplan fixes the span of each pin group, and the pin
 placer chooses each pin's place inside it, so a pin can move within its
-group's span from one layout to the next. Against the layout of release
-1.0.1, the request, response and snoop pins and ``scan_en`` moved in this way,
-and the scan groups grew to 92 pins each.
+group's span from one layout to the next. The floorplan shares the west edge
+beside the spine among the groups in proportion to their pin counts, and on
+the spine of release 1.2 that edge runs from y 140.13 to 189.27 um, 49.14 um
+against 99.09 um in release 1.1. Every west pin therefore moved: the 403 west
+pins stand in y 140.16 to 189.09 um, where those of release 1.1 stood in
+y 140.16 to 238.78 um. ``clk`` and ``rst_n`` changed layers, ``clk`` to M6
+and ``rst_n`` to M4, and the request credits now use M4 and M6. On the south
+edge the snoop pins moved within their span, and the miss-hint pins keep
+their x places on the lower notch edge.
 
 Supply
 ------
@@ -181,14 +197,14 @@ nothing but supply runs on M8 or M9.
      - 57
      - 2.0 um
      - x 4.910 um, 6.25 um
-     - 2.151 to 504.099 um, 19 straps to x 119.41 um
-     - 2.151 to 240.380 um, 38 straps
+     - 2.151 to 454.149 um, 19 straps to x 119.41 um
+     - 2.151 to 190.430 um, 38 straps
    * - VDD
      - 56
      - 2.0 um
      - x 8.035 um, 6.25 um
-     - 2.151 to 504.099 um, 18 straps to x 116.285 um
-     - 2.151 to 240.380 um, 38 straps
+     - 2.151 to 454.149 um, 18 straps to x 116.285 um
+     - 2.151 to 190.430 um, 38 straps
 
 The static drop figures assume bumps on a 50 um grid for each rail with
 16 um pads. A bump feeds every M9 strap of its net that lies wholly under its
@@ -202,23 +218,26 @@ pad, at five points 3 um apart along the strap.
      - bumps
      - feed points
    * - VDD
-     - columns x 9.035 to 109.035 with rows y 12.5 to 462.5, and columns
-       x 159.035 to 359.035 with rows y 12.5 to 212.5, 50 um apart
-     - 55
-     - 725
+     - columns x 9.035 to 109.035 with rows y 12.5 to 412.5, and columns
+       x 159.035 to 359.035 with rows y 12.5 to 162.5, 50 um apart
+     - 47
+     - 620
    * - VSS
-     - columns x 30.91 and 80.91 with rows y 37.5 to 487.5, and columns
-       x 130.91 to 330.91 with rows y 37.5 to 237.5, 50 um apart
-     - 45
-     - 645
+     - columns x 30.91 and 80.91 with rows y 37.5 to 437.5, and columns
+       x 130.91 to 330.91 with rows y 37.5 to 187.5, 50 um apart
+     - 38
+     - 540
 
-The VSS pads at y 237.5 reach 4.1 um into the notch, and the VDD pads at
+The VSS pads at y 187.5 reach 4.1 um into the notch, and the VDD pads at
 x 359.035 reach 7.4 um past the east edge, so the grid is meant as the die's.
+The die of release 1.1 had 55 VDD bumps with 725 feed points and 45 VSS bumps
+with 645. Sign-off's supply sources are regenerated from the release layout
+(``make bump-sources``, design review, DR35).
 A die whose bump grid differs moves the feed points, and the drop must then
 be analysed again: the pdn stage writes the points, and ``make bump-sources``
 copies them into the sign-off configuration.
 
-.. list-table:: Static drop at the bumps above, estimates (run: top sign-off)
+.. list-table:: Static drop at the bumps of release 1.1, estimates (run: top sign-off) (release 1.1, d241c2b; not yet redone for release 1.2)
    :header-rows: 1
 
    * - net
@@ -248,7 +267,7 @@ Liberty power the sign-off configuration adds 4.0 mW to each 256x128 SRAM of
 a bank and 2.5 mW to each 256x64 SRAM of the pool, the stated power of the
 macros. Every figure that holds SRAM power is an estimate.
 
-.. list-table:: Power at the workload's activity, mW (runs: top and partition sign-off)
+.. list-table:: Power at the workload's activity, mW (runs: top and partition sign-off) (release 1.1, d241c2b; not yet redone for release 1.2)
    :header-rows: 1
 
    * - part
@@ -278,7 +297,7 @@ macros. Every figure that holds SRAM power is an estimate.
      - 153.78
 
 The top takes each partition at the power of its own sign-off run. The
-workload's energy is 952.5 nJ.
+workload's energy is 952.5 nJ (release 1.1, d241c2b; not yet redone for release 1.2).
 
 Clock
 -----
@@ -288,11 +307,12 @@ registers and the partitions' clock pins. It reaches each partition's pin
 earlier than the top's registers by the insertion delay that the partition's
 timing view gives. Once the tree is built, the top's clock stage puts delay
 buffers ahead of the partition pins that the tree reaches too early. In the
-layout of release 1.1 these are a ``BUFx2`` ahead of bank 0 and a ``BUFx4``
-each ahead of bank 2 and the pool. The constraints apply 35 ps of setup and
+layout of release 1.2 these are a ``BUFx4`` each ahead of bank 0 and the pool
+(run: top layout, clock tree stage log). Release 1.1 had a ``BUFx2`` ahead of
+bank 0 and a ``BUFx4`` each ahead of bank 2 and the pool. The constraints apply 35 ps of setup and
 8 ps of hold uncertainty and 5 % on-chip variation.
 
-.. list-table:: Clock at the top's registers, propagated through the routed tree (run: top sign-off)
+.. list-table:: Clock at the top's registers, propagated through the routed tree (run: top sign-off) (release 1.1, d241c2b; not yet redone for release 1.2)
    :header-rows: 1
 
    * - corner
@@ -313,7 +333,7 @@ each ahead of bank 2 and the pool. The constraints apply 35 ps of setup and
      -
 
 The port registers are those that face a port of the slice. Sign-off allows
-their skew up to 62.5 ps, and their worst at SS is the register of bank 0's
+their skew up to 62.5 ps, and their worst at SS (release 1.1, d241c2b; not yet redone for release 1.2) is the register of bank 0's
 channel that takes the bank's ``vhit_valid``
 (``u_bank0_channel.spine_vhit_valid``) at 395 ps, 17 ps before the mean. The
 worst clock slew is 27 ps at TT. Over all 33,494 registers of the slice,
@@ -346,11 +366,16 @@ constraints.
 the spine stage and the 13 reset copies are bounded at 500 ps without clock
 latency and have no hold check. At sign-off the bound leaves 175.7 ps at SS,
 at the copy of bank 3, which is placed 123 um east of the pin (runs: top
-sign-off, and ``make reset-tree`` in the build of the top layout).
+sign-off, and ``make reset-tree`` in the build of the top layout) (release 1.1, d241c2b; not yet redone for release 1.2). In
+release 1.2 the placement stage builds a tree of its own for ``rst_n`` (see the
+floorplan document, Placement). In the release layout its flops fell into two
+groups at x 58.7 to 105.5 um and x 123.1 to 153.5 um, each behind a leaf
+buffer fed from a trunk of two buffers (run: top layout, placement stage
+log).
 
-Sign-off met every port in both modes (run: top sign-off).
+Sign-off met every port in both modes (run: top sign-off) (release 1.1, d241c2b; not yet redone for release 1.2).
 
-.. list-table:: Worst output paths, mode ``func`` (run: top sign-off)
+.. list-table:: Worst output paths, mode ``func`` (run: top sign-off) (release 1.1, d241c2b; not yet redone for release 1.2)
    :header-rows: 1
 
    * - check
@@ -461,9 +486,11 @@ the reset synchronizer and its distribution are not on any chain.
      - 431, inverting
 
 A load of the longest chain takes 456 shift cycles, 4.56 us at 10 ns. The
-scan shift simulation shifted a pattern through all 92 chains of the routed
-netlists of this layout, and each repeated it after its listed length,
-without delays (run: scan shift).
+chain lengths of release 1.2 equal those of release 1.1, and the top's chains
+were stitched again by location on the new placement. The scan shift
+simulation shifted a pattern through all 92 chains of the routed netlists,
+and each repeated it after its listed length, without delays (run: scan
+shift) (release 1.1, d241c2b; not yet redone for release 1.2).
 
 .. list-table:: Scan constraints
    :header-rows: 1
@@ -493,7 +520,7 @@ period and keep their hold checks. In mode ``shift`` sign-off left
 +6.959 ns of setup at SS from ``scan_en`` to a scan flop of the crossbar
 (``u_crossbar.history[5]``), +6.957 ns at ``scan_out[53]`` (an estimate, since
 the path starts in bank 3's timing view) and +14.2 ps of hold at FF (run: top
-sign-off). Capture at speed has not been constrained or run.
+sign-off) (release 1.1, d241c2b; not yet redone for release 1.2). Capture at speed has not been constrained or run.
 
 Routing over the slice
 ----------------------
@@ -519,8 +546,8 @@ other partitions have no signal wire over them.
      - wire
    * - ``u_bank0``
      - M7
-     - 521
-     - 68,664 um
+     - 427
+     - 55,907 um
    * - ``u_bank1``, ``u_bank2``, ``u_bank3``, ``u_pool``
      -
      - none
@@ -576,9 +603,9 @@ Limits of the views
        the GDS
    * - DRC
      - the sign-off command's deck ran on a sample of windows: 368 of the
-       top's 1,836, 36 of a bank's 156 and 36 of the pool's 140, and it does
-       not judge 534,694 markers at the top in 16 rules that stock blocks
-       break too
+       top's 1,836 (release 1.1, d241c2b; not yet redone for release 1.2), 36 of a bank's 156 and 36 of the
+       pool's 140, and it does not judge 534,694 markers at the top in 16
+       rules that stock blocks break too
      - the rest of the GDS has not been checked
    * - antenna
      - ASAP7 defines no antenna rule and no antenna area: the technology LEF
@@ -590,19 +617,19 @@ Limits of the views
        (whole sign-off: "the kit has no antenna rules")
    * - extraction
      - one set of wire parasitics serves every corner (100.43 pF of wire at
-       SS and at FF)
+       SS and at FF at the top) (release 1.1, d241c2b; not yet redone for release 1.2)
      - the corners differ only in their cells
    * - top timing
      - sign-off times the top with the partitions' Liberty views
      - the flat timing with every level's netlist and wires met too:
        +55.9 ps of setup at SS inside the pool and +15.0 ps of hold at FF in
-       the relay's buffer for bank 2 (run: flat timing)
+       the relay's buffer for bank 2 (run: flat timing) (release 1.1, d241c2b; not yet redone for release 1.2)
    * - partition budgets
      - the partitions' port budgets were set once from the flat timing of
        the layout of commit 8904bdb (constraints document, Partition
        budgets)
      - in the layout of release 1.1 every outside time lies within its
-       budget. The nearest are the pool's relay outputs at 415.8 ps of
+       budget (release 1.1, d241c2b; not yet redone for release 1.2). The nearest are the pool's relay outputs at 415.8 ps of
        425 ps (``pr_data[144]``) and its vector outputs at 863.2 ps of
        875 ps (``vrsp_valid[1]``), and the bank's pool outputs need at most
        598.3 ps of 800 ps (run: port budgets)
@@ -614,8 +641,7 @@ Limits of the views
        register mean and the pin's arrival at SS, TT and FF
      - read back without the sign-off installation, every port group's worst
        setup at SS and hold at FF equals that of the build constraints within
-       0.12 ps in release 1.1 (``make handoff`` in the build of the top
-       layout)
+       0.12 ps (``make handoff`` in the build of release 1.1) (release 1.1, d241c2b; not yet redone for release 1.2)
    * - supply
      - static drop at the assumed bumps only
      - current density and dynamic drop have not been checked
@@ -634,7 +660,7 @@ group but ``rst_n``. Its ``rst_n`` arcs are written against the ideal clock,
 because the constraints bound that input without clock latency, and the bound
 reads 11.8 ps pessimistic (155.2 against 167.0 ps at SS). TT and mode
 ``shift`` were not compared. These figures come from ``make view-timing`` in
-the closing ``make -j2 signoff`` of release 1.1 (commit d241c2b).
+the closing ``make -j2 signoff`` of release 1.1 (release 1.1, d241c2b; not yet redone for release 1.2).
 
 Runs
 ----
@@ -647,14 +673,16 @@ Runs
      - commit and layout
      - record
    * - top layout
-     - ``make -j2 signoff`` from an empty build folder, with the figures
-       read from the top's DEF by ``scripts/integration_figures.tcl`` and
-       from the pdn stage's ``bumps.toml``
-     - release 1.1 (commit d241c2b)
-     - Whole sign-off of every level
+     - ``make -j2 signoff`` from an empty build folder, its layout stages,
+       with the figures read from the top's final DEF by
+       ``scripts/integration_figures.tcl``, from the pdn stage's
+       ``bumps.toml``, the scan stitch's chain lists and the placement and
+       clock tree stage logs
+     - release 1.2 (commit 9bd1083)
+     - none yet; the trials before it are in Spine height of release 1.2
    * - top sign-off
      - ``signoff run signoff/betelgeuse_dir.toml``, whole run
-     - release 1.1 (commit d241c2b)
+     - (release 1.1, d241c2b; not yet redone for release 1.2)
      - Whole sign-off of every level
    * - partition sign-off
      - ``signoff run signoff/dir_bank.toml`` and ``signoff/dir_pool.toml``,
@@ -663,19 +691,19 @@ Runs
      - Whole sign-off of every level
    * - clock report
      - ``make clock-report``
-     - release 1.1 (commit d241c2b)
+     - (release 1.1, d241c2b; not yet redone for release 1.2)
      - Whole sign-off of every level
    * - flat timing
      - ``make flat-timing``
-     - release 1.1 (commit d241c2b)
+     - (release 1.1, d241c2b; not yet redone for release 1.2)
      - Whole sign-off of every level
    * - port budgets
      - ``make port-budgets``
-     - release 1.1 (commit d241c2b)
+     - (release 1.1, d241c2b; not yet redone for release 1.2)
      - Whole sign-off of every level
    * - scan shift
      - ``make scan-shift``
-     - release 1.1 (commit d241c2b)
+     - (release 1.1, d241c2b; not yet redone for release 1.2)
      - Whole sign-off of every level
    * - start-up
      - ``scripts/reset_startup.sh build/reset_startup``
