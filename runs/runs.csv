@@ -74,3 +74,23 @@ signoff_d241c2b_bank,dir_bank,signoff,74.6,0.0,19.3,,0,4016.8,whole_signoff.rst
 signoff_d241c2b_pool,dir_pool,signoff,27.9,0.0,19.9,,0,5007.1,whole_signoff.rst
 signoff_d241c2b_top,betelgeuse_dir,signoff,121.9,0.0,14.2,,0,7566.0,whole_signoff.rst
 trial_5301d86_top,betelgeuse_dir,finish,107.2,0.0,15.0,,,,relay_backlog.rst
+spine_83p16_r11flow,betelgeuse_dir,finish,97.8,0.0,9.1,0,0,,top_spine_area.rst
+spine_83p16_reset,betelgeuse_dir,finish,133.2,0.0,15.6,0,0,,top_spine_area.rst
+spine_83p16_reset_scanhold,betelgeuse_dir,finish,131.9,0.0,12.3,0,0,,top_spine_area.rst
+spine_58p05_reset_scanhold,betelgeuse_dir,finish,74.9,0.0,13.6,0,0,,top_spine_area.rst
+spine_50p22_r11flow,betelgeuse_dir,finish,52.5,0.0,11.9,0,0,,top_spine_area.rst
+spine_50p22_reset_scanhold,betelgeuse_dir,finish,66.9,0.0,10.0,0,0,,top_spine_area.rst
+spine_45p09_reset_scanhold,betelgeuse_dir,finish,32.0,0.0,10.0,0,0,,top_spine_area.rst
+spine_58p05_prfence,betelgeuse_dir,finish,56.4,0.0,12.4,0,0,,top_spine_area.rst
+spine_50p22_prfence,betelgeuse_dir,finish,72.7,0.0,12.7,0,0,,top_spine_area.rst
+spine_50p22_budgets_nochannel,betelgeuse_dir,finish,43.6,0.0,12.1,0,0,,top_spine_area.rst
+spine_50p22_every_change,betelgeuse_dir,finish,76.3,0.0,11.1,0,0,,top_spine_area.rst
+spine_45p09_every_change,betelgeuse_dir,finish,55.2,0.0,8.5,0,0,,top_spine_area.rst
+spine_75p06_r11flow,betelgeuse_dir,route,17.9,0.0,6.6,0,0,,top_spine_area.rst
+spine_67p23_r11flow,betelgeuse_dir,route,142.1,0.0,17.1,0,0,,top_spine_area.rst
+spine_58p05_r11flow,betelgeuse_dir,route,114.1,0.0,11.9,0,0,,top_spine_area.rst
+spine_40p23_r11flow,betelgeuse_dir,route,46.8,0.0,13.8,0,0,,top_spine_area.rst
+spine_40p23_reset_scanhold,betelgeuse_dir,route,,,,0,145,,top_spine_area.rst
+signoff_9bd1083_bank,dir_bank,signoff,74.6,0.0,19.3,,0,4016.8,whole_signoff.rst
+signoff_9bd1083_pool,dir_pool,signoff,27.9,0.0,19.9,,0,5007.1,whole_signoff.rst
+signoff_9bd1083_top,betelgeuse_dir,signoff,93.2,0.0,10.5,,0,7216.0,whole_signoff.rst

@@ -3,19 +3,19 @@ betelgeuse_dir,bench_hit_latency,7
 betelgeuse_dir,bench_lookups_per_kcycle,2000
 betelgeuse_dir,bench_random_bank_lookups_per_kcycle,1748
 betelgeuse_dir,bench_vector_hit_latency,13
-betelgeuse_dir,cell_area_um2,7565.96
-betelgeuse_dir,core_area_um2,132968
-betelgeuse_dir,die_area_um2,182068
+betelgeuse_dir,cell_area_um2,7216.04
+betelgeuse_dir,core_area_um2,115220
+betelgeuse_dir,die_area_um2,164104
 betelgeuse_dir,excepted_endpoints,248
 betelgeuse_dir,exceptions,7
-betelgeuse_dir,hold_slack_ns,0.014188
+betelgeuse_dir,hold_slack_ns,0.010489
 betelgeuse_dir,max_delays_ns,10.5
 betelgeuse_dir,period_ns,1.25
-betelgeuse_dir,power_mw,153.783
-betelgeuse_dir,setup_slack_ns,0.121919
+betelgeuse_dir,power_mw,153.919
+betelgeuse_dir,setup_slack_ns,0.093207
 betelgeuse_dir,synth_cells,25399
 betelgeuse_dir,timed_endpoints,54668
-betelgeuse_dir,wire_length_um,607228
+betelgeuse_dir,wire_length_um,614708
 dir_bank,bench_hit_latency,7
 dir_bank,bench_lookups_per_kcycle,2000
 dir_bank,bench_random_bank_lookups_per_kcycle,1748
