@@ -248,6 +248,21 @@ pin is within its budget; the nearest are the pool's ``pr_data`` at
 415.8 ps against 425 and ``vrsp_valid`` at 863.2 ps against 875, and the
 bank's pool outputs need at most 598.3 ps. The budgets were not changed.
 
+The flow times the top through the partitions' views, which give each
+partition's delays as laid out, so its repairs could spend on the top's side
+what a partition left unused. With the spine lowered to 58.05 and 50.22 um
+the flat layout then missed the pool's ``pr_data`` budget by up to 210 ps
+while every flat path met. From release 1.2 the repairs after the clock tree
+and on the global routes bound each pin of the pool's channel, relay, lane and
+vector groups and of the banks' pool groups by its budget: an input must
+arrive by its budget after the partition's register mean, and the paths from
+an output may take only its budget (``set_max_delay`` in the flow's session
+alone, ``apply_partition_budgets`` in ``flow/partition_clocks.tcl``). These
+bounds are not part of any constraint set, and sign-off never sees them. On
+the top of release 1.2 (run record ``whole_signoff``, commit 9bd1083) every
+pin is within its budget; the nearest are the pool's lane inputs at 897.6 ps
+against 975 and ``pr_data`` at 376.3 ps against 425.
+
 Budgets by level
 ----------------
 
