@@ -31,10 +31,10 @@ fences, pins, bumps, reset tree, hold buffers and scan chains below are those
 of the release layout, built by ``make -j2 signoff`` at commit 9bd1083 from an
 empty build folder (its layout stages, read from the top's DEF, the stage logs
 and reports, ``bumps.toml`` and ``layout_check.txt``). The partitions of that
-build equal those of release 1.1 byte for byte (DEF, GDS and abstract). Its
-whole sign-off runs had not finished when this document was written, so the
-top's sign-off figures below are still those of an earlier layout, and each
-such place says so.
+build equal those of release 1.1 byte for byte (DEF, GDS and abstract). The
+top's sign-off figures below come from the whole sign-off run of the same
+build at 9bd1083, which passed at every level. The partitions' sign-off runs
+in that build gave the figures of release 1.1 again.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -604,10 +604,10 @@ and M8 and M9 at 0.02 ohm/um, at which the estimate of the old grid came within
 0.2 points of sign-off on VDD.
 
 Sign-off measures the drop at the typical corner (0.7 V) with the activity of
-the bench's workload run. The whole sign-off runs of the closing layout read
-0.12 % in the bank (30.7 mW), 0.16 % in the pool (23.7 mW) and, at the top's
-bumps, 0.80 % on VDD and 1.00 % on VSS at 152.1 mW (closing layout, 9ac64fa; not yet redone for release 1.2). These rest on the SRAMs'
-typical-only power models and are estimates.
+the bench's workload run. The whole sign-off runs at 9bd1083 read 0.12 % in
+the bank (30.7 mW) and 0.16 % in the pool (23.7 mW), unchanged from release
+1.1, and, at the top's bumps, 0.80 % on VDD and 1.00 % on VSS at 153.9 mW.
+These rest on the SRAMs' typical-only power models and are estimates.
 
 Scan
 ----
@@ -649,8 +649,8 @@ order of every chain to ``scan_chains.txt``.
 
 ``scan_en`` reaches its loads over the buffer tree that placement builds.
 ``make scan-shift`` shifts a pattern through every chain of the routed
-netlists, the top's 92 through its own ports (run record "Checks of the routed
-levels") (release 1.1, d241c2b; not yet redone for release 1.2).
+netlists, the top's 92 through its own ports. In the whole sign-off run at
+9bd1083 all 92 chains passed, as did the bank's 14 and the pool's 12 alone.
 
 Placement
 ---------
@@ -793,10 +793,10 @@ than the top's own registers by the partition's insertion delay.
 The tree builder takes a partition's clock pin to be as late as the late
 clock tree path of its view, which is that of the partition's latest
 register. A pin that it considers balanced therefore leaves a bank about
-19 ps and the pool about 21 ps early against the top's registers. With the
-builder's own spread over the five pins and a routed detour of the clock net
-along the spine, this left banks 0 and 2 about 35 ps and bank 1 24 ps early,
-and bank 3 4 ps late. Once the tree is built, the top's clock stage
+19 ps and the pool about 21 ps early against the top's registers. In the
+closing layout, with the builder's own spread over the five pins and a routed
+detour of the clock net along the spine, this left banks 0 and 2 about 35 ps
+and bank 1 24 ps early, and bank 3 4 ps late. Once the tree is built, the top's clock stage
 (``flow/partition_clocks.tcl``) measures each partition pin's arrival plus
 the register mean that the partition's view claims, corrected for the slew at
 the pin, against the top's register mean at SS and FF. It inserts ``BUFx2``
@@ -805,35 +805,38 @@ corner nearer. In the closing layout banks 0 and 2 got a ``BUFx4`` each and
 the pool a ``BUFx2``. In the release layout of release 1.2 bank 0 and the pool
 get a ``BUFx4`` each (clock tree stage log).
 
-.. list-table:: Partition register means against the top's, routed, in ps at SS / FF (closing layout, 9ac64fa; not yet redone for release 1.2)
+.. list-table:: Partition register means against the top's in the release layout (make -j2 signoff at commit 9bd1083), in ps at SS / FF
    :header-rows: 1
 
    * - partition
-     - before the step
-     - with the step
+     - before the step, clock tree stage log
+     - with the step, routed (``make clock-report``)
    * - ``u_bank0``
-     - -35.3 / -15.2
-     - +6.1 / +8.5
+     - -16.2 / -6.3
+     - +11.6 / +7.0
    * - ``u_bank1``
-     - -23.5 / -0.7
-     - -6.8 / +9.8
+     - +5.9 / +13.4
+     - -2.0 / +7.2
    * - ``u_bank2``
-     - -35.5 / -17.8
-     - +4.5 / +6.2
+     - -5.3 / +0.9
+     - -5.4 / +1.3
    * - ``u_bank3``
-     - +4.2 / +21.2
-     - -8.8 / +9.1
+     - +6.1 / +16.5
+     - +0.4 / +11.8
    * - ``u_pool``
-     - -14.2 / +1.4
-     - +19.8 / +16.2
+     - -29.4 / -15.0
+     - -1.2 / -1.1
 
+The figures before the step are the clock tree stage's own, on the placed
+database, since the release build has no routed layout without the step.
 ``make clock-report`` holds every partition within 20 ps of the top's
-registers, half the tree's skew limit (closing layout, 9ac64fa; not yet redone for release 1.2). The pool passes at SS with 0.2 ps to
-spare, because its routed branch is longer than the clock stage estimates.
-The offset that remains costs no timing: flat timing keeps at least 87.8 ps
-of setup at SS and 40.5 ps of hold at FF on every path across a partition's
-edge, in all four bank contexts and the pool. The run records "Top clock tree
-against the partitions" and "Rebudget of the partitions" give the figures.
+registers, half the tree's skew limit, and in the whole sign-off run at
+9bd1083 bank 3 lies furthest, at +11.8 ps at FF. The offset that remains
+costs no timing: flat timing in the same run keeps at least 106.2 ps of setup
+at SS and 31.8 ps of hold at FF on every path across a partition's edge, in
+all four bank contexts and the pool. The run records "Top clock tree against
+the partitions" and "Rebudget of the partitions" give the figures of the
+earlier layouts.
 
 Bank 1's channel registers lie in the channel between banks 0 and 1, which
 the tree reaches only over bank 0. Their fence is the band along bank 1's
@@ -890,7 +893,7 @@ database. Each Liberty view is written in a session with only its corner
 loaded, and from the constraints without the port drivers, whose delay the
 parent provides.
 
-.. list-table:: Routed levels of the closing layout, figures of the whole sign-off runs, the top's column (closing layout, 9ac64fa; not yet redone for release 1.2)
+.. list-table:: Routed levels, figures of the whole sign-off runs at 9bd1083: partitions of the closing layout, unchanged from release 1.1, and the top of the release layout
    :header-rows: 1
 
    * - figure
@@ -900,23 +903,23 @@ parent provides.
    * - cells, fill excluded
      - 27,768
      - 34,085
-     - 38,007 of its own
+     - 44,804 of its own
    * - signal wire
      - 248,414 um
      - 237,541 um
-     - 576,809 um
+     - 614,708 um
    * - global route overflow, router violations
      - 0, 0
      - 0, 0
-     - 6 tracks, 0
+     - 18 tracks, 0
    * - setup WNS, SS
      - +74.6 ps
      - +27.9 ps
-     - +105.2 ps
+     - +93.2 ps
    * - hold WNS, SS and FF
      - +47.7 ps, +19.3 ps
      - +56.8 ps, +19.9 ps
-     - +53.9 ps, +20.0 ps
+     - +38.2 ps, +10.5 ps
    * - repair rounds after routing
      - 0
      - 0
@@ -924,11 +927,11 @@ parent provides.
    * - clock latency and skew, SS
      - 227 ps, 22 ps
      - 174 ps, 20 ps
-     - 409 ps, 73 ps
+     - 386 ps, 36 ps
    * - power and static drop
      - 30.7 mW, 0.12 %
      - 23.7 mW, 0.16 %
-     - 152.1 mW, 0.80 % and 1.00 %
+     - 153.9 mW, 0.80 % and 1.00 %
 
 The top's timing takes the partitions from their Liberty views, its latency
 and skew count its own registers, and its power takes each partition at the
@@ -986,7 +989,7 @@ other than fill, decap and tap cells, and on a missing input.
 ``tests/cases/flat_timing_no_period.sdc`` leaves setup no period, and the
 check rejects it (``make flat-timing-case``).
 
-.. list-table:: Flat timing of the closing layout, mode ``func``, worst slack (closing layout, 9ac64fa; not yet redone for release 1.2)
+.. list-table:: Flat timing of the release layout, mode ``func``, worst slack (``make flat-timing`` in the whole sign-off run at 9bd1083)
    :header-rows: 1
 
    * - path
@@ -996,23 +999,28 @@ check rejects it (``make flat-timing-case``).
      - +55.9 ps
      - inside the pool
    * - setup at SS, across a partition's edge
-     - +87.8 ps
+     - +106.2 ps
      - into the pool, on its operation lanes
    * - hold at SS, any path
-     - +55.5 ps
-     - inside the top's snoop unit
+     - +38.7 ps
+     - in the top, a shift hop from the crossbar into the pool's channel
+       registers
    * - hold at FF, any path
-     - +20.4 ps
-     - inside the pool
+     - +11.1 ps
+     - in the top, a shift hop from bank 2's channel registers into the
+       relay's buffer for bank 2
    * - hold at FF, across a partition's edge
-     - +40.5 ps
-     - into bank 0, from ``scan_in[12]``
+     - +31.8 ps
+     - into bank 0, from ``scan_in[7]``
    * - tag SRAM read through tag compare and hit select, setup at SS
      - +291.8 ps, an estimate
      - every bank
 
-Mode ``shift`` meets with at least +106.1 ps of setup at SS, on the top's
-reset synchronizer (closing layout, 9ac64fa; not yet redone for release 1.2).
+The worst paths inside the partitions are unchanged from release 1.1
+(+55.9 ps of setup at SS and +20.4 ps of hold at FF, both inside the pool).
+Mode ``shift`` meets with at least +252.3 ps of setup at SS, from ``rst_n`` to
+the reset copy of bank 3 (``u_reset.rst_n[3]``), and with the hold of mode
+``func``.
 
 The clock report (``make clock-report``) loads the same flat hierarchy, one
 corner a session, and gives the clock arrival of every register and SRAM

@@ -13,15 +13,13 @@ Release 1.2 lowered the top's spine from 100.17 to 50.22 um, which makes the
 die 49.95 um lower, and changed the top alone. The outline, pins, supply pins,
 bumps, scan chains and wires over the partitions below are those of the
 layout of release 1.2, built by ``make -j2 signoff`` at commit 9bd1083 from an
-empty build folder (its layout stages). The whole sign-off runs of that build
-had not finished when these notes were written, so the top's sign-off
-figures, those of the project's checks on the routed layout and those of the
-hand-off are still the ones of release 1.1 (the closing ``make -j2 signoff``
-at commit d241c2b, run record "Whole sign-off of every level"), and each is
-marked (release 1.1, d241c2b; not yet redone for release 1.2).
+empty build folder (its layout stages). The top's sign-off figures, those of
+the project's checks on the routed layout and those of the hand-off come from
+the whole sign-off run of the same build, which passed at every level.
 The partitions' layouts are those of release 1.0 (commit 2b787e7), DEF for DEF: the release 1.2 build's partition DEF, GDS and
 abstracts equal those of the release 1.1 build byte for byte. Their sign-off
-figures are those of release 1.0.1.
+figures are those of release 1.0.1, and the partitions' whole sign-off runs
+at 9bd1083 gave the same figures, so they are unchanged from release 1.1.
 Each table or sentence names the run that gave its figures, and
 the section Runs gives the command and layout of each run. Figures that rest
 on the SRAMs' typical-only models or on a partition's abstract or timing view
@@ -237,7 +235,7 @@ A die whose bump grid differs moves the feed points, and the drop must then
 be analysed again: the pdn stage writes the points, and ``make bump-sources``
 copies them into the sign-off configuration.
 
-.. list-table:: Static drop at the bumps of release 1.1, estimates (run: top sign-off) (release 1.1, d241c2b; not yet redone for release 1.2)
+.. list-table:: Static drop at the bumps of release 1.2, estimates (run: top sign-off)
    :header-rows: 1
 
    * - net
@@ -245,7 +243,7 @@ copies them into the sign-off configuration.
      - worst place
      - limit
    * - VDD
-     - 0.80 %, 5.58 mV of 0.7 V
+     - 0.80 %, 5.59 mV of 0.7 V
      - ``u_bank2`` at (169.67, 63.54) um
      - 2 % for the top, 3 % for the slice
    * - VSS
@@ -254,8 +252,9 @@ copies them into the sign-off configuration.
      - 2 % for the top, 3 % for the slice
 
 The partitions' own drop, also an estimate, is 0.12 % in a bank and 0.16 % in
-the pool (run: partition sign-off), each fed over its M6 pins. The drop is
-taken at the power below, and current density has not been checked.
+the pool (run: partition sign-off, unchanged from release 1.1), each fed over
+its M6 pins. The drop is taken at the power below, and current density has
+not been checked.
 
 Power
 -----
@@ -267,7 +266,7 @@ Liberty power the sign-off configuration adds 4.0 mW to each 256x128 SRAM of
 a bank and 2.5 mW to each 256x64 SRAM of the pool, the stated power of the
 macros. Every figure that holds SRAM power is an estimate.
 
-.. list-table:: Power at the workload's activity, mW (runs: top and partition sign-off) (release 1.1, d241c2b; not yet redone for release 1.2)
+.. list-table:: Power at the workload's activity, mW (runs: top and partition sign-off)
    :header-rows: 1
 
    * - part
@@ -286,18 +285,19 @@ macros. Every figure that holds SRAM power is an estimate.
      - 10.0
      - 23.65
    * - the top's standard cells
-     - 7.31
+     - 7.45
      -
      -
-     - 7.31
+     - 7.45
    * - ``betelgeuse_dir``
-     - 33.00
+     - 33.13
      - 46.79
      - 74.0
-     - 153.78
+     - 153.92
 
-The top takes each partition at the power of its own sign-off run. The
-workload's energy is 952.5 nJ (release 1.1, d241c2b; not yet redone for release 1.2).
+The top takes each partition at the power of its own sign-off run, and the
+partitions' rows are unchanged from release 1.1. The workload's energy is
+953.3 nJ.
 
 Clock
 -----
@@ -312,7 +312,7 @@ layout of release 1.2 these are a ``BUFx4`` each ahead of bank 0 and the pool
 bank 0 and a ``BUFx4`` each ahead of bank 2 and the pool. The constraints apply 35 ps of setup and
 8 ps of hold uncertainty and 5 % on-chip variation.
 
-.. list-table:: Clock at the top's registers, propagated through the routed tree (run: top sign-off) (release 1.1, d241c2b; not yet redone for release 1.2)
+.. list-table:: Clock at the top's registers, propagated through the routed tree (run: top sign-off)
    :header-rows: 1
 
    * - corner
@@ -320,27 +320,27 @@ bank 0 and a ``BUFx4`` each ahead of bank 2 and the pool. The constraints apply 
      - skew at the 445 port registers, worst from the mean
      - skew over the top's 10,360 registers
    * - SS (0.63 V, 100 C)
-     - 413 ps
-     - 17 ps
-     - 39 ps
+     - 386 ps
+     - 16 ps
+     - 36 ps
    * - TT (0.7 V, 25 C)
-     - 307 ps
-     - 13 ps
+     - 285 ps
+     - 14 ps
      -
    * - FF (0.77 V, 0 C)
-     - 247 ps
-     - 11 ps
+     - 228 ps
+     - 13 ps
      -
 
 The port registers are those that face a port of the slice. Sign-off allows
-their skew up to 62.5 ps, and their worst at SS (release 1.1, d241c2b; not yet redone for release 1.2) is the register of bank 0's
-channel that takes the bank's ``vhit_valid``
-(``u_bank0_channel.spine_vhit_valid``) at 395 ps, 17 ps before the mean. The
-worst clock slew is 27 ps at TT. Over all 33,494 registers of the slice,
-partitions included, the mean insertion delay is 412.2 ps at SS and 247.6 ps
-at FF, and the skew over the registers and the 20 SRAM clock pins is 54.1 ps
-and 32.9 ps (run: clock report). Each partition's register mean lies within
-20 ps of the top's, bank 1's furthest at -16.5 ps at SS.
+their skew up to 62.5 ps, and their worst at SS is a register of bank 2's
+channel (``u_bank2_channel.spine_sched_stop``) at 402 ps, 16 ps after the
+mean. The worst clock slew is 34.5 ps at TT. Over all 33,494 registers of the
+slice, partitions included, the mean insertion delay is 386.4 ps at SS and
+231.3 ps at FF, and the skew over the registers and the 20 SRAM clock pins is
+40.9 ps and 36.9 ps (run: clock report). Each partition's register mean lies
+within 20 ps of the top's, bank 3's furthest at +11.8 ps at FF and bank 0's at
++11.6 ps at SS.
 
 Port timing
 -----------
@@ -364,29 +364,29 @@ constraints.
 
 ``rst_n`` is asynchronous. Its paths from the pin to the reset synchronizer,
 the spine stage and the 13 reset copies are bounded at 500 ps without clock
-latency and have no hold check. At sign-off the bound leaves 175.7 ps at SS,
-at the copy of bank 3, which is placed 123 um east of the pin (runs: top
-sign-off, and ``make reset-tree`` in the build of the top layout) (release 1.1, d241c2b; not yet redone for release 1.2). In
+latency and have no hold check. At sign-off the bound leaves 265.0 ps at SS,
+at the copy of bank 3, which is placed 123.5 um east of the pin (runs: top
+sign-off, and ``make reset-tree`` in the same build). In
 release 1.2 the placement stage builds a tree of its own for ``rst_n`` (see the
 floorplan document, Placement). In the release layout its flops fell into two
 groups at x 58.7 to 105.5 um and x 123.1 to 153.5 um, each behind a leaf
 buffer fed from a trunk of two buffers (run: top layout, placement stage
 log).
 
-Sign-off met every port in both modes (run: top sign-off) (release 1.1, d241c2b; not yet redone for release 1.2).
+Sign-off met every port in both modes (run: top sign-off).
 
-.. list-table:: Worst output paths, mode ``func`` (run: top sign-off) (release 1.1, d241c2b; not yet redone for release 1.2)
+.. list-table:: Worst output paths, mode ``func`` (run: top sign-off)
    :header-rows: 1
 
    * - check
      - slack
      - port
    * - setup at SS
-     - +205.8 ps
+     - +137.1 ps
      - ``req1_credit``
    * - hold at FF
-     - +63.7 ps
-     - ``snp_data[58]``
+     - +53.4 ps
+     - ``rsp0_data[12]``
 
 Reset and start-up
 ------------------
@@ -490,7 +490,7 @@ chain lengths of release 1.2 equal those of release 1.1, and the top's chains
 were stitched again by location on the new placement. The scan shift
 simulation shifted a pattern through all 92 chains of the routed netlists,
 and each repeated it after its listed length, without delays (run: scan
-shift) (release 1.1, d241c2b; not yet redone for release 1.2).
+shift).
 
 .. list-table:: Scan constraints
    :header-rows: 1
@@ -517,10 +517,13 @@ shift) (release 1.1, d241c2b; not yet redone for release 1.2).
 In mode ``func`` the scan ports carry no data, since no flop takes
 ``scan_in`` with ``scan_en`` low, so their paths are bounded by one shift
 period and keep their hold checks. In mode ``shift`` sign-off left
-+6.959 ns of setup at SS from ``scan_en`` to a scan flop of the crossbar
-(``u_crossbar.history[5]``), +6.957 ns at ``scan_out[53]`` (an estimate, since
-the path starts in bank 3's timing view) and +14.2 ps of hold at FF (run: top
-sign-off) (release 1.1, d241c2b; not yet redone for release 1.2). Capture at speed has not been constrained or run.
++6.877 ns of setup at SS from ``scan_en`` to a clock gate of the relay's
+buffer for bank 2 (``u_relay.g_bank[2].u_buffer.u_queue.g_entry[5].u_gate``),
++6.807 ns at ``scan_out[55]`` (an estimate, since the path starts in bank 3's
+timing view) and +10.5 ps of hold at FF, on a shift hop from bank 2's channel
+registers into the same buffer (run: top sign-off). The mode's worst setup,
++265.0 ps at SS, is the bound of ``rst_n`` (see Port timing). Capture at
+speed has not been constrained or run.
 
 Routing over the slice
 ----------------------
@@ -602,10 +605,10 @@ Limits of the views
        estimates, and the real macros must replace the empty SRAM cells of
        the GDS
    * - DRC
-     - the sign-off command's deck ran on a sample of windows: 368 of the
-       top's 1,836 (release 1.1, d241c2b; not yet redone for release 1.2), 36 of a bank's 156 and 36 of the
-       pool's 140, and it does not judge 534,694 markers at the top in 16
-       rules that stock blocks break too
+     - the sign-off command's deck ran on a sample of windows: 332 of the
+       top's 1,656, 36 of a bank's 156 and 36 of the pool's 140 (the
+       partitions' unchanged from release 1.1), and it does not judge
+       480,351 markers at the top in 17 rules that stock blocks break too
      - the rest of the GDS has not been checked
    * - antenna
      - ASAP7 defines no antenna rule and no antenna area: the technology LEF
@@ -616,23 +619,25 @@ Limits of the views
        the sign-off command's antenna check is not applicable at any level
        (whole sign-off: "the kit has no antenna rules")
    * - extraction
-     - one set of wire parasitics serves every corner (100.43 pF of wire at
-       SS and at FF at the top) (release 1.1, d241c2b; not yet redone for release 1.2)
+     - one set of wire parasitics serves every corner (110.39 pF of wire at
+       SS and at FF at the top)
      - the corners differ only in their cells
    * - top timing
      - sign-off times the top with the partitions' Liberty views
      - the flat timing with every level's netlist and wires met too:
-       +55.9 ps of setup at SS inside the pool and +15.0 ps of hold at FF in
-       the relay's buffer for bank 2 (run: flat timing) (release 1.1, d241c2b; not yet redone for release 1.2)
+       +55.9 ps of setup at SS inside the pool, unchanged from release 1.1,
+       and +11.1 ps of hold at FF in the relay's buffer for bank 2 (run: flat
+       timing)
    * - partition budgets
      - the partitions' port budgets were set once from the flat timing of
        the layout of commit 8904bdb (constraints document, Partition
        budgets)
-     - in the layout of release 1.1 every outside time lies within its
-       budget (release 1.1, d241c2b; not yet redone for release 1.2). The nearest are the pool's relay outputs at 415.8 ps of
-       425 ps (``pr_data[144]``) and its vector outputs at 863.2 ps of
-       875 ps (``vrsp_valid[1]``), and the bank's pool outputs need at most
-       598.3 ps of 800 ps (run: port budgets)
+     - in the layout of release 1.2 every outside time lies within its
+       budget. The nearest are the pool's relay outputs at 376.3 ps of
+       425 ps (``pr_data[142]``) and its lane inputs at 897.6 ps of 975 ps
+       (``pq1_data[57]``), its vector outputs need 732.0 ps of 875 ps
+       (``vrsp_valid[1]``), and the bank's pool outputs at most 609.9 ps of
+       800 ps (run: port budgets)
    * - constraints
      - the hand-off SDC files are plain SDC: each port delay counts from one
        register clock pin (``-reference_pin``), whose late arrival at SS and
@@ -641,7 +646,8 @@ Limits of the views
        register mean and the pin's arrival at SS, TT and FF
      - read back without the sign-off installation, every port group's worst
        setup at SS and hold at FF equals that of the build constraints within
-       0.12 ps (``make handoff`` in the build of release 1.1) (release 1.1, d241c2b; not yet redone for release 1.2)
+       0.12 ps (``make handoff`` in the build of release 1.2, whose read-back
+       passed 237 checks)
    * - supply
      - static drop at the assumed bumps only
      - current density and dynamic drop have not been checked
@@ -652,15 +658,15 @@ Limits of the views
 
 The timing views agree with flat timing of every level's netlist and wires.
 Through the partitions' views, the worst setup at SS and hold at SS and FF of
-every port group in every bank context and in the pool lie within 2.1 ps of
-flat timing, and no view is more than 1.4 ps optimistic. The top's own view,
+every port group in every bank context and in the pool lie within 1.9 ps of
+flat timing, and no view is more than 1.1 ps optimistic. The top's own view,
 timed in a parent with an ideal clock at ``clk`` and the port constraints
-counted from that clock, lies within 2.2 ps of flat timing at every port
+counted from that clock, lies within 1.5 ps of flat timing at every port
 group but ``rst_n``. Its ``rst_n`` arcs are written against the ideal clock,
 because the constraints bound that input without clock latency, and the bound
-reads 11.8 ps pessimistic (155.2 against 167.0 ps at SS). TT and mode
+reads 5.7 ps pessimistic (246.6 against 252.3 ps at SS). TT and mode
 ``shift`` were not compared. These figures come from ``make view-timing`` in
-the closing ``make -j2 signoff`` of release 1.1 (release 1.1, d241c2b; not yet redone for release 1.2).
+the whole sign-off run at 9bd1083.
 
 Runs
 ----
@@ -679,31 +685,33 @@ Runs
        ``bumps.toml``, the scan stitch's chain lists and the placement and
        clock tree stage logs
      - release 1.2 (commit 9bd1083)
-     - none yet; the trials before it are in Spine height of release 1.2
+     - Spine height of release 1.2
    * - top sign-off
-     - ``signoff run signoff/betelgeuse_dir.toml``, whole run
-     - (release 1.1, d241c2b; not yet redone for release 1.2)
+     - ``signoff run signoff/betelgeuse_dir.toml``, whole run, within
+       ``make -j2 signoff``
+     - release 1.2 (commit 9bd1083)
      - Whole sign-off of every level
    * - partition sign-off
      - ``signoff run signoff/dir_bank.toml`` and ``signoff/dir_pool.toml``,
        whole runs
-     - release 1.0.1 (commit dfb1719), partitions as in release 1.0
+     - release 1.0.1 (commit dfb1719), partitions as in release 1.0, run
+       again with the same figures in ``make -j2 signoff`` at commit 9bd1083
      - Whole sign-off of every level
    * - clock report
-     - ``make clock-report``
-     - (release 1.1, d241c2b; not yet redone for release 1.2)
+     - ``make clock-report``, within ``make -j2 signoff``
+     - release 1.2 (commit 9bd1083)
      - Whole sign-off of every level
    * - flat timing
-     - ``make flat-timing``
-     - (release 1.1, d241c2b; not yet redone for release 1.2)
+     - ``make flat-timing``, within ``make -j2 signoff``
+     - release 1.2 (commit 9bd1083)
      - Whole sign-off of every level
    * - port budgets
-     - ``make port-budgets``
-     - (release 1.1, d241c2b; not yet redone for release 1.2)
+     - ``make port-budgets``, within ``make -j2 signoff``
+     - release 1.2 (commit 9bd1083)
      - Whole sign-off of every level
    * - scan shift
-     - ``make scan-shift``
-     - (release 1.1, d241c2b; not yet redone for release 1.2)
+     - ``make scan-shift``, within ``make -j2 signoff``
+     - release 1.2 (commit 9bd1083)
      - Whole sign-off of every level
    * - start-up
      - ``scripts/reset_startup.sh build/reset_startup``

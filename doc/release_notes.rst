@@ -5,6 +5,139 @@ The releases of the slice are listed newest first. A figure in a release's
 section comes from the run that the section names first, unless it names
 another.
 
+Release 1.2
+-----------
+
+Release 1.2 follows release 1.1 (commit d241c2b). Its figures come from one
+``make -j2 signoff`` from an empty build folder at commit 9bd1083 and from
+``make release`` on the same layouts, unless a row names another run.
+
+The release recovers area at the top. The spine between the two arms of the
+L is 50.22 um high instead of 100.17 um, and the die's bounding box shrinks
+from 182,068 to 164,104 um2, within the top's area goal of at most
+176,000 um2. The RTL, the bench and the partitions' layouts are those of
+release 1.1: the partitions' netlists, DEF, databases and GDS are equal byte
+for byte.
+
+Against release 1.1 the release changes:
+
+- **The spine.** The measurement of release 1.1's layout (run record "Spine
+  crossings and crowding of release 1.1", ``make spine-measure``) found the
+  spine's wires far from their limit and its east half almost empty. Trial
+  layouts from 83.16 down to 40.23 um then set the height at 50.22 um, the
+  lowest that routed without violation and met every partition budget (run
+  record "Spine height of release 1.2").
+- **Partition budgets in the repairs.** At 58.05 and 50.22 um the flat
+  layout missed the pool's relay budget by up to 210 ps while every flat
+  path met, since the flow timed the top through the partitions' views. The
+  repairs after the clock tree and on the global routes now bound 1,479
+  partition pins by their budgets.
+- **Reset tree.** ``rst_n`` gets a planned tree after global placement: five
+  buffers to its last flop at 273.9 ps, against the repairs' eight and
+  367.4 ps.
+- **Hold buffers.** Shift hops into scan inputs are repaired to 15 ps of hold
+  instead of 25 ps: 6,362 hold buffers against 11,901.
+- **Review and faults.** A review of the plan gave DR34 to DR39. A count of
+  the vector-mode hits that the relay round leaves unchecked, and a trace of
+  four of them, found DR33, a hit that answers in up to 19 cycles; it is
+  open, with ``make vector-window`` as its failing check.
+- **CI** runs its 18 steps side by side, and the README keeps only the
+  design, status, targets, open items and commands, with the history here.
+
+.. list-table:: The top at releases 1.1 and 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+     - run
+   * - bounding box, L
+     - 182,068 um2, 119,020 um2
+     - 164,104 um2, 101,056 um2
+     - whole sign-off; floorplan
+   * - die
+     - 359.64 by 506.25 um
+     - 359.64 by 456.30 um
+     - whole sign-off
+   * - spine
+     - 100.17 um
+     - 50.22 um
+     - floorplan log
+   * - cell area, placed cells
+     - 7,566.0 um2, 49,666
+     - 7,216.0 um2, 44,804
+     - whole sign-off
+   * - scan and plain flops, logic
+     - 10,360, 14,915 cells
+     - 10,360, 15,189 cells
+     - spine measurement
+   * - hold buffers
+     - 11,901 (964.7 um2)
+     - 6,362 (509.1 um2)
+     - spine measurement
+   * - repair buffers
+     - 10,818 (974.5 um2)
+     - 11,211 (1,051.8 um2)
+     - spine measurement
+   * - clock tree cells, port buffers, reset tree
+     - 993, 550, none
+     - 1,015, 537, 4
+     - spine measurement
+   * - taps and end caps
+     - 5,619
+     - 3,953
+     - spine measurement
+   * - utilization of the top's rows
+     - 15.1 % of 41,267 um2
+     - 26.1 % of 23,518 um2
+     - layout check
+   * - densest 20 um square of the spine
+     - 70.8 %
+     - 64.6 %
+     - spine measurement
+   * - spine west and east of x 150 um
+     - 43.7 %, 1.5 %
+     - 52.3 %, 20.0 %
+     - spine measurement
+   * - wire length
+     - 607,228 um
+     - 614,708 um
+     - whole sign-off
+   * - power
+     - 153.8 mW
+     - 153.9 mW
+     - whole sign-off
+   * - setup at SS, func; the ``rst_n`` bound
+     - +121.9 ps; +175.7 ps
+     - +93.2 ps; +265.0 ps
+     - whole sign-off
+   * - hold at FF and at SS
+     - +14.2 ps, +37.4 ps
+     - +10.5 ps, +38.2 ps
+     - whole sign-off
+   * - flat setup, hold at FF
+     - +55.9 ps, +15.0 ps
+     - +55.9 ps, +11.1 ps
+     - ``make flat-timing``
+   * - worst static drop
+     - 1.00 % on VSS (0.80 % on VDD)
+     - 1.00 % on VSS (0.80 % on VDD)
+     - whole sign-off
+   * - tightest partition pins
+     - ``pr_data`` 415.8 of 425 ps, ``vrsp_valid`` 863.2 of 875 ps
+     - ``pq1_data`` 897.6 of 975 ps, ``pr_data`` 376.3 of 425 ps
+     - ``make port-budgets``
+
+The figures of release 1.1 come from its run at d241c2b and, for the
+spine measurement, from ``make spine-measure`` on that run's layout. The
+release 1.2 spine measurement is ``make spine-measure`` on the layout of the
+run at 9bd1083. Placed cells leave out taps and end caps; the cell area is
+sign-off's figure. Repair buffers rose by
+393, since more long wires cross the crowded band; their cause was not
+worked on.
+
+RUNS_TIMES_TO_FILL
+
 Release 1.1
 -----------
 
