@@ -136,7 +136,13 @@ sign-off's figure. Repair buffers rose by
 393, since more long wires cross the crowded band; their cause was not
 worked on.
 
-RUNS_TIMES_TO_FILL
+Run times: ``make -j2 signoff`` from an empty build folder at 9bd1083 took
+75.6 minutes (29 passed, 0 failed), and ``make release`` on its layouts 40.5
+minutes (SIGNOFF PASS at every level, record check 18, 18 and 19 items). CI
+(``.ci/run``) alone on the idle machine, on a clean clone of commit 635f18c
+with an empty ``HOME``, passed 18 of 18 steps in 501 s (8.4 minutes, 4 steps
+at a time, the top's design checks the longest at 472 s), against 27.5
+minutes for the steps one after another at the landing of release 1.1.
 
 Release 1.1
 -----------

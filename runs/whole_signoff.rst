@@ -1,7 +1,7 @@
 Whole sign-off of every level
 =============================
 
-Release 1.1 was closed by one ``make -j2 signoff`` at commit d241c2b, in a
+Release 1.2 was closed by one ``make -j2 signoff`` at commit 9bd1083, in a
 clean checkout whose ``build/`` was a link to an empty folder. It built every
 level from its sources to GDS, ran the whole sign-off runs with ``--record``,
 the partitions side by side and the top after both had passed, then the
@@ -11,15 +11,19 @@ project's own checks with their bad cases and the hand-off::
     signoff run signoff/dir_pool.toml -j 6 --record --out build/signoff/dir_pool
     signoff run signoff/betelgeuse_dir.toml -j 12 --record --out build/signoff/betelgeuse_dir
 
+The run ended with ``29 passed, 0 failed`` after 75.6 minutes, with CI on a
+clean clone at low priority sharing the machine for its first 30.
 ``--record`` rewrote the top's figures in ``runs/signoff.csv`` and left the
-partitions' unchanged. The partitions' synthesized netlists, DEF, routed
-databases and GDS equal those of release 1.0.1 byte for byte (``final.odb``
-sha256 ``055ebeb8dc3dfede...`` for the bank, ``4fa264c58e9bc52d...`` for the
-pool, as in release 1.0), since the flow repeats exactly at a fixed thread
-count and the RTL change of commit 5301d86 lies in the top. The top was
-placed and routed anew around its new relay (``final.odb`` sha256
-``0b6c6e4c3155e95b...``, ``final.def`` ``b70ca57c5a6a3fff...``). The check
-lines below are those of each run's report, without their times.
+partitions' unchanged. The partitions' netlists, DEF, routed databases and
+GDS equal those of release 1.1 byte for byte (``final.odb`` sha256
+``055ebeb8dc3dfede...`` for the bank, ``4fa264c58e9bc52d...`` for the pool,
+``final.def`` ``cebbc03eabd6...`` and ``6b94bdfc7091...``), since release 1.2
+changes only the top's outline and its flow settings, and the shared flow
+scripts run the same commands for a partition. The top was laid out anew on
+its lower spine (``final.odb`` sha256 ``f37a1b7c1ed837d2...``, ``final.def``
+``198b16b6880a0ba7...``, the same DEF as the 50.22 um trial of the run record
+"Spine height of release 1.2"). The check lines below are those of each run's
+report, without their times.
 
 Partitions
 ----------
@@ -64,10 +68,8 @@ Partitions
      - 0 (36 of 156)
      - 0 (36 of 140)
 
-Every figure equals release 1.0.1's but the vector-mode hit latency, whose
-maximum over the bench's runs fell from 14 to 13 cycles with the top's due
-path. Each partition's bench runs in the top's testbench, so the latency
-figures are the same at every level.
+Every figure equals release 1.1's. Each partition's bench runs in the top's
+testbench, so the latency figures are the same at every level.
 
 ``dir_bank``::
 
@@ -152,39 +154,56 @@ Top
    :header-rows: 1
 
    * - figure
-     - ``betelgeuse_dir``
+     - release 1.2 (9bd1083)
+     - release 1.1 (d241c2b)
+   * - die, bounding box
+     - 359.64 by 456.30 um, 164,104 um2 (goal at most 176,000)
+     - 359.64 by 506.25 um, 182,068 um2
+   * - spine
+     - 50.22 um
+     - 100.17 um
    * - setup at SS, mode func
-     - +121.9 ps between registers, a relay queue's read pointer of bank 2
-       to the owed credits of bank 1's buffer; the 500 ps bound of ``rst_n``
-       +175.7 ps
+     - +93.2 ps
+     - +121.9 ps
    * - setup at SS, mode shift
+     - +265.0 ps, the ``rst_n`` bound
      - +175.7 ps, the ``rst_n`` bound
    * - hold at FF / SS
+     - +10.5 / +38.2 ps
      - +14.2 / +37.4 ps
    * - clock latency, skew and port skew at SS
+     - 386 ps, 36 ps, 19.7 ps
      - 413 ps, 39 ps, 24.6 ps
    * - power (workload run, each partition at its own run's power)
-     - 153.8 mW (standard cells of the top 7.31 mW, leakage 0.02 mW),
-       952.5 nJ over the workload
+     - 153.9 mW (partitions 146.5 mW)
+     - 153.8 mW (partitions 146.5 mW)
    * - static drop
+     - 0.80 % on VDD (5.59 mV at bank 2), 1.00 % on VSS (7.00 mV at bank 3)
      - 0.80 % on VDD (5.58 mV), 1.00 % on VSS (7.00 mV)
-   * - standard cells of the top's own (logic)
-     - 49,666 (25,373; 141,776 logic cells over all levels)
-   * - registers of the top's own, scan chains
-     - 10,360, 24 chains of at most 431 flops
+   * - standard cells of the top's own, cell area
+     - 44,804, 7,216.0 um2
+     - 49,666, 7,566.0 um2
+   * - wire length
+     - 614,708 um
+     - 607,228 um
    * - lines and branches covered
+     - 99.90 %, 99.20 %
      - 99.90 %, 99.20 %
    * - mutants, all and control
      - 26 and 19 of 30 and 20
+     - 26 and 19 of 30 and 20
    * - DRC (windows run)
+     - 0 (332 of 1,656)
      - 0 (368 of 1,836)
 
-Against release 1.0.1 the top's setup between registers rose from +108.9 to
-+121.9 ps, and the ``rst_n`` bound from +90.0 to +175.7 ps, since the
-router's repair built its tree anew with eight buffers. Hold at FF fell from
-+16.4 to +14.2 ps. The top's own cells rose from 40,548 to 49,666 and its
-registers from 7,272 to 10,360 with the relay's eight-deep buffers, the
-dispatch records and the merge's due queues.
+The die lost 17,964 um2 (9.9 %). Setup between registers fell from +121.9 to
++93.2 ps and hold at FF from +14.2 to +10.5 ps, with the shift hops now
+repaired to 15 ps of hold and the top's cells packed into half the spine. The
+``rst_n`` bound rose from +175.7 to +265.0 ps through the planned tree, five
+buffers to its last flop at 273.9 ps at SS (367.4 ps through eight in release
+1.1). The top's own cells fell by 4,862, most of them hold buffers (6,362
+against 11,901, run record "Spine height of release 1.2"). Wire length rose
+by 1.2 %, since more of the western banks' wires run through the lower band.
 
 ``betelgeuse_dir``::
 
@@ -227,10 +246,7 @@ dispatch records and the merge's due queues.
 Own checks of the same run
 --------------------------
 
-``make -j2 signoff`` ended with ``29 passed, 0 failed`` after 121 minutes,
-with CI on a clean clone at low priority sharing the machine for its first
-49 and ``make release`` for its last 28. The first step is now
-``make relay-seeds``. The own checks and their bad cases printed::
+The own checks and their bad cases printed::
 
     relay seeds: 16 passed, 0 failed
     flat timing: every slack met
@@ -239,7 +255,7 @@ with CI on a clean clone at low priority sharing the machine for its first
     port budgets: the pool outputs held to 500 ps are rejected
     clock report: PASS
     clock report: both bad cases are rejected
-    PASS whole design SLVT 0.0% of 194,823 standard cells, each partition once per instance, limit 28%
+    PASS whole design SLVT 0.0% of 189,961 standard cells, each partition once per instance, limit 28%
     vt report: the bad case is rejected
     scan shift: 14 of 14 chains pass, 0 fail
     scan shift: 12 of 12 chains pass, 0 fail
@@ -253,34 +269,27 @@ with CI on a clean clone at low priority sharing the machine for its first
     view timing: the shifted arcs are found
 
 Flat timing across the levels, with every partition's netlist and wires in
-place: setup at SS +55.9 ps (inside the pool), hold at FF +15.0 ps (from a
-relay arrival register to its queue, on the scan path), and across a
-partition's edge at least +138.1 ps of setup at SS (the relay's queue to the
-pool's lanes) and +40.4 ps of hold at FF (a scan input of bank 0). Mode
-``shift`` is bound by ``rst_n``, +167.0 ps at SS against the sign-off run's
-+175.7 ps on the same path; the gap is the router's extraction, as run
-record ``top_reset_net`` found for release 1.0.1. The tag compare keeps
-+291.8 ps in every bank context. The partitions' register means lie -16.5 to
-+8.2 ps from the top's at SS, within the project's 20 ps. No timing view is
-more than 1.4 ps optimistic against flat timing (``make view-timing``, hold
-at FF on bank 0's pool outputs).
+place: setup at SS +55.9 ps (inside the pool, as in release 1.1), hold at FF
++11.1 ps (from bank 2's channel register to the relay's queue, on the scan
+path), and across a partition's edge at least +106.2 ps of setup at SS (into
+the pool) and +31.8 ps of hold at FF (a scan input of bank 0). The tag
+compare keeps +291.8 ps in every bank context. The partitions' register means
+lie -5.4 to +11.6 ps from the top's at SS and -1.1 to +11.8 ps at FF, within
+the project's 20 ps. No timing view is more than 1.1 ps optimistic against
+flat timing (``make view-timing``, hold at FF on bank 2's pool outputs).
 
-``make port-budgets`` now holds every functional pin of every context
-against its group's budget from the partition's constraints. Every pin is
-within its budget: the bank's pool outputs need at most 598.3 ps of their
-800 (bank 3's ``pq_valid`` needed 824.7 ps in release 1.0.1), and the nearest
-are the pool's ``pr_data`` at 415.8 of 425 ps and ``vrsp_valid`` at 863.2 of
-875 ps.
-
-The top's ``rst_n`` (``make reset-tree``) runs through eight buffers to its
-16 loads; the latest load, copy 3, is reached at 367.4 ps at SS and 181.2 ps
-at FF.
+``make port-budgets`` holds every functional pin of every context against its
+group's budget from the partition's constraints, and every pin is within it.
+The nearest are the pool's lane inputs (``pq1_data[57]``, 897.6 of 975 ps),
+the banks' pool outputs (609.9 of 800 ps) and the pool's relay outputs
+(``pr_data[142]``, 376.3 of 425 ps, against 415.8 in release 1.1). The
+pool's ``vrsp_valid`` needs 732.0 of its 875 ps (863.2 in release 1.1).
 
 Release runs
 ------------
 
 ``make release`` ran ``signoff run --release`` on the same layouts, in the
-same checkout at commit d241c2b with its ``runs/signoff.csv`` as the run above
+same checkout at commit 9bd1083 with its ``runs/signoff.csv`` as the run above
 had rewritten it, so the record check compared every figure with that run::
 
     signoff run signoff/dir_bank.toml -j 6 --release --out build/release/dir_bank
@@ -295,10 +304,15 @@ partitions' release reports passing::
     SIGNOFF PASS dir_pool: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS betelgeuse_dir: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-``make release`` started while the hand-off step of ``make -j2 signoff`` ran
-(its last 28 minutes), on layouts that step does not change. The bank's
-release run took 23 minutes, the pool's 40 and the top's 32 (72 in all).
-``signoff/pending`` was empty.
+``make release`` started after ``make -j2 signoff`` had ended and took 40.5
+minutes: the partitions side by side for about 21 minutes, then the top for
+about 19. ``signoff/pending`` was empty.
 
-CI (``.ci/run``) on a clean clone of commit d241c2b with an empty ``HOME``,
-at low priority beside the run above, passed all 18 steps in 49 minutes.
+CI
+--
+
+CI (``.ci/run``) on a clean clone of commit 13a992b with an empty ``HOME``,
+at low priority beside the run above, passed all 18 steps in 1,260 s with
+the steps side by side. Alone on the idle machine, after ``make release``, a
+clean clone of commit 635f18c with an empty ``HOME`` passed all 18 in 501 s,
+the longest step being the top's design checks (472 s).
