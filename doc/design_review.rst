@@ -20,7 +20,13 @@ of the trial layouts, made before the layout change was committed. ER1 to ER5
 come from a review of the plan of the ECO of release 1.3, made before it was
 carried out, and DR40 to DR42 from a review of the fix itself, which worked
 the grant cases, recalls, replays, errors, reset and scan through the patched
-RTL and ran 92 bench runs with a monitor on both RTL trees.
+RTL and ran 92 bench runs with a monitor on both RTL trees. ER6 to ER10 come
+from a review of the plan of the second ECO, of release 1.4, and DR43 to
+DR46 from a review of its fix, which worked eight groups of cases (reads one
+to seven cycles after the grant, the joiner's replay, streams of reads, two
+joiners and retries, removes and evicts, recalls and read own, a full
+in-flight table, reset) through the patched RTL with directed runs and a
+trace on release 1.3's RTL and on the fix.
 
 The testbench checks every response, snoop and miss hint against its
 reference model in every run, so the runs named below add the sequence that
@@ -571,8 +577,11 @@ case (Protocol models, Runs).
        rerouted; ceilings 6 and 24). The repair stage buffers only the
        touched nets and resizes no start cell. At the top, ``netlist`` and
        the layers are kept while the top is unchanged.
-     - ``frozen`` of ``dir_bank_eco``; at the top, ``make eco-top-unchanged``
-       stands in for ``frozen`` (pending list).
+     - ``frozen`` of ``dir_bank_eco``. At the top, release 1.3 kept a copy of
+       the top's layout with a ``[frozen]`` table, which the sign-off command
+       rightly refused as a start equal to the final layout. From release 1.4
+       the ECO's top reads the frozen top's layout in place and has no
+       ``[frozen]`` table (ER10).
    * - ER5
      - moderate
      - A mutant that turns the new term off gives back the frozen RTL, which
@@ -598,17 +607,26 @@ case (Protocol models, Runs).
      - A read shared decided one to five cycles after the grant of a line
        that has a joiner (a read shared answered at once and added after the
        grant) waits behind the joiner's add-sharer, and answers 22 to 24
-       cycles after acceptance in an idle slice and 15 to 37 under the relay
-       draw's load (11 requests in 10 of 64 seeds). The specification's rule
-       2 makes it wait, and a waiting request answers late, but the
-       requirement's bound of 14 cycles for a vector-mode hit makes no such
-       exception. The fault is the same with and without the fix.
-     - Open. The fix would count a joiner whose grant has been applied as a
-       pending add-sharer of the line, which changes rule 2 and needs the
-       message and pipeline models run again; it is not part of this ECO.
-     - No committed test. The case was shown by a directed scratch round on
-       both RTL trees; ``tb/vector_window_check.sv`` leaves out hits that
-       wait, so it cannot see it.
+       cycles after acceptance in an idle slice and up to 43 under the relay
+       draw's load (31 requests in 27 of its 64 seeds on release 1.3). The
+       joiner is not counted as a pending add-sharer until its replay has
+       queued it, and a replay never took rule 2's vector-mode exception, so
+       the joiner's replay would then wait for the younger read.
+     - Closed in release 1.4 by a second ECO of the bank
+       (``eco/rtl_1.4.patch``, specification rule 2). A read shared of the
+       line counts as a pending add-sharer while it waits or replays, the
+       joiner included, and a replayed read shared takes the vector-mode
+       exception, so neither the read nor the joiner's replay waits for the
+       other. The bank is placed and routed again from the patched netlist
+       (ER6). After a recall of the new vector a retried joiner can still
+       wait for a younger read, as two retried vector-mode hits can in
+       release 1.2; no bound applies after a recall.
+     - The bench's read-after-grant round (+test=vector) and
+       ``make eco-vector-window``, whose check holds every hit and replay
+       that finds only add-sharers and reads of its line; both fail on
+       release 1.3's RTL (``read-after-grant-case``,
+       ``vector-window-joiner-case`` in CI); ``make wait-causes`` (run record
+       ``eco_bank_2``).
    * - DR42
      - minor
      - ``APPLY_GRANT`` is declared a second time, in ``bank_lookup`` beside
@@ -618,3 +636,131 @@ case (Protocol models, Runs).
      - Kept for the ECO, which changes only ``bank_lookup``. Moving the kinds
        into ``dir_pkg`` needs a release of the RTL.
      - ``equiv`` of ``dir_bank_eco``; the grant round.
+   * - ER6
+     - serious
+     - The read of DR41 waits because ``only_adds`` counts only the entries
+       in ``entry_add_pending``, which leaves out every waiting entry, the
+       joiner included. The change must join the reduction from ``blockers``
+       to ``only_adds`` and the branch of the decision in cycle 4. Neither is
+       a register, and rebuilding ``blockers`` would copy the hit-way compare
+       and the patch mux that ER2 rules out.
+     - A trial on release 1.3's routed bank came first (``make eco-trial``):
+       the 107 register outputs that the change reads are found by name, but
+       none of the 8 nets inside the decision that it must drive or read,
+       since synthesis kept no name there. The bank is therefore placed and
+       routed again from the patched netlist, as stages of the ECO, with the
+       frozen design's floorplan, macro, grid and stage scripts and its pins
+       taken from the start layout. ``[frozen]`` of ``dir_bank_eco`` keeps
+       ports, pins, pin order and outline, and the abstract equals release
+       1.2's.
+     - ``make eco-trial``; ``frozen``, ``equiv`` and ``rtl`` of
+       ``dir_bank_eco``; ``make eco-abstract`` and ``make eco-flat-timing``;
+       run record ``eco_bank_2``.
+   * - ER7
+     - serious
+     - The pipeline model has no vector mode and no pool operations, and the
+       message model sends a joiner's add-sharer in the same step as its
+       grant, so no model state holds DR41's window. A fault run in which a
+       read's add-sharer passes the joiner's breaks no checked property,
+       since additions to one vector commute.
+     - The pipeline model is extended by a patch (``eco/model_1.4.patch``)
+       with vector mode, the allocation and its grant, joiners and their
+       replay, and the pool's add-sharers. Its fault runs break checked
+       properties: a joiner's replay that waits for a younger read breaks
+       the check that a waiting request waits only for older entries.
+     - ``make model`` (section Vector mode and joiners of the protocol
+       models).
+   * - ER8
+     - moderate
+     - A grant writes the vector index only into the allocating entry, so the
+       joiner has no add-sharer to send until it replays. A read that passes
+       the joiner leaves a live entry, the joiner's replay meets it and waits
+       for it, and a stream of reads of the line puts the joiner off for good,
+       an older request waiting for a younger one.
+     - The fix has two sides. A read shared of the line counts as a pending
+       add-sharer while it waits or replays, so the read does not wait for
+       the joiner, and the vector-mode exception of rule 2 holds for replays
+       as well, so the joiner's replay waits for neither the read nor later
+       reads. Rule 2 states that the two add-sharers reach the pool in
+       either order, and why that keeps the sharers.
+     - The read-after-grant round of the bench; the extended pipeline model.
+   * - ER9
+     - moderate
+     - With both RTL patches in one copy, no tree holds release 1.3's RTL.
+       The bad cases that run on the frozen RTL fail there through DR33,
+       whether or not a new test reaches DR41, and ``make vector-window``
+       read its check from ``tb/``, so a widened check in ``eco/`` would
+       never run.
+     - A third copy, ``build/eco/src_1.3``, holds release 1.3's RTL with the
+       tests of both releases, and the new bad cases run on it in CI. ``make
+       eco-vector-window`` reads its check from the patched copy.
+     - The bad cases ``read-after-grant-case`` and
+       ``vector-window-joiner-case`` in CI.
+   * - ER10
+     - moderate
+     - It was proposed to keep the top's pending ``tool:`` row, since
+       without the top's ``[frozen]`` table the claim that the top is
+       unchanged would rest on the project's own byte comparison, which
+       copies a check of the command.
+     - Not taken. The command is right to refuse a start that is the final
+       layout, since the ECO's top was a copy of the frozen top's files. The
+       ECO's ``[frozen]`` table stands in ``dir_bank_eco``, the level that
+       the ECO changes. The ECO's top reads the frozen top's layout files
+       where the frozen design writes them, so there is no copy and nothing
+       to compare, and the byte comparison is gone.
+     - Both tops' sign-off runs read the same DEF
+       (``build/betelgeuse_dir/final.def``).
+   * - DR43
+     - moderate
+     - A read shared from an agent that a pointer already lists, accepted
+       while the allocation is in flight, cannot join. It waits for the
+       allocation and the joiners and answers 34 to 35 cycles after
+       acceptance, against 7 for a hit that waits for nothing. With only
+       joiners counted, a vector-mode read decided after the grant then
+       waited for it as well (29 to 39 cycles).
+     - Release 1.4 counts every read shared that waits or replays, so a
+       later vector-mode read passes the listed read (7 to 9 cycles). The
+       listed read itself still waits, as rule 2 makes every request behind
+       an in-flight entry of its line wait. Letting a listed agent's read
+       join, answered at once without an entry since the allocation already
+       carries both pointers, would end that wait; it changes the join rule
+       and is not part of this ECO. Open.
+     - The pipeline model's fault run ``pipeline-vector-listed-blocks``; the
+       window check's class of hits behind reads that wait. No committed test
+       holds the listed read's own latency.
+   * - DR44
+     - moderate
+     - A request that is neither a read shared nor a joiner (an evict clean
+       from an agent that is no sharer) accepted between the allocation and
+       the grant makes every later read of the line wait behind it, since
+       none of them can join. Each waiting read is woken only when the one
+       before it has retired, so a stream of ten reads answers 46 to 88
+       cycles after acceptance, the same on release 1.3's RTL and on the
+       fix.
+     - Rule 2 makes the reads wait for the evict. That a waiting read is
+       woken only by the retirement of the reads ahead of it is rule 2's wake
+       as well. Waking a waiting read shared once every remaining dependency
+       is a pending add-sharer would shorten the stream, but changes rule 2
+       and the models. Open.
+     - ``make wait-causes`` counts these waits under the evict or remove that
+       heads them (run record ``eco_bank_2``). No committed directed test.
+   * - DR45
+     - minor
+     - Joiners wait on one another from their load, so seven joiners replay
+       about 11 cycles apart and hold the in-flight table for about 66
+       cycles. The crossbar holds back dispatches to that bank meanwhile, and
+       one read waited about 40 cycles before it was accepted. Latency counts
+       from acceptance, so no bound is broken.
+     - Loading a joiner's dependencies with the allocation alone would let
+       the joiners replay together. Not tried. Open.
+     - None.
+   * - DR46
+     - minor
+     - By reading only: a queued add-sharer with a response, decided without
+       a relay credit, can be passed by a younger due add-sharer of its line
+       when the credit comes back in the younger one's cycle, against the
+       statement that no add-sharer of a line passes an older one. Both add
+       their agents to the same vector, so the sharers stay covered.
+     - Open. An order check over 31 runs of the bench, the window runs and
+       the relay seeds found no such case.
+     - None.

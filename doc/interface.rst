@@ -433,6 +433,20 @@ dispatch. Every other response from a bank is late (``rsp_late`` high): it
 needs a credit and the response merge places it in a free slot. A bank drives
 one response in a cycle at most, and a slotted one wins.
 
+A bank sends one pool operation in a cycle at most, each with a relay credit.
+The add-sharer of a vector-mode hit is loaded into the output register at the
+end of the hit's cycle 4 and goes ahead of all other operations. Any other
+operation waits in its in-flight entry until it is sent: allocations,
+remove-sharers, invalidate-alls, frees, and add-sharers decided without a
+credit. The cycle in which such a queued operation leaves is not defined. The
+bank may hold it in a cycle in which it has a credit and sends nothing, and
+does so in each cycle whose decision takes a read shared of a vector-mode
+entry, also when that read waits and sends no add-sharer. A queued operation
+leaves with a credit, never in a cycle that sends an add-sharer from cycle 4,
+and after the operations of its line that ordering rule 2 makes it wait for.
+No latency bound applies to it, and a check at the ports must not expect it
+in the first cycle that has a credit.
+
 Pool partition ``dir_pool``
 ---------------------------
 

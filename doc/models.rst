@@ -335,6 +335,204 @@ without them misses. The ``relay`` run takes more than half of the 300 s
 limit, so following port 1 to its responses or a fourth bank in full would
 need a further abstraction.
 
+Vector mode and joiners
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes rule 2 for a read shared of a vector-mode line, and the
+pipeline model above has no vector mode, so a second pipeline model holds the
+case. It is the frozen model with ``eco/model_1.4.patch`` applied, and ``make
+-C model`` builds it in a copy under ``build/model/release-1.4/``, never in
+``model/``. The patch adds the following to the frozen model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - contents
+   * - directory way
+     - a vector-mode flag, and in vector mode the sharers are held by the pool
+   * - waiting
+     - a request that waits holds the entries that blocked it at its decision
+       (``load_dep``) in place of the per-line queue, and is replayed when all
+       of them have retired. A replay passes waiting entries, and a rank gives
+       the order of acceptance of the live entries.
+   * - allocation
+     - a read shared of a shared line whose two pointers name other agents is
+       answered at once and sends an allocation. The grant takes a free cycle
+       and is applied through the decision, which writes the line in vector
+       mode, and the entry retires.
+   * - joiner
+     - a read shared that finds only the allocation and other joiners ahead
+       of it is answered at once and waits, silent, for them. After the grant
+       it replays and only then sends its add-sharer, without a response.
+   * - vector-mode hit
+     - a read shared that hits a vector-mode line sends an add-sharer with a
+       response and holds its entry until the pool replies
+   * - bypass
+     - a read shared, request or replay, that hits a vector-mode line with
+       only add-sharers ahead of it is decided at once (``only_adds``)
+   * - add-sharer
+     - an entry whose add-sharer is at the pool, or a read shared of the line
+       that waits or has been woken and waits to replay, joiners included
+       (``entry_add_pending`` of release 1.4). A read shared of a vector-mode
+       line only adds its agent, so it is counted before it is decided.
+   * - pool
+     - one queue of operations in order of arrival. An allocation writes the
+       vector from the two pointers and the requester, an add-sharer sets its
+       bit and answers its request if it has a response, and the reply
+       reaches the entry in the same step.
+
+The requests collide on one line. Five agents are the smallest number at
+which two joiners wait at once (two pointers, the allocating agent and two
+joiners), and four entries hold the allocation, two joiners and a waiting
+read together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - value
+   * - agents
+     - 5
+   * - lines
+     - 1
+   * - ways
+     - 1
+   * - pointers
+     - 2
+   * - in-flight entries
+     - 4
+   * - requests
+     - read shared only (``READ_SHARED_ONLY``)
+   * - recall slots
+     - none (``RECALLS``)
+
+Every check of the frozen model applies. The extension adds these:
+
+- every waiting request waits only for older entries, except for an
+  eviction, which waits for acknowledgments alone, so the waits cannot form
+  a cycle;
+- a read shared that hits a vector-mode line at its first decision waits
+  only for a request that is not an add-sharer, which is the part of the
+  vector-mode latency bound that the bank holds;
+- every agent that was answered is listed, by a pointer or by its bit in the
+  vector, once every entry has retired;
+- a pool reply finds its entry waiting for it, no add-sharer reaches the pool
+  before the grant, and a line takes one vector.
+
+Four cover properties must each be reached: a read shared that joins the
+allocation, a vector-mode hit decided while a joiner has not yet replayed, a
+joiner's replay decided while a younger add-sharer is at the pool, and a
+vector-mode hit that is decided at once while a read of its line that is not
+a joiner waits. The covers of the frozen model that need a second line, a
+victim or a recall are switched off by the size.
+
+The fourth cover is the case that the count of waiting reads is for. A read
+shared from an agent that a pointer already lists (one that used the data of
+a read once, as rule 2 of the agent rules of the interface document allows)
+finds the allocation in flight, cannot join, and waits for the allocation and
+the joiners. A read from an agent that is not listed then cannot join either,
+because a waiting entry that is not a joiner is ahead of it, and it waits as
+well. A read shared that hits the line after the grant passes both.
+
+Four fault runs show that the new checks fail on a wrong rule. With
+``FAULT`` set to 5, a replay does not take the bypass, which is release
+1.4's count of add-sharers without its change to the decision. A joiner's
+replay then waits for a younger read, and the first check fails. With
+``FAULT`` set to 6, only an add-sharer at the pool is counted and the bypass
+is for requests alone, which is release 1.3's rule. A vector-mode hit decided
+after the grant then waits for the joiner (review row DR41), and the second
+check fails. With ``FAULT`` set to 8, a read shared that waits or replays is
+counted only if it is a joiner, which was an earlier draft of release 1.4's
+rule. Reads from listed agents then wait behind the allocation, a
+vector-mode hit decided after the grant waits for them, and the second check
+fails. With ``FAULT`` set to 7, the joiner's replay retires without its
+add-sharer, and the third check fails. The checks of the pool's replies have
+no fault run.
+
+The late answer itself cannot be checked, because the model counts no cycles
+after the decision and the pool replies after any number of steps. The second
+check is the part of the bound that the bank decides, and the relay model
+holds the 13 cycles from such a decision. The model is written from the terms
+of release 1.4's change to ``bank_inflight`` and ``bank_decision``, and
+nothing checks that the RTL follows it.
+
+The figures below are from ``make -C model THREADS=4``, run in a worktree
+at commit 810b43c with ``eco/model_1.4.patch`` and the new targets of
+``model/Makefile`` in place before they were committed. The call ran every
+configuration in 697 s with every expected result, the frozen ``pipeline``
+run taking 72 s of it, beside other jobs on the machine, so the times vary
+between runs. A fault run stops at its
+first error, so its count depends on the order of the threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+   * - ``pipeline-vector``
+     - 4,586
+     - 13,120
+     - under 1 s
+   * - ``pipeline-vector-replay-waits``
+     - 587
+     - 1,123
+     - under 1 s
+   * - ``pipeline-vector-joiner-blocks``
+     - 187
+     - 299
+     - under 1 s
+   * - ``pipeline-vector-lost-add``
+     - 2,598
+     - 5,528
+     - under 1 s
+   * - ``pipeline-vector-listed-blocks``
+     - 445
+     - 856
+     - under 1 s
+
+All four covers were reached. The following were generated from the same
+patched copy and run by hand with the same options, outside ``make``.
+Without symmetry reduction the ``pipeline-vector`` configuration has 459,487
+states. With four agents it has 1,785 states and reaches the four covers. A
+cover of two joiners waiting at once, added to a copy, is reached with five
+agents and not with four. The patched model with the frozen model's
+constants passed with 3,877,338 states (93 s), against 3,800,362 states for
+the frozen model, since the dependencies and ranks of waiting entries are
+stored. It fails as expected with ``FAULT`` set to 1, 2, 3 and 4, each with
+the message of its fault run. A copy without the exception for evictions in
+the first new check fails on the frozen model's constants: an older request
+replays after a younger read has taken its line's way as a victim, and waits
+for that eviction.
+
+The model leaves out the following:
+
+- read own and release, so there is no invalidate-all, remove-sharer or
+  free, and the line never leaves vector mode;
+- the recall, with the retry of an add-sharer and the replay of a joiner as a
+  read after it (rules 8 and 9), and the recall hold of an entry
+  (``hold``), which the RTL leaves out of the count of add-sharers;
+- pool refusal, ``PR_WAKE`` and pool credits, and with them an entry that
+  waits for ``PR_WAKE`` (``wait_wake``). The pool takes each operation at any
+  later step, and its reply reaches the bank at once;
+- a second line, victims and a second way;
+- a second entry of one agent and line: an agent sends its next request to
+  the line only after its entry has retired, so an agent that was answered
+  as a joiner or allocating agent sends nothing more while its entry lives;
+- the cycle of the allocation's retirement after the grant and the cycle of
+  the joiner's wake, which are folded into the step that applies the grant;
+- a read shared in other states than waiting, replaying or at the pool,
+  which the RTL's term also counts. A read shared of a vector-mode line takes
+  no other state in the model, because the add-sharer retires with the
+  pool's reply.
+
+The message model holds the recall but keeps rule 2 as the specification
+states it up to release 1.3, with a vector-mode read shared passing only
+add-sharers at the pool. The
+wider count together with a recall is therefore checked in neither model.
+
 Decisions
 ---------
 
@@ -384,6 +582,9 @@ line. The pipeline model therefore does not hold the decision's vector-mode
 read (``op_vector_read``) or a grant of the same line in the cycle before it,
 so the fault of review row DR33 and its fix in release 1.3 are outside it;
 the bench's grant round and ``make vector-window`` test them instead. The
+patched copy of release 1.4 (section Vector mode and joiners) adds vector
+mode, the allocation and joiners on one line, and leaves out what that
+section lists. The
 relay model has no line state and takes every vector-mode hit as decided in
 cycle 4, so it does not hold that case either. A reachability check of
 completion (``liveness``) in the pipeline
@@ -497,3 +698,20 @@ constant ``FAULT`` or ``POINTERS`` in a copy of the model.
    * - ``relay-due-behind-vector``
      - other responses ahead of due responses in the merge
      - every due vector-mode hit is answered within 13 cycles, violated
+   * - ``pipeline-vector``
+     - release 1.4's patched copy, one line, five agents
+     - no error, every cover reached
+   * - ``pipeline-vector-replay-waits``
+     - a replay does not take the vector-mode exception (``FAULT`` 5)
+     - every waiting request waits only for older entries, violated
+   * - ``pipeline-vector-joiner-blocks``
+     - release 1.3's rule 2 (``FAULT`` 6)
+     - a vector-mode hit waits only for a request that is not an
+       add-sharer, violated
+   * - ``pipeline-vector-lost-add``
+     - the joiner's replay sends no add-sharer (``FAULT`` 7)
+     - every answered sharer is listed once the entries retire, violated
+   * - ``pipeline-vector-listed-blocks``
+     - only joiners counted among the reads that wait (``FAULT`` 8)
+     - a vector-mode hit waits only for a request that is not an
+       add-sharer, violated

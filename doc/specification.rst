@@ -221,13 +221,30 @@ Ordering rules and hazards
    and 4, and each decision forwards its new word to the lookup behind it.
 2. A request to a line with an in-flight entry takes an entry of its own and
    waits, and is replayed when the older entry retires, so requests to one
-   line complete in order of acceptance. Two exceptions hold. An add-sharer
-   or remove-sharer that waits only for the pool does not block a later
-   vector-mode read shared or a later remove of the same line respectively,
-   because the pool orders them. A read shared that finds its line waiting
-   for an allocation that it would join is answered at once as a plain hit,
-   keeps its agent in its own in-flight entry, and sends its add-sharer, with
-   no response from the pool, once the grant is written.
+   line complete in order of acceptance. Two exceptions hold.
+
+   A read shared that finds its line waiting for an allocation that it would
+   join (a joiner) is answered at once as a plain hit and keeps its agent in
+   its own in-flight entry. Once the grant is written, the joiner is replayed
+   and sends its add-sharer, with no response from the pool.
+
+   Add-sharers of one line commute, since each sets one agent's bit in the
+   same vector. A vector-mode read shared, a new request or a replay, does
+   not wait for entries of its line that only add a sharer: an add-sharer
+   queued for or waiting on the pool, and a joiner until its add-sharer is
+   answered. Likewise a remove-sharer that waits only for the pool does not
+   block a later remove of the same line. A read shared decided after the
+   grant and the joiner's replay therefore wait for neither each other nor a
+   stream of later reads, and their add-sharers reach the pool in either
+   order. Either order leaves both agents in the vector. Every request that
+   changes the vector in another way (a remove, a read own, an evict) waits
+   for both entries, and a recall holds both and replays them after its end
+   (rule 9), so the sharers stay covered and no request waits for a younger
+   one. This holds from release 1.4 on. Up to release 1.3 a joiner counted
+   as a pending add-sharer only once its replay had queued it, and a replay
+   never took the exception, so a read shared decided one to five cycles
+   after the grant waited for the joiner's whole entry and answered in 22 to
+   37 cycles (review row DR41).
 3. Victim and free-way choice skip every way that an in-flight entry or an
    older request in the pipeline has claimed. A read that finds no way free
    waits.
@@ -451,9 +468,10 @@ add-sharers, and take only slots that no due response waits for. A due
 add-sharer therefore never waits in the relay, and every vector-mode hit that
 its bank decides in cycle 4 answers within 13 cycles, whatever the ports send.
 A due add-sharer passes only operations of other lines or an add-sharer
-without a response of its own line, which adds another agent to the same
-vector, because the bank holds a later request to a line behind every other
-unanswered pool operation of that line (rule 2). Over any *n* cycles the due
+without a response of its own line (a joiner's, sent or still to be sent),
+which adds another agent to the same vector, because the bank holds a later
+request to a line behind every other unanswered pool operation of that line
+(rule 2). Over any *n* cycles the due
 add-sharers take at most *n* + 6 of the relay's 2\ *n* lane slots, because each
 due hit also costs its port the dispatch that its notice holds back. The
 other operations wait for the remaining slots, which the relay gives round

@@ -3,12 +3,14 @@ CC ?= cc
 THREADS ?= 4
 TIME_LIMIT ?= 300
 BUILD ?= ../build/model
+VECTOR_PATCH ?= ../eco/model_1.4.patch
 
-runs := messages pipeline relay
+runs := messages pipeline relay pipeline-vector
 faults := messages-stale-copy messages-held-invalidate messages-stale-write-back \
           pipeline-no-forward pipeline-unclaimed-victim pipeline-stale-write \
           pipeline-lost-wake relay-no-due-priority relay-late-credit relay-no-stop \
-          relay-due-behind-vector
+          relay-due-behind-vector pipeline-vector-replay-waits pipeline-vector-joiner-blocks \
+          pipeline-vector-lost-add pipeline-vector-listed-blocks
 findings := messages-joiner-recall
 
 messages.source := messages.m
@@ -64,6 +66,26 @@ relay-due-behind-vector.source := relay.m
 relay-due-behind-vector.set := FAULT=4
 relay-due-behind-vector.expect := every due vector-mode hit is answered within 13 cycles
 
+# release 1.4's pipeline model, with vector mode, joiners and the pool's add-sharers, on one line
+pipeline-vector.source := $(BUILD)/release-1.4/model/pipeline.m
+pipeline-vector.set := AGENT_COUNT=5 LINE_COUNT=1 WAYS=1 INFLIGHT=4 READ_SHARED_ONLY=1 RECALLS=0
+
+pipeline-vector-replay-waits.source := $(pipeline-vector.source)
+pipeline-vector-replay-waits.set := $(pipeline-vector.set) FAULT=5
+pipeline-vector-replay-waits.expect := every waiting request waits only for older entries
+
+pipeline-vector-joiner-blocks.source := $(pipeline-vector.source)
+pipeline-vector-joiner-blocks.set := $(pipeline-vector.set) FAULT=6
+pipeline-vector-joiner-blocks.expect := a vector-mode hit waits only for a request that is not an add-sharer
+
+pipeline-vector-lost-add.source := $(pipeline-vector.source)
+pipeline-vector-lost-add.set := $(pipeline-vector.set) FAULT=7
+pipeline-vector-lost-add.expect := every answered sharer is listed once the entries retire
+
+pipeline-vector-listed-blocks.source := $(pipeline-vector.source)
+pipeline-vector-listed-blocks.set := $(pipeline-vector.set) FAULT=8
+pipeline-vector-listed-blocks.expect := a vector-mode hit waits only for a request that is not an add-sharer
+
 # one pointer lets a third agent join a pending allocation
 messages-joiner-recall.source := messages.m
 messages-joiner-recall.set := POINTERS=1
@@ -81,6 +103,13 @@ findings: $(findings:%=$(BUILD)/%.caught)
 
 $(BUILD):
 	mkdir -p $@
+
+# the patch goes into a copy, never into model/
+$(BUILD)/release-1.4/model/pipeline.m: pipeline.m $(VECTOR_PATCH) | $(BUILD)
+	rm -rf $(BUILD)/release-1.4
+	mkdir -p $(BUILD)/release-1.4/model
+	cp pipeline.m $(BUILD)/release-1.4/model/
+	patch -s -p1 -d $(BUILD)/release-1.4 --no-backup-if-mismatch < $(VECTOR_PATCH)
 
 # each NAME=VALUE replaces one constant, and the copy must show every change
 $(BUILD)/%.m: $$($$*.source) Makefile | $(BUILD)
