@@ -13,8 +13,9 @@ all: synth
 FORCE:
 .PHONY: all FORCE
 
-# ECO of release 1.3: with ECO=1 the simulations read the copies of rtl/ and tb/ that carry the
-# patches in eco/, and the checks of the layout read the changed bank and its top (flow/eco.mk).
+# ECOs of releases 1.3 and 1.4: with ECO=1 the simulations read the copies of rtl/ and tb/ that
+# carry the patches in eco/, and the checks of the layout read the changed bank, the top's own
+# layout as the frozen design built it, and the top's GDS with the changed bank (flow/eco.mk).
 # Synthesis and layout of the frozen design read rtl/ in either case.
 ECO ?= 0
 ECO_DIR := $(BUILD)/eco
@@ -24,12 +25,15 @@ CHECK_DIR := $(BUILD)
 ifeq ($(ECO),1)
 TOP_JSON := designs/$(TOP)_eco.json
 LAYOUT_dir_bank := $(ECO_DIR)/dir_bank
-LAYOUT_$(TOP) := $(ECO_DIR)/$(TOP)
+LAYOUT_GDS_$(TOP) := $(ECO_DIR)/$(TOP)/final.gds
+REPORTS_$(TOP) := $(ECO_DIR)/$(TOP)
 CHECK_DIR := $(ECO_DIR)
 endif
 
-# the folder of a level's routed layout and views
+# the folder of a level's routed layout and views, its GDS, and the folder that its checks write to
 layout = $(or $(LAYOUT_$(1)),$(BUILD)/$(1))
+layout_gds = $(or $(LAYOUT_GDS_$(1)),$(call layout,$(1))/final.gds)
+report_dir = $(or $(REPORTS_$(1)),$(call layout,$(1)))
 
 # level description: sources, bench and plusargs
 level_json = $(if $(filter $(TOP),$(1)),design.json,designs/$(1).json)
@@ -86,7 +90,7 @@ VIEW_TOP_GROUPS := west input {req0_valid req0_data* req1_valid req1_data* rsp0_
   notch output {mh_valid mh_data*} reset input {rst_n} scan input {scan_in*} scan output {scan_out*}
 # rst_n has no hold check in the top's constraints
 VIEW_UNTIMED := {SS hold top reset input} {FF hold top reset input}
-VIEW_TIMING_DIR := $(call layout,$(TOP))/view_timing
+VIEW_TIMING_DIR := $(call report_dir,$(TOP))/view_timing
 
 view_checks = $(if $(filter $(firstword $(VIEW_TIMING_CORNERS)),$(1)),max min,min)
 partition_views = $(foreach partition,$(PARTITIONS),$(call layout,$(partition))/views/$(partition)_$(1).lib)
@@ -114,7 +118,7 @@ view_timing_run = rm -rf $(1) && mkdir -p $(1) && { \
   TOP_GROUPS="$(VIEW_TOP_GROUPS)" UNTIMED="$(VIEW_UNTIMED)" TOLERANCE=$(VIEW_TOLERANCE) REPORT=$(3) tclsh scripts/view_timing_table.tcl
 
 view-timing: $(foreach level,$(LEVELS),$(call layout,$(level))/final.odb) $(foreach partition,$(PARTITIONS),$(call layout,$(partition))/views/done)
-	@$(call view_timing_run,$(VIEW_TIMING_DIR),partition_views,$(call layout,$(TOP))/view_timing.rpt)
+	@$(call view_timing_run,$(VIEW_TIMING_DIR),partition_views,$(call report_dir,$(TOP))/view_timing.rpt)
 
 # the comparison rejects a bank view whose late clock-to-output arcs are 40 ps short at SS
 VIEW_CASE_DIR := $(CHECK_DIR)/view_timing_case
@@ -243,14 +247,27 @@ relay-draw: $(SIM_DIR)/verilator/Vbench
 # top: every vector-mode hit that its bank decides in cycle 4 sends its add-sharer in that cycle and
 # answers within 14 cycles. The frozen RTL fails it (a hit in the cycle after its line's grant defers
 # its add-sharer), which make vector-window-case expects; CI and sign-off run it on the ECO's copy
-# (make eco-vector-window). VECTOR_WINDOW_RTL runs it on another RTL tree
+# (make eco-vector-window). VECTOR_WINDOW_RTL runs it on another RTL tree. With ECO=1 the check and
+# its main come from the patched copy (VECTOR_WINDOW_TB), whose check also holds every hit and replay
+# that finds only add-sharers of its line in flight (DR41), taking its view of the in-flight table
+# from wait_causes.sv, and the bench's grant and read-after-grant rounds run as well
 VECTOR_WINDOW_DIR ?= $(SIM_DIR)/vector_window
-VECTOR_WINDOW_RTL ?= rtl
-VECTOR_WINDOW_SOURCES = $(patsubst rtl/%,$(VECTOR_WINDOW_RTL)/%,$(SIM_RTL)) $(SIM_MODELS) $(BENCH_FILES) tb/vector_window_check.sv tb/vector_window_main.cpp
+VECTOR_WINDOW_RTL ?= $(if $(filter 1,$(ECO)),$(ECO_SOURCES)/rtl,rtl)
+VECTOR_WINDOW_TB := tb
+VECTOR_WINDOW_CHECK := tb/vector_window_check.sv
+VECTOR_WINDOW_ROUNDS :=
+ifeq ($(ECO),1)
+VECTOR_WINDOW_TB := $(ECO_SOURCES)/tb
+VECTOR_WINDOW_CHECK = $(VECTOR_WINDOW_TB)/wait_causes.sv $(VECTOR_WINDOW_TB)/vector_window_check.sv
+VECTOR_WINDOW_ROUNDS := +test=grant_hit +test=read_after_grant
+endif
+VECTOR_WINDOW_SOURCES = $(addprefix $(VECTOR_WINDOW_RTL)/,$(notdir $(SIM_RTL))) $(SIM_MODELS) \
+  $(addprefix $(VECTOR_WINDOW_TB)/,$(notdir $(BENCH_FILES))) $(VECTOR_WINDOW_CHECK) $(VECTOR_WINDOW_TB)/vector_window_main.cpp
 VECTOR_WINDOW_SEEDS ?= 1 2 3
 VECTOR_WINDOW_DRAW_SEEDS ?= 9 27 64
 vector_window_runs = printf '%s\n' $(foreach seed,$(VECTOR_WINDOW_SEEDS),'+test=corners +seed=$(seed)') \
-  $(foreach seed,$(VECTOR_WINDOW_DRAW_SEEDS),'+test=corners +seed=$(seed) $(RELAY_DRAW_ARGS)')
+  $(foreach seed,$(VECTOR_WINDOW_DRAW_SEEDS),'+test=corners +seed=$(seed) $(RELAY_DRAW_ARGS)') \
+  $(foreach round,$(VECTOR_WINDOW_ROUNDS),'$(round)')
 
 $(VECTOR_WINDOW_DIR)/files.f: $(VECTOR_WINDOW_DIR)/files.sha
 	@printf '%s\n' $(VECTOR_WINDOW_SOURCES) > $@
@@ -280,6 +297,49 @@ vector-window: $(VECTOR_WINDOW_DIR)/Vbench
 	done < <($(vector_window_runs)); \
 	echo "vector window: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 .PHONY: vector-window
+
+# what holds each vector-mode read shared that its bank makes wait, over the relay draw's seeds,
+# summed by cause with the requests answered later than 14 cycles, outside CI. WAIT_CAUSES_TREE
+# holds the rtl/ and tb/ that are run, tb/ with wait_causes.sv; the patched copy unless given
+WAIT_CAUSES_TREE ?= $(ECO_SOURCES)
+WAIT_CAUSES_DIR ?= $(CHECK_DIR)/wait_causes
+WAIT_CAUSES_SOURCES = $(patsubst rtl/%,$(WAIT_CAUSES_TREE)/rtl/%,$(call json_files,design.json,files)) $(SIM_MODELS) \
+  $(patsubst tb/%,$(WAIT_CAUSES_TREE)/tb/%,$(call json_files,design.json,bench files)) $(WAIT_CAUSES_TREE)/tb/wait_causes.sv
+
+$(WAIT_CAUSES_DIR)/files.f: $(WAIT_CAUSES_DIR)/files.sha
+	@printf '%s\n' $(WAIT_CAUSES_SOURCES) > $@
+
+$(WAIT_CAUSES_DIR)/files.sha: $(if $(filter $(ECO_SOURCES),$(WAIT_CAUSES_TREE)),$(ECO_SOURCES)/done) FORCE
+	$(call stamp,$(WAIT_CAUSES_SOURCES),$@,$(WAIT_CAUSES_SOURCES))
+
+$(WAIT_CAUSES_DIR)/Vbench: $(WAIT_CAUSES_DIR)/files.f
+	@echo "building the bench with the wait cause monitor in Verilator ($(WAIT_CAUSES_TREE))"
+	@$(call verilate_bench,$<,--binary)
+
+wait-causes: $(WAIT_CAUSES_DIR)/Vbench
+	@rm -f $(WAIT_CAUSES_DIR)/seed*.log
+	@printf '%s\n' $(RELAY_DRAW_SEEDS) | xargs -P $(THREADS) -I{} sh -c \
+	  'timeout 300 $< +verilator+quiet +test=corners +seed={} $(RELAY_DRAW_ARGS) +period_ns=$(BENCH_PERIOD) > $(WAIT_CAUSES_DIR)/seed{}.log 2>&1; true'
+	@failed=0; \
+	for seed in $(RELAY_DRAW_SEEDS); do \
+	  log=$(WAIT_CAUSES_DIR)/seed$$seed.log; \
+	  if ! grep -q "^BENCH PASS" $$log || grep -qE "BENCH FAIL|%Error" $$log || ! grep -q "^wait causes: " $$log; then \
+	    failed=$$((failed + 1)); echo "FAIL  +test=corners +seed=$$seed $(RELAY_DRAW_ARGS) ($$log)"; \
+	    grep -m1 -E "BENCH FAIL|%Error" $$log || tail -n 1 $$log; \
+	  fi; \
+	done; \
+	cat $(foreach seed,$(RELAY_DRAW_SEEDS),$(WAIT_CAUSES_DIR)/seed$(seed).log) | awk \
+	  '/^wait cause: request / { if (!($$4 in hits)) order[++causes] = $$4; hits[$$4] += $$6; late[$$4] += $$8; \
+	                             if ($$10 > worst[$$4]) worst[$$4] = $$10; present[$$4] += $$12 } \
+	   /^wait cause: replay / { replays[$$4] += $$6 } \
+	   /^wait causes: / { runs++; never += $$15 } \
+	   END { printf "wait causes over %d runs of the relay draw on $(WAIT_CAUSES_TREE)\n%-20s %8s %14s %6s %8s %8s\n", runs, "cause", "requests", "later than 14", "worst", "present", "replays"; \
+	         for (i = 1; i <= causes; i++) { c = order[i]; total += hits[c]; totallate += late[c]; totalreplays += replays[c]; \
+	           printf "%-20s %8d %14d %6d %8d %8d\n", c, hits[c], late[c], worst[c], present[c], replays[c] } \
+	         printf "%-20s %8d %14d %6s %8s %8d\n", "total", total, totallate, "", "", totalreplays; \
+	         printf "wait causes: %d requests never answered within their run\n", never }'; \
+	echo "wait causes: $$failed of $(words $(RELAY_DRAW_SEEDS)) runs failed"; [ $$failed -eq 0 ]
+.PHONY: wait-causes
 
 # scan shift through every chain of the routed netlists, in Verilator
 SCAN_DIR := $(CHECK_DIR)/scan_shift
@@ -401,7 +461,8 @@ early-%: FORCE
 
 # CI: every step runs, and the last line counts them
 CI_STEPS = tools-check sim-four-state relay-seeds xcheck xcheck-case $(foreach level,$(LEVELS),ci-design-$(level)) $(CI_LAYOUT_STEPS) layout-check-case vt-report-case equivalence-bank equivalence-bank-fault $(foreach level,$(LEVELS),early-$(level)) \
-  eco-sources ci-design-dir_bank_eco ci-design-$(TOP)_eco eco-vector-window vector-window-case grant-hit-case
+  eco-sources ci-design-dir_bank_eco ci-design-$(TOP)_eco eco-vector-window vector-window-case grant-hit-case \
+  read-after-grant-case vector-window-joiner-case
 
 ci-design-%: FORCE
 	signoff run signoff/$*.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.ci
@@ -440,6 +501,8 @@ CI_AFTER_ci-design-dir_bank_eco := eco-sources
 CI_AFTER_ci-design-$(TOP)_eco := eco-sources
 CI_AFTER_eco-vector-window := eco-sources
 CI_AFTER_grant-hit-case := eco-sources
+CI_AFTER_read-after-grant-case := eco-sources
+CI_AFTER_vector-window-joiner-case := eco-sources
 
 ci_log = $(CI_DIR)/$(subst /,_,$(1))
 ci_threads = $(or $(CI_THREADS_$(1)),$(CI_THREADS))
@@ -482,7 +545,8 @@ LAYOUT_CHECKS := flat-timing flat-timing-case port-budgets port-budgets-case por
   view-timing view-timing-case
 SIGNOFF_STEPS = relay-seeds $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/done) \
   $(foreach level,$(LEVELS),$(BUILD)/$(level)/layout_check.txt) \
-  eco-sources eco-relay-seeds eco-vector-window vector-window-case grant-hit-case eco-layout eco-abstract eco-abstract-case eco-top-unchanged eco-top-unchanged-case eco-equivalence \
+  eco-sources eco-relay-seeds eco-vector-window vector-window-case grant-hit-case read-after-grant-case vector-window-joiner-case \
+  eco-start eco-trial eco-layout eco-abstract eco-abstract-case eco-equivalence \
   signoff-partitions signoff-tops \
   $(LAYOUT_CHECKS) $(addprefix eco-,$(LAYOUT_CHECKS))
 

@@ -54,14 +54,14 @@ define handoff_facts
 
 endef
 
-handoff: $(foreach level,$(LEVELS),$(call layout,$(level))/final.gds) $(foreach partition,$(PARTITIONS),$(call layout,$(partition))/views/done)
+handoff: $(foreach level,$(LEVELS),$(call layout_gds,$(level))) $(foreach partition,$(PARTITIONS),$(call layout,$(partition))/views/done)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/logs $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level))
 	@$(foreach level,$(LEVELS),\
-	  cp $(call layout,$(level))/final.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
+	  cp $(call layout_gds,$(level)) $(HANDOFF_DIR)/$(level)/$(level).gds && \
 	  cp $(call layout,$(level))/final.v $(HANDOFF_DIR)/$(level)/$(level).v && \
 	  cp $(call layout,$(level))/final.spef $(HANDOFF_DIR)/$(level)/$(level).spef &&) true
-	@$(foreach level,$(LEVELS),test $(call layout,$(level))/final.gds -nt $(call layout,$(level))/final.def \
+	@$(foreach level,$(LEVELS),test $(call layout_gds,$(level)) -nt $(call layout,$(level))/final.def \
 	  || { echo "handoff: the GDS of $(level) is older than its routed layout"; exit 1; };)
 	@$(foreach partition,$(PARTITIONS),grep -E '^[0-9a-f]{64}  ' $(call layout,$(partition))/views/views.sha | sha256sum -c --quiet > /dev/null 2>&1 \
 	  || { echo "handoff: the views of $(partition) were not written from its database and constraints as they are now"; exit 1; };)

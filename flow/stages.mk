@@ -160,10 +160,10 @@ flat_timing_env = TOP=$(TOP) CORNERS="$(FLAT_CORNERS)" TAG_SRAM=$(FLAT_TAG_SRAM)
 FLAT_MODES = func $(call level_sdc,$(TOP),func) shift $(call level_sdc,$(TOP),shift)
 
 flat-timing: $(foreach level,$(LEVELS),$(call layout,$(level))/final.odb)
-	@$(flat_timing_env) MODES="$(FLAT_MODES)" REPORT=$(call layout,$(TOP))/flat_timing.rpt \
-	  $(PNR) -threads $(THREADS) -exit scripts/flat_timing.tcl > $(call layout,$(TOP))/flat_timing.log 2>&1 \
-	  || { grep -E "^FAIL|^Error" $(call layout,$(TOP))/flat_timing.log; exit 1; }
-	@cat $(call layout,$(TOP))/flat_timing.rpt
+	@$(flat_timing_env) MODES="$(FLAT_MODES)" REPORT=$(call report_dir,$(TOP))/flat_timing.rpt \
+	  $(PNR) -threads $(THREADS) -exit scripts/flat_timing.tcl > $(call report_dir,$(TOP))/flat_timing.log 2>&1 \
+	  || { grep -E "^FAIL|^Error" $(call report_dir,$(TOP))/flat_timing.log; exit 1; }
+	@cat $(call report_dir,$(TOP))/flat_timing.rpt
 
 # the flat timing rejects the case in tests/cases, whose setup uncertainty leaves no period
 flat-timing-case: $(foreach level,$(LEVELS),$(call layout,$(level))/final.odb)
@@ -179,10 +179,10 @@ port_budget_env = TOP=$(TOP) LIBS="$(LIB_FILES_SS) $(MACRO_LIB_FILES)" SDC=$(cal
   PARASITICS="$(foreach level,$(LEVELS),$(level) $(call layout,$(level))/final.spef)"
 
 port-budgets: $(foreach level,$(LEVELS),$(call layout,$(level))/final.odb)
-	@$(port_budget_env) PORT_GROUPS=scripts/port_groups.tcl REPORT=$(call layout,$(TOP))/port_budgets.rpt \
-	  $(PNR) -threads $(THREADS) -exit scripts/port_budget_report.tcl > $(call layout,$(TOP))/port_budgets.log 2>&1 \
-	  || { grep -E "^FAIL|^Error" $(call layout,$(TOP))/port_budgets.log; exit 1; }
-	@sed -n '1,/^per pin/p' $(call layout,$(TOP))/port_budgets.rpt
+	@$(port_budget_env) PORT_GROUPS=scripts/port_groups.tcl REPORT=$(call report_dir,$(TOP))/port_budgets.rpt \
+	  $(PNR) -threads $(THREADS) -exit scripts/port_budget_report.tcl > $(call report_dir,$(TOP))/port_budgets.log 2>&1 \
+	  || { grep -E "^FAIL|^Error" $(call report_dir,$(TOP))/port_budgets.log; exit 1; }
+	@sed -n '1,/^per pin/p' $(call report_dir,$(TOP))/port_budgets.rpt
 
 # the report rejects a group list that leaves the pool's lanes out
 port-budgets-case: $(foreach level,$(LEVELS),$(call layout,$(level))/final.odb)
@@ -215,9 +215,9 @@ reset-tree: $(call layout,$(TOP))/final.odb
 	@$(foreach corner,$(RESET_TREE_CORNERS),DATABASE=$(call layout,$(TOP))/final.odb NETLIST=$(call layout,$(TOP))/final.v \
 	  SPEF=$(call layout,$(TOP))/final.spef SDC=$(call level_sdc,$(TOP),func) CORNER=$(corner) PORT=rst_n \
 	  LIBS="$(LIB_FILES_$(corner)) $(MACRO_LIB_FILES) $(foreach p,$(PARTITIONS),$(call layout,$(p))/views/$(p)_$(corner).lib)" \
-	  REPORT=$(call layout,$(TOP))/reset_tree_$(corner).rpt $(PNR) -threads $(THREADS) -exit scripts/reset_tree.tcl \
-	  > $(call layout,$(TOP))/reset_tree_$(corner).log 2>&1 || { grep -E "^FAIL|^Error" $(call layout,$(TOP))/reset_tree_$(corner).log; exit 1; };)
-	@cat $(call layout,$(TOP))/reset_tree_SS.rpt
+	  REPORT=$(call report_dir,$(TOP))/reset_tree_$(corner).rpt $(PNR) -threads $(THREADS) -exit scripts/reset_tree.tcl \
+	  > $(call report_dir,$(TOP))/reset_tree_$(corner).log 2>&1 || { grep -E "^FAIL|^Error" $(call report_dir,$(TOP))/reset_tree_$(corner).log; exit 1; };)
+	@cat $(call report_dir,$(TOP))/reset_tree_SS.rpt
 .PHONY: reset-tree
 
 # clock arrival across the levels: the flat hierarchy at each corner, and each partition alone
@@ -227,7 +227,7 @@ reset-tree: $(call layout,$(TOP))/final.odb
 CLOCK_CORNERS := SS FF
 CLOCK_MEAN_LIMIT := 20
 CLOCK_VIEW_TOLERANCE := 5
-CLOCK_DIR := $(call layout,$(TOP))/clock_report
+CLOCK_DIR := $(call report_dir,$(TOP))/clock_report
 clock_env = CORNER=$(1) LIBS="$(LIB_FILES_$(1)) $(MACRO_LIB_FILES)" SRAMS="$(MACRO_NAMES)" \
   MEAN_LIMIT=$(CLOCK_MEAN_LIMIT) VIEW_TOLERANCE=$(CLOCK_VIEW_TOLERANCE)
 flat_clock_env = $(call clock_env,$(1)) LEVEL=$(TOP) SDC=$(call level_sdc,$(TOP),func) \
@@ -248,11 +248,11 @@ clock-report: $(foreach level,$(LEVELS),$(call layout,$(level))/final.odb)
 	@status=0; \
 	$(foreach corner,$(CLOCK_CORNERS),$(call clock_session,$(call flat_clock_env,$(corner)),$(CLOCK_DIR)/$(TOP)_$(corner)) \
 	  $(foreach partition,$(PARTITIONS),$(call clock_session,$(call alone_clock_env,$(partition),$(corner)),$(CLOCK_DIR)/$(partition)_$(corner)))) \
-	for section in $(clock_sections); do cat $(CLOCK_DIR)/$$section.rpt; echo; done > $(call layout,$(TOP))/clock_report.rpt; \
-	failures=$$(grep -c "^FAIL" $(call layout,$(TOP))/clock_report.rpt); \
-	if [ $$status -eq 0 ] && [ $$failures -eq 0 ]; then echo "clock report: PASS" >> $(call layout,$(TOP))/clock_report.rpt; \
-	else echo "clock report: FAIL ($$failures failed items)" >> $(call layout,$(TOP))/clock_report.rpt; status=1; fi; \
-	cat $(call layout,$(TOP))/clock_report.rpt; exit $$status
+	for section in $(clock_sections); do cat $(CLOCK_DIR)/$$section.rpt; echo; done > $(call report_dir,$(TOP))/clock_report.rpt; \
+	failures=$$(grep -c "^FAIL" $(call report_dir,$(TOP))/clock_report.rpt); \
+	if [ $$status -eq 0 ] && [ $$failures -eq 0 ]; then echo "clock report: PASS" >> $(call report_dir,$(TOP))/clock_report.rpt; \
+	else echo "clock report: FAIL ($$failures failed items)" >> $(call report_dir,$(TOP))/clock_report.rpt; status=1; fi; \
+	cat $(call report_dir,$(TOP))/clock_report.rpt; exit $$status
 
 # the clock report rejects bank 2 clocked some 125 ps late at the top, and a bank timed at FF against its SS view
 clock-report-case: $(foreach level,$(LEVELS),$(call layout,$(level))/final.odb)

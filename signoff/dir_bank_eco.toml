@@ -120,21 +120,10 @@ what = "unread_input"
 names = ["req_data[22]", "req_data[23]", "pr_data[0]"]
 reason = "line-address bits [1:0] select the bank, so the crossbar has decoded them before the request arrives; pr_data[0] is the spare bit of the pool message"
 
-# the ECO starts from the routed bank of the frozen design
+# release 1.4's bank is placed and routed again from the netlist with both changes, since the nets
+# that its change reads carry no name in release 1.3's routed bank (run record eco_bank_2). The
+# frozen design's floorplan, pin, macro and grid scripts keep the partition's face to the top.
 [frozen]
-start = "build/dir_bank/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_40164_"]
-reason = "the sweep removed the gates that only the old next state of op_vector_read read: _40164_ (the OA211 that formed the old next state of op_vector_read)"
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 6
-
-[[goal]]
-figure = "nets_rerouted"
-max = 24
+start = "build/eco/dir_bank_1.3/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "placed and routed again from the patched netlist with the frozen design's scripts: only the partition's ports, pins, pin order and outline are kept, which the top was laid out against"
