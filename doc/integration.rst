@@ -25,25 +25,33 @@ the section Runs gives the command and layout of each run. Figures that rest
 on the SRAMs' typical-only models or on a partition's abstract or timing view
 are marked as estimates.
 
-Release 1.3 is release 1.2's design with one ECO of the bank partition (run
-record ``eco_bank``): six gates on the bank's routed database correct the
-latency of a vector-mode hit right after its line's grant (review row DR33).
-The bank's outline, pins and abstract, the pool and the top's own layout are
-those of release 1.2. The parent takes again the files of the table below
-from ``build/eco/handoff`` (``make eco-handoff``); every other file of the
-hand-off equals release 1.2's byte for byte.
+Release 1.4 is release 1.2's design with two ECOs of the bank partition.
+Release 1.3 put six gates on the bank's routed database for a vector-mode hit
+right after its line's grant (review row DR33, run record ``eco_bank``).
+Release 1.4 lets a read shared that is decided after the grant, and the
+joiner's replay, pass each other's add-sharers (review row DR41, run record
+``eco_bank_2``); that change could not be built from named nets, so the bank
+was placed and routed again from the patched netlist with the frozen
+design's scripts, floorplan and pins. The bank's outline, pins and abstract,
+the pool and the top's own layout are those of release 1.2. Against release
+1.3 the parent takes again the files of the table below from
+``build/eco/handoff`` (``make eco-handoff``); every other file of the
+hand-off equals release 1.3's, and release 1.2's, byte for byte.
 
-.. list-table:: Hand-off files that release 1.3 changes
+.. list-table:: Hand-off files that release 1.4 changes against release 1.3
    :header-rows: 1
 
    * - level
      - taken again
      - unchanged
    * - ``dir_bank``
-     - GDS, netlist, SPEF, Liberty at SS, TT and FF (the mean clock arrival
-       at SS moved from 230.0 to 230.1 ps), and the constraints of both modes,
-       whose reference register changed with that mean
-     - LEF abstract: outline, pins and obstructions
+     - GDS, netlist and SPEF (every cell and wire was placed and routed
+       again), Liberty at SS, TT and FF (the mean clock arrival at SS moved
+       from 230.1 to 228.8 ps, at FF from 132.9 to 132.1 ps), and the
+       constraints of both modes, whose reference register changed with
+       that mean
+     - LEF abstract: outline, 484 pins and the obstructions (``make
+       eco-abstract``, 0 differ)
    * - ``dir_pool``
      - nothing
      - every file
@@ -52,9 +60,10 @@ hand-off equals release 1.2's byte for byte.
        SS, TT and FF, which time the banks through their new views
      - LEF abstract, netlist, SPEF, DEF and the constraints of both modes
 
-The sections below describe the layout of release 1.2, which release 1.3
-keeps, and give the figures of release 1.2's run unless a figure names the
-ECO.
+Figures of the ECO come from ``make -j2 signoff`` at commit a96f668. The
+sections below describe the layout of release 1.2, which release 1.4 keeps
+but for the bank's cells and wires, and give the figures of release 1.2's
+run unless a figure names the ECO.
 
 Outline
 -------

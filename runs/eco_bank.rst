@@ -211,16 +211,18 @@ setup in the pool and +11.1 ps of hold at FF, are unchanged::
     func   SS  setup u_bank0  inside        69.1  u_bank0/u_write_buffer.select[24]$_SDFF_PP0_/QN -> u_bank0/u_lookup.op_vector_read$_SDFF_PP0_/D
     func   FF  hold  all      worst         11.1  u_bank2_channel.spine_snp_data[44]$_DFF_P_/QN -> u_relay.g_bank[2].u_buffer.u_queue.g_entry[2].stored[58]$_SDFF_PP0_/SI
 
-The top's ECO configuration ``betelgeuse_dir_eco`` takes the frozen top's
-layout with the changed bank in its four places. Every check passes but
-``frozen``, whose start DEF equals the final DEF byte for byte; the command
-stops there ("frozen.start is the final layout itself"), so it stands as a
-``tool:`` row of the pending list and the run ends in SIGNOFF OPEN. ``make
-eco-top-unchanged`` compares the top's DEF, netlist and SPEF with the frozen
-design's (DEF sha256 198b16b6880a0ba7) and rejects a copy with one cell moved
-by a site (``make eco-top-unchanged-case``). The top's setup and hold at SS
-and FF, die, wire and cells equal ``betelgeuse_dir``'s; its power rises by
-0.014 mW with the four changed banks.
+The top's ECO configuration ``betelgeuse_dir_eco`` took the frozen top's
+layout with the changed bank in its four places. Every check passed but
+``frozen``, whose start DEF equalled the final DEF byte for byte; the command
+stops there ("frozen.start is the final layout itself"), and the run ended in
+SIGNOFF OPEN. That was a fault of this plan, not of the command: the ECO's
+top was a copy of the frozen top's files, and the ``[frozen]`` table belongs
+to the level that the ECO changes, the bank, which has it. From release 1.4
+the ECO's top reads the frozen top's layout in place, has no ``[frozen]``
+table, and the byte comparison (``make eco-top-unchanged``) is gone (review
+row ER10, run record ``eco_bank_2``). The top's setup and hold at SS and FF,
+die, wire and cells equalled ``betelgeuse_dir``'s; its power rose by 0.014
+mW with the four changed banks.
 
 Tests on the patched copy, in the same run unless named:
 
@@ -253,9 +255,11 @@ Not checked, or not met
 * Six hand mutants survive the grant round and every other run: the new
   term's ``same_line``, ``op_apply`` or tag compare stuck at 1, either kind
   bit stuck at 0, and the term's output stuck at 1. Each only sets
-  ``op_vector_read`` in extra cycles, which holds the bank's queued pool
-  operation back for one cycle and breaks no rule seen at the ports. They
-  were not proved equivalent.
+  ``op_vector_read`` in extra cycles, which can hold the bank's queued pool
+  operations back and breaks no rule seen at the ports. They were not proved
+  equivalent. Release 1.4 traced each of them to the ports and states in the
+  interface document that the cycle of a queued operation is free (run
+  record ``eco_bank_2``, section Mutants of release 1.3's term).
 * The bank's draw was run after the trial ECO of the layout, not before it.
 * The ECO's repair stage found nothing to buffer; its buffering was seen to
   work only in the scratch run named above, for a hold miss. The buffer for a
