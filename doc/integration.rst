@@ -46,8 +46,9 @@ hand-off equals release 1.3's, and release 1.2's, byte for byte.
      - unchanged
    * - ``dir_bank``
      - GDS, netlist and SPEF (every cell and wire was placed and routed
-       again), Liberty at SS, TT and FF (the mean clock arrival at SS moved
-       from 230.1 to 228.8 ps, at FF from 132.9 to 132.1 ps), and the
+       again), Liberty at SS, TT and FF (the sign-off's mean clock arrival
+       is 227.1 ps at SS and 131.8 ps at FF, against 227.3 and 131.9 ps
+       for the frozen bank in the same run), and the
        constraints of both modes, whose reference register changed with
        that mean
      - LEF abstract: outline, 484 pins and the obstructions (``make

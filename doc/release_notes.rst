@@ -5,6 +5,91 @@ The releases of the slice are listed newest first. A figure in a release's
 section comes from the run that the section names first, unless it names
 another.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with a second functional ECO of the bank
+partition. Its figures come from one ``make -j2 signoff`` from an empty build
+folder at commit a96f668, which builds the frozen design (release 1.2), the
+start of the ECO (release 1.3's routed bank) and the ECO, and runs all five
+sign-off configurations, and from ``make release`` on the same layouts,
+unless a row names another run. All five end in SIGNOFF PASS in both runs.
+
+A read shared decided one to five cycles after the grant of a line that has
+a joiner no longer waits for the joiner's whole in-flight entry, and the
+joiner's replay waits neither for that read nor for a stream of later reads
+(review row DR41). The frozen design is unchanged and still signs off.
+
+Against release 1.3 the release changes:
+
+- **RTL and bench, as patches.** ``eco/rtl_1.4.patch`` counts a read shared
+  of the line as a pending add-sharer while it waits or replays, and gives a
+  replayed read shared rule 2's vector-mode exception. ``eco/tb_1.4.patch``
+  adds the read-after-grant round, a wider vector window check, a wait-cause
+  monitor (``make wait-causes``) and two rounds that kill control mutants of
+  the bank's draw. Specification rule 2 and the interface document say what
+  changed (the cycle in which a queued pool operation leaves is free).
+- **The bank's layout.** The change needs nets that the routed bank does not
+  name (``make eco-trial``: 0 of 8), so the bank was placed and routed again
+  from the patched netlist with the frozen scripts, floorplan and release
+  1.3's pins. Its outline, pins and abstract are release 1.2's (``make
+  eco-abstract``, 0 differ).
+- **The start.** Release 1.3's routed bank is rebuilt from the frozen design
+  by its own stages and held to its DEF (``make eco-start``); ``dir_bank_eco``
+  signs off against it with ``[frozen]`` ports, pins, pin order and outline.
+- **The top.** ``betelgeuse_dir_eco`` reads the frozen top's layout in place
+  and has no ``[frozen]`` table; the pending list is empty, and ``make
+  eco-top-unchanged`` is gone (review row ER10).
+- **Models.** The pipeline model gains vector mode, allocation, joiners and
+  the pool, with four fault runs (protocol models, section Vector mode and
+  joiners).
+- **CI** gains two bad cases on release 1.3's RTL, ``read-after-grant-case``
+  and ``vector-window-joiner-case``: 26 steps.
+- **Review.** ER6 to ER10 from the review of the plan, DR43 to DR46 from the
+  review of the fix; DR41 closed.
+
+.. list-table:: The bank at releases 1.3 and 1.4
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+     - run
+   * - read shared 1 to 5 cycles after the grant, idle slice
+     - 21 to 24 cycles
+     - at most 9 cycles
+     - read-after-grant round
+   * - vector-mode reads shared waiting behind reads or joiners, relay draw
+     - 1,321 (worst 588 cycles)
+     - 0
+     - ``make wait-causes``, 64 seeds, outside the run
+   * - cells added, removed, resized, moved; nets rerouted
+     - 6, 1, 0, 0; 18
+     - 1,511, 1,867, 15,480, 25,901; 29,530
+     - ``frozen`` of ``dir_bank_eco``
+   * - setup at SS; hold at FF and SS
+     - +75.2 ps; +19.4, +48.4 ps
+     - +75.5 ps; +19.0, +50.7 ps
+     - whole sign-off
+   * - power; wire length
+     - 30.708 mW; 248,580 um
+     - 30.619 mW; 242,900 um
+     - whole sign-off
+   * - flat setup at SS inside each bank
+     - +69.1 ps
+     - +60.7 ps
+     - ``make eco-flat-timing``
+   * - control mutants caught by the draw
+     - 14 of 20
+     - 15 of 20
+     - whole sign-off
+   * - CI steps
+     - 24
+     - 26
+     - ``make ci``
+
+RUN_TIMES_14
+
 Release 1.3
 -----------
 

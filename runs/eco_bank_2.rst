@@ -180,9 +180,9 @@ Timing, power and equivalence
    * - static drop
      - 0.12%
      - 0.13%
-   * - mean clock arrival at SS / FF
-     - 230.1 / 132.9 ps
-     - 228.8 / 132.1 ps
+   * - mean clock arrival at SS / FF (sign-off's ``clocks``)
+     - 230.1 / 132.9 ps (run at cab7e8d; the frozen bank there 230.0)
+     - 227.1 / 131.8 ps (the frozen bank in this run 227.3 / 131.9)
 
 The worst path inside the bank is now the decision path that the change
 lengthens, from ``u_inflight.pool_todo[4]`` through ``entry_add_pending``,

@@ -53,18 +53,18 @@ dir_bank_eco,bench_hit_latency,7
 dir_bank_eco,bench_lookups_per_kcycle,2000
 dir_bank_eco,bench_random_bank_lookups_per_kcycle,1748
 dir_bank_eco,bench_vector_hit_latency,13
-dir_bank_eco,cell_area_um2,4017.2
+dir_bank_eco,cell_area_um2,4018.07
 dir_bank_eco,core_area_um2,14330
 dir_bank_eco,die_area_um2,14852.2
 dir_bank_eco,excepted_endpoints,0
 dir_bank_eco,exceptions,1
-dir_bank_eco,hold_slack_ns,0.019369
+dir_bank_eco,hold_slack_ns,0.019012
 dir_bank_eco,period_ns,1.25
-dir_bank_eco,power_mw,30.708
-dir_bank_eco,setup_slack_ns,0.075237
-dir_bank_eco,synth_cells,22012
+dir_bank_eco,power_mw,30.619
+dir_bank_eco,setup_slack_ns,0.07554
+dir_bank_eco,synth_cells,22089
 dir_bank_eco,timed_endpoints,23893
-dir_bank_eco,wire_length_um,248578
+dir_bank_eco,wire_length_um,242900
 dir_pool,bench_hit_latency,7
 dir_pool,bench_lookups_per_kcycle,2000
 dir_pool,bench_random_bank_lookups_per_kcycle,1748

@@ -1,6 +1,27 @@
 Whole sign-off of every level
 =============================
 
+Release 1.4
+-----------
+
+Release 1.4 was closed by one ``make -j2 signoff`` at commit a96f668, in a
+clean worktree whose ``build/`` was a link to an empty folder. It built the
+frozen design's three levels from their sources to GDS, release 1.3's routed
+bank from the frozen one by its own stages (the ECO's start), the ECO's bank
+from the patched netlist with its views and GDS, and the top's GDS with the
+changed bank; it ran the five whole sign-off runs with ``--record``, the
+partitions and the ECO's bank side by side and then both tops side by side,
+and then the project's own checks with their bad cases on the frozen set and
+on the ECO's (``make eco-NAME``)::
+
+    signoff run signoff/dir_bank.toml -j 5 --record --out build/signoff/dir_bank
+    signoff run signoff/dir_pool.toml -j 5 --record --out build/signoff/dir_pool
+    signoff run signoff/dir_bank_eco.toml -j 5 --record --out build/signoff/dir_bank_eco
+    signoff run signoff/betelgeuse_dir.toml -j 7 --record --out build/signoff/betelgeuse_dir
+    signoff run signoff/betelgeuse_dir_eco.toml -j 7 --record --out build/signoff/betelgeuse_dir_eco
+
+WHOLE_14
+
 Release 1.3
 -----------
 
