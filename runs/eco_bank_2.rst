@@ -187,7 +187,9 @@ Timing, power and equivalence
 The worst path inside the bank is now the decision path that the change
 lengthens, from ``u_inflight.pool_todo[4]`` through ``entry_add_pending``,
 ``only_adds`` and the decision's write to ``u_write_buffer.count[3]``. In the
-flat layout (``make eco-flat-timing``) it has +60.7 ps of setup at SS in each
+flat layout (``make eco-flat-timing``, in a scratch build at the sources of
+a96f668, outside the run, since the run's own checks on the ECO's set had
+not ended when this record was written) it has +60.7 ps of setup at SS in each
 of the four bank contexts, against +69.1 ps for release 1.3's worst bank path;
 every path meets and the worst flat paths are unchanged::
 
@@ -196,7 +198,7 @@ every path meets and the worst flat paths are unchanged::
     func   FF  hold  all      worst         11.1  u_bank2_channel.spine_snp_data[44]$_DFF_P_/QN -> u_relay.g_bank[2].u_buffer.u_queue.g_entry[2].stored[58]$_SDFF_PP0_/SI
 
 Every bank pin keeps its group's budget in all four contexts (``make
-eco-port-budgets``); the nearest bank group is the pool output, 608.2 ps of
+eco-port-budgets``, same scratch build); the nearest bank group is the pool output, 608.2 ps of
 800. ``equiv`` proves the layout's 4,417 registers and 314 outputs equal to
 the patched copy's synthesis, ``rtl`` to the patched RTL (one register's next
 state on the 64 random runs, as for the frozen bank), and the equivalence

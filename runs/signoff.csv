@@ -28,7 +28,7 @@ betelgeuse_dir_eco,exceptions,7
 betelgeuse_dir_eco,hold_slack_ns,0.010489
 betelgeuse_dir_eco,max_delays_ns,10.5
 betelgeuse_dir_eco,period_ns,1.25
-betelgeuse_dir_eco,power_mw,153.933
+betelgeuse_dir_eco,power_mw,153.576
 betelgeuse_dir_eco,setup_slack_ns,0.093207
 betelgeuse_dir_eco,synth_cells,25399
 betelgeuse_dir_eco,timed_endpoints,54668

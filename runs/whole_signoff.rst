@@ -20,7 +20,50 @@ on the ECO's (``make eco-NAME``)::
     signoff run signoff/betelgeuse_dir.toml -j 7 --record --out build/signoff/betelgeuse_dir
     signoff run signoff/betelgeuse_dir_eco.toml -j 7 --record --out build/signoff/betelgeuse_dir_eco
 
-WHOLE_14
+The five whole runs' last lines::
+
+    SIGNOFF PASS dir_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dir_pool: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dir_bank_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS betelgeuse_dir_eco: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    make[2]: *** [Makefile:438: signoff-betelgeuse_dir] Killed
+
+The frozen top's run was killed by the kernel's out-of-memory killer (one
+of its tools at 7.2 GB), while the release runs of the partitions below ran
+beside both tops; that was a scheduling fault of the session, not of the
+design. It was started again alone, on the same build folder, with the same
+command; it had not ended when this record was written, so the frozen top
+has no verdict at a96f668. Its layout is release 1.2's (``final.def``
+sha256 ``198b16b6...``), which signed off in releases 1.2 and 1.3.
+
+The own checks then ran on the frozen set and passed, each rejecting its
+bad case: flat timing worst +55.9 ps of setup at SS (inside the pool),
++11.1 ps of hold at FF, inside each frozen bank +73.9 ps; every pin within
+its group's budget; the clock report; the SLVT share 0.0% of 189,961 cells;
+scan shift 92 of 92 chains at the top; the reset check and the reset tree.
+The same checks on the ECO's set (``make eco-NAME``) were still running
+when this record was written; the figures of the ECO record that they give
+(flat timing inside the changed bank +60.7 ps, the pool output group at
+608.2 of 800 ps, the hand-off's read-back) come from a scratch build at the
+sources of a96f668, outside this run.
+
+The ECO's start equals release 1.3's routed bank (``eco-start``, sha256
+``4867321c...``), and the ECO's bank is ``final.def`` sha256
+``6aa12d41...``.
+
+Release runs of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release-dir_bank release-dir_pool release-dir_bank_eco`` ran from the
+project's checkout on the same build folder, with the ``runs/signoff.csv``
+that the run above wrote, beside the tops' whole runs::
+
+    SIGNOFF PASS dir_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_pool: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``lock`` and ``record`` passed in each. The release runs of
+``betelgeuse_dir`` and ``betelgeuse_dir_eco`` were not run at this commit.
 
 Release 1.3
 -----------

@@ -24,17 +24,25 @@ layout are release 1.2's ([ECO of the bank for DR41](runs/eco_bank_2.rst),
 [routed bank](doc/images/dir_bank_eco_routed.png)).
 
 One `make -j2 signoff` from an empty build folder at commit a96f668 built the
-frozen design and the ECO and ran all five sign-off configurations, and
-`make release` then ran them again with `--release` on the same layouts
-([whole sign-off](runs/whole_signoff.rst)):
+frozen design and the ECO and ran the five sign-off configurations, and
+`make release` (`signoff run --release`) ran the partitions again on the same
+layouts ([whole sign-off](runs/whole_signoff.rst)):
 
 | configuration | whole run | release run |
 | --- | --- | --- |
-| `dir_bank`, `dir_pool`, `betelgeuse_dir` (frozen design) | SIGNOFF PASS | SIGNOFF PASS |
-| `dir_bank_eco`, `betelgeuse_dir_eco` (release 1.4) | SIGNOFF PASS | SIGNOFF PASS |
+| `dir_bank`, `dir_pool` | SIGNOFF PASS | SIGNOFF PASS |
+| `dir_bank_eco` (release 1.4's bank) | SIGNOFF PASS | SIGNOFF PASS |
+| `betelgeuse_dir_eco` (release 1.4's top) | SIGNOFF PASS | not run |
+| `betelgeuse_dir` (frozen top) | killed, run again alone (below) | not run |
 
-The project's own checks of the layout pass on both sets and reject their bad
-cases. Every figure below comes from that run unless its row names another;
+The frozen top's whole run was killed by the machine running out of memory,
+with the partitions' release runs beside it; it was started again alone on
+the same layouts and had not ended when these documents were written (its
+layout equals release 1.3's, which passed). The own checks of the layout
+passed on the frozen set; on the ECO's set they were still running.The
+release runs of both tops were not run at this commit, so release 1.4 is not
+closed by `make release`; its layouts equal release 1.3's but for the bank.
+Every figure below comes from the whole run unless its row names another;
 the commits after a96f668 add records and documents only. Each release's
 changes are in the [release notes](doc/release_notes.rst).
 
@@ -62,7 +70,7 @@ Bank figures are release 1.4's (`dir_bank_eco`); the frozen bank's are in the
 | channels between partitions | at most 12 um | 11.56, 11.88, 11.61 um | layout check |
 | clock at the partition boundary | 20 ps | register means -5.3 to +11.7 ps from the top's | whole_signoff |
 | coverage | 90% lines and branches | at least 99.59% and 98.56% at every level | whole_signoff |
-| mutants (all, control) | 26 of 30, 14 of 20 | bank 28, 15 (frozen bank 29, 14); pool 29, 15; top TOPMUT | whole_signoff |
+| mutants (all, control) | 26 of 30, 14 of 20 | bank 28, 15 (frozen bank 29, 14); pool 29, 15; top 26, 19 | whole_signoff |
 
 | level | die (um) | standard cells | setup SS | hold FF | drop |
 | --- | --- | --- | --- | --- | --- |
