@@ -91,7 +91,7 @@ Against release 1.3 the release changes:
 Runs: ``make -j2 signoff`` from an empty build folder at a96f668 passed the
 whole runs of ``dir_bank``, ``dir_pool``, ``dir_bank_eco`` and
 ``betelgeuse_dir_eco``; the frozen top's run was killed for lack of memory
-and started again alone (run record ``whole_signoff``). ``make release``
+and, started again alone, passed too (run record ``whole_signoff``). ``make release``
 passed the three partition configurations; the tops' release runs were not
 run at this commit. CI, a clean clone of a96f668 with an empty ``HOME``,
 passed 26 of 26 steps in 2,286 s beside the whole run.

@@ -30,11 +30,13 @@ The five whole runs' last lines::
 
 The frozen top's run was killed by the kernel's out-of-memory killer (one
 of its tools at 7.2 GB), while the release runs of the partitions below ran
-beside both tops; that was a scheduling fault of the session, not of the
+beside both tops; that was a fault of the runs' scheduling, not of the
 design. It was started again alone, on the same build folder, with the same
-command; it had not ended when this record was written, so the frozen top
-has no verdict at a96f668. Its layout is release 1.2's (``final.def``
-sha256 ``198b16b6...``), which signed off in releases 1.2 and 1.3.
+command, and passed in 53 minutes::
+
+    SIGNOFF PASS betelgeuse_dir: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its layout is release 1.2's (``final.def`` sha256 ``198b16b6...``).
 
 The own checks then ran on the frozen set and passed, each rejecting its
 bad case: flat timing worst +55.9 ps of setup at SS (inside the pool),

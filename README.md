@@ -33,12 +33,11 @@ layouts ([whole sign-off](runs/whole_signoff.rst)):
 | `dir_bank`, `dir_pool` | SIGNOFF PASS | SIGNOFF PASS |
 | `dir_bank_eco` (release 1.4's bank) | SIGNOFF PASS | SIGNOFF PASS |
 | `betelgeuse_dir_eco` (release 1.4's top) | SIGNOFF PASS | not run |
-| `betelgeuse_dir` (frozen top) | killed, run again alone (below) | not run |
+| `betelgeuse_dir` (frozen top) | SIGNOFF PASS (run again alone) | not run |
 
 The frozen top's whole run was killed by the machine running out of memory,
-with the partitions' release runs beside it; it was started again alone on
-the same layouts and had not ended when these documents were written (its
-layout equals release 1.3's, which passed). The own checks of the layout
+with the partitions' release runs beside it; started again alone on the
+same layouts and with the same command, it ended in SIGNOFF PASS. The own checks of the layout
 passed on the frozen set; on the ECO's set they were still running.The
 release runs of both tops were not run at this commit, so release 1.4 is not
 closed by `make release`; its layouts equal release 1.3's but for the bank.
