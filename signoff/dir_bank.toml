@@ -111,8 +111,9 @@ reason = "scan flops are swapped in and stitched by location after synthesis; th
 
 [[allow]]
 what = "unread_input"
-names = ["ack_data"]
-reason = "an acknowledgment reaches the partition by its tracker and counts alike whatever its kind, so the agent and kind fields and the tracker's unit bits are not read; the agent and kind are for the home agent"
+names = ["ack_data[0]", "ack_data[1]", "ack_data[2]", "ack_data[3]", "ack_data[4]", "ack_data[5]", "ack_data[6]", "ack_data[7]",
+         "ack_data[13]", "ack_data[14]", "ack_data[15]"]
+reason = "an acknowledgment reaches the bank by the entry number in its tracker and counts alike whatever its kind, so the kind and agent fields (bits [7:0]) and the tracker's unit bits (bits [15:13]) are not read; the kind and agent are for the home agent"
 
 [[allow]]
 what = "unread_input"

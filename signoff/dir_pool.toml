@@ -106,8 +106,8 @@ reason = "scan flops are swapped in and stitched by location after synthesis; th
 
 [[allow]]
 what = "unread_input"
-names = ["ack_data"]
-reason = "an acknowledgment reaches the partition by its tracker and counts alike whatever its kind, so the agent and kind fields and the tracker's unit bits are not read; the agent and kind are for the home agent"
+names = ["ack_data[0]", "ack_data[1]", "ack_data[2]", "ack_data[3]", "ack_data[4]", "ack_data[5]", "ack_data[6]", "ack_data[7]"]
+reason = "the pool matches an acknowledgment by its whole tracker, unit and slot, and counts it alike whatever its kind, so the kind and agent fields (bits [7:0]) are not read by the logic; an assertion checks them in simulation only, and they are for the home agent"
 
 [[allow]]
 what = "unread_input"
