@@ -145,12 +145,13 @@ Request (``request_t``, 72 bits)
      - bank, answered with ``ST_ERR_OPCODE``
 
 A configuration write carries the register number in line-address bits [7:0]
-and the value in line-address bits [41:10]. Register 0 is the recall
-watermark (11 bits, reset value 8). A value above 1,024 or an unknown register
-number is answered with ``ST_ERR_CONFIG`` and changes nothing. The opcode is
-checked before the agent: an illegal opcode is answered with
-``ST_ERR_OPCODE`` whatever its agent, and a legal one with an agent above 47
-with ``ST_ERR_AGENT``.
+and the value in line-address bits [41:10]. Bits [9:8] are ignored. Register 0
+is the recall watermark (11 bits, reset value 8). A value above 1,024 or an
+unknown register number is answered with ``ST_ERR_CONFIG`` and changes
+nothing. The opcode is checked first, then the agent, and the register and
+value of a configuration write last. An illegal opcode is therefore answered
+with ``ST_ERR_OPCODE`` whatever its agent, and a legal one with an agent above
+47 with ``ST_ERR_AGENT`` whatever its register and value.
 
 Response (``response_t``, 32 bits): transaction ID [31:16], agent [15:10],
 status [9:6] and source agent [5:0]. The source is the owner that supplies the
@@ -197,7 +198,10 @@ data for the two forward statuses and 0 otherwise.
      - a way of the set failed its parity check, nothing changed
 
 Snoop (``snoop_t``, 80 bits): kind [79:78], target agent [77:72], line address
-[71:30], requester [29:24], transaction ID [23:8] and tracker [7:0].
+[71:30], requester [29:24], transaction ID [23:8] and tracker [7:0]. The
+requester and transaction ID are those of the request that a forward serves.
+In ``SNP_INVALIDATE`` and ``SNP_INVALIDATE_OWNER`` they carry no defined
+value.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +211,8 @@ Snoop (``snoop_t``, 80 bits): kind [79:78], target agent [77:72], line address
      - the target agent
    * - 0
      - ``SNP_INVALIDATE``
-     - drops its shared copy and acknowledges at once, even with a read of
-       the line outstanding
+     - drops its shared copy and acknowledges at once (``ACK_INVALIDATED``),
+       even with a read of the line outstanding
    * - 1
      - ``SNP_FORWARD_SHARED``
      - as owner, sends the data to the requester, keeps a shared copy,
@@ -217,15 +221,17 @@ Snoop (``snoop_t``, 80 bits): kind [79:78], target agent [77:72], line address
    * - 2
      - ``SNP_FORWARD_OWN``
      - as owner, sends data and ownership to the requester, drops its copy,
-       acknowledges
+       acknowledges (``ACK_FORWARDED``)
    * - 3
      - ``SNP_INVALIDATE_OWNER``
-     - as owner, writes its data back with the acknowledgment and drops the
-       line
+     - as owner, writes its data back with the acknowledgment
+       (``ACK_WITH_DATA``) and drops the line
 
 Acknowledgment (``ack_t``, 16 bits): tracker [15:8], agent [7:2] and kind
-[1:0] (``ACK_INVALIDATED``, ``ACK_WITH_DATA``, ``ACK_FORWARDED``). The
-directory counts every acknowledgment alike; the kind is for the home agent.
+[1:0] (``ACK_INVALIDATED``, ``ACK_WITH_DATA``, ``ACK_FORWARDED``). An agent
+acknowledges each snoop with the kind that the snoop table names, and any other
+kind is forbidden. The directory counts every acknowledgment alike, and the
+kind is for the home agent.
 The tracker's bits [7:5] name the unit (0 to 3 a bank, 4 the pool) and bits
 [4:0] the bank's in-flight entry or the pool's recall slot. An agent always
 returns the tracker of the snoop it answers.
@@ -308,15 +314,21 @@ ignores ``reqN_valid`` and ``ack_valid`` until it has sent its first credit on
 that channel. A sender must not send without a credit. The slice counts
 ``rsp`` and ``snp`` credits from zero after every reset, so the receiver
 returns its buffer size again after each reset of the slice. The sender's
-counters of the outside agents are reset with the slice.
+counters of the outside agents are reset with the slice. The ``ack_credit``
+pulse that returns the entry of an acknowledgment taken in cycle *n* comes in
+cycle *n*\ +3 at the earliest. No latest cycle is promised, because owed
+credits leave one a cycle and a pulse waits behind those still owed, such as
+the initial credits after reset.
 
 Reset aborts every transaction in flight: no response, snoop or hint is sent
 for a request accepted before reset, and all directory state is lost. The
 first request after reset is accepted at the ninth pulse of its port.
 
-``mh`` has no flow control. The hint merge holds eight hints. A hint that
-arrives when all eight are held is dropped, and so is the newer of two that
-arrive together when only one place is left.
+``mh`` has no flow control. The hint merge holds eight hints and sends one a
+cycle. Hints that arrive in a cycle see the hints held at the start of that
+cycle, so the hint that leaves in the same cycle frees no place for them. Of
+hints that arrive together, the lower-numbered bank's is taken first, and a
+hint that finds no place is dropped.
 
 Bank partition ``dir_bank``
 ---------------------------

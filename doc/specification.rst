@@ -203,8 +203,9 @@ Victim choice
 A read that finds no entry takes the lowest-numbered invalid way that no
 in-flight entry and no older request in the pipeline has claimed. When there
 is none, it takes as victim the first valid, unclaimed way counting up from
-the bank's victim pointer, which then moves one past the chosen way. When no
-way is unclaimed, the read waits until an in-flight entry of its set retires.
+the bank's victim pointer, which then moves one past the chosen way. The
+pointer is way 0 after reset. When no way is unclaimed, the read waits until
+an in-flight entry of its set retires.
 
 The victim's sharers are invalidated before the new entry is written: each
 pointer sharer of a shared victim receives ``SNP_INVALIDATE``, the owner of
@@ -221,7 +222,9 @@ Ordering rules and hazards
    and 4, and each decision forwards its new word to the lookup behind it.
 2. A request to a line with an in-flight entry takes an entry of its own and
    waits, and is replayed when the older entry retires, so requests to one
-   line complete in order of acceptance. Two exceptions hold.
+   line complete in order of acceptance. A new request that the table answers
+   with an error status does not wait, and is answered in its slot also when
+   its line has an in-flight entry. Two further exceptions hold.
 
    A read shared that finds its line waiting for an allocation that it would
    join (a joiner) is answered at once as a plain hit and keeps its agent in
@@ -240,11 +243,7 @@ Ordering rules and hazards
    changes the vector in another way (a remove, a read own, an evict) waits
    for both entries, and a recall holds both and replays them after its end
    (rule 9), so the sharers stay covered and no request waits for a younger
-   one. This holds from release 1.4 on. Up to release 1.3 a joiner counted
-   as a pending add-sharer only once its replay had queued it, and a replay
-   never took the exception, so a read shared decided one to five cycles
-   after the grant waited for the joiner's whole entry and answered in 22 to
-   37 cycles (review row DR41).
+   one.
 3. Victim and free-way choice skip every way that an in-flight entry or an
    older request in the pipeline has claimed. A read that finds no way free
    waits.
@@ -276,7 +275,12 @@ Ordering rules and hazards
    lands in a register of its recall slot, so it needs no credit. The engine
    then invalidates every sharer in the vector, counts acknowledgments, frees
    the vector and sends ``PR_RECALL_DONE``, on which the bank invalidates the
-   entry. A vector is freed exactly once.
+   entry. A vector is freed exactly once. While a recall is due, the hand moves
+   on by one vector in each cycle in which it skips one and takes two cycles
+   for a vector that it reads, longer while the SRAM serves other work. No
+   bound is set on the start of a recall after a watermark write, nor on the
+   engine's pace, which sends at most one invalidate a cycle and only while it
+   holds a snoop credit.
 9. An add-sharer or remove-sharer that arrives for a vector under recall is
    answered with retry. A read is then replayed after the recall, when the
    line is a miss; a remove retires, since the recall invalidates every
@@ -420,10 +424,7 @@ already holds it. A grant decided one cycle ahead is written only at the end
 of the hit's cycle 3, too late for the read, so the hit takes vector mode from
 the grant itself (``op_vector_read`` in ``rtl/bank_lookup.sv``). Add-sharers
 of one line therefore reach the pool in the order of their decisions, as rule
-2 of the ordering rules requires, and none passes an older one. This holds
-from release 1.3 on. Up to release 1.2 such a hit took vector mode only from
-the decision's own patch, queued its add-sharer and answered in 15 to 19
-cycles, and a younger add-sharer of the line could pass it (review row DR33).
+2 of the ordering rules requires, and none passes an older one.
 
 The top keeps these 13 cycles for every vector-mode hit that its bank decides
 in cycle 4, called a due hit. The relay keeps the port, agent and transaction
@@ -509,7 +510,9 @@ The crossbar dispatches to a bank only while it holds no ``sched_stop``, no
 ``sched_free`` of the current cycle, no ``pool_hold`` and no relay stop, and
 on a port only while that port's response credits cover every response of the
 port still in flight. A response that has waited 16 cycles for a slot makes
-the crossbar hold back one dispatch of its port.
+the crossbar hold back one dispatch of its port. No bound is set on the whole
+wait of a late response, nor on the cycle in which it leaves after its last
+acknowledgment.
 
 A bank raises ``sched_stop`` early enough that every dispatch finds an
 in-flight entry and a place in the write buffer. The write buffer holds 8
@@ -563,13 +566,13 @@ the complete RTL gave the counts below (run record ``inflight_sizing``).
      - 19,369
      - 31,693
 
-The slice therefore holds about 166,000 placed cells. ``INFLIGHT`` is 8, the
-value of its range nearest the bank's estimate; each entry costs about 1,200
-cells, because every entry's line address is matched against each lookup in
-cycle 2 and against the other entries at retirement. The pool's 1,024-bit free
-map, eight recall slots and 80 update-queue entries, and the top's two
-eight-entry ingress queues, channel registers, relay buffers and merge queues,
-account for their excess over the plan; no logic serves a size.
+``INFLIGHT`` is 8, the value of its range nearest the bank's estimate; each
+entry costs about 1,200 cells, because every entry's line address is matched
+against each lookup in cycle 2 and against the other entries at retirement.
+The pool's 1,024-bit free map, eight recall slots and 80 update-queue entries,
+and the top's two eight-entry ingress queues, channel registers, relay buffers
+and merge queues, account for their excess over the plan; no logic serves a
+size.
 
 Each update queue holds 20 entries. The crossbar sees ``pool_hold`` two cycles
 after the pool loads it and a dispatch reaches the pool input six cycles
@@ -587,8 +590,9 @@ the relay's buffers, since no chain holds more than 500 flops.
 A bank is 117.29 by 126.63 um: four SRAMs of 16.72 by 84 um in two facing
 pairs around 20 um channels with 2 um halos make the 117.29 um width, and the
 strip above them takes the remaining cells at 54% utilization. The pool is
-97.31 by 136.89 um with 10 um channels at 52%. The top is an L of 359.64 by
-506.25 um, whose 100 um spine carries the routes to banks 2 and 3 and the
-crossing over bank 0 to bank 1. The derivation of the outlines is given in the
-floorplan document and that of the partitions' port budgets in the
-constraints document.
+97.31 by 136.89 um with 10 um channels at 52%. The top is an L whose spine
+carries the routes to banks 2 and 3 and the crossing over bank 0 to bank 1.
+The floorplan document derives the outlines and gives the top's size
+(sections Top level and Routing), the constraints document gives the
+partitions' port budgets, and the whole sign-off record gives the placed cell
+counts of every level.
