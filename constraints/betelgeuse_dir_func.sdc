@@ -57,7 +57,6 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # The scan ports carry data only in mode shift, where the shift constraints time
 # them at 10,000 ps. With scan_en held at 0 no flop captures scan_in, and nothing
 # outside samples scan_out, so here they keep one shift period as their bound and
-# keep their hold checks. The chains reach the south pins from bank 1 over about
-# 350 um, which one functional cycle would not allow.
+# keep their hold checks.
 set_max_delay 10000 -from [get_ports scan_in*]
 set_max_delay 10000 -to [get_ports scan_out*]

@@ -60,6 +60,11 @@ at 0. The copies then release together on timed paths from the spine stage,
 and each partition takes its copy as an ordinary synchronous input. The
 net's buffers and the bound's slack are given in the top reset net record.
 
+In mode ``func`` the top bounds ``scan_in`` and ``scan_out`` by a maximum
+delay of 10,000 ps, one shift period, in place of their budgets. With the scan
+enable at 0 no flop captures ``scan_in`` and nothing outside samples
+``scan_out``. Their minimum delays of 0 keep the hold checks.
+
 The driving cells can be left out by setting the Tcl variable
 ``port_drivers`` to 0 before the constraints are read. The timing views of the
 partitions are written that way, because a driving cell on the clock port would
@@ -329,8 +334,8 @@ The top takes the specification's budgets for its ports by edge: request
 inputs and response credits 500 ps, response outputs and request credits
 550 ps, acknowledgment inputs and snoop credits 600 ps, snoop outputs and the
 acknowledgment credit 650 ps, and miss hints 450 ps. Its scan ports stand on
-the west edge and keep the south edge's budgets in mode ``func`` (600 ps in,
-650 ps out), where they carry no data. The top's constraints say nothing of
+the west edge. In mode ``func`` they carry no data and take the 10,000 ps
+bound given above. The top's constraints say nothing of
 the partitions' pins, which are timed by the partitions' own Liberty views.
 
 Mode shift
