@@ -13,7 +13,7 @@ all: synth
 FORCE:
 .PHONY: all FORCE
 
-# ECOs of releases 1.3 and 1.4: with ECO=1 the simulations read the copies of rtl/ and tb/ that
+# ECOs of releases 1.3 to 1.5: with ECO=1 the simulations read the copies of rtl/ and tb/ that
 # carry the patches in eco/, and the checks of the layout read the changed bank, the top's own
 # layout as the frozen design built it, and the top's GDS with the changed bank (flow/eco.mk).
 # Synthesis and layout of the frozen design read rtl/ in either case.
@@ -462,7 +462,7 @@ early-%: FORCE
 # CI: every step runs, and the last line counts them
 CI_STEPS = tools-check sim-four-state relay-seeds xcheck xcheck-case $(foreach level,$(LEVELS),ci-design-$(level)) $(CI_LAYOUT_STEPS) layout-check-case vt-report-case equivalence-bank equivalence-bank-fault $(foreach level,$(LEVELS),early-$(level)) \
   eco-sources ci-design-dir_bank_eco ci-design-$(TOP)_eco eco-vector-window vector-window-case grant-hit-case \
-  read-after-grant-case vector-window-joiner-case
+  read-after-grant-case vector-window-joiner-case write-spread-case recall-order-case
 
 ci-design-%: FORCE
 	signoff run signoff/$*.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.ci
@@ -503,6 +503,8 @@ CI_AFTER_eco-vector-window := eco-sources
 CI_AFTER_grant-hit-case := eco-sources
 CI_AFTER_read-after-grant-case := eco-sources
 CI_AFTER_vector-window-joiner-case := eco-sources
+CI_AFTER_write-spread-case := eco-sources
+CI_AFTER_recall-order-case := write-spread-case
 
 ci_log = $(CI_DIR)/$(subst /,_,$(1))
 ci_threads = $(or $(CI_THREADS_$(1)),$(CI_THREADS))
@@ -546,7 +548,7 @@ LAYOUT_CHECKS := flat-timing flat-timing-case port-budgets port-budgets-case por
 SIGNOFF_STEPS = relay-seeds $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/done) \
   $(foreach level,$(LEVELS),$(BUILD)/$(level)/layout_check.txt) \
   eco-sources eco-relay-seeds eco-vector-window vector-window-case grant-hit-case read-after-grant-case vector-window-joiner-case \
-  eco-start eco-trial eco-layout eco-abstract eco-abstract-case eco-equivalence \
+  write-spread-case recall-order-case eco-start eco-layout eco-abstract eco-abstract-case eco-equivalence \
   signoff-partitions signoff-tops \
   $(LAYOUT_CHECKS) $(addprefix eco-,$(LAYOUT_CHECKS))
 

@@ -26,7 +26,9 @@ DR46 from a review of its fix, which worked eight groups of cases (reads one
 to seven cycles after the grant, the joiner's replay, streams of reads, two
 joiners and retries, removes and evicts, recalls and read own, a full
 in-flight table, reset) through the patched RTL with directed runs and a
-trace on release 1.3's RTL and on the fix.
+trace on release 1.3's RTL and on the fix. DR47 and DR48 were found on
+release 1.4 by sustained writing lookups and by a recall that retries reads
+in flight, and are closed by the ECO of release 1.5.
 
 The testbench checks every response, snoop and miss hint against its
 reference model in every run, so the runs named below add the sequence that
@@ -764,3 +766,29 @@ case (Protocol models, Runs).
      - Open. An order check over 31 runs of the bench, the window runs and
        the relay seeds found no such case.
      - None.
+   * - DR47
+     - moderate
+     - Writing lookups spread over the four banks, each bank receiving one
+       every other cycle, are accepted 1,776 times per 1,000 cycles, not
+       2,000, and port 0 alone alternating two banks 889 times, not 1,000.
+       The bank asks for a free cycle for every buffered word, although its
+       own traffic leaves every other cycle free, and about one pulse in nine
+       falls on the cycle of the port's next dispatch to it.
+     - Release 1.5 counts the cycles without a lookup among cycles 2 to 4
+       and the next cycle as free cycles that the bank already has, and asks
+       only for the work beyond them (``bank_schedule``). Closed.
+     - The bench round ``write_spread``, which fails on release 1.4's RTL
+       (``make write-spread-case``).
+   * - DR48
+     - moderate
+     - Reads of one line whose add-sharers a recall retries are released
+       together when it ends, and the youngest replays first: it misses and
+       takes the hint, and the older reads find its entry. A joiner's silent
+       replay can likewise come after a younger read's.
+     - Release 1.5 keeps the order of acceptance of the in-flight entries
+       (``bank_inflight``). A replay passes younger entries that replay and
+       waiting entries, but never an older waiting entry of its line, and
+       waits only for older entries (``bank_decision``), so the oldest
+       replays first whatever the entry numbers. Closed.
+     - The bench round ``recall_order``, which fails on release 1.4's RTL
+       (``make recall-order-case``).

@@ -288,7 +288,9 @@ Ordering rules and hazards
    of rule 2) is replayed as a read that sends no response and no hint, so
    that the entry written after the recall lists the agent that already
    holds the data. A retried victim invalidation resumes only the eviction.
-   Every request gets exactly one response and at most one miss hint.
+   Requests of one line that the recall retried replay in their order of
+   acceptance, so the oldest takes the miss and its hint. Every request gets
+   exactly one response and at most one miss hint.
 10. Pool messages, recall blocks and acknowledgments are taken in every cycle.
     A bank operation short of a pool credit waits in its in-flight entry and
     never stalls the pipeline.
@@ -526,6 +528,14 @@ the dispatch of cycle *k*\ +2, so four dispatches are not yet counted by it:
 those of cycles *k*\ -1 to *k*\ +2. The bank raises the stop when its entries in
 use, plus the requests in cycles 2 to 4, plus four, exceed ``INFLIGHT``, or when
 its buffered words, plus the lookups in cycles 2 to 4, plus four, exceed 8.
+
+A bank raises ``sched_free`` when its buffered words, waiting replays and
+applies, waiting recall operation and waiting late response outnumber the
+cycles without a lookup among cycles 2 to 4 and the next cycle, by more than
+the ``sched_free`` pulses of the last three cycles. A bank that receives a
+writing lookup every other cycle therefore asks for no free cycle, and two
+ports whose heads alternate between two banks each are accepted in every
+cycle.
 
 Reset
 -----

@@ -1,11 +1,14 @@
 # ECOs of the routed bank of the frozen design. The patches in eco/ go into copies of rtl/ and
-# tb/. Release 1.3's change is made gate by gate on the bank's routed database. Release 1.4's reads
-# nets that no longer carry a name in that database (run record eco_bank_2), so the bank is placed
-# and routed again from the netlist of the copy with both changes, with the frozen design's scripts.
-# The top keeps its own layout, as the frozen design builds it, with the changed bank in its four places.
+# tb/. Release 1.3's change is made gate by gate on the bank's routed database, which is the start
+# of the later releases. From release 1.4 on, the change reads nets that carry no name in that
+# database (run record eco_bank_2), so the bank is placed and routed again from the netlist of the
+# copy with every change, with the frozen design's scripts and the start's pins. The top keeps its
+# own layout, as the frozen design builds it, with the changed bank in its four places.
 ECO_PATCHES_1.3 := eco/rtl.patch eco/tb.patch
-ECO_PATCHES := $(ECO_PATCHES_1.3) eco/rtl_1.4.patch eco/tb_1.4.patch
+ECO_PATCHES_1.4 := $(ECO_PATCHES_1.3) eco/rtl_1.4.patch eco/tb_1.4.patch
+ECO_PATCHES := $(ECO_PATCHES_1.4) eco/rtl_1.5.patch eco/tb_1.5.patch
 ECO_SOURCES_1.3 := $(ECO_DIR)/src_1.3
+ECO_SOURCES_1.4 := $(ECO_DIR)/src_1.4
 ECO_FIRST := $(ECO_DIR)/dir_bank_1.3
 ECO_BANK := $(ECO_DIR)/dir_bank
 ECO_TOP := $(ECO_DIR)/$(TOP)
@@ -28,18 +31,19 @@ $(1)/inputs.sha: FORCE
 	$$(call stamp,$$(wildcard rtl/* tb/*) $(2),$$@)
 endef
 
-# both changes; and release 1.3's RTL with the tests of both, on which the tests of release 1.4 must fail
+# every change; and the RTL of releases 1.3 and 1.4 with the next release's tests, which must fail there
 $(eval $(call patched_copy,$(ECO_SOURCES),$(ECO_PATCHES)))
 $(eval $(call patched_copy,$(ECO_SOURCES_1.3),$(ECO_PATCHES_1.3) eco/tb_1.4.patch))
+$(eval $(call patched_copy,$(ECO_SOURCES_1.4),$(ECO_PATCHES_1.4) eco/tb_1.5.patch))
 
-eco-sources: $(ECO_SOURCES)/done $(ECO_SOURCES_1.3)/done
+eco-sources: $(ECO_SOURCES)/done $(ECO_SOURCES_1.3)/done $(ECO_SOURCES_1.4)/done
 .PHONY: eco-sources
 
 # a target of the ECO's copies: make eco-NAME runs make ECO=1 NAME once the copies are current
 eco-%: $(ECO_SOURCES)/done FORCE
 	@$(MAKE) --no-print-directory ECO=1 $*
 
-# the patched bank synthesized alone: the netlist that release 1.4's layout starts from
+# the patched bank synthesized alone: the netlist that the changed bank's layout starts from
 ECO_BANK_RTL = $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(call json_files,designs/dir_bank.json,files))
 $(ECO_BANK)/synth/synth.v: $(ECO_BANK)/synth/inputs.sha
 	$(call synthesis,dir_bank,$(ECO_BANK_RTL))
@@ -75,7 +79,7 @@ $(eval $(call eco_stage,finish,$(ECO_FIRST)/eco_route.odb,final))
 
 $(ECO_FIRST)/final.def $(ECO_FIRST)/final.v $(ECO_FIRST)/final.spef: $(ECO_FIRST)/final.odb ;
 
-# release 1.4's start is release 1.3's routed bank, rebuilt here from the frozen design
+# the start is release 1.3's routed bank, rebuilt here from the frozen design
 ECO_FIRST_SHA256 ?= 4867321c1aecbbeb83943c0cd39c5af4d595510b9f420009a501ec9c02df2764
 eco-start: $(ECO_FIRST)/final.odb
 	@sha=$$(sha256sum $(ECO_FIRST)/final.def | cut -d' ' -f1); \
@@ -84,16 +88,16 @@ eco-start: $(ECO_FIRST)/final.odb
 	@grep -E "^(added|removed|resized|moved|rerouted) " $(ECO_FIRST)/eco_changes.txt || true
 .PHONY: eco-start
 
-# what the change of release 1.4 needs from the routed bank of release 1.3, by register and net name
+# what the change of release 1.4 needs from the routed bank of release 1.3, by register and net name;
+# a record of why the bank is placed and routed again, run by hand, not by CI or make signoff
 eco-trial: $(ECO_FIRST)/final.odb
 	@$(call stage_env,dir_bank,$(ECO_FIRST)) START=$(ECO_FIRST)/final.odb REPORT=$(ECO_DIR)/trial.txt \
 	  $(PNR) -threads $(THREADS) -exit flow/eco_trial.tcl > $(ECO_DIR)/trial.log 2>&1 || { tail -30 $(ECO_DIR)/trial.log; exit 1; }
 	@cat $(ECO_DIR)/trial.txt
 .PHONY: eco-trial
 
-# release 1.4's bank, placed and routed again from the patched netlist with the frozen design's
+# the changed bank, placed and routed again from the patched netlist with the frozen design's
 # floorplan, pin, macro, grid and stage scripts and constraints.
-# $(1) stage, $(2) the file it starts from, $(3) the database it writes if not named after the stage
 # $(1) stage, $(2) the files it starts from, $(3) the database it writes if not named after the
 # stage, $(4) its script if not the frozen design's
 define eco_flow_stage
@@ -227,3 +231,29 @@ vector-window-joiner-case: $(ECO_SOURCES_1.3)/done
 	@grep -qE "^VECTOR WINDOW MISS .* waits behind add-sharers of its line alone" $(VECTOR_WINDOW_JOINER_DIR).log \
 	  && echo "vector window: release 1.3's RTL fails the widened check"
 .PHONY: vector-window-joiner-case
+
+# the tests of release 1.5 on release 1.4's RTL, which must fail: the bench's rounds of writing
+# lookups spread over the banks and of the replay order after a recall, each alone
+ECO_CASE_1.4_DIR := $(ECO_DIR)/release_1.4_case
+ECO_CASE_1.4_SOURCES = $(patsubst rtl/%,$(ECO_SOURCES_1.4)/rtl/%,$(call json_files,design.json,files)) $(SIM_MODELS) \
+  $(patsubst tb/%,$(ECO_SOURCES_1.4)/tb/%,$(call json_files,design.json,bench files))
+
+$(ECO_CASE_1.4_DIR)/Vbench: $(ECO_SOURCES_1.4)/done
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO_CASE_1.4_SOURCES) > $(@D)/files.f
+	@echo "building the bench of release 1.5 on release 1.4's RTL in Verilator"
+	@$(call verilate_bench,$(@D)/files.f,--binary)
+
+# $(1) target, $(2) round, $(3) the failure line that the round must print
+define release_1.4_case
+$(1): $(ECO_CASE_1.4_DIR)/Vbench
+	@if timeout 300 $$< +verilator+quiet +test=$(2) +period_ns=$(BENCH_PERIOD) > $(ECO_CASE_1.4_DIR)/$(2).log 2>&1 \
+	  && [ "$$$$(grep -v '^- ' $(ECO_CASE_1.4_DIR)/$(2).log | tail -n 1)" = "BENCH PASS" ]; then \
+	  grep -E "^FIGURE" $(ECO_CASE_1.4_DIR)/$(2).log; echo "$(2): release 1.4's RTL passed the round"; exit 1; fi
+	@grep -m4 -E "^FIGURE|BENCH FAIL" $(ECO_CASE_1.4_DIR)/$(2).log
+	@grep -qE "$(3)" $(ECO_CASE_1.4_DIR)/$(2).log && echo "$(2): release 1.4's RTL fails the round"
+.PHONY: $(1)
+endef
+
+$(eval $(call release_1.4_case,write-spread-case,write_spread,^BENCH FAIL write spread: ))
+$(eval $(call release_1.4_case,recall-order-case,recall_order,^BENCH FAIL recall order: ))

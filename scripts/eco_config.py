@@ -20,9 +20,10 @@ def bank(text, source, start):
     text = replace(text, 'def = "build/dir_bank/final.def"', f'def = "{BANK}/final.def"', source)
     text = replace(text, 'gds = "build/dir_bank/final.gds"', f'gds = "{BANK}/final.gds"', source)
     text += f"""
-# release 1.4's bank is placed and routed again from the netlist with both changes, since the nets
-# that its change reads carry no name in release 1.3's routed bank (run record eco_bank_2). The
-# frozen design's floorplan, pin, macro and grid scripts keep the partition's face to the top.
+# the changed bank is placed and routed again from the netlist with every change, since the nets
+# that the changes from release 1.4 on read carry no name in release 1.3's routed bank (run record
+# eco_bank_2). The frozen design's floorplan, pin, macro and grid scripts keep the partition's face
+# to the top.
 [frozen]
 start = "{start}"
 keep = ["ports", "pins", "pin_order", "outline"]

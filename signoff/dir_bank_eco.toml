@@ -121,9 +121,10 @@ what = "unread_input"
 names = ["req_data[22]", "req_data[23]", "pr_data[0]"]
 reason = "line-address bits [1:0] select the bank, so the crossbar has decoded them before the request arrives; pr_data[0] is the spare bit of the pool message"
 
-# release 1.4's bank is placed and routed again from the netlist with both changes, since the nets
-# that its change reads carry no name in release 1.3's routed bank (run record eco_bank_2). The
-# frozen design's floorplan, pin, macro and grid scripts keep the partition's face to the top.
+# the changed bank is placed and routed again from the netlist with every change, since the nets
+# that the changes from release 1.4 on read carry no name in release 1.3's routed bank (run record
+# eco_bank_2). The frozen design's floorplan, pin, macro and grid scripts keep the partition's face
+# to the top.
 [frozen]
 start = "build/eco/dir_bank_1.3/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
