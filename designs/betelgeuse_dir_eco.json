@@ -33,8 +33,6 @@
       "+test=exhaust",
       "+test=reset",
       "+test=corners",
-      "+test=write_spread",
-      "+test=recall_order",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

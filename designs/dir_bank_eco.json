@@ -31,8 +31,6 @@
       "+test=exhaust",
       "+test=reset",
       "+test=corners",
-      "+test=write_spread",
-      "+test=recall_order",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=parity +sram_flip0=3000:72:81:u_bank0.u_sram1 +sram_flip1=3000:73:17:u_bank2.u_sram0 +sram_flip2=3000:-1:10:u_pool.u_sram"

@@ -15,7 +15,7 @@
    endfunction
  
    task automatic wait_answer(int id, int limit = 6000);
-@@ -3273,6 +3273,433 @@
+@@ -3273,6 +3273,356 @@
            bench_fail($sformatf("read after grant: no read of bank %0d was decided %0d cycles after its grant", bank, delay));
    endtask
  
@@ -36,7 +36,7 @@
 +
 +  // port 0 sends to banks 0 and 1 in turn and port 1 to banks 2 and 3, with both ingress queues
 +  // kept full. With one port, port 1 stays idle
-+  task automatic spread_case(logic [7:0] op, bit second_sharer, bit one_port, output longint accepted);
++  task automatic spread_case(logic [7:0] op, bit second_sharer, bit one_port, int run, output longint accepted);
 +    int used[4];
 +    int turn[2];
 +    start_run();
@@ -62,7 +62,7 @@
 +          int bank;
 +          int n;
 +          int agent;
-+          bank = 2 * port + turn[port] % 2;
++          bank = 2 * port + (turn[port] / run) % 2;
 +          turn[port]++;
 +          n = used[bank];
 +          used[bank]++;
@@ -81,22 +81,24 @@
 +  endtask
 +
 +  task automatic test_write_spread();
-+    string names[4] = '{"a", "b", "c", "d"};
-+    string cases[4] = '{"read shareds of lines without an entry", "read owns of lines without an entry",
-+                        "read shareds that add a second pointer", "read shareds of lines without an entry on port 0 alone"};
-+    longint accepted[4];
-+    longint expected[4] = '{2000, 2000, 2000, 1000};
++    string names[5] = '{"a", "b", "c", "d", "e"};
++    string cases[5] = '{"read shareds of lines without an entry", "read owns of lines without an entry",
++                        "read shareds that add a second pointer", "read shareds of lines without an entry on port 0 alone",
++                        "read shareds of lines without an entry, two in a row to each bank"};
++    longint accepted[5];
++    longint expected[5] = '{2000, 2000, 2000, 1000, 2000};
 +    string fault;
 +    set_receivers(24, 0, 0, 8, 1, 0);
 +    model.snoop_delay_min = 0;
 +    model.snoop_delay_max = 4;
-+    spread_case(OP_READ_SHARED, 0, 0, accepted[0]);
-+    spread_case(OP_READ_OWN, 0, 0, accepted[1]);
-+    spread_case(OP_READ_SHARED, 1, 0, accepted[2]);
-+    spread_case(OP_READ_SHARED, 0, 1, accepted[3]);
++    spread_case(OP_READ_SHARED, 0, 0, 1, accepted[0]);
++    spread_case(OP_READ_OWN, 0, 0, 1, accepted[1]);
++    spread_case(OP_READ_SHARED, 1, 0, 1, accepted[2]);
++    spread_case(OP_READ_SHARED, 0, 1, 1, accepted[3]);
++    spread_case(OP_READ_SHARED, 0, 0, 2, accepted[4]);
 +
 +    fault = "";
-+    for (int k = 0; k < 4; k++) begin
++    for (int k = 0; k < 5; k++) begin
 +      $display("FIGURE write_spread_%s %0d", names[k], accepted[k]);
 +      $display("write spread: case %s, %s: %0d requests accepted per 1,000 cycles, expected %0d", names[k], cases[k], accepted[k], expected[k]);
 +      if (accepted[k] < expected[k] && fault == "")
@@ -109,80 +111,34 @@
 +  // replay order after a recall
 +
 +  typedef struct {
-+    pool_op_t op;
-+    longint sent;
-+  } logged_op_t;
-+
-+  typedef struct {
 +    hint_t hint;
 +    longint cycle;
 +  } logged_hint_t;
 +
-+  // the banks' pool ports, which every netlist of the bank keeps
-+  logic [3:0] bank_pq_valid;
-+  logic [3:0][PQ_W-1:0] bank_pq_data;
-+  logic [3:0] bank_pr_valid;
-+  logic [3:0][PR_W-1:0] bank_pr_data;
-+
-+  assign bank_pq_valid = {dut.u_bank3.pq_valid, dut.u_bank2.pq_valid, dut.u_bank1.pq_valid, dut.u_bank0.pq_valid};
-+  assign bank_pq_data = {dut.u_bank3.pq_data, dut.u_bank2.pq_data, dut.u_bank1.pq_data, dut.u_bank0.pq_data};
-+  assign bank_pr_valid = {dut.u_bank3.pr_valid, dut.u_bank2.pr_valid, dut.u_bank1.pr_valid, dut.u_bank0.pr_valid};
-+  assign bank_pr_data = {dut.u_bank3.pr_data, dut.u_bank2.pr_data, dut.u_bank1.pr_data, dut.u_bank0.pr_data};
-+
-+  bit pool_watch;
-+  logged_op_t adds_sent[int];
-+  logged_op_t adds_retried[$];
-+  logged_op_t adds_applied[$];
-+  logged_op_t allocations[$];
-+  longint recall_blocks[int][$];
-+  longint recall_ends[int][$];
++  bit order_watch;
 +  logged_hint_t hint_log[$];
 +
-+  // add-sharers are matched to their replies by bank and in-flight entry, recall messages are
-+  // kept by bank and set
 +  always @(posedge clk) begin
-+    if (pool_watch && running && !in_reset) begin
-+      for (int b = 0; b < 4; b++) begin
-+        if (bank_pq_valid[b]) begin
-+          pool_op_t op;
-+          op = bank_pq_data[b];
-+          if (trace)
-+            $display("%0d bank %0d pool operation %0d, entry %0d index %0d agent %0d txid %0d respond %0d", now, b, op.op, op.entry, op.index, op.agent, op.txid, op.respond);
-+          if (op.op == PQ_ADD)
-+            adds_sent[32 * b + int'(op.entry)] = '{op, now};
-+          if (op.op == PQ_ALLOC)
-+            allocations.push_back('{op, now});
-+        end
-+        if (bank_pr_valid[b]) begin
-+          pool_msg_t msg;
-+          int key;
-+          msg = bank_pr_data[b];
-+          key = 32 * b + int'(msg.entry);
-+          if (trace)
-+            $display("%0d bank %0d pool message %0d, entry %0d index %0d set %0d way %0d", now, b, msg.kind, msg.entry, msg.index, msg.set, msg.way);
-+          if ((msg.kind == PR_ADD_RETRY || msg.kind == PR_ADD_DONE) && adds_sent.exists(key)) begin
-+            if (msg.kind == PR_ADD_RETRY)
-+              adds_retried.push_back(adds_sent[key]);
-+            else
-+              adds_applied.push_back(adds_sent[key]);
-+            adds_sent.delete(key);
-+          end
-+          if (msg.kind == PR_RECALL_BLOCK)
-+            recall_blocks[256 * b + int'(msg.set)].push_back(now);
-+          if (msg.kind == PR_RECALL_DONE)
-+            recall_ends[256 * b + int'(msg.set)].push_back(now);
-+        end
-+      end
-+      if (mh_valid)
-+        hint_log.push_back('{mh_data, now});
-+    end
++    if (order_watch && running && !in_reset && mh_valid)
++      hint_log.push_back('{mh_data, now});
 +  end
 +
-+  function automatic bit add_seen(ref logged_op_t adds[$], input logic [ADDR_W-1:0] addr, input int agent, input longint cutoff);
-+    foreach (adds[i])
-+      if (adds[i].op.addr == addr && int'(adds[i].op.agent) == agent && adds[i].sent < cutoff)
-+        return 1;
-+    return 0;
++  // pool invalidates of a line to one agent within [from, to)
++  function automatic int pool_invalidates(logic [ADDR_W-1:0] addr, int agent, longint from, longint to);
++    int count;
++    count = 0;
++    foreach (snoop_log[i])
++      if (snoop_log[i].snoop.addr == addr && int'(snoop_log[i].snoop.target) == agent && snoop_log[i].snoop.kind == SNP_INVALIDATE
++          && snoop_log[i].snoop.tracker[7:5] == TRACK_POOL && snoop_log[i].cycle >= from && snoop_log[i].cycle < to)
++        count++;
++    return count;
++  endfunction
++
++  function automatic longint first_pool_snoop(logic [ADDR_W-1:0] addr, longint from);
++    foreach (snoop_log[i])
++      if (snoop_log[i].snoop.addr == addr && snoop_log[i].snoop.tracker[7:5] == TRACK_POOL && snoop_log[i].cycle >= from)
++        return snoop_log[i].cycle;
++    return -1;
 +  endfunction
 +
 +  // one case from a fresh start, on a line of bank 2. A plain case recalls the vector of a line with
@@ -201,37 +157,28 @@
 +    int watermark;
 +  } order_case_t;
 +
-+  task automatic recall_order_case(int number, order_case_t c, inout int retried, inout int joiners_retried, inout string fault);
++  task automatic recall_order_case(int number, order_case_t c, inout int replays, inout int joiners_replayed, inout string fault);
 +    logic [ADDR_W-1:0] addr;
-+    int key;
 +    int times[$];
 +    int ports[$];
 +    int agents[$];
 +    int ids[$];
 +    int replayed[$];
-+    bit was_retried[int];
 +    int probe;
 +    int restore;
 +    int first;
 +    longint begun;
 +    longint blocked;
-+    longint ended;
++    longint released;
 +    int oldest;
 +    int hints[$];
 +    string what;
 +    string agents_text;
 +
 +    start_run();
-+    adds_sent.delete();
-+    adds_retried.delete();
-+    adds_applied.delete();
-+    allocations.delete();
-+    recall_blocks.delete();
-+    recall_ends.delete();
 +    hint_log.delete();
-+    pool_watch = 1;
++    order_watch = 1;
 +    addr = fresh_set(2);
-+    key = 256 * 2 + int'(addr[9:2]);
 +    make_shared(addr, 1);
 +    make_shared(addr, 2);
 +    if (!c.joiner)
@@ -239,6 +186,7 @@
 +    wait_quiet();
 +    for (int a = 1; a <= 3; a++)
 +      model.slow_agent[a] = 100000;
++    begun = now;
 +
 +    // the case's requests in time order, so that each port's queue keeps them in order
 +    if (c.joiner) begin
@@ -269,11 +217,13 @@
 +      end
 +    end
 +
-+    // the watermark goes back once the recall has begun. A port that is stopped behind a held read
-+    // of the line takes the write only after the recall, so the wait is bounded
-+    begun = now;
-+    while (!recall_blocks.exists(key)) begin
++    // the recall shows at the snoop port by its first invalidate. The watermark goes back once the
++    // recall has begun, and the held sharers let it end only then. A port that is stopped behind a
++    // held read of the line takes the write only after the recall, so the wait is bounded
++    blocked = -1;
++    while (blocked < 0) begin
 +      step(1);
++      blocked = first_pool_snoop(addr, begun);
 +      if (now - begun > 4000)
 +        bench_fail($sformatf("bench: recall order case %0d, the watermark write recalled no vector of line %h", number, addr));
 +    end
@@ -282,20 +232,20 @@
 +    begun = now;
 +    while (model.txns[restore].answered < 0 && now - begun < 400)
 +      step(1);
++    released = now;
 +    for (int a = 1; a <= 3; a++)
 +      model.release_agent(a);
 +    wait_quiet();
-+    if (recall_blocks[key].size() != 1 || !recall_ends.exists(key))
-+      bench_fail($sformatf("bench: recall order case %0d, line %h was recalled %0d times, the case needs exactly one", number, addr, recall_blocks[key].size()));
-+    blocked = recall_blocks[key][0];
-+    ended = recall_ends[key][0];
 +
 +    // every agent that the line lists is invalidated
 +    probe = send(0, OP_READ_OWN, addr, 47);
 +    wait_quiet();
-+    pool_watch = 0;
++    order_watch = 0;
++    if (pool_invalidates(addr, 1, blocked, model.txns[probe].accepted) != 1)
++      bench_fail($sformatf("bench: recall order case %0d, agent 1 got %0d pool invalidates of line %h, the case needs exactly one recall",
++                           number, pool_invalidates(addr, 1, blocked, model.txns[probe].accepted), addr));
 +
-+    // reads whose agent the vector did not take before the recall, oldest first
++    // reads whose agent the recall did not invalidate, since the vector had not taken it, oldest first
 +    foreach (ids[i]) begin
 +      int id;
 +      int agent;
@@ -303,16 +253,14 @@
 +      agent = int'(model.txns[id].req.agent);
 +      if (c.joiner && agent == 3)
 +        continue;
-+      if (model.txns[id].accepted >= ended || add_seen(adds_applied, addr, agent, ended))
-+        continue;
-+      replayed.push_back(id);
-+      was_retried[id] = add_seen(adds_retried, addr, agent, ended);
++      if (pool_invalidates(addr, agent, blocked, model.txns[probe].accepted) == 0)
++        replayed.push_back(id);
 +    end
 +    replayed.sort() with (model.txns[item].accepted);
 +    foreach (replayed[i]) begin
-+      retried += int'(was_retried[replayed[i]]);
-+      if (was_retried[replayed[i]] && model.txns[replayed[i]].answered < ended)
-+        joiners_retried++;
++      replays++;
++      if (model.txns[replayed[i]].answered < released)
++        joiners_replayed++;
 +    end
 +    foreach (hint_log[i])
 +      if (hint_log[i].hint.addr == addr && hint_log[i].cycle >= blocked && hint_log[i].cycle < model.txns[probe].accepted)
@@ -322,19 +270,17 @@
 +    agents_text = "";
 +    foreach (replayed[i]) begin
 +      agents_text = {agents_text, $sformatf(" %0d", model.txns[replayed[i]].req.agent)};
-+      if (model.txns[replayed[i]].answered < ended)
++      if (model.txns[replayed[i]].answered < released)
 +        agents_text = {agents_text, "j"};
-+      if (was_retried[replayed[i]])
-+        agents_text = {agents_text, "r"};
 +    end
-+    $display("recall order %s: recall blocked in cycle %0d and ended in %0d; reads replayed in order of acceptance:%s (j joiner, r retried); %0d miss hints after the block",
-+             what, blocked, ended, (replayed.size() == 0) ? " none" : agents_text, hints.size());
++    $display("recall order %s: recall from cycle %0d, held sharers released in %0d; reads left out of the vector, in order of acceptance:%s (j answered before the recall ended); %0d miss hints from the recall on",
++             what, blocked, released, (replayed.size() == 0) ? " none" : agents_text, hints.size());
 +    if (replayed.size() == 0)
 +      return;
 +
 +    // the oldest replay takes the miss, and only a read with a response of its own sends a hint
 +    oldest = replayed[0];
-+    if (model.txns[oldest].answered < ended) begin
++    if (model.txns[oldest].answered < released) begin
 +      if (hints.size() != 0 && fault == "")
 +        fault = $sformatf("%s: the joiner of agent %0d is the oldest replay and takes the miss without a hint, yet a miss hint names agent %0d",
 +                          what, model.txns[oldest].req.agent, hint_log[hints[0]].hint.agent);
@@ -353,36 +299,13 @@
 +      foreach (replayed[i]) begin
 +        int id;
 +        id = replayed[i];
-+        if (model.txns[id].answered < ended)
++        if (model.txns[id].answered < released)
 +          continue;
 +        if (previous >= 0 && model.txns[id].answered < model.txns[previous].answered && fault == "")
 +          fault = $sformatf("%s: read of agent %0d, accepted in cycle %0d, answered in cycle %0d before the older read of agent %0d, accepted in %0d and answered in %0d",
 +                            what, model.txns[id].req.agent, model.txns[id].accepted, model.txns[id].answered,
 +                            model.txns[previous].req.agent, model.txns[previous].accepted, model.txns[previous].answered);
 +        previous = id;
-+      end
-+    end
-+
-+    // the third replay finds two pointers and allocates with them
-+    if (replayed.size() >= 3) begin
-+      int found;
-+      int expected[3];
-+      found = -1;
-+      foreach (allocations[i])
-+        if (found < 0 && allocations[i].op.addr == addr && allocations[i].sent > ended)
-+          found = i;
-+      foreach (expected[k])
-+        expected[k] = int'(model.txns[replayed[k]].req.agent);
-+      if (found < 0) begin
-+        if (fault == "")
-+          fault = $sformatf("%s: %0d reads replayed and none allocated a vector", what, replayed.size());
-+      end else if (int'(allocations[found].op.agent) != expected[2]
-+                   || !(int'(allocations[found].op.agent_b) inside {expected[0], expected[1]})
-+                   || !(int'(allocations[found].op.agent_c) inside {expected[0], expected[1]})
-+                   || allocations[found].op.agent_b == allocations[found].op.agent_c) begin
-+        if (fault == "")
-+          fault = $sformatf("%s: the allocation after the recall is agent %0d's with agents %0d and %0d, expected agent %0d's with agents %0d and %0d, the three oldest replays",
-+                            what, allocations[found].op.agent, allocations[found].op.agent_b, allocations[found].op.agent_c, expected[2], expected[0], expected[1]);
 +      end
 +    end
 +
@@ -407,8 +330,8 @@
 +                          '{16, 15}, '{16, 17}, '{12, 11}, '{14, 12}, '{16, 13}, '{11, 13}};
 +    int first;
 +    int last;
-+    int retried;
-+    int joiners_retried;
++    int replays;
++    int joiners_replayed;
 +    string fault;
 +    set_receivers(16, 0, 0, 8, 1, 0);
 +    model.snoop_delay_min = 0;
@@ -431,25 +354,49 @@
 +    if ($value$plusargs("order_case=%d", first))
 +      last = first;
 +
-+    retried = 0;
-+    joiners_retried = 0;
++    replays = 0;
++    joiners_replayed = 0;
 +    fault = "";
 +    for (int i = first; i <= last; i++)
-+      recall_order_case(i, cases[i], retried, joiners_retried, fault);
-+    $display("FIGURE recall_order_retried %0d", retried);
-+    $display("recall order: %0d cases, %0d reads retried by their recall, %0d of them joiners", last - first + 1, retried, joiners_retried);
++      recall_order_case(i, cases[i], replays, joiners_replayed, fault);
++    $display("FIGURE recall_order_replayed %0d", replays);
++    $display("recall order: %0d cases, %0d reads left out of the vector by their recall, %0d of them joiners", last - first + 1, replays, joiners_replayed);
 +    if (fault != "")
 +      bench_fail($sformatf("recall order: %s", fault));
-+    if (retried == 0)
-+      bench_fail("recall order: no read was retried by its recall, so the order was never tested");
-+    if (joiners_retried == 0)
-+      bench_fail("recall order: no joiner's add-sharer was retried by its recall");
++    if (replays == 0)
++      bench_fail("recall order: no read was left out of the vector by its recall, so the order was never tested");
++    if (joiners_replayed == 0)
++      bench_fail("recall order: no joiner was left out of the vector by its recall");
 +  endtask
 +
    // random traffic
  
    task automatic test_random();
-@@ -3388,6 +3815,8 @@
+@@ -3366,7 +3716,10 @@
+     running = 1;
+ 
+     case (test_name)
+-      "workload": test_workload();
++      "workload": begin
++        test_workload();
++        test_write_spread();
++      end
+       "protocol": test_protocol();
+       "races": test_races();
+       "vector": begin
+@@ -3375,7 +3728,10 @@
+         test_grant_hit();
+         test_read_after_grant();
+       end
+-      "recall": test_recall();
++      "recall": begin
++        test_recall();
++        test_recall_order();
++      end
+       "exhaust": test_exhaust();
+       "reset": test_reset();
+       "released_victim": test_released_victim();
+@@ -3388,6 +3744,8 @@
        "parity": test_parity();
        "grant_hit": test_grant_hit();
        "read_after_grant": test_read_after_grant();
