@@ -18,7 +18,7 @@
    logic [RECORDS-1:0] record_in_set;
    logic [RECORDS-1:0] record_blockers;
    logic [WAYS-1:0]     claimed;
-@@ -219,7 +223,13 @@
+@@ -219,7 +223,19 @@
          end
        end
        blockers[e] = live[e] & (same_line[e] | (hit & set_claimants[e] & entry_way[e] == hit_way));
@@ -26,14 +26,20 @@
 +
 +      // a replay passes waiting entries and younger replays, but never an older request of its line,
 +      // so that the requests released together by one recall replay in their order of acceptance
-+      accepted_before[e] = entry_older[op_entry][e];
-+      accepted_after[e] = entry_older[e][op_entry];
++      accepted_before[e] = 1'b0;
++      accepted_after[e] = 1'b0;
++      for (int o = 0; o < INFLIGHT; o++) begin
++        if (op_entry == ENTRY_W'(o)) begin
++          accepted_before[e] = entry_older[o][e];
++          accepted_after[e] = entry_older[e][o];
++        end
++      end
 +      if (op_replay && ((entry_waiting[e] && !(same_line[e] && accepted_before[e])) ||
 +                        (entry_replaying[e] && accepted_after[e]))) begin
          blockers[e] = 1'b0;
        end
      end
-@@ -456,9 +466,10 @@
+@@ -456,9 +472,10 @@
          load_silent = 1'b1;
        end else if (blocked && !(hit && hit_vector && hit_state == STATE_SHARED &&
                                  ((op_read_shared && only_adds) || (op_request && op_release && only_removes)))) begin
