@@ -15,7 +15,7 @@
    endfunction
  
    task automatic wait_answer(int id, int limit = 6000);
-@@ -3273,6 +3273,356 @@
+@@ -3273,6 +3273,449 @@
            bench_fail($sformatf("read after grant: no read of bank %0d was decided %0d cycles after its grant", bank, delay));
    endtask
  
@@ -324,6 +324,99 @@
 +    end
 +  endtask
 +
++  // every vector row takes a fourth sharer, which the read own of its line must invalidate. The
++  // allocations write whole rows, so only these adds reach the rows above the first few
++  task automatic test_vector_rows();
++    int id;
++    int missing;
++    string fault;
++    set_receivers(16, 1, 0, 8, 1, 0);
++    model.snoop_delay_min = 0;
++    model.snoop_delay_max = 4;
++    start_run();
++    id = config_write(0, CFG_WATERMARK, 0);
++    wait_answer(id);
++    model.recall_limit = 0;
++
++    for (int sharer = 0; sharer < 4; sharer++) begin
++      for (int i = 0; i < VECTORS; i++) begin
++        while (send_queue[i % 2].size() > 16)
++          step(1);
++        void'(send(i % 2, OP_READ_SHARED, line_address(i % 4, i / 4, 16'h0740), (3 * (i % 16) + sharer) % AGENTS));
++      end
++      wait_quiet();
++    end
++    if (model.free_vectors() != 0)
++      bench_fail($sformatf("bench: vector rows, %0d vectors left free", model.free_vectors()));
++
++    for (int i = 0; i < VECTORS; i++) begin
++      while (send_queue[i % 2].size() > 16)
++        step(1);
++      void'(send(i % 2, OP_READ_OWN, line_address(i % 4, i / 4, 16'h0740), (3 * (i % 16) + 4) % AGENTS));
++    end
++    wait_quiet();
++    model.recall_limit = -1;
++
++    missing = 0;
++    fault = "";
++    for (int i = 0; i < VECTORS; i++) begin
++      for (int sharer = 0; sharer < 4; sharer++) begin
++        int agent;
++        agent = (3 * (i % 16) + sharer) % AGENTS;
++        if (snoops_seen(line_address(i % 4, i / 4, 16'h0740), agent, SNP_INVALIDATE, 1) != 1) begin
++          missing++;
++          if (fault == "")
++            fault = $sformatf("line %h, sharer %0d of agent %0d: %0d pool invalidates, expected 1",
++                              line_address(i % 4, i / 4, 16'h0740), sharer, agent,
++                              snoops_seen(line_address(i % 4, i / 4, 16'h0740), agent, SNP_INVALIDATE, 1));
++        end
++      end
++    end
++    $display("vector rows: %0d vector-mode lines with four sharers, %0d sharers not invalidated once by the read own", VECTORS, missing);
++    if (fault != "")
++      bench_fail($sformatf("vector rows: %s", fault));
++  endtask
++
++  // every vector of bank 0 recalled at once, with slow acknowledgments, so that the pool reuses
++  // each recall slot while the bank still holds its record and the second record of every slot
++  // takes a recall
++  task automatic test_recall_records();
++    logic [ADDR_W-1:0] lines_v[$];
++    int prior;
++    int id;
++    longint begun;
++    set_receivers(16, 0, 0, 8, 1, 0);
++    model.snoop_delay_min = 0;
++    model.snoop_delay_max = 4;
++    start_run();
++    for (int i = 0; i < 48; i++) begin
++      lines_v.push_back(fresh_set(0));
++      make_vector(lines_v[i], (i * 3) % AGENTS, (i * 3 + 1) % AGENTS, (i * 3 + 2) % AGENTS);
++    end
++    wait_quiet();
++    for (int a = 0; a < AGENTS; a++)
++      model.slow_agent[a] = 24 + 7 * (a % 5);
++
++    prior = model.recalls;
++    id = config_write(1, CFG_WATERMARK, VECTORS);
++    wait_answer(id);
++    begun = now;
++    while (model.recalls - prior < 48) begin
++      step(1);
++      if (now - begun > 20000)
++        bench_fail($sformatf("recall records: %0d of 48 vectors of bank 0 recalled after 20,000 cycles", model.recalls - prior));
++    end
++    id = config_write(1, CFG_WATERMARK, int'(WATERMARK_RESET));
++    wait_answer(id);
++    for (int a = 0; a < AGENTS; a++)
++      model.release_agent(a);
++    wait_quiet();
++
++    foreach (lines_v[i])
++      probe_owner(lines_v[i], 47 - i % 4);
++    $display("recall records: %0d vectors of bank 0 recalled in %0d cycles", model.recalls - prior, now - begun);
++  endtask
++
 +  task automatic test_recall_order();
 +    order_case_t cases[$];
 +    int joined[12][2] = '{'{8, 15}, '{8, 17}, '{12, 13}, '{12, 14}, '{13, 14}, '{13, 15},
@@ -372,7 +465,7 @@
    // random traffic
  
    task automatic test_random();
-@@ -3366,7 +3716,10 @@
+@@ -3366,7 +3809,10 @@
      running = 1;
  
      case (test_name)
@@ -384,24 +477,36 @@
        "protocol": test_protocol();
        "races": test_races();
        "vector": begin
-@@ -3375,7 +3728,10 @@
+@@ -3375,19 +3821,30 @@
          test_grant_hit();
          test_read_after_grant();
        end
 -      "recall": test_recall();
+-      "exhaust": test_exhaust();
 +      "recall": begin
 +        test_recall();
 +        test_recall_order();
 +      end
-       "exhaust": test_exhaust();
++      "exhaust": begin
++        test_exhaust();
++        test_vector_rows();
++      end
        "reset": test_reset();
        "released_victim": test_released_victim();
-@@ -3388,6 +3744,8 @@
+       "queued_removal": test_queued_removal();
+       "corners": begin
+         test_corners();
+         test_relay_backlog();
++        test_recall_records();
+       end
+       "random": test_random();
        "parity": test_parity();
        "grant_hit": test_grant_hit();
        "read_after_grant": test_read_after_grant();
 +      "recall_order": test_recall_order();
 +      "write_spread": test_write_spread();
++      "vector_rows": test_vector_rows();
++      "recall_records": test_recall_records();
        default: bench_fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
