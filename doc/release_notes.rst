@@ -5,6 +5,89 @@ The releases of the slice are listed newest first. A figure in a release's
 section comes from the run that the section names first, unless it names
 another.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with a third functional ECO of the bank
+partition. Its figures come from the whole sign-off runs of the run record
+``whole_signoff``: the frozen configurations and the project's own checks at
+commit 60c15b0, built from an empty build folder by the steps of ``make -j2
+signoff``, and the ECO's two configurations at 52682e2, unless a row names
+another run. All five end in SIGNOFF PASS in their whole
+runs; no release run of this release has ended.
+
+Writing lookups spread over the banks are accepted two a cycle (review row
+DR47), and the reads of one line that a recall retried replay in their order
+of acceptance, so the oldest takes the miss and its hint (DR48). The frozen
+design is unchanged and still signs off.
+
+Against release 1.4 the release changes:
+
+- **RTL and bench, as patches.** ``eco/rtl_1.5.patch`` lets
+  ``bank_schedule`` ask only for the free cycles that the bank's own traffic
+  does not leave, and keeps the order of acceptance of the in-flight entries
+  for the replays (``bank_inflight``, ``bank_decision``).
+  ``eco/tb_1.5.patch`` adds the rounds ``write_spread`` and ``recall_order``,
+  which run inside ``+test=workload`` and ``+test=recall``. Specification
+  rule 9 and section Acceptance, pipeline and latency say what holds now.
+- **The bank's layout.** The bank is placed and routed again from the
+  patched netlist, as for release 1.4; its outline, pins and abstract are
+  release 1.2's (``make eco-abstract``, 0 differ).
+- **Constraints.** The reason for the 10,000 ps bound on the scan ports in
+  mode ``func`` is the one that holds (``scan_en`` is 0, so no flop captures
+  ``scan_in`` and nothing outside samples ``scan_out``), and the constraints
+  document lists the bound.
+- **Sign-off.** The unread-input waivers of the acknowledgment bus name only
+  the unread bits: ``ack_data[7:0]`` and ``ack_data[15:13]`` in the bank,
+  ``ack_data[7:0]`` in the pool.
+- **Documents.** The interface and the specification close ten gaps at the
+  ports and drop the release history.
+- **CI** gains two bad cases on release 1.4's RTL, ``write-spread-case`` and
+  ``recall-order-case``: 28 steps. ``eco-trial`` leaves ``make signoff`` and
+  stays a target run by hand.
+- **Review.** DR47 and DR48 closed.
+
+.. list-table:: The bank at releases 1.4 and 1.5
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+     - run
+   * - writing lookups spread over the banks, per 1,000 cycles
+     - 1,778 (one port: 889; two in a row to each bank: 1,600)
+     - 2,000 (one port: 1,000; two in a row: 2,000)
+     - ``write_spread``
+   * - reads replayed after a recall, oldest first
+     - no, the youngest takes the hint
+     - yes, in 16 of 16 cases
+     - ``recall_order``
+   * - setup at SS; hold at FF and SS
+     - +75.5 ps; +19.0, +50.7 ps
+     - +39.2 ps; +19.1, +53.7 ps
+     - whole sign-off
+   * - cells synthesized; placed; cell area
+     - 22,089; 27,417; 4,018.1 um2
+     - 22,494; 28,191; 4,102.1 um2
+     - whole sign-off
+   * - mutants caught by the ECO top's draw
+     - 26 of 30
+     - 26 of 30 (at 60c15b0, before two rounds: 25)
+     - whole sign-off
+   * - CI steps
+     - 26
+     - 28
+     - ``make ci``
+
+Runs: the whole runs of ``dir_bank``, ``dir_pool``, ``betelgeuse_dir`` and
+``dir_bank_eco`` at 60c15b0 and of ``dir_bank_eco`` and
+``betelgeuse_dir_eco`` at 52682e2 passed; the ECO top's first run at
+52682e2 was killed for lack of memory and, started again, passed (run
+record ``whole_signoff``). The own checks passed but for the view timing of
+the changed bank (5.4 ps optimistic, tolerance 5 ps). ``make release`` was
+stopped before any run ended. CI, a clean clone of 52682e2 with an empty
+``HOME``, passed 28 of 28 steps in 2,007 s.
+
 Release 1.4
 -----------
 

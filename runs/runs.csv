@@ -107,3 +107,9 @@ signoff_a96f668_pool,dir_pool,signoff,27.9,0.0,19.9,,0,5007.1,whole_signoff.rst
 signoff_a96f668_bank_eco,dir_bank_eco,signoff,75.5,0.0,19.0,,0,4018.1,eco_bank_2.rst
 signoff_a96f668_top_eco,betelgeuse_dir_eco,signoff,93.2,0.0,10.5,,0,7216.0,eco_bank_2.rst
 signoff_a96f668_top,betelgeuse_dir,signoff,93.2,0.0,10.5,,0,7216.0,whole_signoff.rst
+signoff_60c15b0_bank,dir_bank,signoff,74.6,0.0,19.3,,0,4016.8,whole_signoff.rst
+signoff_60c15b0_pool,dir_pool,signoff,27.9,0.0,19.9,,0,5007.1,whole_signoff.rst
+signoff_60c15b0_top,betelgeuse_dir,signoff,93.2,0.0,10.5,,0,7216.0,whole_signoff.rst
+signoff_60c15b0_bank_eco,dir_bank_eco,signoff,39.2,0.0,19.1,,0,4102.1,eco_bank_3.rst
+signoff_52682e2_bank_eco,dir_bank_eco,signoff,39.2,0.0,19.1,,0,4102.1,eco_bank_3.rst
+signoff_52682e2_top_eco,betelgeuse_dir_eco,signoff,93.2,0.0,10.5,,0,7216.0,eco_bank_3.rst

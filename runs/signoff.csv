@@ -19,7 +19,13 @@ betelgeuse_dir,wire_length_um,614708
 betelgeuse_dir_eco,bench_hit_latency,7
 betelgeuse_dir_eco,bench_lookups_per_kcycle,2000
 betelgeuse_dir_eco,bench_random_bank_lookups_per_kcycle,1748
+betelgeuse_dir_eco,bench_recall_order_replayed,109
 betelgeuse_dir_eco,bench_vector_hit_latency,13
+betelgeuse_dir_eco,bench_write_spread_a,2000
+betelgeuse_dir_eco,bench_write_spread_b,2000
+betelgeuse_dir_eco,bench_write_spread_c,2000
+betelgeuse_dir_eco,bench_write_spread_d,1000
+betelgeuse_dir_eco,bench_write_spread_e,2000
 betelgeuse_dir_eco,cell_area_um2,7216.04
 betelgeuse_dir_eco,core_area_um2,115220
 betelgeuse_dir_eco,die_area_um2,164104
@@ -28,7 +34,7 @@ betelgeuse_dir_eco,exceptions,7
 betelgeuse_dir_eco,hold_slack_ns,0.010489
 betelgeuse_dir_eco,max_delays_ns,10.5
 betelgeuse_dir_eco,period_ns,1.25
-betelgeuse_dir_eco,power_mw,153.576
+betelgeuse_dir_eco,power_mw,154.525
 betelgeuse_dir_eco,setup_slack_ns,0.093207
 betelgeuse_dir_eco,synth_cells,25399
 betelgeuse_dir_eco,timed_endpoints,54668
@@ -52,19 +58,25 @@ dir_bank,wire_length_um,248414
 dir_bank_eco,bench_hit_latency,7
 dir_bank_eco,bench_lookups_per_kcycle,2000
 dir_bank_eco,bench_random_bank_lookups_per_kcycle,1748
+dir_bank_eco,bench_recall_order_replayed,109
 dir_bank_eco,bench_vector_hit_latency,13
-dir_bank_eco,cell_area_um2,4018.07
+dir_bank_eco,bench_write_spread_a,2000
+dir_bank_eco,bench_write_spread_b,2000
+dir_bank_eco,bench_write_spread_c,2000
+dir_bank_eco,bench_write_spread_d,1000
+dir_bank_eco,bench_write_spread_e,2000
+dir_bank_eco,cell_area_um2,4102.11
 dir_bank_eco,core_area_um2,14330
 dir_bank_eco,die_area_um2,14852.2
 dir_bank_eco,excepted_endpoints,0
 dir_bank_eco,exceptions,1
-dir_bank_eco,hold_slack_ns,0.019012
+dir_bank_eco,hold_slack_ns,0.019054
 dir_bank_eco,period_ns,1.25
-dir_bank_eco,power_mw,30.619
-dir_bank_eco,setup_slack_ns,0.07554
-dir_bank_eco,synth_cells,22089
-dir_bank_eco,timed_endpoints,23893
-dir_bank_eco,wire_length_um,242900
+dir_bank_eco,power_mw,30.8675
+dir_bank_eco,setup_slack_ns,0.039186
+dir_bank_eco,synth_cells,22494
+dir_bank_eco,timed_endpoints,24253
+dir_bank_eco,wire_length_um,253933
 dir_pool,bench_hit_latency,7
 dir_pool,bench_lookups_per_kcycle,2000
 dir_pool,bench_random_bank_lookups_per_kcycle,1748

@@ -1,6 +1,87 @@
 Whole sign-off of every level
 =============================
 
+Release 1.5
+-----------
+
+Release 1.5 was signed off in two worktrees under the project's folder,
+each with ``build/`` a link to its own folder under /var/cache, so ``lock``
+judged the locked limits in every run. ``make -j2 signoff`` was started at
+commit 2e7559f in an empty build folder and stopped once it had built the
+frozen design's three levels, since CI had shown that the first test patch
+failed the design check of both ECO configurations; ``make eco-start`` then
+built release 1.3's routed bank there. In the same folder at commit 60c15b0,
+the ECO's bank was
+synthesized and laid out again, and the bench binaries were built, by
+parallel make calls of the signoff steps' own targets. ``make -j2 signoff``
+then ran every step, and those whose sources had not changed found their
+results current. It ran the whole runs with ``--record``::
+
+    signoff run signoff/dir_bank.toml -j 5 --record --out build/signoff/dir_bank
+    signoff run signoff/dir_pool.toml -j 5 --record --out build/signoff/dir_pool
+    signoff run signoff/dir_bank_eco.toml -j 5 --record --out build/signoff/dir_bank_eco
+    signoff run signoff/betelgeuse_dir.toml -j 7 --record --out build/signoff/betelgeuse_dir
+
+    SIGNOFF PASS dir_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dir_pool: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dir_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS betelgeuse_dir: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The whole run of ``betelgeuse_dir_eco`` at 60c15b0 was stopped, since CI on
+the same commit had shown its mutant draw at 25 of 30 (bar 26). Commit
+52682e2 adds two bench rounds to the ECO's test patch and changes nothing
+else. A copy of the build folder, checked out at 52682e2, ran the two ECO
+configurations again::
+
+    signoff run signoff/dir_bank_eco.toml -j 5 --record --out build/signoff/dir_bank_eco
+    signoff run signoff/betelgeuse_dir_eco.toml -j 7 --record --out build/signoff/betelgeuse_dir_eco
+
+    SIGNOFF PASS dir_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS betelgeuse_dir_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The ECO top's first run at 52682e2 was killed by the kernel's out-of-memory
+killer, while the partitions' release runs, CI and the own checks of the
+run at 60c15b0 shared the machine; that was a fault of the runs'
+scheduling, not of the design. It was started again, on the same folder and
+with the same command, after the release runs had been stopped, beside CI,
+the last minutes of the ECO bank's run and the own checks.
+
+The frozen design's databases equal release 1.2's: ``final.odb`` sha256
+``055ebeb8dc3dfede...`` (bank) and ``4fa264c58e9bc52d...`` (pool),
+``final.def`` ``cebbc03eabd6...``, ``6b94bdfc7091...`` and
+``198b16b6880a0ba7...`` (top), so their figures are those of release 1.4
+below. The ECO's start equals release 1.3's routed bank (``4867321c...``),
+and the ECO's bank is ``final.def`` sha256 ``203e2ddec2583e8b...``. The
+ECO's figures are in the run record ``eco_bank_3``.
+
+The own checks of the run at 60c15b0 passed on the frozen set and on the
+ECO's (``make eco-NAME``), each rejecting its bad case: flat timing worst
++55.9 ps of setup at SS with the frozen banks (inside the pool) and +46.4 ps
+inside each changed bank, +11.1 ps of hold at FF in both sets; every pin
+within its group's budget; the clock report; the SLVT share; scan shift of
+every chain; the reset check and the reset tree; the hand-off. One check
+failed on the ECO's set: the view timing check (``make eco-view-timing``)
+finds the changed bank's timing view optimistic against flat timing by more
+than its tolerance of 5 ps on the channel input group of three banks, on the
+path from ``req_valid`` to ``u_schedule.free_needed`` that this release
+adds::
+
+    FAIL SS setup u_bank0 channel input: view 362.7 ps against flat 357.3 ps, +5.4 ps optimistic
+    FAIL SS setup u_bank1 channel input: view 286.7 ps against flat 281.5 ps, +5.2 ps optimistic
+    FAIL SS setup u_bank3 channel input: view 340.4 ps against flat 335.3 ps, +5.1 ps optimistic
+
+Its bad case (``make eco-view-timing-case``) failed with it, so the run
+ended with ``58 passed, 3 failed``, the third being the stopped ECO top.
+
+Release runs of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No release run of release 1.5 has ended. ``make release-dir_bank
+release-dir_pool release-betelgeuse_dir`` was started at 60c15b0, whose
+frozen sources are those of 52682e2, beside the ECO's whole runs and CI, and
+was stopped when the machine ran short of memory; the ECO's release runs
+were not started.
+
 Release 1.4
 -----------
 

@@ -11,69 +11,82 @@ and its own ingress, crossbar, merge and relay logic.
 
 ![routed top level: banks 0 and 1 in the west arm, the pool and banks 2 and 3 in the south arm, the spine between, bank 1's wires over bank 0 on M7](doc/images/betelgeuse_dir_routed.png)
 
-## Status: release 1.4
+## Status: release 1.5
 
-Release 1.4 is release 1.2's design with two ECOs of the bank partition, each
-a patch to the RTL and its bench in `eco/`. Release 1.3's six gates let a
-vector-mode hit decided right after its line's grant answer within 14 cycles
-(review row DR33). Release 1.4 lets a read shared decided one to five cycles
-after the grant, and the joiner's replay, pass each other's add-sharers
-(DR41); the bank was placed and routed again from the patched netlist with
-the frozen scripts and pins, so its abstract, the pool and the top's own
-layout are release 1.2's ([ECO of the bank for DR41](runs/eco_bank_2.rst),
-[routed bank](doc/images/dir_bank_eco_routed.png)).
+Release 1.5 is release 1.2's design with three ECOs of the bank partition,
+each a patch to the RTL and its bench in `eco/`. Release 1.3's six gates let
+a vector-mode hit decided right after its line's grant answer within 14
+cycles (review row DR33). Release 1.4 lets a read shared decided one to five
+cycles after the grant, and the joiner's replay, pass each other's
+add-sharers (DR41). Release 1.5 accepts writing lookups spread over the banks
+two a cycle (DR47) and replays the reads that one recall retried in their
+order of acceptance (DR48). From release 1.4 on the bank is placed and routed
+again from the patched netlist with the frozen scripts and pins, so its
+abstract, the pool and the top's own layout are release 1.2's ([ECO of the
+bank for DR47 and DR48](runs/eco_bank_3.rst), [routed
+bank](doc/images/dir_bank_eco_routed.png)).
 
-One `make -j2 signoff` from an empty build folder at commit a96f668 built the
-frozen design and the ECO and ran the five sign-off configurations, and
-`make release` (`signoff run --release`) ran the partitions again on the same
-layouts ([whole sign-off](runs/whole_signoff.rst)):
+The layouts of this release were built from an empty build folder by the
+steps of `make -j2 signoff`, which ran the whole sign-off runs of the
+frozen configurations and of `dir_bank_eco` at commit 60c15b0. The ECO's
+two configurations ran again at commit 52682e2, whose bench adds two rounds
+for survivors of the ECO top's mutant draw and changes nothing else
+([whole sign-off](runs/whole_signoff.rst)):
 
 | configuration | whole run | release run |
 | --- | --- | --- |
-| `dir_bank`, `dir_pool` | SIGNOFF PASS | SIGNOFF PASS |
-| `dir_bank_eco` (release 1.4's bank) | SIGNOFF PASS | SIGNOFF PASS |
-| `betelgeuse_dir_eco` (release 1.4's top) | SIGNOFF PASS | not run |
-| `betelgeuse_dir` (frozen top) | SIGNOFF PASS (run again alone) | not run |
+| `dir_bank`, `dir_pool`, `betelgeuse_dir` (frozen) | SIGNOFF PASS at 60c15b0 | not run |
+| `dir_bank_eco` (release 1.5's bank) | SIGNOFF PASS at 52682e2 (and at 60c15b0) | not run |
+| `betelgeuse_dir_eco` (release 1.5's top) | SIGNOFF PASS (run again after a kill) at 52682e2 | not run |
 
-The frozen top's whole run was killed by the machine running out of memory,
-with the partitions' release runs beside it; started again alone on the
-same layouts and with the same command, it ended in SIGNOFF PASS. The own checks of the layout
-passed on the frozen set; on the ECO's set they were still running.The
-release runs of both tops were not run at this commit, so release 1.4 is not
-closed by `make release`; its layouts equal release 1.3's but for the bank.
-Every figure below comes from the whole run unless its row names another;
-the commits after a96f668 add records and documents only. Each release's
+The release runs (`make release`) were started beside the ECO's whole runs
+and stopped when the machine ran short of memory, which had killed the ECO
+top's first whole run; that run was started again and ended as above. No
+release run of release 1.5 has ended. The own checks of the layout passed on
+the frozen set and on the ECO's, but for one: the view timing check finds
+the changed bank's timing view 5.1 to 5.4 ps optimistic against flat timing
+on the channel input group of banks 0, 1 and 3 (tolerance 5 ps), on the new
+path from `req_valid` to `u_schedule.free_needed`, whose flat slack is 281.5
+ps at least. Its bad case fails with it, so `make signoff` ended with 58
+steps passed and 3 failed (these two and the stopped ECO top).
+Every figure below comes from these whole runs unless its row names another;
+the commits after 52682e2 add records and documents only. Each release's
 changes are in the [release notes](doc/release_notes.rst).
+
+The trial that shows why the bank is placed and routed again (`make
+eco-trial`, `flow/eco_trial.tcl`) is no longer part of `make signoff` or CI.
+It stays in the tree as a target run by hand, and ran at commit 2e7559f on
+release 1.3's routed bank (0 of 8 inner nets found by name).
 
 ## Targets and results
 
-Bank figures are release 1.4's (`dir_bank_eco`); the frozen bank's are in the
+Bank figures are release 1.5's (`dir_bank_eco`); the frozen bank's are in the
 [whole sign-off record](runs/whole_signoff.rst).
 
 | target | limit | measured | record |
 | --- | --- | --- | --- |
-| setup at SS, 5% OCV | 1.25 ns | bank +75.5, pool +27.9, top +93.2 ps; flat +55.9 ps | whole_signoff, flat_timing |
-| hold at FF (SS) | 0 ps | bank +19.0 (+50.7), pool +19.9 (+56.8), top +10.5 (+38.2) ps; flat +11.1 ps | whole_signoff |
-| flat timing, four bank contexts, both modes | met | met; inside each changed bank +60.7 ps | eco_bank_2 |
+| setup at SS, 5% OCV | 1.25 ns | bank +39.2, pool +27.9, top +93.2 ps; flat +46.4 ps | whole_signoff, eco_bank_3 |
+| hold at FF (SS) | 0 ps | bank +19.1 (+53.7), pool +19.9 (+56.8), top +10.5 (+38.2) ps; flat +11.1 ps | whole_signoff |
+| flat timing, four bank contexts, both modes | met | met; inside each changed bank +46.4 ps (`u_lookup.internal_valid` to `u_schedule.free_needed[0]`) | eco_bank_3 |
 | scan shift | 100 MHz | met at every level; every chain shifts in simulation | whole_signoff |
 | port budgets at the top | as stated | sdc check passes at every level | whole_signoff |
 | partition pin budgets, flat | each group's | every pin within; nearest: pool lane inputs 897.6 of 975 ps | whole_signoff |
 | hit latency | 8 cycles | 7 | bench `workload` |
-| vector-mode hit latency | 14 cycles | worst 13; read after grant worst 9 (release 1.3: 24) | eco_bank_2 |
-| lookups per 1,000 cycles | 2,000 | 2,000 (1,748 with random banks) | bench `workload` |
+| vector-mode hit latency | 14 cycles | worst 13; read after grant worst 9 | bench `vector` |
+| lookups per 1,000 cycles, spread over the banks | 2,000 | hits 2,000; writing lookups 2,000 (release 1.4: 1,778), one port 1,000; 1,748 with random banks | bench `workload`, eco_bank_3 |
 | tag compare in the SRAM read cycle | cycle 3 | +291.8 ps at SS (estimate) | whole_signoff |
 | SLVT share | at most 28% | 0% | whole_signoff |
-| static IR drop | 3% per rail | bank 0.13%, pool 0.16%, top 1.00% | whole_signoff |
+| static IR drop | 3% per rail | bank 0.15%, pool 0.16%, top 1.00% | whole_signoff |
 | top die area | at most 176,000 um2 | 164,104 um2 | whole_signoff |
-| cells (estimates 21,000, 20,000, 12,000) | estimate | synthesized 22,089, 27,776, 25,399 | [in-flight sizing](runs/inflight_sizing.rst) |
+| cells (estimates 21,000, 20,000, 12,000) | estimate | synthesized 22,494, 27,776, 25,399 | [in-flight sizing](runs/inflight_sizing.rst) |
 | channels between partitions | at most 12 um | 11.56, 11.88, 11.61 um | layout check |
 | clock at the partition boundary | 20 ps | register means -5.3 to +11.7 ps from the top's | whole_signoff |
-| coverage | 90% lines and branches | at least 99.59% and 98.56% at every level | whole_signoff |
-| mutants (all, control) | 26 of 30, 14 of 20 | bank 28, 15 (frozen bank 29, 14); pool 29, 15; top 26, 19 | whole_signoff |
+| coverage | 90% lines and branches | at least 99.28% and 98.26% at every level | whole_signoff |
+| mutants (all, control) | 26 of 30, 14 of 20 | bank 29, 14 (frozen bank 29, 14); pool 29, 15; top 26, 18 (frozen top 26, 19) | whole_signoff |
 
 | level | die (um) | standard cells | setup SS | hold FF | drop |
 | --- | --- | --- | --- | --- | --- |
-| `dir_bank` (release 1.4) | 117.29 x 126.63 | 27,417 | +75.5 ps | +19.0 ps | 0.13% |
+| `dir_bank` (release 1.5) | 117.29 x 126.63 | 28,191 | +39.2 ps | +19.1 ps | 0.15% |
 | `dir_pool` | 97.31 x 136.89 | 34,085 | +27.9 ps | +19.9 ps | 0.16% |
 | `betelgeuse_dir` | L in 359.64 x 456.30 | 44,804 own | +93.2 ps | +10.5 ps | 1.00% |
 
@@ -84,12 +97,16 @@ Bank figures are release 1.4's (`dir_bank_eco`); the frozen bank's are in the
   (DR44). Both are rule 2 waits ([design review](doc/design_review.rst)).
 - DR45 and DR46: the evict chain and the joiners' fill of the in-flight table
   ([design review](doc/design_review.rst)).
-- Survivors in the bank: two hand mutants of release 1.4's term and five
-  control mutants of the draw, argued but not proved unobservable; mutants 8
-  and 24 of the draw, not traced ([eco_bank_2](runs/eco_bank_2.rst),
-  [survivors](runs/mutant_survivors.rst)).
+- Mutant survivors, argued but not proved unobservable: in the changed bank
+  mutant 8 and six control mutants of the draw, four hand mutants of release
+  1.5's change and two of release 1.4's term; in both tops mutants 0, 1, 10
+  and 17 of the draw ([eco_bank_3](runs/eco_bank_3.rst),
+  [eco_bank_2](runs/eco_bank_2.rst), [survivors](runs/mutant_survivors.rst)).
 - The bench round that kills mutant 94 rests on a two-cycle window found with
-  internal probes ([eco_bank_2](runs/eco_bank_2.rst)).
+  internal probes ([eco_bank_2](runs/eco_bank_2.rst)). Which reads a recall
+  retries in the `recall_order` round rests on fixed offsets, and its two
+  cases with joiners alone do not tell release 1.4 from 1.5
+  ([eco_bank_3](runs/eco_bank_3.rst)).
 - The message model keeps release 1.3's rule 2 ([protocol
   models](doc/models.rst)).
 - The relay stop costs 3% of vector-mode hits under the backlog round
@@ -98,7 +115,10 @@ Bank figures are release 1.4's (`dir_bank_eco`); the frozen bank's are in the
   net](runs/top_reset_net.rst)); spine cells spread into two channels (DR37).
 - The sign-off DRC deck judges a sample of windows (332 of the top's 1,656).
 - Timing views were compared with flat timing in mode `func` only ([view
-  timing](runs/view_timing.rst)).
+  timing](runs/view_timing.rst)). The changed bank's view is up to 5.4 ps
+  optimistic on its channel inputs, over the check's tolerance of 5 ps
+  ([eco_bank_3](runs/eco_bank_3.rst)).
+- No release run (`make release`) of release 1.5 has ended.
 - SRAM timing and power rest on typical-only views: every SRAM figure is an
   estimate.
 - The scan ports stand on the west edge, not in the south channel ([top
@@ -128,7 +148,8 @@ then `make release`.
 | `make final-picture-LEVEL` | the routed layout as a PNG |
 | `make sim`, `make sim-four-state` | the bench in Verilator, in the four-state simulator |
 | `make relay-seeds`, `relay-draw`, `vector-window`, `wait-causes` | load rounds and the vector-mode checks |
-| `make eco-sources`, `eco-trial`, `eco-layout` | the patched copies, the trial on release 1.3's bank, the ECO's layouts in `build/eco/` |
+| `make eco-sources`, `eco-layout` | the patched copies and the ECO's layouts in `build/eco/` |
+| `make eco-trial` | the trial on release 1.3's routed bank, by hand only |
 | `make eco-NAME` | target NAME on the ECO's copies and layouts |
 | `make -j2 signoff` | every level to GDS, the five whole sign-off runs (writing `runs/signoff.csv`) and the own checks with their bad cases |
 | `make release` | `signoff run --release` of the five configurations |
@@ -141,14 +162,14 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-Its 26 steps run the bench in both simulators, the relay round with 16 seeds,
+Its 28 steps run the bench in both simulators, the relay round with 16 seeds,
 the top's reset check, the sign-off command's lock, design, bench, coverage
 and mutant checks of every configuration, the bank's flow through placement
 with its layout and equivalence checks, the early checks, the ECO's vector
-window check, and the bad cases on release 1.3's and the frozen RTL, which
-must fail. A table of every step's verdict and time closes the run. A clean clone of a96f668 with an empty `HOME`
-passed all 26 steps in 2,286 s, beside the first hour of the whole sign-off
-run (release 1.3's 24 steps took 903 s alone on an idle machine).
+window check, and the bad cases on the RTL of releases 1.3 and 1.4 and on
+the frozen RTL, which must fail. A table of every step's verdict and time
+closes the run. A clean clone of 52682e2 with an empty
+`HOME` passed all 28 steps in 2,007 s, beside the ECO's whole sign-off runs.
 
 ## Tools
 
