@@ -135,6 +135,20 @@ view-timing-case: $(foreach level,$(LEVELS),$(call layout,$(level))/final.odb) $
 	@echo "view timing: the shifted arcs are found"
 .PHONY: view-timing view-timing-case
 
+# a measurement by hand, outside make signoff and CI, on the bank's layout and views as built (it
+# builds nothing, and fails on a missing input): the setup constraint of one bank input with merged
+# slews, with the path's own slews only, and in the bank's timing view (scripts/view_slew_probe.tcl)
+PROBE_PORT ?= req_valid
+PROBE_SLEWS ?= 20 40 80 160
+view-slew-probe: FORCE
+	@$(call stage_env,dir_bank,$(call layout,dir_bank)) CORNER=SS SPEF=$(call layout,dir_bank)/final.spef \
+	  VIEW=$(call layout,dir_bank)/views/dir_bank_SS.lib PORT=$(PROBE_PORT) SLEWS="$(PROBE_SLEWS)" \
+	  REPORT=$(call layout,dir_bank)/view_slew_probe.rpt \
+	  $(PNR) -threads $(THREADS) -exit scripts/view_slew_probe.tcl > $(call layout,dir_bank)/view_slew_probe.log 2>&1 \
+	  || { grep -E "^FAIL|^Error" $(call layout,dir_bank)/view_slew_probe.log; exit 1; }
+	@cat $(call layout,dir_bank)/view_slew_probe.rpt
+.PHONY: view-slew-probe
+
 # synthesis
 synth: $(foreach level,$(LEVELS),synth-$(level))
 synth-%: $(BUILD)/%/synth/synth.v
