@@ -14,7 +14,8 @@ partition. Its figures come from the whole sign-off runs of the run record
 commit 60c15b0, built from an empty build folder by the steps of ``make -j2
 signoff``, and the ECO's two configurations at 52682e2, unless a row names
 another run. All five end in SIGNOFF PASS in their whole
-runs; no release run of this release has ended.
+runs and in their release runs (``make release`` at 5f75c48 on the layouts
+of 52682e2).
 
 Writing lookups spread over the banks are accepted two a cycle (review row
 DR47), and the reads of one line that a recall retried replay in their order
@@ -84,9 +85,12 @@ Runs: the whole runs of ``dir_bank``, ``dir_pool``, ``betelgeuse_dir`` and
 ``betelgeuse_dir_eco`` at 52682e2 passed; the ECO top's first run at
 52682e2 was killed for lack of memory and, started again, passed (run
 record ``whole_signoff``). The own checks passed but for the view timing of
-the changed bank (5.4 ps optimistic, tolerance 5 ps). ``make release`` was
-stopped before any run ended. CI, a clean clone of 52682e2 with an empty
-``HOME``, passed 28 of 28 steps in 2,007 s.
+the changed bank (5.4 ps optimistic, tolerance 5 ps), which stays a listed
+miss: the view is 6.0 ps under the bank's own timing on ``req_valid``, and
+``make ECO=1 view-slew-probe`` (commit 56b200c) shows that merged slews do
+not make it (run record ``eco_bank_3``). ``make release`` at 5f75c48 passed
+all five configurations in 51 minutes. CI, a clean clone of 52682e2 with an
+empty ``HOME``, passed 28 of 28 steps in 2,007 s.
 
 Release 1.4
 -----------

@@ -213,10 +213,39 @@ top's netlist, with flat timing. It fails on the channel input group of
 banks 0, 1 and 3, where the view claims 5.1 to 5.4 ps more setup slack at SS
 than flat timing (tolerance 5 ps). The path is the new one from the bank's
 ``req_valid`` input to ``u_schedule.free_needed[0]``, with at least 281.5 ps
-of flat slack, so no limit is at risk, but the check stands failed; the
-cause in the view was not traced in this release::
+of flat slack, so no limit is at risk, but the check stands failed::
 
     SS  setup u_bank0  channel  input      357.3     362.7    +5.4  u_bank0_channel.bank_req_valid$_DFF_P_/QN -> u_bank0/u_schedule.free_needed[0]$_SDFF_PP0_/D
+
+The difference lies in the view itself, not in the top's context. ``make
+ECO=1 view-slew-probe`` (``scripts/view_slew_probe.tcl``, a measurement run
+by hand, outside ``make signoff`` and CI) times the routed bank alone at SS
+from the constraints that the views are written from, and reads the
+committed view's setup table at the same slews. It was run at commit
+56b200c on the layouts of the run at 60c15b0; ``graph`` is the bank's own
+timing with every fan-in's slew merged at each pin, ``path`` the same with
+the other inputs of each cell on the worst path turned off, ``side off`` a
+view written by the same writer in that second state::
+
+    slew      graph     path     view  side off graph-path view-graph  view drop
+    20        443.7    438.9    437.7     433.0       +4.9       -6.0       +4.8
+    80        462.0    457.1    455.9     451.2       +4.9       -6.0       +4.8
+    160       477.8    472.9    471.8     467.0       +4.8       -6.0       +4.8
+    endpoint u_schedule.free_needed[0]$_SDFF_PP0_/D, 19 side inputs turned off
+
+The view is 6.0 ps under the bank's own timing at every input slew from 20
+to 160 ps. It is not the merged slews of the adder chain on the path: the
+view follows them (4.8 ps lower with the side inputs off, against 4.9 ps in
+the bank's timing). The same probe on ``rsp_credit``, a shallow input that
+meets a register after one gate, gives the view equal to the bank's timing
+(``-0.0`` at every slew). Scratch sessions outside the tree, not committed,
+found the offset 5.7 ps with every derate at 1.0, so the on-chip variation
+derates do not make it, and unchanged when the false paths of a session
+removed ``free_needed[0]`` to ``[2]`` as endpoints, where the bank's own
+timing fell to 436.8 ps: the view writer does not take a session's
+exceptions, so that trial could not tell which endpoint its figure comes
+from. Inside the view writer the cause was not found. The view is the one hand-off file whose figure here is optimistic;
+the check stays failed as a listed miss, with its tolerance unchanged.
 
 Mutant draws
 ------------
@@ -257,5 +286,9 @@ Both ECO configurations at 52682e2, whole runs with ``--record`` (run record
 
 The ECO top reads the frozen top's layout, so its setup (+93.2 ps at SS) and
 hold (+10.5 ps at FF) equal the frozen top's; its draw catches 26 of 30 and
-18 of 20. No release run of either configuration has ended (run record
-``whole_signoff``).
+18 of 20. Their release runs, ``make release`` at 5f75c48 on the same
+layouts, passed with the same figures, beside those of the frozen
+configurations (run record ``whole_signoff``)::
+
+    SIGNOFF PASS dir_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS betelgeuse_dir_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults

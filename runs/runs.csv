@@ -113,3 +113,9 @@ signoff_60c15b0_top,betelgeuse_dir,signoff,93.2,0.0,10.5,,0,7216.0,whole_signoff
 signoff_60c15b0_bank_eco,dir_bank_eco,signoff,39.2,0.0,19.1,,0,4102.1,eco_bank_3.rst
 signoff_52682e2_bank_eco,dir_bank_eco,signoff,39.2,0.0,19.1,,0,4102.1,eco_bank_3.rst
 signoff_52682e2_top_eco,betelgeuse_dir_eco,signoff,93.2,0.0,10.5,,0,7216.0,eco_bank_3.rst
+release_5f75c48_bank,dir_bank,release,74.6,0.0,19.3,,0,4016.8,whole_signoff.rst
+release_5f75c48_pool,dir_pool,release,27.9,0.0,19.9,,0,5007.1,whole_signoff.rst
+release_5f75c48_bank_eco,dir_bank_eco,release,39.2,0.0,19.1,,0,4102.1,eco_bank_3.rst
+release_5f75c48_top,betelgeuse_dir,release,93.2,0.0,10.5,,0,7216.0,whole_signoff.rst
+release_5f75c48_top_eco,betelgeuse_dir_eco,release,93.2,0.0,10.5,,0,7216.0,eco_bank_3.rst
+view_slew_probe_56b200c,dir_bank_eco,probe,,,,,,,eco_bank_3.rst

@@ -175,3 +175,8 @@ Not checked
   an ideal clock at ``clk``.
 - Every view that holds an SRAM rests on its typical-only model, on both
   sides alike.
+- The views are judged against the flat timing of this layout only. On the
+  changed bank of release 1.5 the check fails (run record ``eco_bank_3``):
+  there the view of a deep input path, ``req_valid`` through an adder chain,
+  is 6.0 ps under the bank's own timing, a difference that no path of the
+  frozen design showed.

@@ -72,15 +72,48 @@ adds::
 
 Its bad case (``make eco-view-timing-case``) failed with it, so the run
 ended with ``58 passed, 3 failed``, the third being the stopped ECO top.
+The miss stays, as a listed one: the view is 6.0 ps under the bank's own
+timing on that input, and the run record ``eco_bank_3`` gives what was
+measured of its cause.
 
 Release runs of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No release run of release 1.5 has ended. ``make release-dir_bank
-release-dir_pool release-betelgeuse_dir`` was started at 60c15b0, whose
-frozen sources are those of 52682e2, beside the ECO's whole runs and CI, and
-was stopped when the machine ran short of memory; the ECO's release runs
-were not started.
+A first ``make release-dir_bank release-dir_pool release-betelgeuse_dir`` at
+60c15b0, started beside the ECO's whole runs and CI, was stopped when the
+machine ran short of memory. ``make release`` then ran alone, from a
+worktree at commit 5f75c48 under the project's folder on the build folder
+of the runs at 52682e2, with the ``runs/signoff.csv`` of 5f75c48 (the
+commits after 52682e2 change documents and records only). It ran the three
+partitions side by side and then both tops side by side, in 51 minutes::
+
+    signoff run signoff/dir_bank.toml -j 5 --release --out build/release/dir_bank
+    signoff run signoff/dir_pool.toml -j 5 --release --out build/release/dir_pool
+    signoff run signoff/dir_bank_eco.toml -j 5 --release --out build/release/dir_bank_eco
+    signoff run signoff/betelgeuse_dir.toml -j 7 --release --out build/release/betelgeuse_dir
+    signoff run signoff/betelgeuse_dir_eco.toml -j 7 --release --out build/release/betelgeuse_dir_eco
+
+    SIGNOFF PASS dir_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_pool: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS betelgeuse_dir: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS betelgeuse_dir_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``lock`` passed in every run; ``record`` passed with 18 (``dir_bank``,
+``dir_pool``), 24 (``dir_bank_eco``), 19 (``betelgeuse_dir``) and 25
+(``betelgeuse_dir_eco``) items, and ``levels`` with 2 of 2 at both tops.
+Their figures equal the whole runs': setup at SS +74.6, +27.9, +39.2,
++93.2 and +93.2 ps, hold at FF +19.3, +19.9, +19.1, +10.5 and +10.5 ps in
+that order; mutants 29 of 30 and 14 of 20 (both banks), 29 and 15 (pool),
+26 and 19 (frozen top), 26 and 18 (ECO top)::
+
+    PASS  mutants      2 of 2 items passed, 1121 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS dir_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 1800 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS betelgeuse_dir_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Release 1.4
 -----------

@@ -30,27 +30,28 @@ The layouts of this release were built from an empty build folder by the
 steps of `make -j2 signoff`, which ran the whole sign-off runs of the
 frozen configurations and of `dir_bank_eco` at commit 60c15b0. The ECO's
 two configurations ran again at commit 52682e2, whose bench adds two rounds
-for survivors of the ECO top's mutant draw and changes nothing else
-([whole sign-off](runs/whole_signoff.rst)):
+for survivors of the ECO top's mutant draw and changes nothing else.
+`make release` ran the five release runs at commit 5f75c48 on the same
+layouts ([whole sign-off](runs/whole_signoff.rst)):
 
 | configuration | whole run | release run |
 | --- | --- | --- |
-| `dir_bank`, `dir_pool`, `betelgeuse_dir` (frozen) | SIGNOFF PASS at 60c15b0 | not run |
-| `dir_bank_eco` (release 1.5's bank) | SIGNOFF PASS at 52682e2 (and at 60c15b0) | not run |
-| `betelgeuse_dir_eco` (release 1.5's top) | SIGNOFF PASS (run again after a kill) at 52682e2 | not run |
+| `dir_bank`, `dir_pool`, `betelgeuse_dir` (frozen) | SIGNOFF PASS at 60c15b0 | SIGNOFF PASS at 5f75c48 |
+| `dir_bank_eco` (release 1.5's bank) | SIGNOFF PASS at 52682e2 (and at 60c15b0) | SIGNOFF PASS at 5f75c48 |
+| `betelgeuse_dir_eco` (release 1.5's top) | SIGNOFF PASS (run again after a kill) at 52682e2 | SIGNOFF PASS at 5f75c48 |
 
-The release runs (`make release`) were started beside the ECO's whole runs
-and stopped when the machine ran short of memory, which had killed the ECO
-top's first whole run; that run was started again and ended as above. No
-release run of release 1.5 has ended. The own checks of the layout passed on
-the frozen set and on the ECO's, but for one: the view timing check finds
-the changed bank's timing view 5.1 to 5.4 ps optimistic against flat timing
-on the channel input group of banks 0, 1 and 3 (tolerance 5 ps), on the new
-path from `req_valid` to `u_schedule.free_needed`, whose flat slack is 281.5
-ps at least. Its bad case fails with it, so `make signoff` ended with 58
-steps passed and 3 failed (these two and the stopped ECO top).
+The ECO top's first whole run was killed by the kernel's out-of-memory
+killer while release runs shared the machine, and was started again; the
+release runs then ran alone and passed. The own checks of the layout passed
+on the frozen set and on the ECO's, but for one listed miss: the view timing
+check finds the changed bank's timing view 5.1 to 5.4 ps optimistic against
+flat timing on the channel input group of banks 0, 1 and 3 (tolerance 5 ps),
+on the new path from `req_valid` to `u_schedule.free_needed`, whose flat
+slack is 281.5 ps at least. Its bad case fails with it, so `make signoff`
+ended with 58 steps passed and 3 failed (these two and the stopped ECO top).
 Every figure below comes from these whole runs unless its row names another;
-the commits after 52682e2 add records and documents only. Each release's
+the release runs gave the same figures, and the commits after 52682e2 add
+records, documents and the measurement `make view-slew-probe` only. Each release's
 changes are in the [release notes](doc/release_notes.rst).
 
 The trial that shows why the bank is placed and routed again (`make
@@ -116,9 +117,12 @@ Bank figures are release 1.5's (`dir_bank_eco`); the frozen bank's are in the
 - The sign-off DRC deck judges a sample of windows (332 of the top's 1,656).
 - Timing views were compared with flat timing in mode `func` only ([view
   timing](runs/view_timing.rst)). The changed bank's view is up to 5.4 ps
-  optimistic on its channel inputs, over the check's tolerance of 5 ps
+  optimistic on its channel inputs, over the check's tolerance of 5 ps, a
+  listed miss. `make ECO=1 view-slew-probe` (run at 56b200c) finds the view
+  6.0 ps under the bank's own timing on `req_valid` at every input slew,
+  and not from the adder chain's merged slews, which the view follows; the
+  cause inside the timing-view writer was not found
   ([eco_bank_3](runs/eco_bank_3.rst)).
-- No release run (`make release`) of release 1.5 has ended.
 - SRAM timing and power rest on typical-only views: every SRAM figure is an
   estimate.
 - The scan ports stand on the west edge, not in the south channel ([top
@@ -154,6 +158,7 @@ then `make release`.
 | `make -j2 signoff` | every level to GDS, the five whole sign-off runs (writing `runs/signoff.csv`) and the own checks with their bad cases |
 | `make release` | `signoff run --release` of the five configurations |
 | `make flat-timing`, `port-budgets`, `clock-report`, `scan-shift`, `view-timing`, `handoff` | own checks of the layout, each with a bad case `NAME-case` |
+| `make view-slew-probe` | a measurement by hand: one bank input's setup constraint in the bank's own timing and in its view |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 
 ## Testing
