@@ -89,8 +89,9 @@ the changed bank (5.4 ps optimistic, tolerance 5 ps), which stays a listed
 miss: the view is 6.0 ps under the bank's own timing on ``req_valid``, and
 ``make ECO=1 view-slew-probe`` (commit 56b200c) shows that merged slews do
 not make it (run record ``eco_bank_3``). ``make release`` at 5f75c48 passed
-all five configurations in 51 minutes. CI, a clean clone of 52682e2 with an
-empty ``HOME``, passed 28 of 28 steps in 2,007 s.
+all five configurations in 51 minutes. CI, a clean clone with an empty
+``HOME``, passed 28 of 28 steps at 52682e2 (2,007 s) and at e0fc84e
+(1,617 s).
 
 Release 1.4
 -----------

@@ -173,8 +173,9 @@ and mutant checks of every configuration, the bank's flow through placement
 with its layout and equivalence checks, the early checks, the ECO's vector
 window check, and the bad cases on the RTL of releases 1.3 and 1.4 and on
 the frozen RTL, which must fail. A table of every step's verdict and time
-closes the run. A clean clone of 52682e2 with an empty
-`HOME` passed all 28 steps in 2,007 s, beside the ECO's whole sign-off runs.
+closes the run. A clean clone of e0fc84e with an empty `HOME` passed all 28
+steps in 1,617 s, alone on the machine; the commit after it changes this
+paragraph and the release notes only.
 
 ## Tools
 
