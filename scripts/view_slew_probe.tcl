@@ -140,16 +140,47 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 write_timing_model -library_name probe $side_view
 
+# the side arcs on again, and every arc of the worst path that runs from one output pin of a cell
+# to another (a full adder's carry to its sum) turned off
+foreach name $disabled {
+  unset_disable_timing [get_pins $name]
+}
+set_input_delay 0 -clock clk [get_ports $port]
+set_clock_uncertainty -setup 0 [get_clocks clk]
+set inner_arcs {}
+foreach from [lrange $path_pins 0 end-1] to [lrange $path_pins 1 end] {
+  set from_pin [get_pins -quiet $from]
+  set to_pin [get_pins -quiet $to]
+  if {$from_pin eq "" || $to_pin eq "" || [get_property $from_pin direction] ne "output"
+      || [get_property $to_pin direction] ne "output"} {
+    continue
+  }
+  set instance [get_cells -of_objects $from_pin]
+  if {[get_full_name $instance] ne [get_full_name [get_cells -of_objects $to_pin]]} {
+    continue
+  }
+  set_disable_timing -from [get_property $from_pin lib_pin_name] -to [get_property $to_pin lib_pin_name] $instance
+  lappend inner_arcs "$from -> $to"
+}
+set inner {}
+foreach s $slews {
+  set_input_transition $s [get_ports $port]
+  lassign [constraint] value pins end
+  lappend inner $value
+}
+
 set lines [list "Setup constraint in ps of $port at $::env(CORNER), from the clk port (clock slew 0), rising data;" \
-  "graph: merged slews; path: the path's own slews; view: the committed view; side off: a view written with the side arcs off" \
-  [format "%-6s %8s %8s %8s %9s %10s %10s %10s" slew graph path view "side off" graph-path view-graph "view drop"]]
-foreach s $slews g $graph p $path {
+  "graph: merged slews; path: the path's own slews; view: the committed view; side off: a view written with the side arcs off;" \
+  "no out-out: graph with the path's arcs from one output pin to another turned off" \
+  [format "%-6s %8s %8s %8s %9s %10s %10s %10s %10s %10s" slew graph path view "side off" "no out-out" graph-path view-graph "view drop" view-no]]
+foreach s $slews g $graph p $path i $inner {
   set view [view_value $::env(VIEW) $s]
   set side [view_value $side_view $s]
-  lappend lines [format "%-6s %8.1f %8.1f %8.1f %9.1f %+10.1f %+10.1f %+10.1f" $s $g $p $view $side \
-    [expr {$g - $p}] [expr {$view - $g}] [expr {$view - $side}]]
+  lappend lines [format "%-6s %8.1f %8.1f %8.1f %9.1f %10.1f %+10.1f %+10.1f %+10.1f %+10.1f" $s $g $p $view $side $i \
+    [expr {$g - $p}] [expr {$view - $g}] [expr {$view - $side}] [expr {$view - $i}]]
 }
 lappend lines "endpoint $endpoint, [llength $disabled] side inputs turned off"
+lappend lines "output-to-output arcs on the path: [expr {[llength $inner_arcs] ? [join $inner_arcs {, }] : {none}}]"
 set file [open $::env(REPORT) w]
 puts $file [join $lines \n]
 close $file
