@@ -222,30 +222,39 @@ ECO=1 view-slew-probe`` (``scripts/view_slew_probe.tcl``, a measurement run
 by hand, outside ``make signoff`` and CI) times the routed bank alone at SS
 from the constraints that the views are written from, and reads the
 committed view's setup table at the same slews. It was run at commit
-56b200c on the layouts of the run at 60c15b0; ``graph`` is the bank's own
-timing with every fan-in's slew merged at each pin, ``path`` the same with
-the other inputs of each cell on the worst path turned off, ``side off`` a
-view written by the same writer in that second state::
+34b3849 on the layouts of the run at 60c15b0. ``graph`` is the bank's own
+timing with every fan-in's slew merged at each pin; ``path`` the same with
+the other inputs of each cell on the worst path turned off; ``side off`` a
+view written by the same writer in that second state; ``no out-out`` the
+bank's own timing with the path's arcs from one output pin of a cell to
+another turned off::
 
-    slew      graph     path     view  side off graph-path view-graph  view drop
-    20        443.7    438.9    437.7     433.0       +4.9       -6.0       +4.8
-    80        462.0    457.1    455.9     451.2       +4.9       -6.0       +4.8
-    160       477.8    472.9    471.8     467.0       +4.8       -6.0       +4.8
+    slew      graph     path     view  side off no out-out graph-path view-graph  view drop    view-no
+    20        443.7    438.9    437.7     433.0      438.3       +4.9       -6.0       +4.8       -0.5
+    80        462.0    457.1    455.9     451.2      456.5       +4.9       -6.0       +4.8       -0.5
+    160       477.8    472.9    471.8     467.0      472.3       +4.8       -6.0       +4.8       -0.5
     endpoint u_schedule.free_needed[0]$_SDFF_PP0_/D, 19 side inputs turned off
+    output-to-output arcs on the path: _38117_/CON -> _38117_/SN
 
 The view is 6.0 ps under the bank's own timing at every input slew from 20
-to 160 ps. It is not the merged slews of the adder chain on the path: the
-view follows them (4.8 ps lower with the side inputs off, against 4.9 ps in
-the bank's timing). The same probe on ``rsp_credit``, a shallow input that
-meets a register after one gate, gives the view equal to the bank's timing
-(``-0.0`` at every slew). Scratch sessions outside the tree, not committed,
-found the offset 5.7 ps with every derate at 1.0, so the on-chip variation
-derates do not make it, and unchanged when the false paths of a session
-removed ``free_needed[0]`` to ``[2]`` as endpoints, where the bank's own
-timing fell to 436.8 ps: the view writer does not take a session's
-exceptions, so that trial could not tell which endpoint its figure comes
-from. Inside the view writer the cause was not found. The view is the one hand-off file whose figure here is optimistic;
-the check stays failed as a listed miss, with its tolerance unchanged.
+to 160 ps. The worst path runs through a full adder (``FAx1``) from its
+carry input to its carry output and on from the carry output to its sum
+output, an arc of the cell's Liberty from one output pin to another. With
+that arc turned off the bank's own timing comes within 0.5 ps of the view,
+so the view writer leaves such arcs out, and takes the direct arc from the
+carry input to the sum, which is 5.5 ps faster here. The merged slews of the
+adder chain are not the cause: the view follows them (4.8 ps lower with the
+side inputs off, against 4.9 ps in the bank's own timing). The same probe on
+``rsp_credit``, a shallow input without such an arc, gives the view equal to
+the bank's timing (``-0.0`` at every slew). Flat timing and sign-off take the
+arc, so the view is the optimistic side.
+
+The miss is a fault of the timing-view writer (see ``tools/``), not of the
+bank: flat timing, which judges the real wiring, has 281.5 ps on the path.
+The check stays failed as a listed miss, with its tolerance unchanged. A
+view of any partition is optimistic in the same way on a boundary path
+through such an arc; the check judges each port group by its worst path,
+and no other group of the frozen or changed views was found over 5 ps.
 
 Mutant draws
 ------------
