@@ -86,9 +86,10 @@ Runs: the whole runs of ``dir_bank``, ``dir_pool``, ``betelgeuse_dir`` and
 52682e2 was killed for lack of memory and, started again, passed (run
 record ``whole_signoff``). The own checks passed but for the view timing of
 the changed bank (5.4 ps optimistic, tolerance 5 ps), which stays a listed
-miss: the view is 6.0 ps under the bank's own timing on ``req_valid``, and
-``make ECO=1 view-slew-probe`` (commit 56b200c) shows that merged slews do
-not make it (run record ``eco_bank_3``). ``make release`` at 5f75c48 passed
+miss: the timing-view writer leaves out a full adder's arc from its carry
+output to its sum, which the path from ``req_valid`` takes, and the view is
+6.0 ps under the bank's own timing there (``make ECO=1 view-slew-probe`` at
+34b3849, run record ``eco_bank_3``). ``make release`` at 5f75c48 passed
 all five configurations in 51 minutes. CI, a clean clone with an empty
 ``HOME``, passed 28 of 28 steps at 52682e2 (2,007 s) and at e0fc84e
 (1,617 s).

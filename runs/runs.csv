@@ -118,4 +118,4 @@ release_5f75c48_pool,dir_pool,release,27.9,0.0,19.9,,0,5007.1,whole_signoff.rst
 release_5f75c48_bank_eco,dir_bank_eco,release,39.2,0.0,19.1,,0,4102.1,eco_bank_3.rst
 release_5f75c48_top,betelgeuse_dir,release,93.2,0.0,10.5,,0,7216.0,whole_signoff.rst
 release_5f75c48_top_eco,betelgeuse_dir_eco,release,93.2,0.0,10.5,,0,7216.0,eco_bank_3.rst
-view_slew_probe_56b200c,dir_bank_eco,probe,,,,,,,eco_bank_3.rst
+view_slew_probe_34b3849,dir_bank_eco,probe,,,,,,,eco_bank_3.rst

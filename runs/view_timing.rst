@@ -177,6 +177,8 @@ Not checked
   sides alike.
 - The views are judged against the flat timing of this layout only. On the
   changed bank of release 1.5 the check fails (run record ``eco_bank_3``):
-  there the view of a deep input path, ``req_valid`` through an adder chain,
-  is 6.0 ps under the bank's own timing, a difference that no path of the
-  frozen design showed.
+  there the view of the input path from ``req_valid`` is 6.0 ps under the
+  bank's own timing, because the view writer leaves out a full adder's arc
+  from its carry output to its sum, which that path takes. No group of the
+  frozen design's views showed it; a group whose worst path does not take
+  such an arc would not show it either.

@@ -72,9 +72,10 @@ adds::
 
 Its bad case (``make eco-view-timing-case``) failed with it, so the run
 ended with ``58 passed, 3 failed``, the third being the stopped ECO top.
-The miss stays, as a listed one: the view is 6.0 ps under the bank's own
-timing on that input, and the run record ``eco_bank_3`` gives what was
-measured of its cause.
+The miss stays, as a listed one: the timing-view writer leaves out the
+full adder's arc from its carry output to its sum, which that path takes, so
+the view is 6.0 ps under the bank's own timing there (run record
+``eco_bank_3``).
 
 Release runs of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

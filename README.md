@@ -47,7 +47,9 @@ on the frozen set and on the ECO's, but for one listed miss: the view timing
 check finds the changed bank's timing view 5.1 to 5.4 ps optimistic against
 flat timing on the channel input group of banks 0, 1 and 3 (tolerance 5 ps),
 on the new path from `req_valid` to `u_schedule.free_needed`, whose flat
-slack is 281.5 ps at least. Its bad case fails with it, so `make signoff`
+slack is 281.5 ps at least; the timing-view writer leaves out the full
+adder's arc from its carry output to its sum, which that path takes. Its
+bad case fails with it, so `make signoff`
 ended with 58 steps passed and 3 failed (these two and the stopped ECO top).
 Every figure below comes from these whole runs unless its row names another;
 the release runs gave the same figures, and the commits after 52682e2 add
@@ -118,11 +120,12 @@ Bank figures are release 1.5's (`dir_bank_eco`); the frozen bank's are in the
 - Timing views were compared with flat timing in mode `func` only ([view
   timing](runs/view_timing.rst)). The changed bank's view is up to 5.4 ps
   optimistic on its channel inputs, over the check's tolerance of 5 ps, a
-  listed miss. `make ECO=1 view-slew-probe` (run at 56b200c) finds the view
-  6.0 ps under the bank's own timing on `req_valid` at every input slew,
-  and not from the adder chain's merged slews, which the view follows; the
-  cause inside the timing-view writer was not found
-  ([eco_bank_3](runs/eco_bank_3.rst)).
+  listed miss. Its cause is the timing-view writer, which leaves out a
+  cell's arc from one output pin to another: the path runs through a full
+  adder from its carry output to its sum, and with that arc turned off the
+  bank's own timing lies 0.5 ps from the view, against 6.0 ps with it on
+  (`make ECO=1 view-slew-probe`, run at 34b3849;
+  [eco_bank_3](runs/eco_bank_3.rst), [tools](tools/README.rst)).
 - SRAM timing and power rest on typical-only views: every SRAM figure is an
   estimate.
 - The scan ports stand on the west edge, not in the south channel ([top
