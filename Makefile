@@ -149,6 +149,24 @@ view-slew-probe: FORCE
 	@cat $(call layout,dir_bank)/view_slew_probe.rpt
 .PHONY: view-slew-probe
 
+# the same probe at a slew of 80 ps on every input pin of the bank's SS view but clk and scan_en, one
+# line a pin: the probe's row, or its FAIL line where it gives none
+view-slew-probe-inputs: FORCE
+	@report=$(call layout,dir_bank)/view_slew_inputs.rpt; \
+	pins=$$(python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print(" ".join(p for p in re.findall(r"pin\(\"([^\"]*)\"\)\s*\{\s*direction : input;", text) if p not in ("clk", "scan_en")))' \
+	  $(call layout,dir_bank)/views/dir_bank_SS.lib); \
+	test -n "$$pins" || { echo "FAIL: no input pin in the bank's SS view"; exit 1; }; \
+	echo "pin graph path view side-off no-out-out graph-path view-graph view-drop view-no (slew 80 ps)" > $$report; \
+	for pin in $$pins; do \
+	  $(MAKE) --no-print-directory view-slew-probe PROBE_PORT="$$pin" PROBE_SLEWS=80 > /dev/null 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$$pin $$(awk '$$1 == "80" {$$1 = ""; print}' $(call layout,dir_bank)/view_slew_probe.rpt)"; \
+	  else echo "$$pin $$(grep -m1 -h "^FAIL" $(call layout,dir_bank)/view_slew_probe.log)"; fi; \
+	done >> $$report; \
+	awk 'NR > 1 && $$2 != "FAIL:" {n++; if ($$8 + 0 < -1.0) print "view more than 1 ps under the bank'"'"'s own timing:", $$0} \
+	  NR > 1 && $$2 == "FAIL:" {f++} END {print n + 0, "pins measured,", f + 0, "without a result"}' $$report
+.PHONY: view-slew-probe-inputs
+
 # synthesis
 synth: $(foreach level,$(LEVELS),synth-$(level))
 synth-%: $(BUILD)/%/synth/synth.v
