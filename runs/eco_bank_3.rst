@@ -251,10 +251,20 @@ arc, so the view is the optimistic side.
 
 The miss is a fault of the timing-view writer (see ``tools/``), not of the
 bank: flat timing, which judges the real wiring, has 281.5 ps on the path.
-The check stays failed as a listed miss, with its tolerance unchanged. A
-view of any partition is optimistic in the same way on a boundary path
-through such an arc; the check judges each port group by its worst path,
-and no other group of the frozen or changed views was found over 5 ps.
+The check stays failed as a listed miss, with its tolerance unchanged.
+
+Since the check judges each port group by its worst path only, ``make ECO=1
+view-slew-probe-inputs`` ran the probe at 80 ps on every input pin of the
+changed bank's SS view but ``clk`` and ``scan_en`` (at 64de907, on the same
+layouts, 11 minutes). Of 152 pins, 137 gave a result: the view lies 0.0 to
+0.2 ps under the bank's own timing on 136 of them and 6.0 ps under it on
+``req_valid``. 15 gave none: 14 have no timed path (the eleven unread bits
+of ``ack_data``, ``pr_data[0]`` and ``req_data[23:22]``), and on ``rst_n``
+the worst path moves to another endpoint once the side inputs are off, which
+the probe refuses. Outputs and the hold arcs were not probed::
+
+    view more than 1 ps under the bank's own timing: req_valid  462.0 457.1 455.9 451.2 456.5 +4.9 -6.0 +4.8 -0.5
+    137 pins measured, 15 without a result
 
 Mutant draws
 ------------

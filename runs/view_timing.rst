@@ -181,4 +181,6 @@ Not checked
   bank's own timing, because the view writer leaves out a full adder's arc
   from its carry output to its sum, which that path takes. No group of the
   frozen design's views showed it; a group whose worst path does not take
-  such an arc would not show it either.
+  such an arc would not show it either. On the changed bank's inputs the
+  probe over every pin found no other (run record ``eco_bank_3``); the
+  frozen views' pins and all outputs were not probed.

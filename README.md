@@ -125,7 +125,10 @@ Bank figures are release 1.5's (`dir_bank_eco`); the frozen bank's are in the
   adder from its carry output to its sum, and with that arc turned off the
   bank's own timing lies 0.5 ps from the view, against 6.0 ps with it on
   (`make ECO=1 view-slew-probe`, run at 34b3849;
-  [eco_bank_3](runs/eco_bank_3.rst), [tools](tools/README.rst)).
+  [eco_bank_3](runs/eco_bank_3.rst), [tools](tools/README.rst)). Over
+  every input of the changed bank's view (run at 64de907) no other pin's
+  view lies more than 0.2 ps under the bank's own timing; 15 pins gave no
+  result, and outputs and the frozen views were not probed.
 - SRAM timing and power rest on typical-only views: every SRAM figure is an
   estimate.
 - The scan ports stand on the west edge, not in the south channel ([top
@@ -161,7 +164,7 @@ then `make release`.
 | `make -j2 signoff` | every level to GDS, the five whole sign-off runs (writing `runs/signoff.csv`) and the own checks with their bad cases |
 | `make release` | `signoff run --release` of the five configurations |
 | `make flat-timing`, `port-budgets`, `clock-report`, `scan-shift`, `view-timing`, `handoff` | own checks of the layout, each with a bad case `NAME-case` |
-| `make view-slew-probe` | a measurement by hand: one bank input's setup constraint in the bank's own timing and in its view |
+| `make view-slew-probe`, `view-slew-probe-inputs` | measurements by hand: one bank input's setup constraint, or every input's, in the bank's own timing and in its view |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 
 ## Testing
