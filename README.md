@@ -53,7 +53,8 @@ bad case fails with it, so `make signoff`
 ended with 58 steps passed and 3 failed (these two and the stopped ECO top).
 Every figure below comes from these whole runs unless its row names another;
 the release runs gave the same figures, and the commits after 52682e2 add
-records, documents and the measurement `make view-slew-probe` only. Each release's
+records, documents and the measurements `make view-slew-probe` and
+`view-slew-probe-inputs` only. Each release's
 changes are in the [release notes](doc/release_notes.rst).
 
 The trial that shows why the bank is placed and routed again (`make
@@ -179,9 +180,9 @@ and mutant checks of every configuration, the bank's flow through placement
 with its layout and equivalence checks, the early checks, the ECO's vector
 window check, and the bad cases on the RTL of releases 1.3 and 1.4 and on
 the frozen RTL, which must fail. A table of every step's verdict and time
-closes the run. A clean clone of e0fc84e with an empty `HOME` passed all 28
-steps in 1,617 s, alone on the machine; the commit after it changes this
-paragraph and the release notes only.
+closes the run. A clean clone of bdb2cf0 with an empty `HOME` passed all 28
+steps in 1,527 s, alone on the machine; the commit after it changes the
+README only.
 
 ## Tools
 
