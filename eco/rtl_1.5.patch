@@ -112,24 +112,30 @@
  
    output logic                          clearing,
    output logic [SET_W-1:0]              clear_addr,
-@@ -69,20 +70,26 @@
+@@ -69,20 +70,32 @@
      end
    end
  
 -  // free cycles asked for and not yet seen, against a need one cycle old
 +  // free cycles asked for and not yet seen, against a need one cycle old. The need is the work
 +  // waiting for a free cycle beyond the cycles that the bank's own traffic leaves free: those of
-+  // stages 2 to 4 and of the next dispatch that carry no lookup.
++  // stages 2 to 4 and of the next dispatch that carry no lookup. The next dispatch is the bank's
++  // input req_valid, which selects one of two needs made without it, so that its path to the
++  // need runs through a select and no adder.
    logic [1:0] free_history;
    logic [2:0] free_pending;
    logic [4:0] free_needed;
 +  logic [4:0] work;
-+  logic [4:0] traffic_free;
++  logic [1:0] stage_free;
++  logic [4:0] need_dispatch;
++  logic [4:0] need_no_dispatch;
  
    always_comb begin
      free_pending = 3'(sched_free) + 3'(free_history[0]) + 3'(free_history[1]);
 +    work = 5'(buffered) + 5'(entry_ops) + 5'(slot_op) + 5'(late_waiting);
-+    traffic_free = 5'(!stage4_request) + 5'(!stage3_request) + 5'(!stage2_request) + 5'(!next_request);
++    stage_free = 2'(!stage4_request) + 2'(!stage3_request) + 2'(!stage2_request);
++    need_dispatch = work > 5'(stage_free) ? work - 5'(stage_free) : '0;
++    need_no_dispatch = work > 5'(stage_free) + 5'd1 ? work - 5'(stage_free) - 5'd1 : '0;
    end
  
    always_ff @(posedge clk) begin
@@ -137,7 +143,7 @@
        free_needed <= '0;
      end else begin
 -      free_needed <= 5'(buffered) + 5'(entry_ops) + 5'(slot_op) + 5'(late_waiting);
-+      free_needed <= work > traffic_free ? work - traffic_free : '0;
++      free_needed <= next_request ? need_dispatch : need_no_dispatch;
      end
    end
  

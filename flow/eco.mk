@@ -173,6 +173,21 @@ eco-abstract-case: $(ECO_BANK)/views/done
 	  && [ "$$(grep -c '^FAIL' $(ECO_DIR)/abstract_case/report.txt)" -eq 1 ] && echo "abstract: the moved pin is found"
 .PHONY: eco-abstract eco-abstract-case
 
+# release 1.5's need of free cycles in its present form, against its first form as the RTL patch
+# held it at NEED_FORM_FIRST, proved equal register by register; by hand, outside make signoff
+# and CI, since it reads the repository's history. Its case drops one free cycle and must fail.
+NEED_FORM_FIRST ?= 05f6de3e35ece731677c3de8fc6a01944688145c
+need-form-proof:
+	@scripts/need_form_proof.sh $(ECO_DIR)/need_form $(NEED_FORM_FIRST)
+
+need-form-proof-case:
+	@mkdir -p $(ECO_DIR)
+	@if scripts/need_form_proof.sh $(ECO_DIR)/need_form_case $(NEED_FORM_FIRST) mutate > $(ECO_DIR)/need_form_case.log 2>&1; then \
+	  cat $(ECO_DIR)/need_form_case.log; echo "need form: the dropped free cycle went unseen"; exit 1; fi
+	@cat $(ECO_DIR)/need_form_case.log
+	@grep -q "^NEED FORM FAIL: the forms differ" $(ECO_DIR)/need_form_case.log && echo "need form: the dropped free cycle is found"
+.PHONY: need-form-proof need-form-proof-case
+
 # the vector window check on the frozen RTL, which must find DR33 in every run
 VECTOR_WINDOW_CASE_DIR := $(BUILD)/vector_window_case
 vector-window-case:
