@@ -268,8 +268,9 @@ Ordering and outcomes at the ports
 Requests from one port are accepted in the order in which they arrived.
 Requests from different ports have no defined order between them, also when
 they meet on one line. Requests to one line complete in the order of
-acceptance: each sees the entry as the earlier ones left it. Responses leave
-in no fixed order; the transaction ID and agent identify them.
+acceptance: each sees the entry as the earlier ones left it. Reads shared of a
+line in vector mode may take effect in either order (specification, rule 2).
+Responses leave in no fixed order; the transaction ID and agent identify them.
 
 A request is accepted in the cycle in which the crossbar dispatches it, and
 that cycle carries the pulse on ``reqN_credit`` that returns its queue entry.

@@ -232,18 +232,18 @@ Ordering rules and hazards
    and sends its add-sharer, with no response from the pool.
 
    Add-sharers of one line commute, since each sets one agent's bit in the
-   same vector. A vector-mode read shared, a new request or a replay, does
-   not wait for entries of its line that only add a sharer: an add-sharer
-   queued for or waiting on the pool, and a joiner until its add-sharer is
-   answered. Likewise a remove-sharer that waits only for the pool does not
-   block a later remove of the same line. A read shared decided after the
-   grant and the joiner's replay therefore wait for neither each other nor a
-   stream of later reads, and their add-sharers reach the pool in either
-   order. Either order leaves both agents in the vector. Every request that
-   changes the vector in another way (a remove, a read own, an evict) waits
-   for both entries, and a recall holds both and replays them after its end
-   (rule 9), so the sharers stay covered and no request waits for a younger
-   one.
+   same vector. A vector-mode read shared, a new request or a replay, does not
+   wait for entries of its line that only add a sharer: an add-sharer queued
+   for or waiting on the pool, a read shared that waits or replays, and a
+   joiner until its add-sharer is answered. Likewise a remove-sharer that
+   waits only for the pool does not block a later remove of the same line. A
+   read shared decided after the grant and the joiner's replay therefore wait
+   for neither each other nor a stream of later reads, and their add-sharers
+   reach the pool in either order. Either order leaves both agents in the
+   vector. Every request that changes the vector in another way (a remove, a
+   read own, an evict) waits for both entries, and a recall holds both and
+   replays them after its end (rule 9), so the sharers stay covered and no
+   request waits for a younger one.
 3. Victim and free-way choice skip every way that an in-flight entry or an
    older request in the pipeline has claimed. A read that finds no way free
    waits.
@@ -289,8 +289,12 @@ Ordering rules and hazards
    that the entry written after the recall lists the agent that already
    holds the data. A retried victim invalidation resumes only the eviction.
    Requests of one line that the recall retried replay in their order of
-   acceptance, so the oldest takes the miss and its hint. Every request gets
-   exactly one response and at most one miss hint.
+   acceptance, so the oldest takes the miss and its hint. A recall whose
+   block arrives between the add-sharers of two reads shared that passed
+   each other (rule 2) retries only the later add-sharer, so an older read
+   can take the miss and its hint after a younger one was added to the
+   recalled vector. Every request gets exactly one response and at most one
+   miss hint.
 10. Pool messages, recall blocks and acknowledgments are taken in every cycle.
     A bank operation short of a pool credit waits in its in-flight entry and
     never stalls the pipeline.
