@@ -15,7 +15,7 @@
    endfunction
  
    task automatic wait_answer(int id, int limit = 6000);
-@@ -3273,6 +3273,449 @@
+@@ -3273,6 +3273,451 @@
            bench_fail($sformatf("read after grant: no read of bank %0d was decided %0d cycles after its grant", bank, delay));
    endtask
  
@@ -81,12 +81,13 @@
 +  endtask
 +
 +  task automatic test_write_spread();
-+    string names[5] = '{"a", "b", "c", "d", "e"};
-+    string cases[5] = '{"read shareds of lines without an entry", "read owns of lines without an entry",
++    string names[6] = '{"a", "b", "c", "d", "e", "f"};
++    string cases[6] = '{"read shareds of lines without an entry", "read owns of lines without an entry",
 +                        "read shareds that add a second pointer", "read shareds of lines without an entry on port 0 alone",
-+                        "read shareds of lines without an entry, two in a row to each bank"};
-+    longint accepted[5];
-+    longint expected[5] = '{2000, 2000, 2000, 1000, 2000};
++                        "read shareds of lines without an entry, two in a row to each bank",
++                        "read shareds of lines without an entry, five in a row to each bank"};
++    longint accepted[6];
++    longint expected[6] = '{2000, 2000, 2000, 1000, 2000, 2000};
 +    string fault;
 +    set_receivers(24, 0, 0, 8, 1, 0);
 +    model.snoop_delay_min = 0;
@@ -96,9 +97,10 @@
 +    spread_case(OP_READ_SHARED, 1, 0, 1, accepted[2]);
 +    spread_case(OP_READ_SHARED, 0, 1, 1, accepted[3]);
 +    spread_case(OP_READ_SHARED, 0, 0, 2, accepted[4]);
++    spread_case(OP_READ_SHARED, 0, 0, 5, accepted[5]);
 +
 +    fault = "";
-+    for (int k = 0; k < 5; k++) begin
++    for (int k = 0; k < 6; k++) begin
 +      $display("FIGURE write_spread_%s %0d", names[k], accepted[k]);
 +      $display("write spread: case %s, %s: %0d requests accepted per 1,000 cycles, expected %0d", names[k], cases[k], accepted[k], expected[k]);
 +      if (accepted[k] < expected[k] && fault == "")
@@ -465,7 +467,7 @@
    // random traffic
  
    task automatic test_random();
-@@ -3366,7 +3809,10 @@
+@@ -3366,7 +3811,10 @@
      running = 1;
  
      case (test_name)
@@ -477,7 +479,7 @@
        "protocol": test_protocol();
        "races": test_races();
        "vector": begin
-@@ -3375,19 +3821,30 @@
+@@ -3375,19 +3823,30 @@
          test_grant_hit();
          test_read_after_grant();
        end
