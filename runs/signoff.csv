@@ -34,7 +34,7 @@ betelgeuse_dir_eco,exceptions,7
 betelgeuse_dir_eco,hold_slack_ns,0.010489
 betelgeuse_dir_eco,max_delays_ns,10.5
 betelgeuse_dir_eco,period_ns,1.25
-betelgeuse_dir_eco,power_mw,154.525
+betelgeuse_dir_eco,power_mw,154.361
 betelgeuse_dir_eco,setup_slack_ns,0.093207
 betelgeuse_dir_eco,synth_cells,25399
 betelgeuse_dir_eco,timed_endpoints,54668
@@ -65,18 +65,19 @@ dir_bank_eco,bench_write_spread_b,2000
 dir_bank_eco,bench_write_spread_c,2000
 dir_bank_eco,bench_write_spread_d,1000
 dir_bank_eco,bench_write_spread_e,2000
-dir_bank_eco,cell_area_um2,4102.11
+dir_bank_eco,bench_write_spread_f,2000
+dir_bank_eco,cell_area_um2,4112.23
 dir_bank_eco,core_area_um2,14330
 dir_bank_eco,die_area_um2,14852.2
 dir_bank_eco,excepted_endpoints,0
 dir_bank_eco,exceptions,1
-dir_bank_eco,hold_slack_ns,0.019054
+dir_bank_eco,hold_slack_ns,0.021295
 dir_bank_eco,period_ns,1.25
-dir_bank_eco,power_mw,30.8675
-dir_bank_eco,setup_slack_ns,0.039186
-dir_bank_eco,synth_cells,22494
+dir_bank_eco,power_mw,30.6691
+dir_bank_eco,setup_slack_ns,0.071006
+dir_bank_eco,synth_cells,22418
 dir_bank_eco,timed_endpoints,24253
-dir_bank_eco,wire_length_um,253933
+dir_bank_eco,wire_length_um,248343
 dir_pool,bench_hit_latency,7
 dir_pool,bench_lookups_per_kcycle,2000
 dir_pool,bench_random_bank_lookups_per_kcycle,1748
