@@ -26,6 +26,7 @@ betelgeuse_dir_eco,bench_write_spread_b,2000
 betelgeuse_dir_eco,bench_write_spread_c,2000
 betelgeuse_dir_eco,bench_write_spread_d,1000
 betelgeuse_dir_eco,bench_write_spread_e,2000
+betelgeuse_dir_eco,bench_write_spread_f,2000
 betelgeuse_dir_eco,cell_area_um2,7216.04
 betelgeuse_dir_eco,core_area_um2,115220
 betelgeuse_dir_eco,die_area_um2,164104
@@ -34,7 +35,7 @@ betelgeuse_dir_eco,exceptions,7
 betelgeuse_dir_eco,hold_slack_ns,0.010489
 betelgeuse_dir_eco,max_delays_ns,10.5
 betelgeuse_dir_eco,period_ns,1.25
-betelgeuse_dir_eco,power_mw,154.361
+betelgeuse_dir_eco,power_mw,153.73
 betelgeuse_dir_eco,setup_slack_ns,0.093207
 betelgeuse_dir_eco,synth_cells,25399
 betelgeuse_dir_eco,timed_endpoints,54668
