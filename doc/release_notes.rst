@@ -8,14 +8,13 @@ another.
 Release 1.5
 -----------
 
-Release 1.5 is release 1.4 with a third functional ECO of the bank
-partition. Its figures come from the whole sign-off runs of the run record
+Release 1.5 is release 1.4 with a third functional ECO of the bank partition.
+Its figures come from the whole sign-off runs of the run record
 ``whole_signoff``: the frozen configurations and the project's own checks at
-commit 60c15b0, built from an empty build folder by the steps of ``make -j2
-signoff``, and the ECO's two configurations at 52682e2, unless a row names
-another run. All five end in SIGNOFF PASS in their whole
-runs and in their release runs (``make release`` at 5f75c48 on the layouts
-of 52682e2).
+commit a8a05b2, built from an empty build folder by the steps of ``make -j2
+signoff``, ``dir_bank_eco`` at 1d9b0d8 and ``betelgeuse_dir_eco`` at f9a3ab6,
+unless a row names another run. All five end in SIGNOFF PASS in their whole
+runs and in their release runs, and every own check of the layout passes.
 
 Writing lookups spread over the banks are accepted two a cycle (review row
 DR47), and the reads of one line that a recall retried replay in their order
@@ -26,14 +25,17 @@ Against release 1.4 the release changes:
 
 - **RTL and bench, as patches.** ``eco/rtl_1.5.patch`` lets
   ``bank_schedule`` ask only for the free cycles that the bank's own traffic
-  does not leave, and keeps the order of acceptance of the in-flight entries
-  for the replays (``bank_inflight``, ``bank_decision``).
-  ``eco/tb_1.5.patch`` adds the rounds ``write_spread`` and ``recall_order``,
+  does not leave, with ``req_valid`` selecting one of two needs so that its
+  path runs through no adder, and keeps the order of acceptance of the
+  in-flight entries for the replays (``bank_inflight``, ``bank_decision``).
+  ``eco/tb_1.5.patch`` adds the rounds ``write_spread`` (cases a to f) and
+  ``recall_order``,
   which run inside ``+test=workload`` and ``+test=recall``. Specification
   rule 9 and section Acceptance, pipeline and latency say what holds now.
 - **The bank's layout.** The bank is placed and routed again from the
   patched netlist, as for release 1.4; its outline, pins and abstract are
-  release 1.2's (``make eco-abstract``, 0 differ).
+  release 1.2's (``make eco-abstract``, 0 differ). Its timing view agrees
+  with flat timing within 0.9 ps (``make eco-view-timing``).
 - **Constraints.** The reason for the 10,000 ps bound on the scan ports in
   mode ``func`` is the one that holds (``scan_en`` is 0, so no flop captures
   ``scan_in`` and nothing outside samples ``scan_out``), and the constraints
@@ -65,34 +67,31 @@ Against release 1.4 the release changes:
      - ``recall_order``
    * - setup at SS; hold at FF and SS
      - +75.5 ps; +19.0, +50.7 ps
-     - +39.2 ps; +19.1, +53.7 ps
+     - +71.0 ps; +21.3, +52.4 ps
      - whole sign-off
    * - cells synthesized; placed; cell area
      - 22,089; 27,417; 4,018.1 um2
-     - 22,494; 28,191; 4,102.1 um2
+     - 22,418; 28,462; 4,112.2 um2
      - whole sign-off
    * - mutants caught by the ECO top's draw
      - 26 of 30
-     - 26 of 30 (at 60c15b0, before two rounds: 25)
+     - 26 of 30
      - whole sign-off
    * - CI steps
      - 26
      - 28
      - ``make ci``
 
-Runs: the whole runs of ``dir_bank``, ``dir_pool``, ``betelgeuse_dir`` and
-``dir_bank_eco`` at 60c15b0 and of ``dir_bank_eco`` and
-``betelgeuse_dir_eco`` at 52682e2 passed; the ECO top's first run at
-52682e2 was killed for lack of memory and, started again, passed (run
-record ``whole_signoff``). The own checks passed but for the view timing of
-the changed bank (5.4 ps optimistic, tolerance 5 ps), which stays a listed
-miss: the timing-view writer leaves out a full adder's arc from its carry
-output to its sum, which the path from ``req_valid`` takes, and the view is
-6.0 ps under the bank's own timing there (``make ECO=1 view-slew-probe`` at
-34b3849, run record ``eco_bank_3``). ``make release`` at 5f75c48 passed
-all five configurations in 51 minutes. CI, a clean clone with an empty
-``HOME``, passed 28 of 28 steps at 52682e2 (2,007 s) and at e0fc84e
-(1,617 s).
+Runs: ``make -j2 signoff`` at a8a05b2, from an empty build folder, passed
+60 of its 61 steps; the ECO top's run failed its mutant draw (25 of 30), on
+a survivor that the new form of the need brought and that case f of
+``write_spread`` (1d9b0d8) catches. The ECO's configurations then passed
+their whole runs at 1d9b0d8 and f9a3ab6 (run record ``whole_signoff``).
+Every own check passed, the view timing of the changed bank included.
+The release runs passed at f9a3ab6 (the frozen configurations and
+``dir_bank_eco``) and 9159b27 (``betelgeuse_dir_eco``). CI, a clean clone
+with an empty ``HOME``, passed 28 of 28 steps at 9159b27 (2,069 s, beside
+release runs).
 
 Release 1.4
 -----------

@@ -119,3 +119,16 @@ release_5f75c48_bank_eco,dir_bank_eco,release,39.2,0.0,19.1,,0,4102.1,eco_bank_3
 release_5f75c48_top,betelgeuse_dir,release,93.2,0.0,10.5,,0,7216.0,whole_signoff.rst
 release_5f75c48_top_eco,betelgeuse_dir_eco,release,93.2,0.0,10.5,,0,7216.0,eco_bank_3.rst
 view_slew_probe_34b3849,dir_bank_eco,probe,,,,,,,eco_bank_3.rst
+signoff_a8a05b2_bank,dir_bank,signoff,74.6,0.0,19.3,,0,4016.8,whole_signoff.rst
+signoff_a8a05b2_pool,dir_pool,signoff,27.9,0.0,19.9,,0,5007.1,whole_signoff.rst
+signoff_a8a05b2_top,betelgeuse_dir,signoff,93.2,0.0,10.5,,0,7216.0,whole_signoff.rst
+signoff_a8a05b2_bank_eco,dir_bank_eco,signoff,71.0,0.0,21.3,,0,4112.2,eco_bank_3.rst
+signoff_a8a05b2_top_eco_fail,betelgeuse_dir_eco,signoff,93.2,0.0,10.5,,0,7216.0,whole_signoff.rst
+signoff_1d9b0d8_bank_eco,dir_bank_eco,signoff,71.0,0.0,21.3,,0,4112.2,eco_bank_3.rst
+signoff_1d9b0d8_top_eco_fail,betelgeuse_dir_eco,signoff,93.2,0.0,10.5,,0,7216.0,whole_signoff.rst
+signoff_f9a3ab6_top_eco,betelgeuse_dir_eco,signoff,93.2,0.0,10.5,,0,7216.0,eco_bank_3.rst
+release_f9a3ab6_bank,dir_bank,release,74.6,0.0,19.3,,0,4016.8,whole_signoff.rst
+release_f9a3ab6_pool,dir_pool,release,27.9,0.0,19.9,,0,5007.1,whole_signoff.rst
+release_f9a3ab6_bank_eco,dir_bank_eco,release,71.0,0.0,21.3,,0,4112.2,eco_bank_3.rst
+release_f9a3ab6_top,betelgeuse_dir,release,93.2,0.0,10.5,,0,7216.0,whole_signoff.rst
+release_9159b27_top_eco,betelgeuse_dir_eco,release,93.2,0.0,10.5,,0,7216.0,eco_bank_3.rst

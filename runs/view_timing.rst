@@ -138,6 +138,26 @@ The run after the change ends with::
     most optimistic view: +1.1 ps at SS hold u_pool relay output (tolerance 5 ps)
     view timing: PASS (135 groups)
 
+Release 1.5
+-----------
+
+The closing ``make -j2 signoff`` at commit a8a05b2 ran the comparison on
+the frozen design's layouts and on the ECO's set, whose banks are release
+1.5's (``make eco-view-timing``). Both passed, each with its bad case, the
+frozen set first::
+
+    most optimistic view: +1.1 ps at FF hold u_bank2 pool output (tolerance 5 ps)
+    view timing: PASS (135 groups)
+    most optimistic view: +0.9 ps at SS hold u_pool scan output (tolerance 5 ps)
+    view timing: PASS (135 groups)
+
+On the ECO's set the changed banks' channel input groups, whose worst setup
+path runs from ``req_valid``, read 0.3 to 0.5 ps more slack through the view
+than flat. On the release's first layout of the bank that group had read
+5.1 to 5.4 ps more, over the tolerance, because its path took a full
+adder's arc from its carry output to its sum, which the view leaves out
+(run record ``eco_bank_3``).
+
 Release 1.0.1
 -------------
 
@@ -175,12 +195,10 @@ Not checked
   an ideal clock at ``clk``.
 - Every view that holds an SRAM rests on its typical-only model, on both
   sides alike.
-- The views are judged against the flat timing of this layout only. On the
-  changed bank of release 1.5 the check fails (run record ``eco_bank_3``):
-  there the view of the input path from ``req_valid`` is 6.0 ps under the
-  bank's own timing, because the view writer leaves out a full adder's arc
-  from its carry output to its sum, which that path takes. No group of the
-  frozen design's views showed it; a group whose worst path does not take
-  such an arc would not show it either. On the changed bank's inputs the
-  probe over every pin found no other (run record ``eco_bank_3``); the
-  frozen views' pins and all outputs were not probed.
+- The view writer leaves out a cell's arc from one output pin to another
+  (full and half adders, from the carry output to the sum), so a view is
+  optimistic on a path that takes such an arc (run record ``eco_bank_3``).
+  A group whose worst path does not take one would not show it. On the
+  changed bank's inputs the probe over every pin found none, and no pin's
+  view more than 0.6 ps under the bank's own timing (at a8a05b2); the frozen
+  views' pins and all outputs were not probed.

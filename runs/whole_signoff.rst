@@ -4,89 +4,97 @@ Whole sign-off of every level
 Release 1.5
 -----------
 
-Release 1.5 was signed off in two worktrees under the project's folder,
-each with ``build/`` a link to its own folder under /var/cache, so ``lock``
-judged the locked limits in every run. ``make -j2 signoff`` was started at
-commit 2e7559f in an empty build folder and stopped once it had built the
-frozen design's three levels, since CI had shown that the first test patch
-failed the design check of both ECO configurations; ``make eco-start`` then
-built release 1.3's routed bank there. In the same folder at commit 60c15b0,
-the ECO's bank was
-synthesized and laid out again, and the bench binaries were built, by
-parallel make calls of the signoff steps' own targets. ``make -j2 signoff``
-then ran every step, and those whose sources had not changed found their
-results current. It ran the whole runs with ``--record``::
+Release 1.5 was signed off on a new machine, in worktrees under the
+project's folder, each with ``build/`` a link to its own folder under
+/var/cache, so ``lock`` judged the locked limits in every run.
+
+At commit a8a05b2, whose need of free cycles takes ``req_valid`` as a select
+(run record ``eco_bank_3``), an empty build folder first got the frozen
+design's three levels, their views and layout checks and release 1.3's
+routed bank (``make -j2`` of those targets, then ``make eco-start``), and
+the ECO's bank, its abstract, hand-off and view timing (``make eco-layout
+eco-abstract eco-handoff eco-view-timing``). ``make -j2 signoff`` then ran
+every step in the same folder, and those whose sources had not changed found
+their results current. It ended with ``60 passed, 1 failed``::
 
     signoff run signoff/dir_bank.toml -j 5 --record --out build/signoff/dir_bank
     signoff run signoff/dir_pool.toml -j 5 --record --out build/signoff/dir_pool
     signoff run signoff/dir_bank_eco.toml -j 5 --record --out build/signoff/dir_bank_eco
     signoff run signoff/betelgeuse_dir.toml -j 7 --record --out build/signoff/betelgeuse_dir
-
-    SIGNOFF PASS dir_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS dir_pool: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS dir_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS betelgeuse_dir: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-
-The whole run of ``betelgeuse_dir_eco`` at 60c15b0 was stopped, since CI on
-the same commit had shown its mutant draw at 25 of 30 (bar 26). Commit
-52682e2 adds two bench rounds to the ECO's test patch and changes nothing
-else. A copy of the build folder, checked out at 52682e2, ran the two ECO
-configurations again::
-
-    signoff run signoff/dir_bank_eco.toml -j 5 --record --out build/signoff/dir_bank_eco
     signoff run signoff/betelgeuse_dir_eco.toml -j 7 --record --out build/signoff/betelgeuse_dir_eco
 
+    SIGNOFF PASS dir_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS dir_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dir_pool: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS betelgeuse_dir: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    SIGNOFF FAIL betelgeuse_dir_eco (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+The failed step was ``signoff-tops``: the new form of the need moved the ECO
+top's draw, and its survivor 24 (bank 1's need without a dispatch off by
+eight) was not caught. Commit 1d9b0d8 adds case f to the bench's
+``write_spread`` round, which catches it (run record ``eco_bank_3``), and
+changes nothing else. A copy of the build folder, checked out at 1d9b0d8,
+ran the ECO's two configurations again side by side::
+
+    SIGNOFF PASS dir_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  mutants      2 of 2 items passed, 2217 s
+    fail dir_bank: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL betelgeuse_dir_eco (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's run had started while the bank's was emptying and rewriting its
+folder, so it found no passed run of the changed bank: ``levels`` failed,
+and its power counted the banks at their Liberty alone (31.05 mW against
+154.4 mW). Its figures were not kept. It ran again alone after the bank's
+run had passed, on the same folder, at commit f9a3ab6, which adds
+``runs/signoff.csv`` of the runs above and changes nothing else::
+
+    PASS  mutants      2 of 2 items passed, 2343 s
+    PASS  drc          3 of 3 items passed, 2510 s
+    PASS  levels       2 of 2 items passed, 0 s
     SIGNOFF PASS betelgeuse_dir_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The ECO top's first run at 52682e2 was killed by the kernel's out-of-memory
-killer, while the partitions' release runs, CI and the own checks of the
-run at 60c15b0 shared the machine; that was a fault of the runs'
-scheduling, not of the design. It was started again, on the same folder and
-with the same command, after the release runs had been stopped, beside CI,
-the last minutes of the ECO bank's run and the own checks.
+Its draw catches 26 of 30 and 18 of 20, its power is 153.73 mW, and its
+setup (+93.2 ps at SS) and hold (+10.5 ps at FF) equal the frozen top's, whose
+layout it reads.
 
 The frozen design's databases equal release 1.2's: ``final.odb`` sha256
 ``055ebeb8dc3dfede...`` (bank) and ``4fa264c58e9bc52d...`` (pool),
 ``final.def`` ``cebbc03eabd6...``, ``6b94bdfc7091...`` and
 ``198b16b6880a0ba7...`` (top), so their figures are those of release 1.4
 below. The ECO's start equals release 1.3's routed bank (``4867321c...``),
-and the ECO's bank is ``final.def`` sha256 ``203e2ddec2583e8b...``. The
+and the ECO's bank is ``final.def`` sha256 ``52ebc794a00062ac...``. The
 ECO's figures are in the run record ``eco_bank_3``.
 
-The own checks of the run at 60c15b0 passed on the frozen set and on the
-ECO's (``make eco-NAME``), each rejecting its bad case: flat timing worst
-+55.9 ps of setup at SS with the frozen banks (inside the pool) and +46.4 ps
-inside each changed bank, +11.1 ps of hold at FF in both sets; every pin
-within its group's budget; the clock report; the SLVT share; scan shift of
-every chain; the reset check and the reset tree; the hand-off. One check
-failed on the ECO's set: the view timing check (``make eco-view-timing``)
-finds the changed bank's timing view optimistic against flat timing by more
-than its tolerance of 5 ps on the channel input group of three banks, on the
-path from ``req_valid`` to ``u_schedule.free_needed`` that this release
-adds::
+The own checks of ``make -j2 signoff`` at a8a05b2 passed on the frozen set
+and on the ECO's (``make eco-NAME``), each rejecting its bad case: flat
+timing worst +55.9 ps of setup at SS in both sets (inside the pool; +57.2 ps
+inside each changed bank) and +11.1 ps of hold at FF; every pin within its
+group's budget; the clock report (register means of the partitions -5.4 to
++11.8 ps from the top's in the frozen set and -15.5 to +5.9 ps in the ECO's,
+limit 20 ps); the SLVT share; scan shift of every chain; the reset check and
+the reset tree; the hand-off; and the view timing, now also on the ECO's
+set::
 
-    FAIL SS setup u_bank0 channel input: view 362.7 ps against flat 357.3 ps, +5.4 ps optimistic
-    FAIL SS setup u_bank1 channel input: view 286.7 ps against flat 281.5 ps, +5.2 ps optimistic
-    FAIL SS setup u_bank3 channel input: view 340.4 ps against flat 335.3 ps, +5.1 ps optimistic
+    most optimistic view: +0.9 ps at SS hold u_pool scan output (tolerance 5 ps)
+    view timing: PASS (135 groups)
+    view timing: the shifted arcs are found
 
-Its bad case (``make eco-view-timing-case``) failed with it, so the run
-ended with ``58 passed, 3 failed``, the third being the stopped ECO top.
-The miss stays, as a listed one: the timing-view writer leaves out the
-full adder's arc from its carry output to its sum, which that path takes, so
-the view is 6.0 ps under the bank's own timing there (run record
-``eco_bank_3``).
+The bench steps of ``make signoff`` (the relay seeds, the vector window and
+the bad cases on older RTL) ran at a8a05b2, before case f; CI at the final
+commit runs the ECO's bad cases and its design runs on the bench with case f.
 
 Release runs of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A first ``make release-dir_bank release-dir_pool release-betelgeuse_dir`` at
-60c15b0, started beside the ECO's whole runs and CI, was stopped when the
-machine ran short of memory. ``make release`` then ran alone, from a
-worktree at commit 5f75c48 under the project's folder on the build folder
-of the runs at 52682e2, with the ``runs/signoff.csv`` of 5f75c48 (the
-commits after 52682e2 change documents and records only). It ran the three
-partitions side by side and then both tops side by side, in 51 minutes::
+The release runs ran on the same build folders, with the
+``runs/signoff.csv`` of the whole runs above: the frozen configurations
+and ``dir_bank_eco`` at commit f9a3ab6, ``dir_bank`` and ``dir_pool`` side
+by side first, and ``betelgeuse_dir_eco`` at 9159b27, which adds the ECO
+top's figures to ``runs/signoff.csv`` and changes nothing else. The frozen
+top's release run ran beside the ECO top's whole run, ``dir_bank_eco``'s
+release run, the ECO top's release run and CI; the ECO top's release run
+beside the frozen top's and CI::
 
     signoff run signoff/dir_bank.toml -j 5 --release --out build/release/dir_bank
     signoff run signoff/dir_pool.toml -j 5 --release --out build/release/dir_pool
@@ -95,26 +103,31 @@ partitions side by side and then both tops side by side, in 51 minutes::
     signoff run signoff/betelgeuse_dir_eco.toml -j 7 --release --out build/release/betelgeuse_dir_eco
 
     SIGNOFF PASS dir_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS dir_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS dir_pool: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS betelgeuse_dir: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS betelgeuse_dir_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``lock`` passed in every run; ``record`` passed with 18 (``dir_bank``,
-``dir_pool``), 24 (``dir_bank_eco``), 19 (``betelgeuse_dir``) and 25
+``dir_pool``), 25 (``dir_bank_eco``), 19 (``betelgeuse_dir``) and 26
 (``betelgeuse_dir_eco``) items, and ``levels`` with 2 of 2 at both tops.
-Their figures equal the whole runs': setup at SS +74.6, +27.9, +39.2,
-+93.2 and +93.2 ps, hold at FF +19.3, +19.9, +19.1, +10.5 and +10.5 ps in
-that order; mutants 29 of 30 and 14 of 20 (both banks), 29 and 15 (pool),
-26 and 19 (frozen top), 26 and 18 (ECO top)::
+Their figures equal the whole runs': setup at SS +74.6, +27.9, +71.0, +93.2
+and +93.2 ps, hold at FF +19.3, +19.9, +21.3, +10.5 and +10.5 ps in that
+order; mutants 29 of 30 and 14 of 20 (both banks), 29 and 15 (pool), 26 and
+19 (frozen top), 26 and 18 (ECO top).
 
-    PASS  mutants      2 of 2 items passed, 1121 s
-    PASS  record       24 of 24 items passed, 0 s
-    SIGNOFF PASS dir_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    PASS  drc          3 of 3 items passed, 1800 s
-    PASS  levels       2 of 2 items passed, 0 s
-    PASS  record       25 of 25 items passed, 0 s
-    SIGNOFF PASS betelgeuse_dir_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The first layout of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release's first layout of the bank, with the need in its first form,
+passed its whole and release runs on the earlier machine (whole runs at
+60c15b0 and 52682e2, ``make release`` at 5f75c48, rows ``signoff_60c15b0_*``,
+``signoff_52682e2_*`` and ``release_5f75c48_*`` of the table of runs), but
+its own view timing check failed: the view was 5.1 to 5.4 ps optimistic on
+the channel inputs of banks 0, 1 and 3 (tolerance 5 ps), so that ``make
+signoff`` ended with ``58 passed, 3 failed``. The cause and the change that
+ended it are in the run record ``eco_bank_3``.
 
 Release 1.4
 -----------

@@ -27,34 +27,32 @@ bank for DR47 and DR48](runs/eco_bank_3.rst), [routed
 bank](doc/images/dir_bank_eco_routed.png)).
 
 The layouts of this release were built from an empty build folder by the
-steps of `make -j2 signoff`, which ran the whole sign-off runs of the
-frozen configurations and of `dir_bank_eco` at commit 60c15b0. The ECO's
-two configurations ran again at commit 52682e2, whose bench adds two rounds
-for survivors of the ECO top's mutant draw and changes nothing else.
-`make release` ran the five release runs at commit 5f75c48 on the same
-layouts ([whole sign-off](runs/whole_signoff.rst)):
+steps of `make -j2 signoff` at commit a8a05b2, whose bank takes `req_valid`
+into its need of free cycles as a select, so that the bank's timing view
+times that path as flat timing does. That run passed 60 of its 61 steps:
+every own check of the layout and its bad case, the view timing of the
+changed bank included, and the whole runs of the frozen configurations and
+of `dir_bank_eco`; the ECO top's draw caught 25 of 30 mutants (bar 26).
+Commit 1d9b0d8 adds a bench case that catches the new survivor, and the
+ECO's two configurations ran their whole runs again on the same layouts
+([whole sign-off](runs/whole_signoff.rst)):
 
 | configuration | whole run | release run |
 | --- | --- | --- |
-| `dir_bank`, `dir_pool`, `betelgeuse_dir` (frozen) | SIGNOFF PASS at 60c15b0 | SIGNOFF PASS at 5f75c48 |
-| `dir_bank_eco` (release 1.5's bank) | SIGNOFF PASS at 52682e2 (and at 60c15b0) | SIGNOFF PASS at 5f75c48 |
-| `betelgeuse_dir_eco` (release 1.5's top) | SIGNOFF PASS (run again after a kill) at 52682e2 | SIGNOFF PASS at 5f75c48 |
+| `dir_bank`, `dir_pool`, `betelgeuse_dir` (frozen) | SIGNOFF PASS at a8a05b2 | SIGNOFF PASS at f9a3ab6 |
+| `dir_bank_eco` (release 1.5's bank) | SIGNOFF PASS at 1d9b0d8 | SIGNOFF PASS at f9a3ab6 |
+| `betelgeuse_dir_eco` (release 1.5's top) | SIGNOFF PASS at f9a3ab6 | SIGNOFF PASS at 9159b27 |
 
-The ECO top's first whole run was killed by the kernel's out-of-memory
-killer while release runs shared the machine, and was started again; the
-release runs then ran alone and passed. The own checks of the layout passed
-on the frozen set and on the ECO's, but for one listed miss: the view timing
-check finds the changed bank's timing view 5.1 to 5.4 ps optimistic against
-flat timing on the channel input group of banks 0, 1 and 3 (tolerance 5 ps),
-on the new path from `req_valid` to `u_schedule.free_needed`, whose flat
-slack is 281.5 ps at least; the timing-view writer leaves out the full
-adder's arc from its carry output to its sum, which that path takes. Its
-bad case fails with it, so `make signoff`
-ended with 58 steps passed and 3 failed (these two and the stopped ECO top).
+All five configurations end in SIGNOFF PASS in their whole and release runs,
+and every own check of the layout passed with its bad case; `signoff/pending`
+is empty. One `make signoff` run has not passed every step at a single
+commit: the ECO's whole runs were run again by their own targets
+(`make signoff-dir_bank_eco`, `signoff-betelgeuse_dir_eco`) after the bench
+case, on the layouts of a8a05b2, and the own checks and bench steps of
+`make signoff` ran at a8a05b2 only.
+
 Every figure below comes from these whole runs unless its row names another;
-the release runs gave the same figures, and the commits after 52682e2 add
-records, documents and the measurements `make view-slew-probe` and
-`view-slew-probe-inputs` only. Each release's
+the commits after them add records and documents only. Each release's
 changes are in the [release notes](doc/release_notes.rst).
 
 The trial that shows why the bank is placed and routed again (`make
@@ -69,28 +67,28 @@ Bank figures are release 1.5's (`dir_bank_eco`); the frozen bank's are in the
 
 | target | limit | measured | record |
 | --- | --- | --- | --- |
-| setup at SS, 5% OCV | 1.25 ns | bank +39.2, pool +27.9, top +93.2 ps; flat +46.4 ps | whole_signoff, eco_bank_3 |
-| hold at FF (SS) | 0 ps | bank +19.1 (+53.7), pool +19.9 (+56.8), top +10.5 (+38.2) ps; flat +11.1 ps | whole_signoff |
-| flat timing, four bank contexts, both modes | met | met; inside each changed bank +46.4 ps (`u_lookup.internal_valid` to `u_schedule.free_needed[0]`) | eco_bank_3 |
+| setup at SS, 5% OCV | 1.25 ns | bank +71.0, pool +27.9, top +93.2 ps; flat +55.9 ps | whole_signoff, eco_bank_3 |
+| hold at FF (SS) | 0 ps | bank +21.3 (+52.4), pool +19.9 (+56.8), top +10.5 (+38.2) ps; flat +11.1 ps | whole_signoff |
+| flat timing, four bank contexts, both modes | met | met; inside each changed bank +57.2 ps (`u_lookup.op_entry[1]` to `u_write_buffer.count[3]`) | eco_bank_3 |
 | scan shift | 100 MHz | met at every level; every chain shifts in simulation | whole_signoff |
 | port budgets at the top | as stated | sdc check passes at every level | whole_signoff |
 | partition pin budgets, flat | each group's | every pin within; nearest: pool lane inputs 897.6 of 975 ps | whole_signoff |
 | hit latency | 8 cycles | 7 | bench `workload` |
 | vector-mode hit latency | 14 cycles | worst 13; read after grant worst 9 | bench `vector` |
-| lookups per 1,000 cycles, spread over the banks | 2,000 | hits 2,000; writing lookups 2,000 (release 1.4: 1,778), one port 1,000; 1,748 with random banks | bench `workload`, eco_bank_3 |
+| lookups per 1,000 cycles, spread over the banks | 2,000 | hits 2,000; writing lookups 2,000 (release 1.4: 1,778), also in runs of two and five to a bank, one port 1,000; 1,748 with random banks | bench `workload`, eco_bank_3 |
 | tag compare in the SRAM read cycle | cycle 3 | +291.8 ps at SS (estimate) | whole_signoff |
 | SLVT share | at most 28% | 0% | whole_signoff |
-| static IR drop | 3% per rail | bank 0.15%, pool 0.16%, top 1.00% | whole_signoff |
+| static IR drop | 3% per rail | bank 0.11%, pool 0.16%, top 1.00% | whole_signoff |
 | top die area | at most 176,000 um2 | 164,104 um2 | whole_signoff |
-| cells (estimates 21,000, 20,000, 12,000) | estimate | synthesized 22,494, 27,776, 25,399 | [in-flight sizing](runs/inflight_sizing.rst) |
+| cells (estimates 21,000, 20,000, 12,000) | estimate | synthesized 22,418, 27,776, 25,399 | [in-flight sizing](runs/inflight_sizing.rst), whole_signoff |
 | channels between partitions | at most 12 um | 11.56, 11.88, 11.61 um | layout check |
-| clock at the partition boundary | 20 ps | register means -5.3 to +11.7 ps from the top's | whole_signoff |
+| clock at the partition boundary | 20 ps | register means -15.5 to +5.9 ps from the top's (frozen banks -5.4 to +11.8 ps) | whole_signoff |
 | coverage | 90% lines and branches | at least 99.28% and 98.26% at every level | whole_signoff |
 | mutants (all, control) | 26 of 30, 14 of 20 | bank 29, 14 (frozen bank 29, 14); pool 29, 15; top 26, 18 (frozen top 26, 19) | whole_signoff |
 
 | level | die (um) | standard cells | setup SS | hold FF | drop |
 | --- | --- | --- | --- | --- | --- |
-| `dir_bank` (release 1.5) | 117.29 x 126.63 | 28,191 | +39.2 ps | +19.1 ps | 0.15% |
+| `dir_bank` (release 1.5) | 117.29 x 126.63 | 28,462 | +71.0 ps | +21.3 ps | 0.11% |
 | `dir_pool` | 97.31 x 136.89 | 34,085 | +27.9 ps | +19.9 ps | 0.16% |
 | `betelgeuse_dir` | L in 359.64 x 456.30 | 44,804 own | +93.2 ps | +10.5 ps | 1.00% |
 
@@ -119,17 +117,19 @@ Bank figures are release 1.5's (`dir_bank_eco`); the frozen bank's are in the
   net](runs/top_reset_net.rst)); spine cells spread into two channels (DR37).
 - The sign-off DRC deck judges a sample of windows (332 of the top's 1,656).
 - Timing views were compared with flat timing in mode `func` only ([view
-  timing](runs/view_timing.rst)). The changed bank's view is up to 5.4 ps
-  optimistic on its channel inputs, over the check's tolerance of 5 ps, a
-  listed miss. Its cause is the timing-view writer, which leaves out a
-  cell's arc from one output pin to another: the path runs through a full
-  adder from its carry output to its sum, and with that arc turned off the
-  bank's own timing lies 0.5 ps from the view, against 6.0 ps with it on
-  (`make ECO=1 view-slew-probe`, run at 34b3849;
-  [eco_bank_3](runs/eco_bank_3.rst), [tools](tools/README.rst)). Over
-  every input of the changed bank's view (run at 64de907) no other pin's
-  view lies more than 0.2 ps under the bank's own timing; 15 pins gave no
-  result, and outputs and the frozen views were not probed.
+  timing](runs/view_timing.rst)). The view writer leaves out a cell's arc
+  from one output pin to another (full and half adders); no worst path
+  from an input of the changed bank takes one (`make ECO=1
+  view-slew-probe-inputs` at a8a05b2: 137 of 152 input pins measured, each
+  view within 0.6 ps of the bank's own timing, 15 with no result), and
+  outputs and the frozen views were not probed
+  ([eco_bank_3](runs/eco_bank_3.rst), [tools](tools/README.rst)).
+- Two hand mutants of the need of free cycles (`req_valid` always taken as
+  a dispatch; one free cycle more counted) still pass the workload run,
+  which was the only run tried on them ([eco_bank_3](runs/eco_bank_3.rst)).
+- `make -j2 signoff` has not run again end to end since the bench case of
+  1d9b0d8; at a8a05b2 it passed 60 of 61 steps ([whole
+  sign-off](runs/whole_signoff.rst)).
 - SRAM timing and power rest on typical-only views: every SRAM figure is an
   estimate.
 - The scan ports stand on the west edge, not in the south channel ([top
@@ -166,6 +166,7 @@ then `make release`.
 | `make release` | `signoff run --release` of the five configurations |
 | `make flat-timing`, `port-budgets`, `clock-report`, `scan-shift`, `view-timing`, `handoff` | own checks of the layout, each with a bad case `NAME-case` |
 | `make view-slew-probe`, `view-slew-probe-inputs` | measurements by hand: one bank input's setup constraint, or every input's, in the bank's own timing and in its view |
+| `make need-form-proof`, `need-form-proof-case` | by hand: release 1.5's need of free cycles in its present form proved equal to its first form, which it reads from the repository's history; the case must fail |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 
 ## Testing
@@ -180,9 +181,9 @@ and mutant checks of every configuration, the bank's flow through placement
 with its layout and equivalence checks, the early checks, the ECO's vector
 window check, and the bad cases on the RTL of releases 1.3 and 1.4 and on
 the frozen RTL, which must fail. A table of every step's verdict and time
-closes the run. A clean clone of bdb2cf0 with an empty `HOME` passed all 28
-steps in 1,527 s, alone on the machine; the commit after it changes the
-README only.
+closes the run. A clean clone of 9159b27 with an empty `HOME` passed all 28
+steps in 2,069 s, beside the release runs of both tops; the commits after it
+change records and documents only.
 
 ## Tools
 
